@@ -1,0 +1,460 @@
+Changwon-FAL interface
+======================
+
+Changwon-FAL takes eight pixel pairs per cycle on its west edge, returns the
+current frame's linear luminance on its east edge with a fixed latency, and
+sends one 64-bit flash record east for every measured frame. Software sets it
+up through an APB3 slave on the north edge, which runs on its own clock. This
+page gives everything that is seen at the ports and registers of ``fal_top``
+and of the lane partition ``fal_lane``.
+
+Ports of fal_top
+----------------
+
+All core ports are sampled or driven on the rising edge of ``clk``, the APB
+ports on the rising edge of ``pclk``. Every input is modelled as driven by
+``sg13g2_buf_4`` and every output as loaded with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     -
+     - core clock, 117.5 MHz (8.51 ns)
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low, asserted asynchronously
+   * - ``in_valid``
+     - in
+     - clk
+     - a beat of eight pixel pairs is present
+   * - ``in_sof``, ``in_eof``
+     - in
+     - clk
+     - first and last beat of a frame (read only with ``in_valid``)
+   * - ``in_sol``, ``in_eol``
+     - in
+     - clk
+     - first and last beat of a line (read only with ``in_valid``)
+   * - ``in_data[159:0]``
+     - in
+     - clk
+     - pair k in bits 20k+19:20k, pixel k = 0 leftmost; the current frame's
+       10-bit code in bits 20k+9:20k, the previous frame's in 20k+19:20k+10
+   * - ``out_valid``, ``out_sof``, ``out_eof``, ``out_sol``, ``out_eol``
+     - out
+     - clk
+     - the input markers, delayed with the luminance
+   * - ``out_luma[95:0]``
+     - out
+     - clk
+     - linear luminance of the current frame, pixel k in bits 12k+11:12k
+   * - ``rec_valid``
+     - out
+     - clk
+     - one cycle per measured frame: ``rec_data`` holds its record
+   * - ``rec_data[63:0]``
+     - out
+     - clk
+     - flash record (see below), zero when ``rec_valid`` is low
+   * - ``pclk``
+     - in
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - async
+     - APB reset, active low, asserted asynchronously
+   * - ``paddr[11:0]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[31:0]``
+     - in
+     - pclk
+     - APB3 request
+   * - ``prdata[31:0]``, ``pready``, ``pslverr``
+     - out
+     - pclk
+     - APB3 response
+   * - ``test_mode``
+     - in
+     - static
+     - 1 bypasses both reset synchronizers, so that the tester drives the resets
+   * - ``scan_en``
+     - in
+     - clk, pclk
+     - 1 shifts every scan chain and opens every clock gate
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     - clk, pclk
+     - chain k of lane j on bit 4j+k (bits 15:0), the top's own ``clk``
+       chains on bits 18:16 and its ``pclk`` chain on bit 19
+
+``in_valid`` may be low in any cycle, inside a line or between lines, and a
+beat is taken only when it is high. The block never applies backpressure.
+``out_valid`` and the markers repeat the input beat for beat, whatever the
+measurement is doing, and the markers are zero when ``out_valid`` is low.
+``out_luma`` is zero when ``out_valid`` is low.
+
+Latencies
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - cycles
+     - limit
+   * - beat taken at ``in_*`` to the same beat at ``out_*``
+     - 6
+     - 7
+   * - last beat of a frame (``in_eof``) to ``rec_valid``
+     - 15
+     - 18
+
+A latency of n cycles means that a beat taken at clock edge t is driven
+after edge t+n-1 and is taken by the east neighbour at edge t+n. Both
+latencies are fixed, whatever the pattern of ``in_valid``.
+
+Pixel conversion
+----------------
+
+Each code x (current and previous frame alike) is converted through a table
+of ``SEGMENTS`` entries. Entry i holds a breakpoint ``B[i]`` (10 bits), a
+base ``A[i]`` (12 bits) and a slope ``S[i]`` (12 bits, unsigned, 4 fraction
+bits, so 1/16 per code). The segment of x is the largest i for which
+``B[i] <= x``, or 0 when there is none. With d = x - B[s] for B[s] <= x and
+d = 0 otherwise, the luminance is
+
+    L = min(4095, A[s] + floor(S[s] * d / 16))
+
+The table resets to zeros, so every code gives 0 until software loads it.
+Breakpoints need not rise, since the rule above picks an entry for any
+contents; tables that software loads (PQ, HLG, SDR) keep them rising.
+
+Classification
+--------------
+
+For each pixel the signed change is D = Lcur - Lprev (13 bits). The pixel is
+an increase when D > DELTA_MIN and min(Lcur, Lprev) < DARK_MAX, and a
+decrease when D < -DELTA_MIN and min(Lcur, Lprev) < DARK_MAX. Both
+comparisons are strict, so an unchanged pixel is never counted, even with
+DELTA_MIN at 0.
+
+Frame geometry
+--------------
+
+A frame is a sequence of beats from one with ``in_sof`` to one with
+``in_eof``. With CELL_W and CELL_H from the GEOM register, a correct frame
+has exactly 60 x CELL_H lines, and every line exactly 15 x CELL_W beats from
+a beat with ``in_sol`` to one with ``in_eol``. ``in_sof`` must come with
+``in_sol`` and ``in_eof`` with ``in_eol``. Any of these faults puts the frame
+in error:
+
+* a line with more or fewer beats than 15 x CELL_W;
+* a beat without ``in_sol`` after the end of a line, or ``in_sol`` inside a
+  line;
+* more or fewer than 60 x CELL_H lines when ``in_eof`` arrives;
+* ``in_sof`` while a frame is open. The open frame then ends in error in
+  that cycle, and the new frame starts with the same beat.
+
+A frame in error is measured no further. Its record has the error flag set,
+and areas, position, sign and flash bit at zero. Its slot in the flash
+history gets a 0, and the stored transition is left as it was. Beats outside
+a frame are converted and sent east, and are not measured.
+
+Flash record
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 20:0
+     - INC_AREA
+     - largest increase area over the 61 x 31 window positions, in pixels
+   * - 41:21
+     - DEC_AREA
+     - largest decrease area, in pixels
+   * - 47:42
+     - POS_X
+     - window column of the larger area, 0 to 60 (cells from the left)
+   * - 52:48
+     - POS_Y
+     - window row of the larger area, 0 to 30 (cells from the top)
+   * - 53
+     - SIGN
+     - 0 when the larger area is an increase, 1 for a decrease; 0 on a tie
+   * - 54
+     - FLASH
+     - this frame completed a flash
+   * - 57:55
+     - FLASH_COUNT
+     - flashes in the history including this frame, saturating at 7
+   * - 58
+     - VIOLATION
+     - more than three flashes in the history
+   * - 59
+     - ERROR
+     - the frame's geometry was wrong
+   * - 63:60
+     - FRAME
+     - number of the record, modulo 16, from 0 after a core reset
+
+The window at column X and row Y covers cell columns X to X+59 and cell rows
+Y to Y+29. Within one sign, a tie keeps the earlier position in raster order
+(row first, then column). When no window has a non-zero area the position of
+that sign is (0, 0). POS_X and POS_Y belong to the sign that SIGN gives.
+
+Flash rule
+----------
+
+A measured frame is an increase transition when INC_AREA >= AREA_MIN, and a
+decrease transition when DEC_AREA >= AREA_MIN. The rule keeps a stored sign
+(none, increase or decrease) and an open bit, both cleared by a core reset.
+
+* When a frame is a transition of both signs, it counts as the sign opposite
+  to the stored sign, or as an increase when none is stored.
+* A frame that is no transition, or a transition of the stored sign, changes
+  nothing. The second step of a fall that takes two frames is therefore not
+  a new transition.
+* A transition of the other sign, or the first transition after reset,
+  stores its sign. If the open bit was set, it completes a flash and clears
+  the open bit. Otherwise it sets the open bit.
+
+So every second change of sign completes a flash, and a 3 Hz flicker at 60
+frames a second gives three flashes in any 60 frames. The history is a
+120-bit shift register that takes one bit per measured frame (the FLASH bit,
+0 for a frame in error). FLASH_COUNT counts the ones among the newest
+FRAME_RATE bits, the new one included, and VIOLATION is set when that count
+is above three. The history and the flash state are cleared only by a core
+reset, and a change of FRAME_RATE applies to the next record.
+
+Registers
+---------
+
+Addresses are byte addresses on ``paddr``. Every register is 32 bits wide,
+fields not listed read as 0 and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 40 24
+
+   * - address
+     - name
+     - access
+     - fields
+     - reset
+   * - 0x000
+     - CTRL
+     - RW
+     - [0] ENABLE: measure frames that start while set
+     - 0
+   * - 0x004
+     - STATUS
+     - RO
+     - [0] ACTIVE: a measured frame is open or its record is not sent yet
+     - 0
+   * - 0x008
+     - GEOM
+     - RW, config
+     - [5:0] CELL_W (16, 24 or 32), [13:8] CELL_H (1 to 36)
+     - CELL_W 32, CELL_H 36
+   * - 0x00C
+     - THRESH
+     - RW, config
+     - [11:0] DELTA_MIN, [28:16] DARK_MAX (0 to 4096)
+     - DELTA_MIN 0, DARK_MAX 4096
+   * - 0x010
+     - AREA
+     - RW, config
+     - [20:0] AREA_MIN
+     - 2,073,600
+   * - 0x014
+     - RATE
+     - RW, config
+     - [6:0] FRAME_RATE (1 to 120)
+     - 60
+   * - 0x018
+     - TAB_BREAK
+     - RW, config
+     - [9:0] breakpoint for the next table write
+     - 0
+   * - 0x01C
+     - INFO
+     - RO
+     - [6:0] SEGMENTS
+     - SEGMENTS
+   * - 0x400 + 4i
+     - TAB[i], i < SEGMENTS
+     - WO, config
+     - [11:0] base A[i], [27:16] slope S[i]; a write loads entry i with
+       these and B[i] = TAB_BREAK in all four lanes at once
+     - reads 0
+
+A transfer ends with PSLVERR and has no effect in each of these cases:
+
+#. the pclk side sees the core in reset when the transfer starts;
+#. ``paddr[1:0]`` is not 0, or the address is not in the table above;
+#. a write to STATUS or INFO;
+#. a write to a config register while CTRL.ENABLE or STATUS.ACTIVE is 1;
+#. a write of CELL_W other than 16, 24 or 32, CELL_H outside 1 to 36,
+   DARK_MAX above 4096 or FRAME_RATE outside 1 to 120.
+
+A read that ends with PSLVERR returns 0. ``prdata`` is 0 except in the cycle
+in which ``pready`` ends a read.
+
+Software changes the set-up by clearing ENABLE, waiting for ACTIVE to read 0,
+writing the config registers and setting ENABLE again. ENABLE is sampled
+when a frame's first beat reaches the measurement pipeline. If it is 1, the
+frame is measured, and ACTIVE rises then and stays 1 until that frame's
+record has been sent, or later if the next measured frame has started by
+then. Clearing ENABLE therefore lets the current frame finish with a record,
+and ACTIVE falls 15 cycles after its last beat.
+
+APB transfers
+-------------
+
+Every register except the response logic lives in the core clock domain.
+A transfer crosses with a four-phase request and acknowledge handshake. The
+pclk side holds address, data and direction in registers without reset,
+loaded only when a transfer starts and the handshake is idle, and the core
+holds read data and error in registers without reset, loaded only when it
+serves a request. ``pready`` stays low until the acknowledge returns, and
+then rises for one cycle. A core-register transfer takes about 2 clk and 4
+pclk cycles. The core raises the acknowledge of a write 8 cycles after it
+applies it, so that a table or geometry write has reached the lanes before
+the next transfer can be served.
+
+The slave starts a transfer on ``psel`` whether it finds the setup or the
+access phase, so a master that enters the access phase in the first cycle
+after ``presetn`` rises is served. A transfer that finds the handshake still
+busy with an aborted one waits, with ``pready`` low, until it is idle.
+
+Resets
+------
+
+Each clock domain has its own reset synchronizer: the reset is asserted at
+once and released on the second rising edge of its clock after the pin
+rises. In ``test_mode`` the synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - event
+     - rst_n alone (core)
+     - presetn alone (APB)
+   * - during reset
+     - pipelines, lanes, registers, flash history and frame number clear;
+       beats are dropped; ``out_valid`` and ``rec_valid`` are 0; APB
+       transfers end with PSLVERR once the pclk side sees the reset
+     - ``pready`` and ``pslverr`` are 0; the core keeps running with its
+       registers, and the stream is converted and measured as before
+   * - transfer in flight
+     - ends with its normal response or with PSLVERR, whichever the pclk
+       side sees first; the core registers end at their reset values
+     - a write is done with its own address and data, or not at all;
+       the core ignores the request once it falls
+   * - after release
+     - measurement starts at the first ``in_sof`` with ENABLE set, so
+       not before software sets ENABLE again
+     - the first transfer is served, at once if the handshake is idle
+   * - minimum length
+     - 80 ns (4 pclk or 10 clk cycles)
+     - 40 ns (2 pclk or 5 clk cycles)
+
+The core reset's length lets the pclk side's two-flop synchronizer see it in
+every phase of ``pclk``. The handshake needs no minimum for ``presetn``,
+because the pclk side waits for the synchronized acknowledge to fall before
+it starts a transfer, and 40 ns is the pulse width that the reset
+synchronizer is specified for. An APB access in the first few cycles after
+``rst_n`` rises may still see the core in reset (about 2 clk and 3 pclk
+cycles) and end with PSLVERR; after that it is served.
+
+Ports of fal_lane
+-----------------
+
+The lane takes pixel pairs 2j and 2j+1 of the west bus
+(``in_data[40j+39:40j]``) and returns their luminance as
+``out_luma[24j+23:24j]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 10 52
+
+   * - port
+     - dir
+     - edge
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - north
+     - core clock and the top's synchronized core reset
+   * - ``pix_valid``, ``pix_sof``, ``pix_eof``, ``pix_sol``, ``pix_eol``
+     - in
+     - west
+     - the top's ``in_*`` markers
+   * - ``pix_data[39:0]``
+     - in
+     - west
+     - the lane's two pairs, low pair first
+   * - ``lum_valid``, ``lum_sof``, ``lum_eof``, ``lum_sol``, ``lum_eol``
+     - out
+     - east
+     - markers, 5 cycles after ``pix_*``
+   * - ``lum_data[23:0]``
+     - out
+     - east
+     - the two current luminances, low pixel first, 5 cycles after ``pix_*``
+   * - ``cnt_valid``
+     - out
+     - east
+     - a cell's total for this lane, on the last line of its cell row
+   * - ``cnt_inc[8:0]``, ``cnt_dec[8:0]``
+     - out
+     - east
+     - that cell's increase and decrease counts (at most 288)
+   * - ``cnt_sof``, ``cnt_eof``
+     - out
+     - east
+     - a frame starts and ends (one-cycle tokens)
+   * - ``cnt_err``
+     - out
+     - east
+     - the open frame is in error (level, cleared by the next frame start)
+   * - ``cfg_cell_w[5:0]``, ``cfg_cell_h[5:0]``
+     - in
+     - east
+     - CELL_W and CELL_H
+   * - ``cfg_delta_min[11:0]``, ``cfg_dark_max[12:0]``
+     - in
+     - east
+     - classification thresholds
+   * - ``cfg_tab_we``, ``cfg_tab_index[6:0]``, ``cfg_tab_entry[33:0]``
+     - in
+     - east
+     - table write: entry = {B[9:0], A[11:0], S[11:0]}
+   * - ``test_mode``, ``scan_en``
+     - in
+     - south
+     - as at the top
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - south
+     - the lane's four chains
+
+All ``cnt_*`` outputs come 8 cycles after the beat that causes them (the
+cell's last beat, the frame's first or last beat, or the beat that puts the
+frame in error), so the four lanes' counts of one cell arrive in the same
+cycle and ``cnt_eof`` arrives with the frame's last cell. ``cnt_err`` is
+valid with every ``cnt_valid`` and ``cnt_eof``. In a cycle with both
+``cnt_eof`` and ``cnt_sof`` (a frame cut short by the next ``in_sof``),
+``cnt_err`` belongs to the frame that ends. A lane sends cell totals only
+for cell rows 0 to 59 of an open frame that is not in error.
