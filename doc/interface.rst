@@ -327,8 +327,8 @@ pclk side holds address, data and direction in registers without reset,
 loaded only when a transfer starts and the handshake is idle, and the core
 holds read data and error in registers without reset, loaded only when it
 serves a request. ``pready`` stays low until the acknowledge returns, and
-then rises for one cycle. A core-register transfer takes about 2 clk and 4
-pclk cycles. The core raises the acknowledge of a write 8 cycles after it
+then rises for one cycle. At 50 MHz a read takes 5 to 6 pclk cycles from
+its setup phase and a write 8 to 9. The core raises the acknowledge of a write 8 cycles after it
 applies it, so that a table or geometry write has reached the lanes before
 the next transfer can be served.
 
@@ -367,16 +367,19 @@ rises. In ``test_mode`` the synchronizers are bypassed.
        not before software sets ENABLE again
      - the first transfer is served, at once if the handshake is idle
    * - minimum length
-     - 80 ns (4 pclk or 10 clk cycles)
-     - 40 ns (2 pclk or 5 clk cycles)
+     - 80 ns (4 pclk cycles)
+     - 40 ns (2 pclk cycles)
 
 The core reset's length lets the pclk side's two-flop synchronizer see it in
-every phase of ``pclk``. The handshake needs no minimum for ``presetn``,
-because the pclk side waits for the synchronized acknowledge to fall before
-it starts a transfer, and 40 ns is the pulse width that the reset
-synchronizer is specified for. An APB access in the first few cycles after
-``rst_n`` rises may still see the core in reset (about 2 clk and 3 pclk
-cycles) and end with PSLVERR; after that it is served.
+every phase of ``pclk``. With a shorter core reset the pclk side can miss it,
+and a transfer in flight then waits with ``pready`` low until ``presetn``.
+The core never acknowledges a request that has already fallen, but its
+request synchronizer lags by up to 3 clk cycles (26 ns). The 40 ns of
+``presetn``, with the two-edge release after it, let the pclk side see any
+acknowledge raised in that window before it starts the next transfer, so a
+stale acknowledge can never end a new one. An APB access in the first few
+cycles after ``rst_n`` rises may still see the core in reset (about 3 clk and
+3 pclk cycles) and end with PSLVERR; after that it is served.
 
 Ports of fal_lane
 -----------------

@@ -1,0 +1,165 @@
+Changwon-FAL design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and worked from the requirements and the plan alone. Each finding came
+with a concrete failing case, and the plan was fixed before the
+specification was written. Bench runs named below belong to the top-level
+testbench, which checks its records against the reference model. Physical
+checks that need the first floorplan or the routed grid are marked to be run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The lane SRAM added into a word on each line and cleared it only on
+       the last line of a cell row. Whatever a word held at power-up, after
+       scan, after a core reset in mid-row, or after a short or stopped
+       frame was added into the next frame's first cell row, so windows
+       could exceed 2^21 and the first record was wrong.
+     - serious
+     - The first line of a cell row writes without reading, the last line
+       sends the total east and writes nothing, and at CELL_H = 1 the line
+       counts go east directly.
+     - sram_state, resets, geometry, reload
+   * - R2
+     - At CELL_W = 16, a one-cycle gap in ``in_valid`` after a cell moved
+       the next cell's read onto the cycle of the previous cell's write. The
+       single-port lane SRAM then lost one access and with it a count. The
+       ring's banks could collide in the same way.
+     - serious
+     - One-entry write buffer in the lane, with reads at least two cycles
+       apart. In the ring, reads have priority and a write waits for its
+       bank's next free cycle. Bank data are captured unconditionally and
+       then held.
+     - gaps16, gaps24
+   * - R3
+     - Software cleared ENABLE, rewrote a table entry and set ENABLE again
+       within about 0.6 us while a frame was at line 1,000 (7.4 us a line).
+       The rest of that frame used the new table, and a CELL_H change could
+       land inside a cell row.
+     - serious
+     - ENABLE is sampled at the start of a frame and reported as ACTIVE.
+       Config writes end with PSLVERR while ACTIVE is 1.
+     - reload, pslverr
+   * - R4
+     - A completed flash left the stored transition in place, so pairs
+       overlapped. A 2 Hz full-screen flicker at 60 frames a second gave
+       four flashes in one second and a false violation, and 3 Hz gave
+       five.
+     - serious
+     - A completed flash clears the stored transition (now the open bit,
+       see S1).
+     - flicker
+   * - R5
+     - The plan gave the top logic column about 160 um, but the cells
+       assigned to it needed about 270 um, which would have started the top
+       near 73%. With 50 um ring channels only 30 um of rows remained for
+       about 190 flops and their hold buffers.
+     - serious
+     - Ring channels of 60 um, a logic column sized from its contents
+       (about 220 um), utilization defined over each level's placement
+       regions, and a core of about 2,790 x 1,865 um.
+     - first floorplan of the top with the utilization script (to be run),
+       CI floorplan check (to be run)
+   * - R6
+     - An APB access in the first cycle after ``presetn`` rose found the
+       slave still held by its reset synchronizer. Depending on the phase,
+       the transfer completed with PREADY high and no effect, or PREADY
+       never rose.
+     - minor
+     - PREADY is low while the pclk side is in reset, and the idle slave
+       starts a transfer on PSEL in the setup or the access phase.
+     - reset_first_access
+   * - R7
+     - With DELTA_MIN at 0, an unchanged pixel passed both the increase and
+       the decrease test. A still, dark picture then reported full-window
+       areas of both signs and reached a violation in four frames.
+     - minor
+     - Strict comparisons.
+     - still
+   * - R8
+     - The VDD and VSS edge straps, both on TopMetal2, blocked each other,
+       because the inner rail's tap, 40 um from the other rail's, had to
+       cross the outer strap on the same layer. Each north tap also carries
+       25 to 30% of its rail's current rather than a fifth.
+     - minor
+     - 45 um north and south strips with a TopMetal1 bridge for each
+       inner-rail tap. Each tap path is sized for 30% of its rail's current
+       at 1.25 times.
+     - grid analysis at 1.25 times (to be run)
+
+The review also recomputed the count widths, ring slots and addresses, the
+ring's five accesses per bank in 16 cycles, both latencies, the record
+width, the throughput, the pin counts per edge, the Metal5 tracks over the
+ring, the SRAM read margins, the port budgets and the IR drop, and found
+them holding.
+
+Second review
+-------------
+
+A later round on the revised plan, with the same rules, found these cases.
+The fixes are now part of the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The flash rule took the second frame of a fall that spans two frames
+       as a new transition, so a legal 3 Hz flicker was flagged as a
+       violation.
+     - serious
+     - A stored sign and an open bit. A transition of the stored sign is
+       ignored, and every second change of sign completes a flash.
+     - flicker
+   * - S2
+     - A frame that is both an increase and a decrease transition had no
+       defined result. A 30 Hz half-screen swap gave 0 or 60 flashes a
+       second instead of 30.
+     - serious
+     - Such a frame counts as the sign opposite to the stored one, or as an
+       increase when none is stored. Equal areas give SIGN 0 and the
+       increase position.
+     - flicker
+   * - S3
+     - A reset of one clock domain cleared crossing data that the other
+       domain was still using: ``presetn`` during a write, or a core reset
+       during a read.
+     - serious
+     - Address, data, direction, read data and error sit in registers
+       without reset, loaded only for a new transfer with the handshake
+       idle. The handshake synchronizers have no reset. After its reset the
+       core serves nothing until it has seen the request low.
+     - resets
+   * - S4
+     - ACTIVE stayed 1 after the last frame, so software waiting for it
+       deadlocked. A table write could also pass the ACTIVE check in the
+       cycle in which a frame started.
+     - serious
+     - ACTIVE falls once the frame's record is sent. Config writes are
+       refused while ENABLE or ACTIVE is 1. A write's acknowledge is delayed
+       8 cycles so that the write reaches the lanes first.
+     - reload, pslverr
+   * - S5
+     - The record was triggered by the last grid cell, so a long frame got a
+       clean record before its error showed, and a short frame got none.
+     - serious
+     - T6 is triggered by the frame's end token after the geometry checks.
+       A frame in error shifts a 0 into the history and leaves the stored
+       transition as it was.
+     - geometry

@@ -1,0 +1,859 @@
+Changwon-FAL specification
+==========================
+
+Changwon-FAL measures flashes in a 2160p stream. For every pair of frames it
+finds the quarter-screen window in which the largest area brightens together,
+and the one in which the largest area darkens together, and applies the
+three-flashes-a-second rule of ITU-R BT.1702 to these areas. It takes eight
+pixel pairs (current and previous frame, 10-bit luma) in every cycle of a
+117.5 MHz core clock, returns the current frame's linear luminance east after
+a fixed delay, and sends one 64-bit record east for every measured frame.
+
+What is seen at the ports and registers is given in the interface
+specification (*Changwon-FAL interface*). Its tables are not repeated here,
+and its sections are cited by name.
+
+Structure
+---------
+
+The block has two levels. Four copies of the lane partition ``fal_lane``
+(``u_lane0`` to ``u_lane3``) are hardened once and placed as blocks in
+``fal_top``. A lane converts and classifies two of the eight pixel pairs and
+counts the changed pixels per cell. The top sums the four lanes' counts,
+keeps the integral image in a ring of eight SRAMs, finds the largest window
+of each sign, applies the flash rule and holds the APB slave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - level
+     - estimate
+     - contains
+   * - ``fal_lane``
+     - 16,000 cells
+     - conversion table and four converters, classifier, cell counters, one
+       256x32 SRAM (``fal_ram_256x32``)
+   * - ``fal_top``
+     - 12,000 cells of its own
+     - cell sum, integral ring with eight 512x64 SRAMs (``fal_ram_512x64``),
+       window sums, maximum tracker, flash rule, registers, APB slave
+
+SRAMs, clock gates (``fal_clock_gate``), two-flop synchronizers
+(``fal_sync``) and reset synchronizers (``fal_reset_sync``) are used only
+through their wrappers. The SRAMs' BIST inputs are tied off and A_DLY is tied
+to 1.
+
+The size parameter is ``SEGMENTS`` in ``fal_pkg``, the number of table
+entries in each lane (64 planned, 32 to 80 accepted). It is fixed after the
+first synthesis to bring the lane nearest 16,000 cells. The lane keeps the
+chosen value as its own default, because a hardened block takes no parameter
+override, and the INFO register reports it.
+
+Frame geometry
+--------------
+
+The cell grid is fixed at 120 columns by 60 rows. A window is 60 x 30 cells,
+so it has 61 x 31 positions. A cell is CELL_W x CELL_H pixels, where CELL_W is
+16, 24 or 32 (a whole number of 8-pixel beats) and CELL_H is 1 to 36. A line
+is therefore 120 x CELL_W pixels, or 15 x CELL_W beats, and a frame has
+60 x CELL_H lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CELL_W x CELL_H
+     - frame
+     - window
+     - use
+   * - 32 x 36
+     - 3840 x 2160
+     - 1920 x 1080
+     - 2160p, the design case
+   * - 16 x 18
+     - 1920 x 1080
+     - 960 x 540
+     - 1080p
+   * - 16 x 1
+     - 1920 x 60
+     - 960 x 30
+     - short frames for tests
+
+Pixel k of a beat (k = 0 leftmost) goes to lane k div 2, so each lane sees
+all 120 cell columns, two pixels per beat. The count widths follow from the
+largest cell. A lane sees at most 8 x 36 = 288 pixels of a cell, so its cell
+counts are 9 bits wide. A cell holds at most 32 x 36 = 1,152 pixels (11
+bits), and a window at most 60 x 30 x 1,152 = 2,073,600, which is below
+2^21 = 2,097,152.
+
+The integral image of a whole frame can reach 120 x 60 x 1,152 = 8,294,400
+and does not fit in 21 bits. We keep it modulo 2^21 all the same. A window
+sum is a sum and difference of four integrals, and because the true window
+sum is below 2^21, the modulo result is exact.
+
+Lane pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - L1
+     - registers the lane's two pixel pairs and the markers at the west edge
+   * - L2
+     - compares each of the four codes (two current, two previous) with the
+       SEGMENTS breakpoints and registers the segment index, duplicated to
+       split the select fan-out
+   * - L3
+     - reads breakpoint, base and slope of that segment (a SEGMENTS:1
+       multiplexer for each converter)
+   * - L4
+     - interpolates, clamps to 12 bits and registers the linear luminance
+   * - L5
+     - registers the two current luminances at the east edge (``lum_*``)
+       and classifies each pixel's signed change
+   * - L6
+     - adds the beat's counts into the cell's line counts over CELL_W/8
+       beats
+   * - L7
+     - combines the line counts with the lane SRAM (see below)
+   * - L8
+     - registers the cell counts and frame tokens at the east edge
+       (``cnt_*``)
+
+The conversion and classification rules are in the interface specification,
+sections Pixel conversion and Classification. Two points matter for the
+implementation. The segment search picks the largest matching entry, so any
+table contents, including the all-zero table after reset, give a defined
+luminance. The classification comparisons are strict, so a pixel that did
+not change is never counted, even with DELTA_MIN at 0. With a non-strict
+compare a still, dark picture would count every pixel as both an increase
+and a decrease and report violations within four frames.
+
+The L2 compare is the widest logic in the lane. Each code is compared with
+SEGMENTS breakpoints (256 comparators of 10 bits in a lane at 64 segments),
+and the index then selects 34-bit entries in four multiplexers. The index is
+therefore registered in several copies, each driving part of the
+multiplexer's selects.
+
+Each table entry has its own clock gate, opened only by a write to that
+entry. Table writes come from the top on ``cfg_tab_*`` and reach all four
+lanes in the same cycle.
+
+Lane SRAM
+~~~~~~~~~
+
+The lane SRAM holds one 32-bit word per cell column (addresses 0 to 119), with
+the increase count in bits 15:0 and the decrease count in bits 31:16. A cell
+row of CELL_H lines is handled as follows.
+
+* On the first line of a cell row, L7 writes the line counts without reading.
+* On each middle line, L7 reads the word, adds the line counts and writes the
+  sum back.
+* On the last line, L7 reads the word, adds the line counts and sends the
+  total east instead of writing it.
+* At CELL_H = 1 the first line is also the last, and the line counts go east
+  directly without any SRAM access.
+
+Because the first line of a row overwrites its word, nothing left in the SRAM
+by power-up, scan, a core reset, a short frame or a stopped frame can reach a
+result. The SRAM therefore has no reset and needs no clearing.
+
+A cell needs at most one read and one write per line. The read is issued at
+the cell's first beat. Since a cell has at least two beats, two reads are at
+least two cycles apart, and the cycle after a read holds no other read.
+A write that meets a read waits in a one-entry write buffer and is issued in
+the next cycle. Writes are also at least two cycles apart, so the buffer is
+empty again before the next write arrives. A gap in ``in_valid`` can move a
+read onto a write, but it only lengthens the spacing between two reads or
+between two writes, so the argument holds for any gap pattern. At
+CELL_W = 16 with no gaps, for example, reads fall on every second cycle, and
+a write whose natural cycle is a read cycle goes out one cycle later, between
+two reads. The 256x32 macro gives its data 5.13 ns after the clock at the
+slow corner, and the data are registered at the macro's pins.
+
+Top pipeline
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - T1
+     - registers the four lanes' ``cnt_*`` outputs, which arrive in the same
+       cycle after about 900 um of wire
+   * - T2
+     - adds the four lanes' counts, forms the row prefix S(r,c) and the
+       integral I(r,c) = I(r-1,c) + S(r,c) mod 2^21 for both signs, and
+       hands I(r,c) to the ring
+   * - T3, T4
+     - form W(r,c) = I(r,c) - I(r-30,c) - I(r,c-60) + I(r-30,c-60) for
+       r >= 29 and c >= 59, taking I of row -1 or column -1 as 0
+   * - T5
+     - compares W with the running maximum of its sign and, in the same
+       cycle, updates the maximum and its position (c-59, r-29)
+   * - T6
+     - at the frame's end token, applies the flash rule and updates the
+       history
+   * - T7
+     - registers the record (``rec_*``)
+
+Cells reach the top in raster order, 120 per cell row, only on the last line
+of each cell row. They come at most once every two cycles (CELL_W = 16 with no
+gaps), and at CELL_H = 1 a new cell row can follow the last cell of the
+previous one after two cycles.
+
+T5 is a recursive loop, since each compare needs the maximum that the
+previous compare produced, and cannot be pipelined. Within one sign a new
+value replaces the maximum only when it is strictly larger, so a tie keeps
+the earlier position in raster order. At 2160p the window at position X, Y
+covers cell columns X to X+59 and cell rows Y to Y+29, which is why the
+position of W(r,c) is (c-59, r-29).
+
+Integral ring
+~~~~~~~~~~~~~
+
+The window sum needs integrals from 30 rows back, so the ring keeps 31 row
+slots x 120 columns x 42 bits (two 21-bit integrals, increase and decrease)
+in eight 512x64 banks. Row r uses slot r mod 31. Column c lives in bank
+c mod 8 at address slot x 15 + c div 8, which runs from 0 to
+30 x 15 + 14 = 464.
+
+For cell (r,c) the ring reads I(r-1,c) and I(r-30,c) from bank c mod 8, and
+I(r,c-60) and I(r-30,c-60) from bank (c-60) mod 8, which is (c+4) mod 8. It
+writes I(r,c) into bank c mod 8 over the slot of row r-31, which no later
+cell needs.
+
+Over any eight consecutive cells each bank sees five accesses (two reads for
+its own column, two for the column 60 places back and one write), and eight
+cells take at least 16 cycles. Reads are issued ahead, because the column
+order is known, and they have priority. A write waits in a buffer for its
+bank's next free cycle, which comes within the same cell. No read can meet
+the write it depends on, since I(r,c) is read again only 60 cells later as
+I(r,c-60) or a whole row later as I(r-1,c).
+
+Reads of row -1 and column -1 are not issued, and the value 0 is used
+instead. Each integral that is read was therefore written earlier in the
+same frame, and the ring needs no reset either.
+
+The 512x64 macro gives its data 6.42 ns after the clock at the slow corner,
+which leaves little of the period (see Clocks and timing). Each bank's data
+is captured in the cycle after its read by a flop placed at the macro's pin
+edge, with no logic between the pin and the flop apart from the scan flop's
+own multiplexer. The data then move to a holding register, and a crossbar
+takes the holding registers to the four read roles of T2 to T4.
+
+Flash rule and record
+~~~~~~~~~~~~~~~~~~~~~
+
+The rule and the record fields are specified in the interface specification,
+sections Flash rule and Flash record. T6 keeps a stored sign (none, increase
+or decrease) and an open bit, and a 120-bit history of flash bits. The parts
+of the rule that are not obvious, and the failures they prevent, are these.
+
+A transition counts only when its sign differs from the stored one. A
+transition of the stored sign changes nothing, so a fall that takes two
+frames is one transition, not two. Every second change of sign completes a
+flash, and the flash clears the open bit, so the next flash needs two new
+changes. A 3 Hz full-screen flicker at 60
+frames a second has six changes of sign a second and gives three flashes in
+any 60 frames, which is legal. At 4 Hz it gives four, a violation.
+
+A frame that is a transition of both signs counts as the sign opposite to the
+stored one, or as an increase when none is stored. Take a half-screen swap at
+30 Hz and 60 frames a second. Every frame brightens one half and darkens the
+other, so each frame is a transition of both signs. With this rule the frames
+alternate increase, decrease, increase, and a flash completes every second
+frame, 30 flashes a second. Ignoring such frames would give none, and
+counting each as a flash would give 60.
+
+When the two largest areas are equal, SIGN is 0 and the position is that of
+the increase.
+
+T6 is triggered by the frame's end token, after the geometry checks, not by
+the frame's last grid cell. A long frame would otherwise get a clean record
+before its error shows, and a short frame would get no record at all. A frame
+in error shifts a 0 into the history, so the history stays one bit per frame
+and the one-second window keeps its length, and it leaves the stored sign and
+the open bit as they were, so a broken frame neither starts nor completes a
+flash.
+
+Latency and throughput
+----------------------
+
+Latency counts register stages from an input port to an output port (see the
+interface specification, section Latencies, for the exact definition).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 10 10
+
+   * - path
+     - stages
+     - cycles
+     - limit
+   * - ``in_*`` to ``out_*``
+     - L1 to L5 and the top's east output register
+     - 6
+     - 7
+   * - ``in_eof`` to ``rec_valid``
+     - L1 to L8 and T1 to T7
+     - 15
+     - 18
+
+The luminance path has one spare stage and the record path three. These are
+kept for timing and are used only if a path cannot be closed otherwise. Any
+stage added is fixed, does not depend on traffic, and is reported with its
+reason.
+
+The block can take a beat in each cycle and applies no backpressure.
+2160p60 with blanking is 4400 x 2250 x 60 / 8 = 74.25 M beats a second, which
+is 63% of the 117.5 MHz clock. The rest of the cycles arrive as gaps in
+``in_valid``.
+
+Configuration and the APB crossing
+----------------------------------
+
+The registers are in the interface specification, section Registers. All of
+them except the APB response logic live in the core clock domain. A transfer
+crosses by a four-phase request and acknowledge handshake through
+``fal_sync``, and takes about 2 clk and 4 pclk cycles.
+
+ENABLE is sampled when a frame's first beat reaches the measurement pipeline
+(``cnt_sof`` at T1), and STATUS.ACTIVE is 1 while a measured frame is open or
+its record has not been sent. Software changes the set-up by clearing ENABLE,
+waiting for ACTIVE to read 0, writing the config registers and setting
+ENABLE again. Several details of this sequence are there to close races.
+
+* ACTIVE falls once the frame's record is sent, not when the next frame
+  starts. If it waited for a next frame, software would wait forever after
+  the stream stops.
+* Config writes are refused with PSLVERR while ENABLE or ACTIVE is 1. With
+  ACTIVE alone, a table write could pass the check in the same cycle as a
+  new frame starts. While ENABLE is 0 no frame can start, so the check holds.
+* The core raises the acknowledge of a write 8 cycles after it applies the
+  write, which is the depth from a lane's west edge to T1. The ENABLE write
+  that follows therefore cannot admit a frame whose first beats were
+  converted or counted with the old table or geometry.
+
+The crossing registers have no reset. On the pclk side the address, data and
+direction are loaded only when a transfer starts with the handshake idle.
+On the core side the read data and the error are loaded only when the core
+serves a request. The handshake synchronizers have no reset either. This
+keeps a reset of one domain from destroying what the other domain is still
+using. With reset on these registers, a ``presetn`` during a write would
+change the address or data under the core, and a core reset during a read
+would clear the data that the pclk side is about to return. A synchronizer
+reset on one side would also show the other side's handshake signal as low
+while it is still high. After its reset the core serves nothing until it has
+seen the request low, so it does not execute a request that the pclk side has
+already ended with PSLVERR.
+
+Clocks and timing
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - drives
+   * - ``clk``
+     - 8.51 ns (117.5 MHz)
+     - 40 ns
+     - everything except the APB slave
+   * - ``pclk``
+     - 20 ns (50 MHz)
+     - 40 ns
+     - the APB slave and its side of the handshake
+
+The two clocks are asynchronous. Setup is checked at the slow corner (1.08 V,
+125 C) and hold at both corners, with 250 ps of setup and 50 ps of hold
+uncertainty and 5% on-chip variation. The crossing paths are not cut. Each
+keeps a maximum delay of 8.5 ns, below one clk period, with hold waived,
+because the data must settle before the synchronized request is used two
+edges later.
+
+The SRAM read is the tightest path in the design, and it decides where the
+capture flops are placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - clock to data, slow
+     - with 5% derate
+     - left of 8.51 ns after uncertainty
+     - left after setup and wire
+   * - 512x64 (ring)
+     - 6.42 ns
+     - 6.74 ns
+     - 1.52 ns
+     - about 1.2 ns
+   * - 256x32 (lane)
+     - 5.13 ns
+     - 5.39 ns
+     - 2.87 ns
+     - about 2.5 ns
+
+The clock-to-data figures are read from the macros' slow-corner Liberty at
+the smallest load. The 1.2 ns of the ring is why its capture flops sit at the
+pin edge with nothing else on their input.
+
+Resets
+------
+
+Each domain has its own reset synchronizer, which asserts at once and
+releases on the second rising edge of its clock. A reset of one domain alone
+leaves the other running. What each reset does alone, and its minimum length,
+is given in the interface specification, section Resets. Two mechanisms carry
+it. The core's synchronized reset crosses to the pclk side as a status
+through ``fal_sync``, and while the pclk side sees it, APB transfers to core
+registers end with PSLVERR. While ``presetn`` is low, ``pready`` is held low,
+so neither port takes a transfer while the logic behind it is in reset.
+
+The core reset's minimum length, 80 ns, comes from the handshake. If the
+pclk side missed a core reset during a transfer, it would keep its request
+high waiting for an acknowledge, while the reset core waits for the request
+to fall, and both would wait forever. The pclk side sees the reset through a
+two-flop synchronizer, which catches a level for certain once it lasts
+longer than one pclk period plus the flop's setup and hold, about 21 ns. The
+status stays high for the pin's low time plus two clk edges. We specify four
+pclk periods, a margin of about four, and the register pipelines need nothing
+more, because they clear asynchronously.
+
+The APB reset needs no length for the handshake. The pclk side waits for the
+synchronized acknowledge to fall before it starts a transfer, so a reset of
+any length leaves the handshake consistent. Its minimum of 40 ns, two pclk
+periods, makes sure that the reset spans at least one rising edge of ``pclk``
+whatever its phase, and is the length for which the pclk reset synchronizer
+is specified.
+
+The resets must be tested at these lengths, alone and together, from a
+random start state, in each cycle of a transfer between the clocks, and with
+an access in the first cycle after each release.
+
+Test
+----
+
+The design is full scan. Flops are swapped for scan flops after the
+floorplan, and the chains are stitched by location after the first global
+placement. A chain holds one clock domain. Each lane has four chains, and
+the top adds three ``clk`` chains and one ``pclk`` chain of its own. The
+top's ``scan_in`` and ``scan_out`` carry the sixteen lane chains and the
+top's four, with the bit assignment given in the interface specification,
+section Ports of fal_top. Chain lengths are to be measured after stitching.
+
+A chain never ends on a synchronizer's first stage. That stage must drive
+only the second stage over a short wire to keep its settling time, and a
+chain end would hang the route to ``scan_out`` on it. Clock gates take their
+scan enable (SCE) from ``scan_en``, so all flops shift. In ``test_mode``
+the reset synchronizers are bypassed, so the tester controls both resets
+directly.
+
+Floorplan
+---------
+
+All sizes below follow from the estimated cell counts. They are
+recomputed from the first synthesis (see Size and utilization). Starting
+utilization is the synthesized standard-cell area, scan flops included,
+before clock tree and repair, divided by the level's placement regions. These
+are the core less SRAMs, lane blocks, their halos, and the channels and edge
+strips kept for buffers and the grid. The target is 53% at both levels. In
+the top it sizes the logic column, because the rows of the ring channels
+follow from the bank pitch rather than from their contents. The project's
+utilization script measures it per region.
+
+Lane
+~~~~
+
+A lane is a strip with pixels entering at the west edge and luminance and
+counts leaving at the east edge.
+
+* Cells: 16,000 cells at about 21.9 um\ :sup:`2` each (scan flops included)
+  are about 350,000 um\ :sup:`2`. At 53% they need 660,400 um\ :sup:`2` of
+  rows.
+* SRAM: 416.64 x 118.78 um with a 10 um halo takes 436.64 x 138.78 =
+  60,600 um\ :sup:`2`.
+* The sum, about 721,000 um\ :sup:`2`, gives a strip of 1,700 x 425 um
+  (722,500 um\ :sup:`2`, 52.9% over its rows).
+
+The height of 425 um comes from the top, where four lanes, three channels and
+two edge strips make up the height of the ring column. The table and
+converters fill the west two thirds. The SRAM sits in the east third against
+the south edge, next to the count stages, and is flipped (MX) so that its
+pins face north into the logic. Signals use Metal1 to TopMetal1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+   * - west
+     - ``pix_*``
+     - 45
+   * - east
+     - ``lum_*`` (29), ``cnt_*`` (22), ``cfg_*`` (79)
+     - 130
+   * - north
+     - ``clk``, ``rst_n``
+     - 2
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 10
+
+The east edge is the busiest, at one pin per 3.3 um of its 425 um.
+
+Top
+~~~
+
+The top is laid out in columns, following the data from west to east.
+
+::
+
+   north strip: clk, rst_n above the lane/ring channel, APB above the logic
+   +----+------------------+--+-------------------+--+-------+
+   |port| u_lane0          |  | bank0 R0 (pins v) |  |       |
+   |    +------------------+  |   channel 0/1     |  |  top  |
+   |    | u_lane1          |  | bank1 MX (pins ^) |  | logic |
+   |    +------------------+  | bank2 / ch / bank3|  |       |
+   |    | u_lane2          |  | bank4 / ch / bank5|  |       |
+   |    +------------------+  | bank6 / ch / bank7|  |       |
+   |    | u_lane3          |  |                   |  |       |
+   +----+------------------+--+-------------------+--+-------+
+   south strip: test ports
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - region
+     - size (um)
+     - holds
+   * - port column
+     - 15 wide
+     - buffers of the west ports
+   * - lane stack
+     - 1,700 x 1,775
+     - four lanes of 425 um and three 25 um channels
+   * - lane to ring channel
+     - 25 wide
+     - clock trunk, repeaters for ``lum_*``, ``cnt_*`` and ``cfg_*``
+   * - ring column
+     - 805 x 1,801
+     - four bank pairs with their channels
+   * - ring to logic strip
+     - 25 wide
+     - repeaters where the Metal5 crossing ends, clock spine of the logic
+       column
+   * - top logic column
+     - 220 wide
+     - cell sum, integral, crossbar, window sums, maximum tracker, flash
+       rule, registers, APB slave, east output registers
+   * - north and south strips
+     - 45 tall
+     - TopMetal2 edge straps, tap bridges, pin buffers
+   * - core
+     - 2,790 x 1,865
+     -
+   * - die
+     - 2,830 x 1,905
+     - 20 um margin on each side, 1.49:1
+
+The sizes are derived as follows.
+
+* Height: 45 + 4 x 425 + 3 x 25 + 45 = 1,865 um.
+* Ring column: a 512x64 bank is 784.48 x 191.34 um. With 10 um halos on the
+  east and west the column is 805 um wide. A bank pair is 2 x 191.34 + 60 =
+  442.68 um tall, and four pairs 10 um apart take 1,800.7 um. The column is
+  centred, so it reaches 13 um into each edge strip. Only TopMetal2 straps
+  and TopMetal1 bridges lie there, and both pass over the banks.
+* Bank pairs: the upper bank is R0 with its pins down, the lower is MX with
+  its pins up, so both face the 60 um channel between them. The channel has
+  40 um of rows between the halos and holds the two banks' address, write
+  data, capture and holding registers (about 190 scan flops, 12,200
+  um\ :sup:`2`) and their hold buffers, 38% of its rows.
+* Top logic column: the top's own cells are about 12,000 x 21.9 = 262,500
+  um\ :sup:`2`. Less the four channels' registers (48,800 um\ :sup:`2`),
+  213,700 um\ :sup:`2` remain, which need 403,200 um\ :sup:`2` at 53%, or
+  216 um over the core height. We give the column 220 um, 52% over its rows.
+  Its rows run through the edge strips, because no tap bridge lies east of
+  the ring column (see Power grid).
+* Width: 15 + 1,700 + 25 + 805 + 25 + 220 = 2,790 um.
+
+The lanes' outputs cross the ring column on Metal5 over the banks and
+through the bank-pair channels. There are about 220 of them (luminance,
+counts and tokens) plus the 79 ``cfg_*`` lines going west, and a bank's
+height offers 455 Metal5 tracks. Each lane's 40 data pins on the west edge
+lie along that lane. The five ``in_*`` markers enter at the middle of the
+stack and fan out to all four lanes in the port column. On the east edge,
+each lane's 24 luminance bits leave at the height of that lane.
+
+The clock enters on the north edge above the lane to ring channel and runs
+south in that channel. It feeds each lane's ``clk`` pin from there and
+branches east through the four bank-pair channels to the capture registers
+and on to the spine in the ring to logic strip. Insertion delay and skew
+targets are set from the first clock tree.
+
+Port budgets
+------------
+
+Every top port is modelled as driven by ``sg13g2_buf_4`` and loaded with
+20 fF. The top's budgets are part of the specification's limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - func
+     - shift
+   * - ``in_*`` (west)
+     - input 3.4 ns
+     - 25% of 40 ns
+   * - ``out_*``, ``rec_*`` (east)
+     - output 4.3 ns
+     - 25% of 40 ns
+   * - APB (north)
+     - 9 ns each way
+     - 25% of 40 ns
+   * - ``scan_*`` (south)
+     - 25% of the period
+     - 25% of 40 ns
+
+The lane's budgets are shares of these. A lane input's budget is the top's
+input delay plus what the signal spends in the top before it reaches the lane
+pin. A lane output's budget is what the signal needs in the top between the
+lane pin and the capturing register. The delays below are from the slow
+Liberty (``buf_8`` and ``dfrbp_1``) with Metal4 and Metal5 wire of 0.52
+ohm/um and 0.2 fF/um, and include the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - lane ports
+     - path in the top
+     - estimate
+     - budget
+   * - ``pix_*`` input
+     - 3.4 ns at the top pin, external driver 0.15 ns, port column buffer
+       driving the marker trunk (about 1,350 um and four lane pins)
+       0.32 ns, wire to the farthest lane 0.05 ns
+     - 3.95 ns
+     - 4.0 ns
+   * - ``lum_*``, ``cnt_*`` output
+     - repeater in the lane to ring channel driving about 1,050 um of Metal5
+       0.26 ns, wire 0.06 ns, setup of T1 or the east output register at
+       0.3 ns slew 0.25 ns
+     - 0.6 ns
+     - 1.2 ns
+   * - ``cfg_*`` input
+     - register in the logic column 0.45 ns, buffer and crossing 0.32 ns,
+       channel buffer and trunk to four lanes 0.37 ns
+     - 1.2 ns
+     - 1.6 ns
+   * - all ports in shift
+     - the top's 25% of 40 ns plus up to 1 ns from the south pins to lane 0
+     - 11 ns
+     - 12 ns (30%)
+
+The input budget follows the marker path, the slowest of the ``pix_*``
+ports. It leaves a lane 8.51 - 0.25 - 4.0 = 4.26 ns to its L1 registers at
+the west edge. The output budget doubles the estimate to cover the
+route's detour through a bank-pair channel and the skew between lane and top
+registers. It still leaves a lane about 7 ns, where its registered outputs
+need about 0.6 ns. The lane's sign-off configuration holds these figures.
+
+Power grid
+----------
+
+VDD and VSS each enter at five TopMetal2 taps where the chip's straps land:
+three on the north edge at x = W/6, W/2 and 5W/6 and two on the south edge at
+x = W/3 and 2W/3, where W is the die width. Each VSS tap lies 40 um east of
+its VDD tap. With W = 2,830 um the taps are at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - VDD x (um)
+     - VSS x (um)
+     - over
+   * - north
+     - 471.7
+     - 511.7
+     - lane stack
+   * - north
+     - 1,415.0
+     - 1,455.0
+     - lane stack
+   * - north
+     - 2,358.3
+     - 2,398.3
+     - ring column
+   * - south
+     - 943.3
+     - 983.3
+     - lane stack
+   * - south
+     - 1,886.7
+     - 1,926.7
+     - ring column
+
+The taps are the sources of the top's IR analysis.
+
+The lane's grid has Metal1 followpins, horizontal Metal5 straps and vertical
+TopMetal1 straps that span its full height and are its supply pins. The SRAM
+blocks Metal1 to Metal4, so Metal5 straps are laid across its Metal4 supply
+pins (VDD!, VDDARRAY!, VSS!) and connected to them by via arrays.
+
+The top's grid has horizontal TopMetal2 straps over the whole die. One strap
+lies over each lane channel, so that current passes from one lane's TopMetal1
+straps to the next lane's. In the ring column and the logic column the top
+draws its own Metal1, Metal5 and TopMetal1 grid. Current spreads east and
+west in TopMetal2 and north and south in TopMetal1.
+
+Along the north and south edges each rail has a wide TopMetal2 edge strap in
+the 45 um strip. The outer strap lies between the inner rail's taps and the
+inner strap, so each inner-rail tap reaches its strap through a TopMetal1
+bridge under the outer strap (design review, finding R8). The lanes draw
+about 80% of the current, and the taps over the lanes carry more than a
+fifth of it. Each tap path (stub, bridge, edge strap and TopVia2 arrays) is
+therefore sized for 30% of its rail's current at 1.25 times the workload's
+power.
+
+Limits
+~~~~~~
+
+The requirements hold static IR drop to 24 mV (2% of 1.2 V) per rail at 1.25
+times the peak workload's power. Static drop scales with power, and the drops
+of the two levels add, so at the workload's power the lane is held to 0.5%
+(6 mV) and the top to 1.1% (13.2 mV). Then (0.5 + 1.1) x 1.25 = 2.0%. The
+lane is analysed with its TopMetal1 straps as sources, and the top from the
+taps.
+
+Current density is held at 1.25 times the workload's power to 70% of the DC
+limits of the process specification, which the technology LEF repeats. Via
+limits are per via.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - limit at 70%
+   * - TopMetal2
+     - 11.2 mA/um
+   * - TopMetal1
+     - 10.5 mA/um
+   * - Metal2 to Metal5
+     - 1.4 mA/um
+   * - Metal1
+     - 0.7 mA/um
+   * - TopVia2
+     - 7 mA a via
+   * - TopVia1
+     - 0.98 mA a via
+   * - Via1 to Via4
+     - 0.28 mA a via
+
+A rough estimate of the peak power is 55 mW, about 46 mA a rail at 1.2 V, or
+57 mA at 1.25 times. A tap path then carries 17.2 mA and needs at least
+1.6 um of TopMetal2, 1.7 um of TopMetal1 in its bridge and three TopVia2 at
+each end of the bridge. Inside a lane the current per followpin is tiny
+(about 0.1 mA for a whole row), so the limits bind at the tap paths and at the
+via arrays that feed the SRAMs and the strap crossings. A hand estimate of
+the top's static drop, with TopMetal1 straps of 2.2 um every 75.6 um and
+15 um edge straps, gives about 3 mV from north and south plus 1 mV along the
+edge straps at 46 mA, well inside 13.2 mV. The grid analysis replaces these
+figures (to be measured).
+
+Power analysis
+--------------
+
+The peak workload is alternating black and full-white frames with per-pixel
+noise, so every pixel changes in every frame. The top-level testbench's
+workload run plays it and writes the switching activity that the power and
+grid analyses use.
+
+The requirements (section 5, Supply) ask us to show with a signal-statistics
+switching model that the block draws the most in the signed-change and sum
+datapaths. We use the dual-bit-type model of *Models for Power Consumption and Power Grid Noise Due
+to Datapath Transition Activity* (Gao and Parhi), section 2, Average
+Transition Activity. It predicts the transition probability of each bit of a
+datapath word from the word's mean, standard deviation and lag-1 correlation.
+Bits below the first breakpoint switch as random bits, bits above the second
+switch together with the sign, and the sign bit's probability comes from
+section 2.3 of that paper. Section 3 of the paper gives the variance of the
+word-level activity, which we use to judge how far the current departs from
+its mean, and section 4 notes that two's complement sign bits nearly double
+the peak activity compared with sign and magnitude.
+
+The analysis runs in these steps:
+
+#. From the workload run, take the mean, standard deviation and lag-1
+   correlation of each datapath word per frame: the codes, the luminance,
+   the signed change D (13-bit two's complement), the beat and line counts,
+   the integrals and the window sums.
+#. Compute each bit's transition probability with the model and compare it
+   with the toggles that the simulation records for the same registers.
+#. Weight the activity by each group's switched capacitance from the power
+   analysis, and rank the groups.
+
+The activity model must treat the frame boundary apart from the rest of the
+frame. Within one frame of this workload D keeps one sign, and its upper bits
+flip only when the next frame reverses it, while noise keeps its low bits
+busy. The window sums and integrals switch in bursts on the last line of each
+cell row. Whether these datapaths draw the most is therefore a result of the
+comparison above, and is to be measured. The grid analysis uses the power
+from the workload's activity, scaled by 1.25.
+
+Size and utilization
+--------------------
+
+The first synthesis fixes SEGMENTS and the region sizes. This table is filled
+from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - measured
+   * - lane cells
+     - 16,000
+     - to be measured
+   * - top cells, own
+     - 12,000
+     - to be measured
+   * - total cells (four lanes and top)
+     - 76,000
+     - to be measured
+   * - SEGMENTS
+     - 64
+     - to be measured
+   * - lane utilization
+     - 53%
+     - to be measured
+   * - top logic column utilization
+     - 52%
+     - to be measured
+   * - ring channel utilization
+     - 38%
+     - to be measured
+
+Status
+------
+
+This revision rests on *Changwon-FAL implementation requirements*,
+*Changwon-FAL architecture* with its design review, and the interface
+specification, and on figures read from the kit: the slow-corner Liberty of
+the standard cells and of both SRAMs, the SRAM LEF sizes and the technology
+LEF's resistances and current limits.
+Nothing has been synthesized, placed, simulated or analysed for it yet, so
+every figure above is an estimate or marked to be measured.
