@@ -160,12 +160,17 @@ in error:
   line;
 * more or fewer than 60 x CELL_H lines when ``in_eof`` arrives;
 * ``in_sof`` while a frame is open. The open frame then ends in error in
-  that cycle, and the new frame starts with the same beat.
+  that cycle, and the new frame starts with the same beat;
+* a beat with both ``in_sof`` and ``in_eof``. It ends an open frame in
+  error and starts no frame.
 
 A frame in error is measured no further. Its record has the error flag set,
 and areas, position, sign and flash bit at zero. Its slot in the flash
-history gets a 0, and the stored transition is left as it was. Beats outside
-a frame are converted and sent east, and are not measured.
+history gets a 0, and the stored transition is left as it was. FLASH_COUNT
+and VIOLATION of an error record are counted from the history as usual, the
+new 0 included. Beats outside
+a frame are converted and sent east, and are not measured, and ``in_eof``
+outside a frame is ignored.
 
 Flash record
 ------------
@@ -316,7 +321,9 @@ when a frame's first beat reaches the measurement pipeline. If it is 1, the
 frame is measured, and ACTIVE rises then and stays 1 until that frame's
 record has been sent, or later if the next measured frame has started by
 then. Clearing ENABLE therefore lets the current frame finish with a record,
-and ACTIVE falls 15 cycles after its last beat.
+and ACTIVE falls 15 cycles after its last beat, in the cycle after
+``rec_valid``. Records can come in consecutive cycles only when frames are
+cut short by ``in_sof`` in consecutive beats.
 
 APB transfers
 -------------
@@ -431,7 +438,8 @@ The lane takes pixel pairs 2j and 2j+1 of the west bus
    * - ``cnt_err``
      - out
      - east
-     - the open frame is in error (level, cleared by the next frame start)
+     - the open frame is in error (level, cleared by a frame start whose
+       first beat is correct)
    * - ``cfg_cell_w[5:0]``, ``cfg_cell_h[5:0]``
      - in
      - east
@@ -460,4 +468,5 @@ cycle and ``cnt_eof`` arrives with the frame's last cell. ``cnt_err`` is
 valid with every ``cnt_valid`` and ``cnt_eof``. In a cycle with both
 ``cnt_eof`` and ``cnt_sof`` (a frame cut short by the next ``in_sof``),
 ``cnt_err`` belongs to the frame that ends. A lane sends cell totals only
-for cell rows 0 to 59 of an open frame that is not in error.
+for cell rows 0 to 59 of an open frame that is not in error. ``cnt_inc`` and
+``cnt_dec`` are undefined while ``cnt_valid`` is low.
