@@ -159,7 +159,8 @@ The fixes are now part of the interface specification.
      - The record was triggered by the last grid cell, so a long frame got a
        clean record before its error showed, and a short frame got none.
      - serious
-     - T6 is triggered by the frame's end token after the geometry checks.
+     - The flash stage is triggered by the frame's end token after the
+       geometry checks.
        A frame in error shifts a 0 into the history and leaves the stored
        transition as it was.
      - geometry

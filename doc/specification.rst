@@ -45,10 +45,12 @@ through their wrappers. The SRAMs' BIST inputs are tied off and A_DLY is tied
 to 1.
 
 The size parameter is ``SEGMENTS`` in ``fal_pkg``, the number of table
-entries in each lane (64 planned, 32 to 80 accepted). It is fixed after the
-first synthesis to bring the lane nearest 16,000 cells. The lane keeps the
-chosen value as its own default, because a hardened block takes no parameter
-override, and the INFO register reports it.
+entries in each lane (64 planned, 32 to 80 accepted). The first synthesis
+in the project flow fixes it to bring the lane nearest 16,000 cells, and
+``fal_pkg`` holds 64 until then. A quick synthesis gives the lane about 250
+cells a segment (see Size and utilization). The lane keeps the chosen value
+as its own default, because a hardened block takes no parameter override,
+and the INFO register reports it.
 
 Frame geometry
 --------------
@@ -104,13 +106,16 @@ Lane pipeline
      - registers the lane's two pixel pairs and the markers at the west edge
    * - L2
      - compares each of the four codes (two current, two previous) with the
-       SEGMENTS breakpoints and registers the segment index, duplicated to
-       split the select fan-out
+       SEGMENTS breakpoints and registers the index of the largest matching
+       entry, three copies for each converter. Checks the frame geometry
+       and registers the beat's cell position.
    * - L3
-     - reads breakpoint, base and slope of that segment (a SEGMENTS:1
-       multiplexer for each converter)
+     - reads breakpoint B, base and slope of that segment and registers the
+       base, the slope and the offset d = x - B, clamped at 0
    * - L4
-     - interpolates, clamps to 12 bits and registers the linear luminance
+     - multiplies slope and offset, adds the base, clamps to 12 bits and
+       registers the linear luminance. Registers the lane SRAM read of a
+       cell's first beat.
    * - L5
      - registers the two current luminances at the east edge (``lum_*``)
        and classifies each pixel's signed change
@@ -118,7 +123,9 @@ Lane pipeline
      - adds the beat's counts into the cell's line counts over CELL_W/8
        beats
    * - L7
-     - combines the line counts with the lane SRAM (see below)
+     - adds the line counts to the held SRAM word, or to 0 on the first
+       line of a cell row, and holds the cell total, which is also the
+       write buffer (see below)
    * - L8
      - registers the cell counts and frame tokens at the east edge
        (``cnt_*``)
@@ -127,20 +134,25 @@ The conversion and classification rules are in the interface specification,
 sections Pixel conversion and Classification. Two points matter for the
 implementation. The segment search picks the largest matching entry, so any
 table contents, including the all-zero table after reset, give a defined
-luminance. The classification comparisons are strict, so a pixel that did
-not change is never counted, even with DELTA_MIN at 0. With a non-strict
-compare a still, dark picture would count every pixel as both an increase
-and a decrease and report violations within four frames.
+luminance. When no breakpoint is at or below the code, entry 0 is used and
+the clamp at L3 makes the offset 0. The classification comparisons are
+strict, so a pixel that did not change is never counted, even with DELTA_MIN
+at 0. With a non-strict compare a still, dark picture would count every
+pixel as both an increase and a decrease and report violations within four
+frames.
 
 The L2 compare is the widest logic in the lane. Each code is compared with
 SEGMENTS breakpoints (256 comparators of 10 bits in a lane at 64 segments),
-and the index then selects 34-bit entries in four multiplexers. The index is
-therefore registered in several copies, each driving part of the
-multiplexer's selects.
+and a balanced tree picks the largest matching index. The index drives the
+selects of three SEGMENTS:1 multiplexers (breakpoint, base and slope), so it
+is registered three times per converter, once for each multiplexer.
 
-Each table entry has its own clock gate, opened only by a write to that
-entry. Table writes come from the top on ``cfg_tab_*`` and reach all four
-lanes in the same cycle.
+The lane registers all ``cfg_*`` inputs at its east edge before use,
+because the converters and the geometry check sit at the far end of the
+strip. A table write therefore reaches its entry 2 cycles after
+``cfg_tab_we``. Each table entry has its own clock gate, opened only by a
+write to that entry, and the top drives the same ``cfg_tab_*`` into all four
+lanes.
 
 Lane SRAM
 ~~~~~~~~~
@@ -161,53 +173,102 @@ Because the first line of a row overwrites its word, nothing left in the SRAM
 by power-up, scan, a core reset, a short frame or a stopped frame can reach a
 result. The SRAM therefore has no reset and needs no clearing.
 
-A cell needs at most one read and one write per line. The read is issued at
-the cell's first beat. Since a cell has at least two beats, two reads are at
-least two cycles apart, and the cycle after a read holds no other read.
-A write that meets a read waits in a one-entry write buffer and is issued in
-the next cycle. Writes are also at least two cycles apart, so the buffer is
-empty again before the next write arrives. A gap in ``in_valid`` can move a
+A cell needs at most one read and one write per line. The read is registered
+at L4 of the cell's first beat and reaches the macro at the next edge. The
+macro gives its data 5.13 ns after that edge at the slow corner, and a
+capture flop with nothing else on its input and no reset takes them one
+cycle later. In the cycle after that a held copy is loaded from the capture
+flop, because the macro's data output is undefined after a write, and a
+write can come between the read and the cell's last beat. Take a cell of two
+beats, the shortest, whose first beat enters L1 at edge s. The read leaves
+L4 at s+3, the macro is clocked at s+4, the capture flop takes the data at
+s+5 and the held copy at s+6. The last beat's L7 takes the held copy at s+7,
+so the schedule fits with no cycle to spare.
+
+The L7 register doubles as the one-entry write buffer. Its write goes to the
+macro in the next cycle, or one cycle later if a read goes out in that
+cycle, because reads have priority. Since a cell has at least two beats, two
+reads are at least two cycles apart, so a write waits at most one cycle. L7
+is also loaded at most once every two cycles, so the buffer is
+free again before the next total arrives. A gap in ``in_valid`` can move a
 read onto a write, but it only lengthens the spacing between two reads or
 between two writes, so the argument holds for any gap pattern. At
 CELL_W = 16 with no gaps, for example, reads fall on every second cycle, and
 a write whose natural cycle is a read cycle goes out one cycle later, between
-two reads. The 256x32 macro gives its data 5.13 ns after the clock at the
-slow corner, and the data are registered at the macro's pins.
+two reads.
+
+Geometry check
+~~~~~~~~~~~~~~
+
+The geometry check at L2 follows the beats of an open frame through lines,
+cells and cell rows, and puts the frame in error at the first beat that
+breaks the grid (see the interface specification, section Frame geometry).
+From that beat on, ``cnt_err`` is set and the lane sends no cell totals of
+the frame. A line that is too long is caught at the beat in its last
+position, which lacks ``in_eol``, and one that is too short at its early
+``in_eol``. A frame with too many lines is caught at the ``in_sol`` of line
+60 x CELL_H + 1, and one with too few at its ``in_eof``. A beat with both
+``in_sof`` and ``in_eof`` starts no frame and only ends an open frame, in
+error.
 
 Top pipeline
 ------------
 
+Edge t in the table is the edge at which T1 takes a cell or a frame's
+``cnt_eof``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 10 90
+   :widths: 8 8 84
 
    * - stage
+     - edge
      - work
    * - T1
+     - t
      - registers the four lanes' ``cnt_*`` outputs, which arrive in the same
-       cycle after about 900 um of wire
+       cycle after about 900 um of wire, and samples ENABLE
    * - T2
-     - adds the four lanes' counts, forms the row prefix S(r,c) and the
-       integral I(r,c) = I(r-1,c) + S(r,c) mod 2^21 for both signs, and
-       hands I(r,c) to the ring
-   * - T3, T4
-     - form W(r,c) = I(r,c) - I(r-30,c) - I(r,c-60) + I(r-30,c-60) for
-       r >= 29 and c >= 59, taking I of row -1 or column -1 as 0
-   * - T5
+     - t+1
+     - adds the four lanes' counts of the cell and registers its position
+       (r, c)
+   * - T3
+     - t+2
+     - forms the row prefix S(r,c), the integral I(r,c) and the window sum
+       W(r,c) mod 2^21 for both signs, and hands I(r,c) to the ring
+   * - T4
+     - t+3
      - compares W with the running maximum of its sign and, in the same
        cycle, updates the maximum and its position (c-59, r-29)
+   * - T5
+     - t+4
+     - at the frame's end token, applies the flash rule, shifts the history,
+       registers the record fields and clears the maxima
    * - T6
-     - at the frame's end token, applies the flash rule and updates the
-       history
+     - t+5
+     - counts the newest FRAME_RATE bits of the history in eight groups of
+       15
    * - T7
-     - registers the record (``rec_*``)
+     - t+6
+     - adds the groups and registers the record (``rec_*``)
 
 Cells reach the top in raster order, 120 per cell row, only on the last line
 of each cell row. They come at most once every two cycles (CELL_W = 16 with no
 gaps), and at CELL_H = 1 a new cell row can follow the last cell of the
 previous one after two cycles.
 
-T5 is a recursive loop, since each compare needs the maximum that the
+S(r,c) is the sum of the cell counts of row r from column 0 to c, and
+I(r,c) = I(r-1,c) + S(r,c). The window sum is
+
+    W(r,c) = I(r,c) - I(r-30,c) - I(r,c-60) + I(r-30,c-60)
+
+with I of row -1 or column -1 taken as 0. We form I and W in one stage. For
+each cell from row 1 on, the ring hands T3 the integral I(r-1,c) and the
+partial sum P = I(r-1,c) - I(r-30,c) - I(r,c-60) + I(r-30,c-60), so that
+I(r,c) = I(r-1,c) + S(r,c) and W(r,c) = P + S(r,c). Each is one three-input
+addition per sign. W is passed on only for r >= 29 and c >= 59.
+
+T4 is a recursive loop, since each compare needs the maximum that the
 previous compare produced, and cannot be pipelined. Within one sign a new
 value replaces the maximum only when it is strictly larger, so a tie keeps
 the earlier position in raster order. At 2160p the window at position X, Y
@@ -221,37 +282,71 @@ The window sum needs integrals from 30 rows back, so the ring keeps 31 row
 slots x 120 columns x 42 bits (two 21-bit integrals, increase and decrease)
 in eight 512x64 banks. Row r uses slot r mod 31. Column c lives in bank
 c mod 8 at address slot x 15 + c div 8, which runs from 0 to
-30 x 15 + 14 = 464.
+30 x 15 + 14 = 464. I(r,c) is written into bank c mod 8 over the slot of row
+r-31, which no later cell needs.
 
-For cell (r,c) the ring reads I(r-1,c) and I(r-30,c) from bank c mod 8, and
-I(r,c-60) and I(r-30,c-60) from bank (c-60) mod 8, which is (c+4) mod 8. It
-writes I(r,c) into bank c mod 8 over the slot of row r-31, which no later
-cell needs.
+A read scheduler fetches the operands of each cell (r,c) with r >= 1 ahead
+of the cell, in two phases in consecutive cycles. Each phase reads the
+column bank, c mod 8, and the left bank, (c-60) mod 8 = (c+4) mod 8,
+together. Row r-30 shares its slot with row r+1.
 
-Over any eight consecutive cells each bank sees five accesses (two reads for
-its own column, two for the column 60 places back and one write), and eight
-cells take at least 16 cycles. Reads are issued ahead, because the column
-order is known, and they have priority. A write waits in a buffer for its
-bank's next free cycle, which comes within the same cell. No read can meet
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - column bank
+     - left bank
+   * - A
+     - I(r-1,c) from slot (r-1) mod 31
+     - I(r,c-60) from slot r mod 31
+   * - B
+     - I(r-30,c) from slot (r+1) mod 31
+     - I(r-30,c-60) from slot (r+1) mod 31
+
+Row 0 is not fetched, because its cells take I(r-1,c) as 0 and have no
+window. The other operands are read only where a window needs them: the
+left one for r >= 29 and c >= 60, the upper one for r >= 30 and c >= 59, and
+the corner for r >= 30 and c >= 60. A skipped operand is loaded as 0. Each
+integral that is read was therefore written earlier in the same frame, so
+stale contents from an earlier frame, a reset or scan cannot reach a sum, and
+the ring needs no reset either.
+
+The scheduler issues at most one cell every two cycles, and cells that share
+a bank pair are 4 columns apart, so a bank sees at most 2 read cycles in any
+8. Over eight cells, which take at least 16 cycles, each bank sees five
+accesses (two read cycles for each of the two cells on its pair, and one
+write). I(r,c) enters the column bank's one-word write buffer at t+3 and is
+written in the first cycle without a read. It waits at most 2 cycles, and
+the next write to that bank comes at least 16 cycles later. No read can meet
 the write it depends on, since I(r,c) is read again only 60 cells later as
 I(r,c-60) or a whole row later as I(r-1,c).
 
-Reads of row -1 and column -1 are not issued, and the value 0 is used
-instead. Each integral that is read was therefore written earlier in the
-same frame, and the ring needs no reset either.
+A phase read is taken by the bank's port registers at edge k and reaches the
+macro at k+1. The macro gives its data 6.42 ns later at the slow corner,
+which leaves little of the period (see Clocks and timing). A capture flop at
+the macro's pin edge, with nothing on its input but the scan flop's own
+multiplexer, therefore takes the macro output at k+2, in each cycle. A
+holding register keeps the data of a read from k+3, because the macro's
+output is undefined after a write. A registered crossbar loads the phase A
+operands at k+4 and the phase B operands at k+5, and the cell's entry
+(I(r-1,c) and P) enters a 4-entry queue at k+6.
 
-The 512x64 macro gives its data 6.42 ns after the clock at the slow corner,
-which leaves little of the period (see Clocks and timing). Each bank's data
-is captured in the cycle after its read by a flop placed at the macro's pin
-edge, with no logic between the pin and the flop apart from the scan flop's
-own multiplexer. The data then move to a holding register, and a crossbar
-takes the holding registers to the four read roles of T2 to T4.
+The scheduler runs at most 4 cells ahead of the cells that T2 has taken. At
+each ``cnt_sof`` it starts 120 cells ahead, as if row 0 had been fetched, so
+fetching of row 1 begins when cell (0,116) is taken. Take cell n. Its phase A
+is issued while T2 holds cell n-4, and its entry enters the queue 7 cycles
+after cell n-4 reached T2. At the worst rate of one cell every two cycles,
+cell n reaches T2 8 cycles after cell n-4 and T3 reads the entry in the next
+cycle, which leaves one cycle of margin. Running only three cells ahead, the
+entry would come one cycle late, which is why the queue has four entries. Each
+``cnt_sof`` clears the scheduler, the read tracking and the queue, so a
+frame cut short leaves nothing in flight for the next one.
 
 Flash rule and record
 ~~~~~~~~~~~~~~~~~~~~~
 
 The rule and the record fields are specified in the interface specification,
-sections Flash rule and Flash record. T6 keeps a stored sign (none, increase
+sections Flash rule and Flash record. T5 keeps a stored sign (none, increase
 or decrease) and an open bit, and a 120-bit history of flash bits. The parts
 of the rule that are not obvious, and the failures they prevent, are these.
 
@@ -274,13 +369,15 @@ counting each as a flash would give 60.
 When the two largest areas are equal, SIGN is 0 and the position is that of
 the increase.
 
-T6 is triggered by the frame's end token, after the geometry checks, not by
+T5 is triggered by the frame's end token, after the geometry checks, not by
 the frame's last grid cell. A long frame would otherwise get a clean record
-before its error shows, and a short frame would get no record at all. A frame
-in error shifts a 0 into the history, so the history stays one bit per frame
-and the one-second window keeps its length, and it leaves the stored sign and
-the open bit as they were, so a broken frame neither starts nor completes a
-flash.
+before its error shows, and a short frame would get no record at all. The
+token reaches T5 one cycle after the frame's last window sum has reached the
+maxima at T4. A frame in error shifts a 0 into the history, so the history
+stays one bit per frame and the one-second window keeps its length, and it
+leaves the stored sign and the open bit as they were, so a broken frame
+neither starts nor completes a flash. T6 counts the history after the shift,
+so FLASH_COUNT includes the new bit.
 
 Latency and throughput
 ----------------------
@@ -319,9 +416,40 @@ Configuration and the APB crossing
 ----------------------------------
 
 The registers are in the interface specification, section Registers. All of
-them except the APB response logic live in the core clock domain. A transfer
-crosses by a four-phase request and acknowledge handshake through
-``fal_sync``, and takes about 2 clk and 4 pclk cycles.
+them live in the core clock domain, and the APB slave on ``pclk`` holds only
+the response logic. A transfer crosses by a four-phase request and
+acknowledge handshake through ``fal_sync``. The slave holds the address,
+data and direction of the transfer in registers while its request is high.
+The core copies them into ``clk`` registers when it sees the synchronized
+request, so that the address decode reads core flops only. This is a
+qualified crossing and costs one clk cycle. The core's half of the handshake
+has these states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - state
+     - work
+   * - WAIT_LOW
+     - the reset state, in which nothing is served until the request is
+       seen low
+   * - IDLE
+     - waits for the request and copies the held transfer when it is seen
+   * - DECODE
+     - decodes the copy, applies a write or selects the read data, and
+       registers the response and the error
+   * - SETTLE
+     - a write waits here before its acknowledge (see below)
+   * - DONE
+     - holds the acknowledge high until the request falls
+
+A request that falls in DECODE or SETTLE is dropped without an acknowledge,
+so a stale acknowledge cannot end a later transfer. In a zero-delay
+simulation (clk at 8.51 ns, pclk at 20 ns) the acknowledge rose 4 clk edges
+after the request for a read and 12 for a write, and ``pready`` rose 3 pclk
+edges after the acknowledge. The resulting transfer lengths are given in the
+interface specification, section APB transfers.
 
 ENABLE is sampled when a frame's first beat reaches the measurement pipeline
 (``cnt_sof`` at T1), and STATUS.ACTIVE is 1 while a measured frame is open or
@@ -336,20 +464,25 @@ ENABLE again. Several details of this sequence are there to close races.
   ACTIVE alone, a table write could pass the check in the same cycle as a
   new frame starts. While ENABLE is 0 no frame can start, so the check holds.
 * The core raises the acknowledge of a write 8 cycles after it applies the
-  write, which is the depth from a lane's west edge to T1. The ENABLE write
-  that follows therefore cannot admit a frame whose first beats were
-  converted or counted with the old table or geometry.
+  write. Take a table write applied at edge e, which reaches its entries at
+  e+2. A frame admitted by an ENABLE write applied at edge E has its first
+  beat in L1 at E-7 at the earliest, so the table must be in place by then,
+  which needs E >= e+9. The ENABLE write belongs to a later transfer and is
+  applied after the acknowledge, at e+9 or later. It therefore cannot admit
+  a frame whose first beats were converted or counted with the old table or
+  geometry.
 
 The crossing registers have no reset. On the pclk side the address, data and
 direction are loaded only when a transfer starts with the handshake idle.
-On the core side the read data and the error are loaded only when the core
-serves a request. The handshake synchronizers have no reset either. This
-keeps a reset of one domain from destroying what the other domain is still
-using. With reset on these registers, a ``presetn`` during a write would
-change the address or data under the core, and a core reset during a read
-would clear the data that the pclk side is about to return. A synchronizer
-reset on one side would also show the other side's handshake signal as low
-while it is still high. After its reset the core serves nothing until it has
+On the core side the copy is loaded only under the synchronized request, and
+the read data and the error only when the core serves a request. The
+handshake synchronizers have no reset either. This keeps a reset of one
+domain from destroying what the other domain is still using. With reset on
+these registers, a ``presetn`` during a write would change the address or
+data under the core, and a core reset during a read would clear the data
+that the pclk side is about to return. A synchronizer reset on one side
+would also show the other side's handshake signal as low while it is still
+high. After its reset the core serves nothing until it has
 seen the request low, so it does not execute a request that the pclk side has
 already ended with PSLVERR.
 
@@ -376,8 +509,8 @@ The two clocks are asynchronous. Setup is checked at the slow corner (1.08 V,
 125 C) and hold at both corners, with 250 ps of setup and 50 ps of hold
 uncertainty and 5% on-chip variation. The crossing paths are not cut. Each
 keeps a maximum delay of 8.5 ns, below one clk period, with hold waived,
-because the data must settle before the synchronized request is used two
-edges later.
+because the held data must settle before the synchronized request or
+acknowledge that qualifies it is used.
 
 The SRAM read is the tightest path in the design, and it decides where the
 capture flops are placed.
@@ -403,7 +536,8 @@ capture flops are placed.
 
 The clock-to-data figures are read from the macros' slow-corner Liberty at
 the smallest load. The 1.2 ns of the ring is why its capture flops sit at the
-pin edge with nothing else on their input.
+pin edge with nothing else on their input. The lane's capture flop is built
+the same way, although its margin is larger.
 
 Resets
 ------
@@ -412,20 +546,21 @@ Each domain has its own reset synchronizer, which asserts at once and
 releases on the second rising edge of its clock. A reset of one domain alone
 leaves the other running. What each reset does alone, and its minimum length,
 is given in the interface specification, section Resets. Two mechanisms carry
-it. The core's synchronized reset crosses to the pclk side as a status
-through ``fal_sync``, and while the pclk side sees it, APB transfers to core
-registers end with PSLVERR. While ``presetn`` is low, ``pready`` is held low,
-so neither port takes a transfer while the logic behind it is in reset.
+it. A ``core_ready`` flop, cleared by the core reset and set at the first
+clk edge after its release, crosses to the pclk side through ``fal_sync``.
+While the pclk side sees it low, APB transfers to core registers end with
+PSLVERR. While ``presetn`` is low, ``pready`` is held low, so neither port
+takes a transfer while the logic behind it is in reset.
 
 The core reset's minimum length, 80 ns, comes from the handshake. If the
 pclk side missed a core reset during a transfer, it would keep its request
 high waiting for an acknowledge, while the reset core waits for the request
 to fall, and both would wait forever. The pclk side sees the reset through a
 two-flop synchronizer, which catches a level for certain once it lasts
-longer than one pclk period plus the flop's setup and hold, about 21 ns. The
-status stays high for the pin's low time plus two clk edges. We specify four
-pclk periods, a margin of about four, and the register pipelines need nothing
-more, because they clear asynchronously.
+longer than one pclk period plus the flop's setup and hold, about 21 ns.
+``core_ready`` stays low for the pin's low time plus up to three clk edges.
+We specify four pclk periods, a margin of about four, and the register
+pipelines need nothing more, because they clear asynchronously.
 
 The APB reset needs no length for the handshake. The pclk side waits for the
 synchronized acknowledge to fall before it starts a transfer, so a reset of
@@ -433,6 +568,14 @@ any length leaves the handshake consistent. Its minimum of 40 ns, two pclk
 periods, makes sure that the reset spans at least one rising edge of ``pclk``
 whatever its phase, and is the length for which the pclk reset synchronizer
 is specified.
+
+The registers without reset are the SRAM capture flops, the pure datapath
+registers (pixel data, converter stages, line counts, cell totals, sums,
+operands, queue entries and the record fields ahead of T7), and the crossing
+registers and synchronizers described above. Each of them is loaded before
+its value is used. Everything else is reset: the conversion table, the
+configuration, all valid and control bits, and the lane's ``lum_*`` and
+``cnt_*`` outputs.
 
 The resets must be tested at these lengths, alone and together, from a
 random start state, in each cycle of a transfer between the clocks, and with
@@ -451,10 +594,46 @@ section Ports of fal_top. Chain lengths are to be measured after stitching.
 
 A chain never ends on a synchronizer's first stage. That stage must drive
 only the second stage over a short wire to keep its settling time, and a
-chain end would hang the route to ``scan_out`` on it. Clock gates take their
-scan enable (SCE) from ``scan_en``, so all flops shift. In ``test_mode``
-the reset synchronizers are bypassed, so the tester controls both resets
-directly.
+chain end would hang the route to ``scan_out`` on it. The synchronizers are
+``u_sync_reset_clk`` and ``u_sync_reset_pclk`` in the top,
+``u_regs.u_sync_request``, ``u_apb.u_sync_acknowledge`` and
+``u_apb.u_sync_core_ready``, and their first stages are the ``stage1``
+flops. Until the chains are stitched, the RTL ties ``scan_out`` to 0.
+
+Clock gates take their scan enable (SCE) from ``scan_en``, so all flops
+shift. In ``test_mode`` the reset synchronizers are bypassed, so the tester
+controls both resets directly. The synchronized reset is stage2 OR
+(``test_mode`` AND pin). An OR is used rather than a multiplexer because
+stage2 is already low whenever the pin is low, and the OR cannot glitch
+while ``test_mode`` changes.
+
+Assertions
+----------
+
+The RTL checks its schedules with these assertions, which are disabled while
+the core is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - property
+   * - ``fal_lane_cells``
+     - The write buffer does not overflow, and two lane SRAM reads are at
+       least two cycles apart.
+   * - ``fal_ring_bank``
+     - A write arrives only when the buffer is empty and the macro is not
+       taking the previous write. A write waits at most 2 cycles. A read
+       does not address a pending write.
+   * - ``fal_ring_queue``
+     - A cell finds its entry in the queue, and an entry goes into a full
+       queue only when another leaves in the same cycle.
+   * - ``fal_ring_fetch``
+     - The scheduler is not behind (each cell is taken after its fetch was
+       issued).
+   * - ``fal_max``
+     - A clear and an update do not come in the same cycle.
 
 Floorplan
 ---------
@@ -576,13 +755,17 @@ The sizes are derived as follows.
   and TopMetal1 bridges lie there, and both pass over the banks.
 * Bank pairs: the upper bank is R0 with its pins down, the lower is MX with
   its pins up, so both face the 60 um channel between them. The channel has
-  40 um of rows between the halos and holds the two banks' address, write
-  data, capture and holding registers (about 190 scan flops, 12,200
-  um\ :sup:`2`) and their hold buffers, 38% of its rows.
+  40 um of rows between the halos, about 32,200 um\ :sup:`2`. A bank has
+  150 flops (port registers 12, write buffer 52, capture 44, holding 42).
+  The holding registers feed the crossbar and are counted in the logic
+  column, so the channel holds 216 scan flops (about 13,900 um\ :sup:`2` at
+  64 um\ :sup:`2` a flop) and their hold buffers, 43% of its rows. With the
+  holding registers it would be 60%.
 * Top logic column: the top's own cells are about 12,000 x 21.9 = 262,500
-  um\ :sup:`2`. Less the four channels' registers (48,800 um\ :sup:`2`),
-  213,700 um\ :sup:`2` remain, which need 403,200 um\ :sup:`2` at 53%, or
-  216 um over the core height. We give the column 220 um, 52% over its rows.
+  um\ :sup:`2`. Less the four channels' registers (55,600 um\ :sup:`2`),
+  206,900 um\ :sup:`2` remain, which need 390,400 um\ :sup:`2` at 53%, or
+  209 um over the core height. We keep the plan's 220 um, 50% over its rows,
+  until the first synthesis recomputes the region sizes.
   Its rows run through the edge strips, because no tap bridge lies east of
   the ring column (see Power grid).
 * Width: 15 + 1,700 + 25 + 805 + 25 + 220 = 2,790 um.
@@ -668,7 +851,10 @@ ports. It leaves a lane 8.51 - 0.25 - 4.0 = 4.26 ns to its L1 registers at
 the west edge. The output budget doubles the estimate to cover the
 route's detour through a bank-pair channel and the skew between lane and top
 registers. It still leaves a lane about 7 ns, where its registered outputs
-need about 0.6 ns. The lane's sign-off configuration holds these figures.
+need about 0.6 ns. The ``cfg_*`` budget leaves 8.51 - 0.25 - 1.6 = 6.66 ns
+to the input registers at the lane's east edge, which take the
+configuration before any logic. The lane's sign-off configuration holds
+these figures.
 
 Power grid
 ----------
@@ -816,8 +1002,8 @@ from the workload's activity, scaled by 1.25.
 Size and utilization
 --------------------
 
-The first synthesis fixes SEGMENTS and the region sizes. This table is filled
-from it.
+The first synthesis in the project flow fixes SEGMENTS and the region sizes.
+This table is filled from it.
 
 .. list-table::
    :header-rows: 1
@@ -841,19 +1027,41 @@ from it.
      - 53%
      - to be measured
    * - top logic column utilization
-     - 52%
+     - 50%
      - to be measured
    * - ring channel utilization
-     - 38%
+     - 43%
      - to be measured
+
+As a first estimate we ran quick flat syntheses of the RTL at the slow
+corner, outside the project flow, with duplicate registers kept and without
+scan flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+   * - lane at SEGMENTS 32, 48, 64, 80
+     - 11,817, 15,656, 19,772, 23,752
+   * - measurement pipeline, eight SRAMs included
+     - 10,132 (2,448 flops)
+   * - registers, APB slave and reset synchronizers
+     - 1,014
+
+The lane grows by about 250 cells a segment, (23,752 - 11,817) / 48 = 249,
+so SEGMENTS 48 comes nearest to 16,000 cells. Four such lanes and the top's
+parts, with its east output registers, make about 74,000 cells.
 
 Status
 ------
 
 This revision rests on *Changwon-FAL implementation requirements*,
-*Changwon-FAL architecture* with its design review, and the interface
-specification, and on figures read from the kit: the slow-corner Liberty of
-the standard cells and of both SRAMs, the SRAM LEF sizes and the technology
-LEF's resistances and current limits.
-Nothing has been synthesized, placed, simulated or analysed for it yet, so
-every figure above is an estimate or marked to be measured.
+*Changwon-FAL architecture* with its design review, the interface
+specification and the RTL as now written, and on figures read from the kit:
+the slow-corner Liberty of the standard cells and of both SRAMs, the SRAM
+LEF sizes and the technology LEF's resistances and current limits. The runs
+behind it are the quick syntheses above and a zero-delay simulation of the
+register crossing (see Configuration and the APB crossing). Nothing has been
+synthesized in the project flow, placed or analysed yet, so all other
+figures are estimates or marked to be measured.
