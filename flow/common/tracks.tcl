@@ -1,0 +1,11 @@
+# Routing tracks
+
+# The cells' pins lie on a 0.48 um grid across and a 0.42 um grid along the
+# rows, and the stock tracks of the kit's flow miss them on Metal2 and Metal4.
+# Every lower layer therefore gets both pitches, from the die origin, which
+# the core margins keep in step with the rows.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0

@@ -1,0 +1,54 @@
+# fal_top layout settings, by stage
+
+set lane_master fal_lane
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set lane_index_pattern {u_lane(\d+)}
+set bank_index_pattern {bank\W*(\d+)}
+
+# floorplan, west to east and south to north, in um
+set die_margin 20.0
+set edge_strip 45.0
+set port_column 15.0
+set lane_channel 25.0
+set lane_halo 2.0
+set ring_channel 25.0
+set bank_channel 60.0
+set bank_pair_gap 10.0
+set bank_halo 10.0
+set bank_halo_west 5.0
+set target_utilization 0.53
+set site CoreSite
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set clock_pin_layer Metal4
+set scan_chains_per_lane 4
+
+# power grid
+set supply_net VDD
+set ground_net VSS
+set rail_width 0.44
+set metal5_width 2.0
+set bank_strap_pitch 20.0
+set topmetal1_width 6.0
+set topmetal1_pitch 100.0
+set narrow_spacing 2.0
+set topmetal2_width 10.0
+set topmetal2_spacing 5.0
+set topmetal2_straps_per_lane 3
+set edge_strap_width 15.0
+set edge_strap_spacing 5.0
+set tap_width 10.0
+set tap_offset_ground 40.0
+set bridge_width 10.0
+set bridge_spacing 3.0
+set topvia2_array {4 4}
+
+# placement
+set signal_layers Metal1-TopMetal1
+set place_density 0.60
+
+# scan: the top's own chains, after the sixteen lane chains
+set scan_chains {16 clk 17 clk 18 clk 19 pclk}
+set scan_not_last {*sync*.stage1*}

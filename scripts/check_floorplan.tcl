@@ -1,0 +1,234 @@
+# Floorplan and scan targets of a placed level and its flow settings
+
+source flow/common/open.tcl
+
+# targets
+set targets [dict create fal_lane {
+    settings     flow/lane/settings.tcl
+    utilization  {0.53 0.50 0.66}
+    halo         10.0
+    macros       {RM_IHPSG13_1P_256x32_c2_bm_bist {MX south east_third}}
+    pin_sides    {left {pix_*} right {lum_* cnt_* cfg_*} top {clk rst_n}
+                  bottom {test_mode scan_en scan_in* scan_out*}}
+    chains       {0 clk 1 clk 2 clk 3 clk}
+    not_last     {*u_sync*stage1*}
+    layers       {Metal1 TopMetal1}
+    supply_layer TopMetal1
+}]
+if {![dict exists $targets $level]} { error "check_floorplan: no targets for $level" }
+set target [dict get $targets $level]
+source [dict get $target settings]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set faults {}
+proc fault {text} { lappend ::faults $text }
+
+# flow settings
+lassign [dict get $target utilization] planned lowest highest
+if {abs($utilization - $planned) > 1e-6} { fault "settings: utilization $utilization, planned $planned" }
+if {abs($sram_halo - [dict get $target halo]) > 1e-6} { fault "settings: halo $sram_halo um, planned [dict get $target halo]" }
+if {[lrange $pin_sides 0 end] ne [lrange [dict get $target pin_sides] 0 end]} { fault "settings: pin sides differ from the plan" }
+if {$scan_chains ne [dict get $target chains]} { fault "settings: scan chains $scan_chains, planned [dict get $target chains]" }
+if {$signal_layers ne [join [dict get $target layers] -]} { fault "settings: signal layers $signal_layers" }
+
+# routing layers
+set lowest_layer [[[$block getTech] findRoutingLayer [$block getMinRoutingLayer]] getName]
+set highest_layer [[[$block getTech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
+if {[list $lowest_layer $highest_layer] ne [dict get $target layers]} {
+    fault "routing layers $lowest_layer to $highest_layer, planned [join [dict get $target layers] { to }]"
+}
+foreach supply {VDD VSS} {
+    set bterm [$block findBTerm $supply]
+    if {$bterm eq "NULL"} { fault "no $supply pin"; continue }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne [dict get $target supply_layer]} {
+                fault "$supply pin on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+
+# utilization
+# All standard cells over all rows, buffers of repair included, so the
+# ceiling leaves room for what placement adds to the 53% start.
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { lappend macros $inst; continue }
+    if {![$inst isPlaced]} { fault "[$inst getName] is not placed"; continue }
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+}
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * double([$box dy])}]
+}
+set used [expr {$row_area > 0 ? $cell_area / $row_area : 0}]
+puts [format "utilization %.3f of the rows (%.0f of %.0f um2)" $used \
+    [expr {$cell_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}]]
+if {$used < $lowest || $used > $highest} { fault [format "utilization %.3f outside %.2f to %.2f" $used $lowest $highest] }
+
+# macros and halos
+set halo [expr {round([dict get $target halo] * $dbu)}]
+set third [expr {[$core dx] / 3}]
+foreach inst $macros {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $target macros $master]} { fault "$name: $master is not in the plan"; continue }
+    lassign [dict get $target macros $master] orientation edge column
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $orientation} { fault "$name is [$inst getOrient], planned $orientation" }
+    if {$edge eq "south" && [$box yMin] != [$core yMin]} { fault "$name is not on the south edge of the core" }
+    if {$column eq "east_third" && [$box xMin] < [$core xMin] + 2 * $third} { fault "$name is not in the east third" }
+    set keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] < [lindex $keep_out 2] && [lindex $keep_out 0] < [$row_box xMax]
+            && [$row_box yMin] < [lindex $keep_out 3] && [lindex $keep_out 1] < [$row_box yMax]} {
+            fault "row [$row getName] lies within the halo of $name"
+        }
+    }
+}
+puts "macros: [llength $macros]"
+
+# pin sides
+proc side_of {box} {
+    set die $::die
+    if {[$box xMin] == [$die xMin]} { return left }
+    if {[$box xMax] == [$die xMax]} { return right }
+    if {[$box yMin] == [$die yMin]} { return bottom }
+    if {[$box yMax] == [$die yMax]} { return top }
+    return inside
+}
+set chain_total [expr {[llength [dict get $target chains]] / 2}]
+set pins 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set wanted ""
+    dict for {side patterns} [dict get $target pin_sides] {
+        foreach pattern $patterns { if {[string match $pattern $name]} { set wanted $side } }
+    }
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} { fault "$name has no pin"; continue }
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    set side [side_of $box]
+    incr pins
+    if {$wanted eq ""} { fault "$name has no planned side"; continue }
+    if {$side ne $wanted} { fault "$name is on the $side side, planned $wanted" }
+    if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> way chain]} {
+        set quarter [expr {[$die dx] / $chain_total}]
+        set middle [expr {([$box xMin] + [$box xMax]) / 2 - [$die xMin]}]
+        if {$middle / $quarter != $chain} { fault "$name lies outside the south edge's part for chain $chain" }
+    }
+}
+puts "pins: $pins"
+
+# scan chains
+# Each chain is traced from its scan_in port through scan data pins and the
+# buffers and inverters that repair put between them, to its scan_out port.
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set input [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]
+        if {[$inst findITerm $input] eq "NULL"} { return "" }
+        set net [[$inst findITerm $input] getNet]
+    }
+    return ""
+}
+proc scan_loads {net} {
+    set found {}
+    set nets [list $net]
+    for {set next 0} {$next < [llength $nets]} {incr next} {
+        foreach iterm [[lindex $nets $next] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found $inst
+            } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] { if {[$output isOutputSignal]} { lappend nets [$output getNet] } }
+            }
+        }
+    }
+    return [list $found $nets]
+}
+set stitched {}
+set lengths {}
+dict for {index clock} [dict get $target chains] {
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} { fault "chain $index has no scan_in"; continue }
+    set net [$scan_in getNet]
+    set length 0
+    set last ""
+    while 1 {
+        lassign [scan_loads $net] loads nets
+        if {[llength $loads] == 0} break
+        if {[llength $loads] > 1} { fault "chain $index forks after [llength $stitched] flops"; break }
+        set flop [lindex $loads 0]
+        if {[dict exists $stitched [$flop getName]]} { fault "chain $index meets [$flop getName] twice"; break }
+        dict set stitched [$flop getName] $index
+        set root [clock_root [[$flop findITerm CLK] getNet]]
+        if {$root ne $clock} { fault "chain $index holds [$flop getName] on clock '$root'" }
+        incr length
+        set last $flop
+        set net [[$flop findITerm Q] getNet]
+    }
+    set reaches_out 0
+    foreach reached $nets {
+        foreach bterm [$reached getBTerms] { if {[$bterm getName] eq "scan_out\[$index\]"} { set reaches_out 1 } }
+    }
+    if {!$reaches_out} { fault "chain $index does not end at scan_out\[$index\]" }
+    if {$last ne "" && [string match [dict get $target not_last] [$last getName]]} {
+        fault "chain $index ends on the synchronizer stage [$last getName]"
+    }
+    if {$length == 0} { fault "chain $index holds no flop" }
+    lappend lengths $length
+    puts "chain $index: $length flops on $clock"
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} continue
+    incr scan_flops
+    if {![dict exists $stitched [$inst getName]]} { fault "[$inst getName] is on no chain" }
+}
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    fault "chains are unbalanced: $lengths"
+}
+puts "scan flops: $scan_flops, [dict size $stitched] on chains"
+
+# scan_en tree
+# The enable reaches every scan flop through buffers that each drive at most
+# the library's fan-out of 8.
+set tree [list [[$block findBTerm scan_en] getNet]]
+set widest 0
+for {set next 0} {$next < [llength $tree]} {incr next} {
+    set loads 0
+    foreach iterm [[lindex $tree $next] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] { if {[$output isOutputSignal]} { lappend tree [$output getNet] } }
+        }
+    }
+    set widest [expr {max($widest, $loads)}]
+}
+if {$widest > 8} { fault "a net of the scan_en tree drives $widest pins" }
+puts "scan_en tree: [llength $tree] nets, at most $widest loads each"
+
+# verdict
+# Every miss is listed, and any miss fails the run.
+foreach text [lrange $faults 0 49] { puts "FAULT $text" }
+if {[llength $faults] > 50} { puts "FAULT and [expr {[llength $faults] - 50}] more" }
+if {[llength $faults]} { error "check_floorplan: [llength $faults] faults" }
+puts "check_floorplan: $level holds to its targets"

@@ -1,0 +1,56 @@
+include = "signoff/fal_lane.limits.toml"
+design = "designs/fal_lane.json"
+
+[files]
+synth = "build/fal_lane/1_synth.v"
+def = "build/fal_lane/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fal_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fal_lane_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# port budgets, the lane's shares of the top's (specification, port budgets)
+[[timing.port]]
+name = ["pix_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["lum_*", "cnt_*"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["cfg_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
