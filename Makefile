@@ -31,7 +31,7 @@ ci: ci-flow
 # floorplan check, the placed netlist proved against the RTL, each guard
 # shown to fail on a bad input, and the top's netlist on the lane's views
 ci-flow: lane-place lane-check-floorplan lane-check-floorplan-fails lane-equivalence lane-guards \
-         lane-views top-synth top-equivalence
+         lane-views top-synth top-equivalence top-place
 
 lane: lane-views
 
@@ -127,9 +127,9 @@ $(TOP)/3_place.odb: $(TOP)/2_2_grid.odb flow/top/place.tcl $(TOP_STAGE) \
 # pictures of the placed levels
 pictures: $(LANE)/3_place.png $(TOP)/3_place.png
 $(LANE)/3_place.png: $(LANE)/3_place.odb flow/common/picture.tcl
-	$(call picture,fal_lane,$(LANE)/3_place.def,$@,$(LANE_SRAM),,8)
+	$(call picture,fal_lane,$(LANE)/3_place.def,$@,$(LANE_SRAM),,3)
 $(TOP)/3_place.png: $(TOP)/3_place.odb flow/common/picture.tcl
-	$(call picture,fal_top,$(TOP)/3_place.def,$@,$(TOP_SRAM),fal_lane,2.5)
+	$(call picture,fal_top,$(TOP)/3_place.def,$@,$(TOP_SRAM),fal_lane,4)
 
 clean-lane:
 	rm -rf $(LANE)
