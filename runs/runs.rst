@@ -1,0 +1,62 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and 250 ps setup uncertainty. Placement
+figures use estimated wires and ideal clocks, so hold is only indicative
+before the clock tree. Areas are standard-cell area after the stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 14 14 8 8 9 9 6 14
+
+   * - run
+     - commit
+     - level and stage reached
+     - result
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - 001
+     - 0e50fdf
+     - lane, synthesis
+     - SEGMENTS 49 chosen (`001 first synthesis <001-first-synthesis.rst>`_)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 250,314
+   * - 002
+     - 731b59c
+     - top, floorplan
+     - failed: ring column taller than the lane stack (`002 <002-top-floorplan.rst>`_)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 003
+     - 231f2ca
+     - lane, placement
+     - placed at 8.51 ns (`003 placement <003-placement.rst>`_)
+     - +0.942
+     - 0
+     - -0.436
+     - not run
+     - not run
+     - 295,484
+   * - 004
+     - 231f2ca
+     - top, placement
+     - placed at 8.51 ns (`003 placement <003-placement.rst>`_)
+     - +0.806
+     - 0
+     - -0.568
+     - not run
+     - not run
+     - 352,326
