@@ -334,8 +334,8 @@ pclk side holds address, data and direction in registers without reset,
 loaded only when a transfer starts and the handshake is idle, and the core
 holds read data and error in registers without reset, loaded only when it
 serves a request. ``pready`` stays low until the acknowledge returns, and
-then rises for one cycle. At 50 MHz a read takes 5 to 6 pclk cycles from
-its setup phase and a write 8 to 9. The core raises the acknowledge of a write 8 cycles after it
+then rises for one cycle. At 50 MHz a read takes 6 to 7 pclk cycles and a
+write 9 to 11, the setup phase included. The core raises the acknowledge of a write 8 cycles after it
 applies it, so that a table or geometry write has reached the lanes before
 the next transfer can be served.
 

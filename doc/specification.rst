@@ -46,9 +46,8 @@ to 1.
 
 The size parameter is ``SEGMENTS`` in ``fal_pkg``, the number of table
 entries in each lane (64 planned, 32 to 80 accepted). The first synthesis
-in the project flow fixes it to bring the lane nearest 16,000 cells, and
-``fal_pkg`` holds 64 until then. A quick synthesis gives the lane about 250
-cells a segment (see Size and utilization). The lane keeps the chosen value
+in the project flow set it to 49, which brings the lane nearest 16,000 cells
+(see Size and utilization). The lane keeps the chosen value
 as its own default, because a hardened block takes no parameter override,
 and the INFO register reports it.
 
@@ -142,7 +141,7 @@ pixel as both an increase and a decrease and report violations within four
 frames.
 
 The L2 compare is the widest logic in the lane. Each code is compared with
-SEGMENTS breakpoints (256 comparators of 10 bits in a lane at 64 segments),
+SEGMENTS breakpoints (196 comparators of 10 bits in a lane at 49 segments),
 and a balanced tree picks the largest matching index. The index drives the
 selects of three SEGMENTS:1 multiplexers (breakpoint, base and slope), so it
 is registered three times per converter, once for each multiplexer.
@@ -562,12 +561,17 @@ longer than one pclk period plus the flop's setup and hold, about 21 ns.
 We specify four pclk periods, a margin of about four, and the register
 pipelines need nothing more, because they clear asynchronously.
 
-The APB reset needs no length for the handshake. The pclk side waits for the
-synchronized acknowledge to fall before it starts a transfer, so a reset of
-any length leaves the handshake consistent. Its minimum of 40 ns, two pclk
-periods, makes sure that the reset spans at least one rising edge of ``pclk``
-whatever its phase, and is the length for which the pclk reset synchronizer
-is specified.
+The APB reset's minimum comes from a stale acknowledge. When ``presetn``
+drops the request of a transfer in flight, the core's request synchronizer
+can still show the old request for up to three clk edges, so the core may
+raise an acknowledge for a request that has already fallen. That
+acknowledge can last until about 34 ns after ``presetn`` falls. If the pclk
+side were already out of reset and had started the next transfer, it would
+take the stale acknowledge as the end of the new one (a read of GEOM then
+returns INFO's value). A reset of at least about 14 ns, plus the two-edge
+release, keeps the pclk side in reset until the stale acknowledge has
+passed through its synchronizer. We specify 40 ns, two pclk periods, which
+also spans a rising edge of ``pclk`` whatever its phase.
 
 The registers without reset are the SRAM capture flops, the pure datapath
 registers (pixel data, converter stages, line counts, cell totals, sums,
@@ -835,26 +839,29 @@ ohm/um and 0.2 fF/um, and include the 5% derate.
        0.26 ns, wire 0.06 ns, setup of T1 or the east output register at
        0.3 ns slew 0.25 ns
      - 0.6 ns
-     - 1.2 ns
-   * - ``cfg_*`` input
+     - 5.0 ns
+   * - ``cfg_*`` and ``rst_n`` input
      - register in the logic column 0.45 ns, buffer and crossing 0.32 ns,
        channel buffer and trunk to four lanes 0.37 ns
      - 1.2 ns
-     - 1.6 ns
+     - 5.0 ns
    * - all ports in shift
-     - the top's 25% of 40 ns plus up to 1 ns from the south pins to lane 0
-     - 11 ns
-     - 12 ns (30%)
+     - the top's 25% of 40 ns
+     - 
+     - 25% of 40 ns
 
 The input budget follows the marker path, the slowest of the ``pix_*``
 ports. It leaves a lane 8.51 - 0.25 - 4.0 = 4.26 ns to its L1 registers at
-the west edge. The output budget doubles the estimate to cover the
-route's detour through a bank-pair channel and the skew between lane and top
-registers. It still leaves a lane about 7 ns, where its registered outputs
-need about 0.6 ns. The ``cfg_*`` budget leaves 8.51 - 0.25 - 1.6 = 6.66 ns
-to the input registers at the lane's east edge, which take the
-configuration before any logic. The lane's sign-off configuration holds
-these figures.
+the west edge. The lane registers its outputs at its east edge and its
+configuration inputs right behind its east pins, so inside the lane these
+paths need about 0.6 ns. We therefore give the top most of the period for the
+1 mm routes across the ring column: 5.0 ns, eight times the estimate, which
+covers a detour through a bank-pair channel and the skew between lane and
+top registers, and still leaves a lane 8.51 - 0.25 - 5.0 = 3.26 ns. The
+lane's reset comes from the top's reset synchronizer like a configuration
+bit and is timed the same way. The lane's constraints and sign-off
+configuration hold these figures, and the top's flat timing checks that the
+shares add up.
 
 Power grid
 ----------
@@ -1002,8 +1009,11 @@ from the workload's activity, scaled by 1.25.
 Size and utilization
 --------------------
 
-The first synthesis in the project flow fixes SEGMENTS and the region sizes.
-This table is filled from it.
+The first synthesis in the project flow (run 001) fixed SEGMENTS at 49, the
+value that brings the lane nearest 16,000 cells. The lane grows by about 250
+cells a segment, so 48 gives 15,706 and 50 gives 16,473. Utilization is
+measured by the project's utilization script over each level's placement
+regions, with flops counted at their scan size (run 003).
 
 .. list-table::
    :header-rows: 1
@@ -1013,45 +1023,30 @@ This table is filled from it.
      - measured
    * - lane cells
      - 16,000
-     - to be measured
+     - 16,014 (14,870 without buffers and ties)
    * - top cells, own
      - 12,000
-     - to be measured
+     - 11,464 (10,742 without buffers and ties)
    * - total cells (four lanes and top)
      - 76,000
-     - to be measured
+     - 75,520
    * - SEGMENTS
      - 64
-     - to be measured
-   * - lane utilization
+     - 49
+   * - lane starting utilization
      - 53%
-     - to be measured
-   * - top logic column utilization
-     - 50%
-     - to be measured
-   * - ring channel utilization
-     - 43%
-     - to be measured
+     - 53.2%
+   * - top starting utilization (logic column and ring channels)
+     - 53%
+     - 53.0%
 
-As a first estimate we ran quick flat syntheses of the RTL at the slow
-corner, outside the project flow, with duplicate registers kept and without
-scan flops.
-
-.. list-table::
-   :header-rows: 1
-
-   * - part
-     - cells
-   * - lane at SEGMENTS 32, 48, 64, 80
-     - 11,817, 15,656, 19,772, 23,752
-   * - measurement pipeline, eight SRAMs included
-     - 10,132 (2,448 flops)
-   * - registers, APB slave and reset synchronizers
-     - 1,014
-
-The lane grows by about 250 cells a segment, (23,752 - 11,817) / 48 = 249,
-so SEGMENTS 48 comes nearest to 16,000 cells. Four such lanes and the top's
-parts, with its east output registers, make about 74,000 cells.
+The lane's cells take 284,224 um2 with scan flops, well below the plan's
+350,000 um2, so the lane strip is 1,392 x 434.7 um rather than 1,700 x
+425 um. Its height is set so that four lanes and three 26.46 um channels
+span the ring column (1,816.74 um), which the SRAMs fix. The top's die is
+then 2,473.92 x 1,954.26 um, 1.27:1. The requirements ask for about 3:2. A
+wider die with lanes at 53% would leave empty rows beside the lane stack, so
+the aspect ratio stays an open target.
 
 Status
 ------
@@ -1061,7 +1056,7 @@ This revision rests on *Changwon-FAL implementation requirements*,
 specification and the RTL as now written, and on figures read from the kit:
 the slow-corner Liberty of the standard cells and of both SRAMs, the SRAM
 LEF sizes and the technology LEF's resistances and current limits. The runs
-behind it are the quick syntheses above and a zero-delay simulation of the
-register crossing (see Configuration and the APB crossing). Nothing has been
-synthesized in the project flow, placed or analysed yet, so all other
-figures are estimates or marked to be measured.
+behind it are listed in the project's run table: the first
+synthesis of both levels and their placement at 8.51 ns. Clock trees,
+routing and the grid and power analyses have not been run, so their figures
+here are estimates.
