@@ -73,3 +73,100 @@ define picture
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) flow/common/picture.tcl \
 	    > build/$(1)/logs/picture.log 2>&1 || { tail -20 build/$(1)/logs/picture.log; exit 1; }
 endef
+
+# ---------------------------------------------------------------------------
+# Gate-level simulation: scan shift and four-state reset checks
+# (scripts/scan_shift.py, scripts/four_state.py). Each script writes the
+# bench's file list, the simulator runs from X with the kit's cell models and
+# no specify blocks, and the script then judges the bench's lines and the
+# exit code: a time-out (124) or a crash fails.
+
+SIM_TIMEOUT ?= 600
+SCAN_LANE_REPORT ?= build/fal_lane/reports/scan_chains.txt
+SCAN_TOP_REPORT ?= build/fal_top/reports/scan_chains.txt
+
+# $(1) work folder, $(2) bench
+simulate_gates = (cd $(1) && { timeout $(SIM_TIMEOUT) poppy sim -f files.f --top $(2) -nospecify -DFUNCTIONAL \
+    --seed 1 --threads $(THREADS) > sim.log 2>&1; echo $$? > sim.rc; })
+
+# scan shift through every chain of a level
+# $(1) lane or top, $(2) lane netlist, $(3) top netlist (top only), $(4) work folder
+scan_shift_command = python3 scripts/scan_shift.py prepare --level $(1) --lane $(2) $(if $(3),--top $(3)) \
+    --lane-report $(SCAN_LANE_REPORT) --top-report $(SCAN_TOP_REPORT) --work $(4) && \
+    $(call simulate_gates,$(4),scan_shift_tb) && python3 scripts/scan_shift.py judge --work $(4)
+
+define scan_shift
+	$(scan_shift_command)
+endef
+
+define scan_shift_fails
+	@mkdir -p $(4)
+	if { $(scan_shift_command); } > $(4)/judge.log 2>&1; then cat $(4)/judge.log; \
+	    echo "scan shift passed on $(2), where it must fail"; exit 1; fi
+	@grep -E "FAIL|FAULT" $(4)/judge.log
+	@echo "scan shift fails on $(2), as it must"
+endef
+
+# four-state reset check of the top with the lanes linked in
+# $(1) lane netlist, $(2) top netlist, $(3) work folder
+four_state_command = python3 scripts/four_state.py prepare --lane $(1) --top $(2) --work $(3) && \
+    $(call simulate_gates,$(3),four_state_tb) && python3 scripts/four_state.py judge --work $(3)
+
+define four_state
+	$(four_state_command)
+endef
+
+define four_state_fails
+	@mkdir -p $(3)
+	if { $(four_state_command); } > $(3)/judge.log 2>&1; then cat $(3)/judge.log; \
+	    echo "four-state check passed on $(2), where it must fail"; exit 1; fi
+	@grep -E "FAIL|FAULT" $(3)/judge.log
+	@echo "four-state check fails on $(2), as it must"
+endef
+
+# estimated parasitics of a placed level, as SPEF for flat timing
+# $(1) level, $(2) database, $(3) constraints of the mode, $(4) SPEF,
+# $(5) SRAM masters, $(6) hardened levels, $(7) log, $(8) result folder
+# (build/LEVEL if empty). Nets that are constant in the mode are left out, so
+# each mode has its own file.
+define level_parasitics
+	export SPEF_OUT=$(4) && $(call layout_command,$(1),scripts/flat_timing.tcl,$(2),$(3),$(7),$(5),$(6),,$(8)) \
+	    || { grep -E "ERROR|Error" $(or $(8),build/$(1))/logs/$(7).log | tail -30; exit 1; }
+endef
+
+# flat timing of the top with its lanes linked in, one corner and mode a run
+# $(1) corner, $(2) mode, $(3) constraints, $(4) top netlist, $(5) lane
+# netlist, $(6) top SPEF, $(7) lane SPEF (both empty for none), $(8) SRAM
+# masters of both levels, $(9) result folder. FLAT_SETUP_WNS_FLOOR is the
+# least setup WNS that passes. A run that takes longer than FLAT_TIMEOUT fails.
+FLAT_SETUP_WNS_FLOOR ?= -0.43
+FLAT_TIMEOUT ?= 600
+flat_timing_command = mkdir -p $(9)/logs $(9)/reports && \
+    RESULTS=$(9) CORNER=$(1) MODE=$(2) SDC=$(3) TOP_NETLIST=$(4) LANE_NETLIST=$(5) TOP_SPEF=$(6) LANE_SPEF=$(7) \
+    MACROS="$(8)" SETUP_WNS_FLOOR=$(FLAT_SETUP_WNS_FLOOR) \
+    timeout $(FLAT_TIMEOUT) laypnr -threads $(THREADS) -exit scripts/flat_timing.tcl > $(9)/logs/flat_timing.$(1).$(2).log 2>&1
+
+define flat_timing
+	$(flat_timing_command) || { grep -hE "FAULT|ERROR|Error" $(9)/logs/flat_timing.$(1).$(2).log | tail -20; exit 1; }
+	@grep -hE "^(setup|hold)_(wns|tns)_ns|^result" $(9)/reports/flat_timing.$(1).$(2).txt | paste -sd ' '
+endef
+
+# a flat run that must fail, to show that its checks bite
+# $(10) the fault in its inputs, for the message
+define flat_timing_fails
+	if $(flat_timing_command); then echo "flat timing passed on $(10), where it must fail"; exit 1; fi
+	@grep -hE "FAULT|ERROR|Error" $(9)/logs/flat_timing.$(1).$(2).log | tail -3
+	@echo "flat timing fails on $(10), as it must"
+endef
+
+# ---------------------------------------------------------------------------
+# Workload activity for power and the grid: the bench's workload run on the
+# RTL, with a VCD of the whole design
+# $(1) VCD, $(2) file list
+define workload_vcd
+	@mkdir -p $(dir $(1))
+	poppy sim -f $(2) -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v --top fal_tb --seed 1 \
+	    --threads $(THREADS) -nospecify -DFUNCTIONAL -vcd $(1) +test=workload +period_ns=8.51 \
+	    > $(dir $(1))/workload.log 2>&1 || { tail -20 $(dir $(1))/workload.log; exit 1; }
+	@grep -q "^BENCH PASS" $(dir $(1))/workload.log || { echo "workload run did not pass"; exit 1; }
+endef
