@@ -133,3 +133,134 @@ $(TOP)/3_place.png: $(TOP)/3_place.odb flow/common/picture.tcl
 
 clean-lane:
 	rm -rf $(LANE)
+
+# ---------------------------------------------------------------------------
+# Gate-level checks of the project's own: a pattern flushed through every
+# scan chain of the lane and of the whole design, and no unknown output
+# after both resets. Placed netlists by default; for the routed ones give
+# LANE_NETLIST and TOP_NETLIST. Each check is also shown to fail once, on a
+# copy of the netlist made here from a case in tests/cases.
+LANE_NETLIST ?= $(LANE)/3_place.v
+TOP_NETLIST ?= $(TOP)/3_place.v
+GATE_CHECKS ?= build/gate_checks
+
+.PHONY: gate-checks scan-shift-lane scan-shift-top scan-shift-fails four-state four-state-fails
+
+gate-checks: scan-shift-lane scan-shift-top scan-shift-fails four-state four-state-fails
+
+scan-shift-lane: $(LANE_NETLIST)
+	$(call scan_shift,lane,$(LANE_NETLIST),,$(GATE_CHECKS)/scan_shift_lane)
+
+scan-shift-top: $(LANE_NETLIST) $(TOP_NETLIST)
+	$(call scan_shift,top,$(LANE_NETLIST),$(TOP_NETLIST),$(GATE_CHECKS)/scan_shift_top)
+
+# two scan connections of lane chain 1 swapped
+scan-shift-fails: $(LANE_NETLIST) tests/cases/scan_swap.txt
+	python3 scripts/scan_shift.py swap $(LANE_NETLIST) tests/cases/scan_swap.txt $(GATE_CHECKS)/bad/fal_lane_swapped.v
+	$(call scan_shift_fails,lane,$(GATE_CHECKS)/bad/fal_lane_swapped.v,,$(GATE_CHECKS)/scan_shift_swapped)
+
+four-state: $(LANE_NETLIST) $(TOP_NETLIST)
+	$(call four_state,$(LANE_NETLIST),$(TOP_NETLIST),$(GATE_CHECKS)/four_state)
+
+# one register of the top left without its reset
+four-state-fails: $(LANE_NETLIST) $(TOP_NETLIST) tests/cases/four_state_unreset.txt
+	python3 scripts/four_state.py unreset $(TOP_NETLIST) tests/cases/four_state_unreset.txt $(GATE_CHECKS)/bad/fal_top_unreset.v
+	$(call four_state_fails,$(LANE_NETLIST),$(GATE_CHECKS)/bad/fal_top_unreset.v,$(GATE_CHECKS)/four_state_unreset)
+
+# ---------------------------------------------------------------------------
+# Flat timing: the top with every lane linked in from the lane's own netlist,
+# timed flat on each level's estimated parasitics, one corner and mode a run
+# (scripts/flat_timing.tcl). Summaries: $(TOP)/reports/flat_timing.CORNER.MODE.txt
+FLAT_RUNS := slow.func slow.shift fast.func fast.shift
+FLAT_SRAM := $(LANE_SRAM) $(TOP_SRAM)
+FLAT_SPEF := $(LANE)/3_place.func.spef $(LANE)/3_place.shift.spef $(TOP)/3_place.func.spef $(TOP)/3_place.shift.spef
+FLAT_IN := $(TOP)/3_place.v $(LANE)/3_place.v $(FLAT_SPEF) $(TOP_SDC) constraints/fal_top_shift.sdc \
+           scripts/flat_timing.tcl flow/lane/settings.tcl
+
+.PHONY: flat-timing flat-timing-guards $(addprefix flat-timing-,$(FLAT_RUNS))
+
+# estimated parasitics of each placed level, one file a mode
+$(LANE)/3_place.%.spef: $(LANE)/3_place.odb scripts/flat_timing.tcl constraints/fal_lane_%.sdc $(COMMON)
+	$(call level_parasitics,fal_lane,$<,constraints/fal_lane_$*.sdc,$@,$(LANE_SRAM),,parasitics_$*,$(LANE))
+$(TOP)/3_place.%.spef: $(TOP)/3_place.odb scripts/flat_timing.tcl constraints/fal_top_%.sdc $(COMMON) \
+                       $(LANE)/fal_lane.lef $(LANE)/fal_lane_slow.lib
+	$(call level_parasitics,fal_top,$<,constraints/fal_top_$*.sdc,$@,$(TOP_SRAM),fal_lane,parasitics_$*,$(TOP))
+
+# flat-timing-CORNER.MODE
+flat_corner = $(basename $*)
+flat_mode = $(subst .,,$(suffix $*))
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(FLAT_IN)
+	$(call flat_timing,$(flat_corner),$(flat_mode),constraints/fal_top_$(flat_mode).sdc,$(TOP)/3_place.v,$(LANE)/3_place.v,$(TOP)/3_place.$(flat_mode).spef,$(LANE)/3_place.$(flat_mode).spef,$(FLAT_SRAM),$(TOP))
+
+# Each check of the flat run, shown to fail once on a bad input made here
+# from the placed results: a missing SPEF, a lane netlist whose ports differ
+# from the top's instances, a lane netlist under another module name, a lane
+# SPEF short of one net, and a clock at half its period.
+FLAT_GUARDS := $(TOP)/flat_guards
+flat-timing-guards: $(FLAT_IN)
+	@mkdir -p $(FLAT_GUARDS)
+	$(call flat_timing_fails,slow,func,$(TOP_SDC),$(TOP)/3_place.v,$(LANE)/3_place.v,$(FLAT_GUARDS)/missing.spef,$(LANE)/3_place.func.spef,$(FLAT_SRAM),$(FLAT_GUARDS)/missing_spef,a missing SPEF)
+	sed '1s/(\([a-z_]*\),/(\1_renamed,/; 0,/^ *input \([a-z_]*\);/s//  input \1_renamed;/' $(LANE)/3_place.v > $(FLAT_GUARDS)/port_renamed.v
+	$(call flat_timing_fails,slow,func,$(TOP_SDC),$(TOP)/3_place.v,$(FLAT_GUARDS)/port_renamed.v,$(TOP)/3_place.func.spef,$(LANE)/3_place.func.spef,$(FLAT_SRAM),$(FLAT_GUARDS)/port_renamed,a lane port renamed)
+	sed 's/^module fal_lane /module fal_lane_renamed /' $(LANE)/3_place.v > $(FLAT_GUARDS)/module_renamed.v
+	$(call flat_timing_fails,slow,func,$(TOP_SDC),$(TOP)/3_place.v,$(FLAT_GUARDS)/module_renamed.v,$(TOP)/3_place.func.spef,$(LANE)/3_place.func.spef,$(FLAT_SRAM),$(FLAT_GUARDS)/module_renamed,a lane left unlinked)
+	awk '/^\*D_NET/ && !cut { skip = 1 } skip && /^\*END/ { skip = 0; cut = 1; next } !skip' \
+	    $(LANE)/3_place.func.spef > $(FLAT_GUARDS)/net_cut.spef
+	$(call flat_timing_fails,slow,func,$(TOP_SDC),$(TOP)/3_place.v,$(LANE)/3_place.v,$(TOP)/3_place.func.spef,$(FLAT_GUARDS)/net_cut.spef,$(FLAT_SRAM),$(FLAT_GUARDS)/net_cut,a lane SPEF short of one net)
+	sed 's/-period 8.51/-period 4.0/' $(TOP_SDC) > $(FLAT_GUARDS)/fast_clock.sdc
+	$(call flat_timing_fails,slow,func,$(FLAT_GUARDS)/fast_clock.sdc,$(TOP)/3_place.v,$(LANE)/3_place.v,$(TOP)/3_place.func.spef,$(LANE)/3_place.func.spef,$(FLAT_SRAM),$(FLAT_GUARDS)/fast_clock,a clock at half its period)
+
+# ---------------------------------------------------------------------------
+# Grid and power analysis at the workload's activity (scripts/grid_analysis.*,
+# scripts/power_model.py); results in doc/power.rst
+WORKLOAD := build/fal_top/workload
+GRID_LANE := build/fal_lane/grid
+GRID_TOP := build/fal_top/grid
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+.PHONY: grid-analysis grid-analysis-fails power-model power-model-fails
+
+$(WORKLOAD)/files.f: designs/fal_top.json
+	@mkdir -p $(dir $@)
+	printf '%s\n' $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	    $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	    $(TOP_RTL) $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fal_top.json"))["bench"]["files"]))') > $@
+
+$(WORKLOAD)/workload.vcd: $(WORKLOAD)/files.f $(TOP_RTL) model/fal_model.sv tb/fal_tb.sv
+	$(call workload_vcd,$@,$(WORKLOAD)/files.f)
+$(WORKLOAD)/window.json: $(WORKLOAD)/workload.vcd scripts/power_model.py
+	python3 scripts/power_model.py activity $< --out $(WORKLOAD)
+
+$(GRID_LANE)/u_lane%/grid.rpt: export ACTIVITY = $(WORKLOAD)/fal_lane$*.vcd
+$(GRID_LANE)/u_lane%/grid.rpt: export ACTIVITY_WINDOW = $(WORKLOAD)/window.json
+$(GRID_LANE)/u_lane%/grid.rpt: $(WORKLOAD)/window.json $(LANE)/3_place.odb scripts/grid_analysis.tcl scripts/grid_analysis.py
+	$(call layout_stage,fal_lane,scripts/grid_analysis.tcl,$(LANE)/3_place.odb,$(LANE_SDC),grid,$(LANE_SRAM),,typ,$(GRID_LANE)/u_lane$*)
+	python3 scripts/grid_analysis.py check $(GRID_LANE)/u_lane$* --level fal_lane --lef $(TECH_LEF) \
+	    --limits signoff/fal_lane.limits.toml --report $@
+$(GRID_TOP)/lane_power.txt: $(foreach k,0 1 2 3,$(GRID_LANE)/u_lane$(k)/grid.rpt)
+	python3 scripts/grid_analysis.py block-power $(foreach k,0 1 2 3,u_lane$(k)=$(GRID_LANE)/u_lane$(k)) --out $@
+$(GRID_TOP)/grid.rpt: export ACTIVITY = $(WORKLOAD)/fal_top.vcd
+$(GRID_TOP)/grid.rpt: export ACTIVITY_WINDOW = $(WORKLOAD)/window.json
+$(GRID_TOP)/grid.rpt: export BLOCK_POWER = $(GRID_TOP)/lane_power.txt
+$(GRID_TOP)/grid.rpt: $(GRID_TOP)/lane_power.txt $(TOP)/3_place.odb scripts/grid_analysis.tcl scripts/grid_analysis.py
+	$(call layout_stage,fal_top,scripts/grid_analysis.tcl,$(TOP)/3_place.odb,$(TOP_SDC),grid,$(TOP_SRAM),fal_lane,typ,$(GRID_TOP))
+	python3 scripts/grid_analysis.py check $(GRID_TOP) --level fal_top --taps --block-power $(GRID_TOP)/lane_power.txt \
+	    --lef $(TECH_LEF) --limits signoff/fal_top.limits.toml --report $@
+grid-analysis: $(GRID_TOP)/grid.rpt
+
+# one tap bridge removed: the check must fail
+grid-analysis-fails: export REMOVE_TAP_PATH = VSS south 2 bridge
+grid-analysis-fails: export ACTIVITY = $(WORKLOAD)/fal_top.vcd
+grid-analysis-fails: export ACTIVITY_WINDOW = $(WORKLOAD)/window.json
+grid-analysis-fails: export BLOCK_POWER = $(GRID_TOP)/lane_power.txt
+grid-analysis-fails: $(GRID_TOP)/lane_power.txt
+	$(call layout_stage_fails,fal_top,scripts/grid_analysis.tcl,$(TOP)/3_place.odb,$(TOP_SDC),grid_fails,$(TOP_SRAM),fal_lane,typ,$(GRID_TOP)/no_bridge)
+
+power-model: $(GRID_TOP)/grid.rpt
+	python3 scripts/power_model.py model $(WORKLOAD) --report $(WORKLOAD)/power_model.rpt \
+	    --power fal_lane,$(LANE)/3_place.v,$(GRID_LANE)/u_lane0/instance_power.rpt \
+	    fal_top,$(TOP)/3_place.v,$(GRID_TOP)/instance_power.rpt
+power-model-fails:
+	if python3 scripts/power_model.py activity $(WORKLOAD)/missing.vcd --out $(WORKLOAD)/missing; then exit 1; fi
