@@ -61,7 +61,17 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload +seed=1",
+   "+test=gaps +cell_w=16 +seed=2",
+   "+test=gaps +cell_w=24 +seed=3",
+   "+test=recovery +seed=4",
+   "+test=reload +seed=5",
+   "+test=flicker +seed=6",
+   "+test=flash +seed=7",
+   "+test=geometry +seed=8",
+   "+test=resets +seed=9",
+   "+test=sweep +seed=10",
+   "+test=registers +seed=11"
   ]
  },
  "spec": "doc/specification.rst",

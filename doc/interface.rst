@@ -92,7 +92,8 @@ ports on the rising edge of ``pclk``. Every input is modelled as driven by
      - in, out
      - clk, pclk
      - chain k of lane j on bit 4j+k (bits 15:0), the top's own ``clk``
-       chains on bits 18:16 and its ``pclk`` chain on bit 19
+       chains on bits 18:16 and its ``pclk`` chain on bit 19; ``scan_out``
+       is undefined while ``scan_en`` is 0
 
 ``in_valid`` may be low in any cycle, inside a line or between lines, and a
 beat is taken only when it is high. The block never applies backpressure.
@@ -313,17 +314,20 @@ A transfer ends with PSLVERR and has no effect in each of these cases:
    DARK_MAX above 4096 or FRAME_RATE outside 1 to 120.
 
 A read that ends with PSLVERR returns 0. ``prdata`` is 0 except in the cycle
-in which ``pready`` ends a read.
+in which ``pready`` ends a read, and ``pslverr`` is 0 except in a cycle in
+which ``pready`` is 1. A read of TAB[i] ends normally and returns 0.
 
 Software changes the set-up by clearing ENABLE, waiting for ACTIVE to read 0,
 writing the config registers and setting ENABLE again. ENABLE is sampled
-when a frame's first beat reaches the measurement pipeline. If it is 1, the
-frame is measured, and ACTIVE rises then and stays 1 until that frame's
+when a frame's first beat reaches the measurement pipeline, 8 cycles after
+the ``in_sof`` beat is taken. If it is 1, the frame is measured, and ACTIVE
+rises one cycle later and stays 1 until that frame's
 record has been sent, or later if the next measured frame has started by
 then. Clearing ENABLE therefore lets the current frame finish with a record,
 and ACTIVE falls 15 cycles after its last beat, in the cycle after
 ``rec_valid``. Records can come in consecutive cycles only when frames are
-cut short by ``in_sof`` in consecutive beats.
+cut short by ``in_sof`` in consecutive beats. A frame cut short by ``in_sof``
+gets its record 15 cycles after that beat.
 
 APB transfers
 -------------
@@ -384,9 +388,9 @@ The core never acknowledges a request that has already fallen, but its
 request synchronizer lags by up to 3 clk cycles (26 ns). The 40 ns of
 ``presetn``, with the two-edge release after it, let the pclk side see any
 acknowledge raised in that window before it starts the next transfer, so a
-stale acknowledge can never end a new one. An APB access in the first few
-cycles after ``rst_n`` rises may still see the core in reset (about 3 clk and
-3 pclk cycles) and end with PSLVERR; after that it is served.
+stale acknowledge can never end a new one. An APB access that starts within 3 clk and 6 pclk cycles after ``rst_n``
+rises may still see the core in reset and end with PSLVERR. One that starts
+later is served.
 
 Ports of fal_lane
 -----------------
