@@ -221,8 +221,10 @@ that sign is (0, 0). POS_X and POS_Y belong to the sign that SIGN gives.
 Flash rule
 ----------
 
-A measured frame is an increase transition when INC_AREA >= AREA_MIN, and a
-decrease transition when DEC_AREA >= AREA_MIN. The rule keeps a stored sign
+A measured frame is an increase transition when INC_AREA >= AREA_MIN and
+INC_AREA > 0, and a decrease transition when DEC_AREA >= AREA_MIN and
+DEC_AREA > 0. An area of 0 is never a transition, so a still picture gives no
+flashes even with AREA_MIN at 0. The rule keeps a stored sign
 (none, increase or decrease) and an open bit, both cleared by a core reset.
 
 * When a frame is a transition of both signs, it counts as the sign opposite
@@ -236,8 +238,12 @@ decrease transition when DEC_AREA >= AREA_MIN. The rule keeps a stored sign
 
 So every second change of sign completes a flash, and a 3 Hz flicker at 60
 frames a second gives three flashes in any 60 frames. The history is a
-120-bit shift register that takes one bit per measured frame (the FLASH bit,
-0 for a frame in error). FLASH_COUNT counts the ones among the newest
+120-bit shift register that takes one bit for every frame that ends: the
+FLASH bit of a measured frame, and 0 for a frame in error, a frame ended by
+ABORT and a frame that is not measured. A frame that is not measured (ENABLE
+was 0 when it started) sends no record and leaves the stored sign and the
+open bit as they were, so the history keeps counting frames while
+measurement is off, as if they had no transition. FLASH_COUNT counts the ones among the newest
 FRAME_RATE bits, the new one included, and VIOLATION is set when that count
 is above three. The history and the flash state are cleared only by a core
 reset, and a change of FRAME_RATE applies to the next record.
@@ -260,7 +266,8 @@ fields not listed read as 0 and are ignored on write.
    * - 0x000
      - CTRL
      - RW
-     - [0] ENABLE: measure frames that start while set
+     - [0] ENABLE: measure frames that start while set; [1] ABORT: write 1
+       to end an open measured frame at once, in error (reads 0)
      - 0
    * - 0x004
      - STATUS
@@ -318,7 +325,14 @@ in which ``pready`` ends a read, and ``pslverr`` is 0 except in a cycle in
 which ``pready`` is 1. A read of TAB[i] ends normally and returns 0.
 
 Software changes the set-up by clearing ENABLE, waiting for ACTIVE to read 0,
-writing the config registers and setting ENABLE again. ENABLE is sampled
+writing the config registers and setting ENABLE again. If the stream stops
+inside a measured frame, ACTIVE stays 1 until the next ``in_sof``. Writing
+CTRL with ABORT set ends such a frame at once as a frame in error: its error
+record is sent 7 cycles after the write is applied and ACTIVE falls after
+it. ABORT has no effect when no measured frame is open, and does not touch a
+record that is already on its way. The rest of the aborted frame, its
+``in_eof`` included, is ignored by the measurement and takes no place in the
+history, and the next ``in_sof`` starts a new frame as usual. ENABLE is sampled
 when a frame's first beat reaches the measurement pipeline, 8 cycles after
 the ``in_sof`` beat is taken. If it is 1, the frame is measured, and ACTIVE
 rises one cycle later and stays 1 until that frame's
