@@ -170,3 +170,19 @@ define workload_vcd
 	    > $(dir $(1))/workload.log 2>&1 || { tail -20 $(dir $(1))/workload.log; exit 1; }
 	@grep -q "^BENCH PASS" $(dir $(1))/workload.log || { echo "workload run did not pass"; exit 1; }
 endef
+
+# GDS of a routed level, merged by KLayout from its DEF and the kit's layouts
+# $(1) level, $(2) DEF, $(3) GDS, $(4) SRAM masters
+gds_platform = $(FLOW_HOME)/platforms/ihp-sg13g2
+gds_kit = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+define merge_gds
+	@mkdir -p build/$(1)/logs
+	klayout -zz -r flow/common/gds_merge.py -rd def_file=$(2) -rd out_file=$(3) \
+	    -rd tech_file=$(gds_platform)/sg13g2.lyt \
+	    -rd lef_list="$(gds_platform)/lef/sg13g2_tech.lef $(gds_platform)/lef/sg13g2_stdcell.lef \
+	        $(foreach macro,$(4),$(gds_kit)/sg13g2_sram/lef/$(macro).lef)" \
+	    -rd layout_list="$(gds_kit)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	        $(foreach macro,$(4),$(gds_kit)/sg13g2_sram/gds/$(macro).gds)" \
+	    > build/$(1)/logs/gds.log 2>&1 || { tail -20 build/$(1)/logs/gds.log; exit 1; }
+	@tail -1 build/$(1)/logs/gds.log
+endef
