@@ -235,6 +235,8 @@ $(WORKLOAD)/window.json: $(WORKLOAD)/workload.vcd scripts/power_model.py
 
 $(GRID_LANE)/u_lane%/grid.rpt: export ACTIVITY = $(WORKLOAD)/fal_lane$*.vcd
 $(GRID_LANE)/u_lane%/grid.rpt: export ACTIVITY_WINDOW = $(WORKLOAD)/window.json
+$(GRID_LANE)/u_lane%/grid.rpt: export BLOCK_POWER =
+$(GRID_LANE)/u_lane%/grid.rpt: export REMOVE_TAP_PATH =
 $(GRID_LANE)/u_lane%/grid.rpt: $(WORKLOAD)/window.json $(LANE)/3_place.odb scripts/grid_analysis.tcl scripts/grid_analysis.py
 	$(call layout_stage,fal_lane,scripts/grid_analysis.tcl,$(LANE)/3_place.odb,$(LANE_SDC),grid,$(LANE_SRAM),,typ,$(GRID_LANE)/u_lane$*)
 	python3 scripts/grid_analysis.py check $(GRID_LANE)/u_lane$* --level fal_lane --lef $(TECH_LEF) \
@@ -244,6 +246,7 @@ $(GRID_TOP)/lane_power.txt: $(foreach k,0 1 2 3,$(GRID_LANE)/u_lane$(k)/grid.rpt
 $(GRID_TOP)/grid.rpt: export ACTIVITY = $(WORKLOAD)/fal_top.vcd
 $(GRID_TOP)/grid.rpt: export ACTIVITY_WINDOW = $(WORKLOAD)/window.json
 $(GRID_TOP)/grid.rpt: export BLOCK_POWER = $(GRID_TOP)/lane_power.txt
+$(GRID_TOP)/grid.rpt: export REMOVE_TAP_PATH =
 $(GRID_TOP)/grid.rpt: $(GRID_TOP)/lane_power.txt $(TOP)/3_place.odb scripts/grid_analysis.tcl scripts/grid_analysis.py
 	$(call layout_stage,fal_top,scripts/grid_analysis.tcl,$(TOP)/3_place.odb,$(TOP_SDC),grid,$(TOP_SRAM),fal_lane,typ,$(GRID_TOP))
 	python3 scripts/grid_analysis.py check $(GRID_TOP) --level fal_top --taps --block-power $(GRID_TOP)/lane_power.txt \
@@ -264,3 +267,63 @@ power-model: $(GRID_TOP)/grid.rpt
 	    fal_top,$(TOP)/3_place.v,$(GRID_TOP)/instance_power.rpt
 power-model-fails:
 	if python3 scripts/power_model.py activity $(WORKLOAD)/missing.vcd --out $(WORKLOAD)/missing; then exit 1; fi
+
+# ---------------------------------------------------------------------------
+# Lane clock tree, routing and final stages
+#
+# Each stage reads the one before and writes its own database. Repair runs
+# in four timing scenes, both modes at the slow and the fast corner, so that
+# scan shift paths get hold repair too; the final views and sign-off keep one
+# corner a session.
+
+LANE_SHIFT_SDC := constraints/fal_lane_shift.sdc
+LANE_ROUTE_STAGE := $(LANE_STAGE) $(LANE_SHIFT_SDC) flow/common/scenes.tcl flow/common/report_scenes.tcl \
+                    flow/common/report.tcl
+
+.PHONY: lane-cts lane-global-route lane-route lane-final lane-gds lane-final-views lane-final-picture lane-routed \
+        lane-final-equivalence
+
+lane-routed: lane-gds lane-final-views lane-final-picture
+
+# clock tree, port budgets after the tree, setup and hold repair
+lane-cts: $(LANE)/4_cts.odb
+$(LANE)/4_cts.odb: $(LANE)/3_place.odb flow/lane/cts.tcl $(LANE_ROUTE_STAGE)
+	$(call layout_stage,fal_lane,flow/lane/cts.tcl,$<,$(LANE_SDC),cts,$(LANE_SRAM))
+
+# global route, repair on routed estimates, antenna diodes
+lane-global-route: $(LANE)/5_1_global_route.odb
+$(LANE)/5_1_global_route.odb: $(LANE)/4_cts.odb flow/lane/global_route.tcl $(LANE_ROUTE_STAGE)
+	$(call layout_stage,fal_lane,flow/lane/global_route.tcl,$<,$(LANE_SDC),global_route,$(LANE_SRAM))
+
+# fill cells and detailed route
+lane-route: $(LANE)/5_2_route.odb
+$(LANE)/5_2_route.odb: $(LANE)/5_1_global_route.odb flow/lane/route.tcl $(LANE_ROUTE_STAGE)
+	$(call layout_stage,fal_lane,flow/lane/route.tcl,$<,$(LANE_SDC),route,$(LANE_SRAM))
+
+# final checks, database, DEF and netlist, timing on extracted wires
+lane-final: $(LANE)/6_final.odb
+$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v &: $(LANE)/5_2_route.odb flow/lane/final.tcl $(LANE_ROUTE_STAGE)
+	$(call layout_stage,fal_lane,flow/lane/final.tcl,$<,$(LANE_SDC),final,$(LANE_SRAM))
+
+# GDS: the final DEF with the kit's cell and SRAM layouts
+lane-gds: $(LANE)/6_final.gds
+$(LANE)/6_final.gds: $(LANE)/6_final.def flow/common/gds_merge.py
+	$(call merge_gds,fal_lane,$<,$@,$(LANE_SRAM))
+
+# abstract and timing views of the routed lane, one session a corner
+LANE_FINAL_VIEWS := $(LANE)/final/fal_lane.lef $(LANE)/final/fal_lane_slow.lib \
+                    $(LANE)/final/fal_lane_typ.lib $(LANE)/final/fal_lane_fast.lib
+lane-final-views: $(LANE_FINAL_VIEWS)
+$(LANE)/final/fal_lane.lef $(LANE)/final/fal_lane_slow.lib &: $(LANE)/6_final.odb flow/common/write_final_views.tcl $(LANE_STAGE)
+	$(call layout_stage,fal_lane,flow/common/write_final_views.tcl,$<,$(LANE_SDC),final_views_slow,$(LANE_SRAM),,slow)
+$(LANE)/final/fal_lane_%.lib: $(LANE)/6_final.odb flow/common/write_final_views.tcl $(LANE_STAGE)
+	$(call layout_stage,fal_lane,flow/common/write_final_views.tcl,$<,$(LANE_SDC),final_views_$*,$(LANE_SRAM),,$*)
+
+# picture of the routed lane
+lane-final-picture: $(LANE)/6_final.png
+$(LANE)/6_final.png: $(LANE)/6_final.def flow/common/picture.tcl
+	$(call picture,fal_lane,$<,$@,$(LANE_SRAM),,3)
+
+# the routed netlist against the RTL
+lane-final-equivalence: $(LANE)/6_final.odb
+	$(call prove,fal_lane,$(LANE)/6_final.v,clk,$(LANE_SRAM),$(LANE_RTL),$(LANE)/equivalence_final)

@@ -34,7 +34,7 @@ report_power > $grid_results/power.rpt
 report_power -instances [get_cells *] -digits 4 > $grid_results/instance_power.rpt
 
 # hardened blocks, at the power of their own runs
-if {[info exists ::env(BLOCK_POWER)]} {
+if {[info exists ::env(BLOCK_POWER)] && $::env(BLOCK_POWER) ne ""} {
   if {![file isfile $::env(BLOCK_POWER)]} {
     error "block power file $::env(BLOCK_POWER) is missing"
   }
@@ -86,7 +86,9 @@ proc via_cuts {box} {
 set removed [expr {[info exists ::env(REMOVE_TAP_PATH)] ? $::env(REMOVE_TAP_PATH) : ""}]
 set taps_file [open $grid_results/taps.csv w]
 puts $taps_file "path,net,part,layer,x1,y1,x2,y2,cuts"
-foreach net_name $nets {
+# Only the top has taps on its die edge. A lane is fed over its straps.
+set tap_nets [expr {$::env(LEVEL) eq "fal_top" ? $nets : {}}]
+foreach net_name $tap_nets {
   set net [$block findNet $net_name]
   set index(north) 0
   set index(south) 0

@@ -3,7 +3,8 @@ design = "designs/fal_lane.json"
 
 [files]
 synth = "build/fal_lane/1_synth.v"
-def = "build/fal_lane/3_place.def"
+def = "build/fal_lane/6_final.def"
+gds = "build/fal_lane/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -15,6 +16,10 @@ sdc = ["constraints/fal_lane_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# the ring banks, which the bench of the whole design simulates around the lane
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # port budgets, the lane's shares of the top's (specification, port budgets)
 [[timing.port]]
@@ -54,3 +59,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_cell_w[0]", "cfg_cell_w[1]", "cfg_cell_w[2]", "cfg_cell_w[5]"]
+reason = "CELL_W is 16, 24 or 32, so bits 3 and 4 alone give the beats of a cell (2, 3 or 4); the port keeps the register's whole field"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane holds no reset synchronizer to bypass; the port stands in the lane's scan interface so that its abstract and the top's scan wiring match"
