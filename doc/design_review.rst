@@ -164,3 +164,76 @@ The fixes are now part of the interface specification.
        A frame in error shifts a 0 into the history and leaves the stored
        transition as it was.
      - geometry
+
+Review of the changed design
+----------------------------
+
+A third round, with the same rules, reviewed the design as built from the
+revised plan. Four fixes changed the interface specification and the RTL,
+and two corrected the documents alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - At CELL_W = 16 and CELL_H = 1, ``in_sof`` at beat 18 of a frame's
+       first line cut the frame after cell (0,8). Its integral was still in
+       bank 0's write buffer, or being written, when cell (0,0) of the new
+       frame, two cycles behind it, reached the same bank. The bank's write
+       check failed, and the specification's claim that a bank's next write
+       comes at least 16 cycles later did not hold across a cut.
+     - minor
+     - Each frame start drops the ring writes of the ended frame that are
+       still on their way. They are never read, because the new frame's
+       first row takes every operand as 0 and its later rows read only its
+       own rows.
+     - bench run geometry
+   * - C2
+     - A frame was a transition when its area reached AREA_MIN. With
+       AREA_MIN at 0 a still picture was a transition of both signs in
+       every frame, completed a flash in every second frame and reported a
+       violation within eight frames.
+     - minor
+     - A transition also needs a non-zero area.
+     - bench run geometry
+   * - C3
+     - When the stream stopped inside a measured frame, ACTIVE stayed 1
+       until the next ``in_sof``. Software that cleared ENABLE and waited
+       for ACTIVE could not change the set-up.
+     - minor
+     - CTRL.ABORT ends the open measured frame at once as a frame in error.
+       Its record comes 7 cycles after the write is applied, and ACTIVE
+       falls after it.
+     - bench run reload
+   * - C4
+     - The specification said that the APB reset needs no minimum length.
+       When ``presetn`` drops a transfer, the core can still raise an
+       acknowledge for the fallen request, which lasts until about 34 ns
+       after ``presetn`` falls. A pclk side already out of reset took that
+       acknowledge as the end of its next transfer.
+     - minor
+     - Both specifications give 40 ns, two pclk cycles, derived from the
+       window of the stale acknowledge.
+     - bench runs resets and sweep
+   * - C5
+     - The interface gave APB transfers one pclk cycle shorter than the
+       slave takes.
+     - minor
+     - Read 6 to 7 and write 9 to 11 pclk cycles, the setup phase included.
+     - bench run sweep
+   * - C6
+     - The flash history took a bit only for measured frames. With
+       measurement off for ten seconds between two flashes, both fell
+       within the newest FRAME_RATE bits and counted as flashes of the same
+       second.
+     - minor
+     - Every frame that ends takes a bit. A frame that is not measured
+       shifts a 0, sends no record and leaves the flash state and FRAME as
+       they were.
+     - bench run flash

@@ -330,7 +330,9 @@ inside a measured frame, ACTIVE stays 1 until the next ``in_sof``. Writing
 CTRL with ABORT set ends such a frame at once as a frame in error: its error
 record is sent 7 cycles after the write is applied and ACTIVE falls after
 it. ABORT has no effect when no measured frame is open, and does not touch a
-record that is already on its way. The rest of the aborted frame, its
+record that is already on its way. An ABORT applied at clock edge e meets
+the frame tokens of the beats taken at edge e-7: a frame end there is taken
+first, then the ABORT, then a frame start. The rest of the aborted frame, its
 ``in_eof`` included, is ignored by the measurement and takes no place in the
 history, and the next ``in_sof`` starts a new frame as usual. ENABLE is sampled
 when a frame's first beat reaches the measurement pipeline, 8 cycles after

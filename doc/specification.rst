@@ -213,8 +213,8 @@ error.
 Top pipeline
 ------------
 
-Edge t in the table is the edge at which T1 takes a cell or a frame's
-``cnt_eof``.
+Edge t in the table is the edge at which T1 takes a cell, a frame's
+``cnt_eof`` or ABORT.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +226,8 @@ Edge t in the table is the edge at which T1 takes a cell or a frame's
    * - T1
      - t
      - registers the four lanes' ``cnt_*`` outputs, which arrive in the same
-       cycle after about 900 um of wire, and samples ENABLE
+       cycle after about 900 um of wire, samples ENABLE and ABORT, and
+       tracks the open frame (see Frame tracking)
    * - T2
      - t+1
      - adds the four lanes' counts of the cell and registers its position
@@ -241,8 +242,9 @@ Edge t in the table is the edge at which T1 takes a cell or a frame's
        cycle, updates the maximum and its position (c-59, r-29)
    * - T5
      - t+4
-     - at the frame's end token, applies the flash rule, shifts the history,
-       registers the record fields and clears the maxima
+     - at a measured frame's end token, applies the flash rule, shifts the
+       history, registers the record fields and clears the maxima. At a
+       silent end token it only shifts a 0 into the history
    * - T6
      - t+5
      - counts the newest FRAME_RATE bits of the history in eight groups of
@@ -315,10 +317,22 @@ a bank pair are 4 columns apart, so a bank sees at most 2 read cycles in any
 8. Over eight cells, which take at least 16 cycles, each bank sees five
 accesses (two read cycles for each of the two cells on its pair, and one
 write). I(r,c) enters the column bank's one-word write buffer at t+3 and is
-written in the first cycle without a read. It waits at most 2 cycles, and
-the next write to that bank comes at least 16 cycles later. No read can meet
-the write it depends on, since I(r,c) is read again only 60 cells later as
-I(r,c-60) or a whole row later as I(r-1,c).
+written in the first cycle without a read. It waits at most 2 cycles. Within
+a frame, the next write to that bank comes at least 16 cycles later, and so
+does the first write of a frame that follows a complete one. No read can
+meet the write it depends on, since I(r,c) is read again only 60 cells later
+as I(r,c-60) or a whole row later as I(r-1,c).
+
+A frame cut short by ``cnt_sof`` can end at any cell. At CELL_W = 16 and
+CELL_H = 1, cell (0,8) of the old frame can reach T1 two cycles before cell
+(0,0) of the new one, and both write bank 0. The old write would then still
+wait in the buffer, or be taken by the macro, when the new one arrives. Each
+``cnt_sof`` therefore drops the writes of the ended frame that are still on
+their way, which are those of the cell at T2, of the integral leaving T3 and
+of every full write buffer. A write already in a bank's port registers is
+done in the next cycle, before any write of the new frame can arrive. The
+dropped integrals are never needed, because every operand of the new
+frame's row 0 is 0 and its later rows read only its own rows.
 
 A phase read is taken by the bank's port registers at edge k and reaches the
 macro at k+1. The macro gives its data 6.42 ns later at the slow corner,
@@ -338,8 +352,9 @@ after cell n-4 reached T2. At the worst rate of one cell every two cycles,
 cell n reaches T2 8 cycles after cell n-4 and T3 reads the entry in the next
 cycle, which leaves one cycle of margin. Running only three cells ahead, the
 entry would come one cycle late, which is why the queue has four entries. Each
-``cnt_sof`` clears the scheduler, the read tracking and the queue, so a
-frame cut short leaves nothing in flight for the next one.
+``cnt_sof`` clears the scheduler, the read tracking and the queue and drops
+the pending writes, so a frame cut short leaves nothing in flight for the
+next one.
 
 Flash rule and record
 ~~~~~~~~~~~~~~~~~~~~~
@@ -368,15 +383,47 @@ counting each as a flash would give 60.
 When the two largest areas are equal, SIGN is 0 and the position is that of
 the increase.
 
+An area of 0 is never a transition, even with AREA_MIN at 0. A still picture
+has both maxima at 0, and with AREA_MIN at 0 it would otherwise be a
+transition of both signs in every frame. By the rule above its frames would
+then alternate in sign and complete a flash every second frame, a violation
+within eight frames of an unchanging picture.
+
 T5 is triggered by the frame's end token, after the geometry checks, not by
 the frame's last grid cell. A long frame would otherwise get a clean record
 before its error shows, and a short frame would get no record at all. The
 token reaches T5 one cycle after the frame's last window sum has reached the
-maxima at T4. A frame in error shifts a 0 into the history, so the history
-stays one bit per frame and the one-second window keeps its length, and it
-leaves the stored sign and the open bit as they were, so a broken frame
-neither starts nor completes a flash. T6 counts the history after the shift,
-so FLASH_COUNT includes the new bit.
+maxima at T4. A frame in error, a frame ended by ABORT among them, shifts a
+0 into the history, so the history stays one bit per frame and the
+one-second window keeps its length, and it leaves the stored sign and the
+open bit as they were, so a broken frame neither starts nor completes a
+flash. T6 counts the history after the shift, so FLASH_COUNT includes the
+new bit.
+
+A frame that is not measured shifts a 0 as well, by its silent end token.
+Without it the history would skip the frames that pass while ENABLE is 0,
+and two flashes ten seconds apart, with measurement off in between, would
+count as flashes of the same second. The silent token leaves the stored
+sign, the open bit and FRAME as they were and sends no record.
+
+Frame tracking
+~~~~~~~~~~~~~~
+
+T1 keeps an open bit for every frame, measured or not, and a measured bit.
+``cnt_sof`` sets the open bit and copies ENABLE into the measured bit.
+``cnt_eof`` clears both, and ABORT clears both when the open frame is
+measured. When a measured frame ends, its end token follows the last cell to
+T5 and the record follows it. When a frame that is not measured ends, a
+silent end token follows the same stages to T5, so that the history keeps
+the order of the frames. Cells are summed only while the measured bit is
+set, and the read scheduler runs only then.
+
+A lane sends ``cnt_eof`` only for a frame that it has open, so T1's open bit
+follows the lanes' frames, except after ABORT, when T1 has already closed
+the frame. A ``cnt_eof`` with no frame open at T1 is therefore the end of an
+aborted frame and is ignored, like the aborted frame's later cells. At most
+one frame ends in a cycle, so a real and a silent end token never meet at
+T5, and the record latency stays 15 cycles from ``in_eof``.
 
 Latency and throughput
 ----------------------
@@ -470,6 +517,25 @@ ENABLE again. Several details of this sequence are there to close races.
   applied after the acknowledge, at e+9 or later. It therefore cannot admit
   a frame whose first beats were converted or counted with the old table or
   geometry.
+
+A stream that stops inside a measured frame leaves that frame open, and
+ACTIVE stays 1 until the next ``in_sof``. CTRL.ABORT ends such a frame. CTRL
+is not a config register, so the write is taken whatever ENABLE and ACTIVE
+are, and it is acknowledged 8 cycles after it is applied like any write. A
+write with ABORT set, applied at edge e, sets ENABLE from its bit 0 and
+raises a one-cycle abort pulse, which T1 takes at e+1. If a measured frame is
+open there, T1 closes it and sends an end token in error, as if ``cnt_eof``
+had come with ``cnt_err``. The error record leaves T7 at e+7, and ACTIVE
+falls at e+8. ABORT does nothing when no measured frame is open at T1, and a
+record whose end token has already left T1 goes on unchanged.
+
+When ABORT meets the lanes' tokens in the same T1 cycle, T1 takes
+``cnt_eof`` first, then ABORT, then ``cnt_sof``. A frame that ends by its own
+``cnt_eof`` in that cycle keeps its record and its own error flag, and ABORT
+then finds no measured frame open. A frame that starts in that cycle is not
+aborted. Each frame therefore ends once, in the order in which a lane ends a
+cut frame before it starts the next. Counted at the ports, ABORT applied at
+edge e meets the tokens of the beats taken at edge e-7.
 
 The crossing registers have no reset. On the pclk side the address, data and
 direction are loaded only when a transfer starts with the handshake idle.
@@ -638,6 +704,11 @@ the core is in reset.
        issued).
    * - ``fal_max``
      - A clear and an update do not come in the same cycle.
+   * - ``fal_measure``
+     - A measured frame is an open frame. A ``cnt_sof`` that finds a frame
+       open comes with ``cnt_eof``.
+   * - ``fal_flash``
+     - A real and a silent end token do not come in the same cycle.
 
 Floorplan
 ---------
