@@ -22,7 +22,7 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 # hardened levels and macros
 set blackboxes {}
 foreach block [dict get $options hardened] {
-    set view build/$block/$block
+    set view build/$block/final/$block
     if {[file exists ${view}_slow.lib] && [file exists $view.lef]} {
         read_liberty ${view}_slow.lib
         read_lef $view.lef
