@@ -57,12 +57,8 @@ $(LANE)/3_place.odb: $(LANE)/2_2_grid.odb flow/lane/place.tcl $(LANE_STAGE) \
                    flow/common/scan_stitch.tcl flow/common/report.tcl
 	$(call layout_stage,fal_lane,flow/lane/place.tcl,$<,$(LANE_SDC),place,$(LANE_SRAM))
 
-# lane abstract and timing views, one session a corner
-lane-views: $(LANE)/fal_lane.lef $(LANE)/fal_lane_slow.lib $(LANE)/fal_lane_typ.lib $(LANE)/fal_lane_fast.lib
-$(LANE)/fal_lane.lef $(LANE)/fal_lane_slow.lib &: $(LANE)/3_place.odb flow/common/write_views.tcl $(LANE_STAGE)
-	$(call layout_stage,fal_lane,flow/common/write_views.tcl,$<,$(LANE_SDC),views_slow,$(LANE_SRAM),,slow)
-$(LANE)/fal_lane_%.lib: $(LANE)/3_place.odb flow/common/write_views.tcl $(LANE_STAGE)
-	$(call layout_stage,fal_lane,flow/common/write_views.tcl,$<,$(LANE_SDC),views_$*,$(LANE_SRAM),,$*)
+# the lane's abstract and timing views, from its routed database
+lane-views: lane-final-views
 
 # checks of the placed lane
 lane-equivalence: $(LANE)/3_place.odb
@@ -98,7 +94,7 @@ lane-guards: $(LANE)/2_1_floorplan.odb $(LANE)/3_place.odb
 
 # top synthesis, with the lane as a hardened block
 top-synth: $(TOP)/1_synth.v
-$(TOP)/1_synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(LANE)/fal_lane.lef $(LANE)/fal_lane_slow.lib
+$(TOP)/1_synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(LANE)/final/fal_lane.lef $(LANE)/final/fal_lane_slow.lib
 	$(call synthesize,fal_top,$(TOP_SDC),$(TOP_RTL),$(TOP_SRAM),fal_lane,rst_n presetn)
 
 # the top's netlist against its RTL, with the lanes compared at their pins
@@ -109,8 +105,8 @@ TOP_STAGE := $(COMMON) flow/top/settings.tcl flow/top/regions.tcl $(TOP_SDC)
 
 # top floorplan: outline from the measured area, lanes, ring banks, pins
 top-floorplan: $(TOP)/2_1_floorplan.odb
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v flow/top/floorplan.tcl $(TOP_STAGE) $(LANE)/fal_lane.lef \
-                       $(LANE)/fal_lane_slow.lib flow/common/scan_swap.tcl scripts/utilization.tcl
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v flow/top/floorplan.tcl $(TOP_STAGE) $(LANE)/final/fal_lane.lef \
+                       $(LANE)/final/fal_lane_slow.lib flow/common/scan_swap.tcl scripts/utilization.tcl
 	$(call layout_stage,fal_top,flow/top/floorplan.tcl,$<,$(TOP_SDC),floorplan,$(TOP_SRAM),fal_lane)
 
 # top power grid: straps, taps and tap bridges
@@ -183,7 +179,7 @@ FLAT_IN := $(TOP)/3_place.v $(LANE)/3_place.v $(FLAT_SPEF) $(TOP_SDC) constraint
 $(LANE)/3_place.%.spef: $(LANE)/3_place.odb scripts/flat_timing.tcl constraints/fal_lane_%.sdc $(COMMON)
 	$(call level_parasitics,fal_lane,$<,constraints/fal_lane_$*.sdc,$@,$(LANE_SRAM),,parasitics_$*,$(LANE))
 $(TOP)/3_place.%.spef: $(TOP)/3_place.odb scripts/flat_timing.tcl constraints/fal_top_%.sdc $(COMMON) \
-                       $(LANE)/fal_lane.lef $(LANE)/fal_lane_slow.lib
+                       $(LANE)/final/fal_lane.lef $(LANE)/final/fal_lane_slow.lib
 	$(call level_parasitics,fal_top,$<,constraints/fal_top_$*.sdc,$@,$(TOP_SRAM),fal_lane,parasitics_$*,$(TOP))
 
 # flat-timing-CORNER.MODE
@@ -327,3 +323,111 @@ $(LANE)/6_final.png: $(LANE)/6_final.def flow/common/picture.tcl
 # the routed netlist against the RTL
 lane-final-equivalence: $(LANE)/6_final.odb
 	$(call prove,fal_lane,$(LANE)/6_final.v,clk,$(LANE_SRAM),$(LANE_RTL),$(LANE)/equivalence_final)
+
+# ---------------------------------------------------------------------------
+# Top clock trees, routing and final stages
+#
+# As at the lane, each stage reads the one before and writes its own
+# database, and repair runs in four timing scenes, both modes at the slow and
+# the fast corner. The lanes come in by their abstract and timing views, and
+# into the GDS by their own final layout.
+
+TOP_ROUTE_STAGE := $(TOP_STAGE) $(subst _func.sdc,_shift.sdc,$(TOP_SDC)) flow/common/scenes.tcl \
+                   flow/common/report_scenes.tcl flow/common/report.tcl scripts/utilization.tcl \
+                   $(LANE)/final/fal_lane.lef $(LANE)/final/fal_lane_slow.lib $(LANE)/final/fal_lane_fast.lib
+
+.PHONY: top-cts top-global-route top-route top-final top-gds top-final-picture top-routed
+
+top-routed: top-gds top-final-picture
+
+# port buffers, clock trees against the lanes' insertion delay, port budgets
+# after the tree, setup and hold repair
+top-cts: $(TOP)/4_cts.odb
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/top/cts.tcl $(TOP_ROUTE_STAGE)
+	$(call layout_stage,fal_top,flow/top/cts.tcl,$<,$(TOP_SDC),cts,$(TOP_SRAM),fal_lane)
+
+# antenna diodes at the lanes, global route, repair on routed estimates
+top-global-route: $(TOP)/5_1_global_route.odb
+$(TOP)/5_1_global_route.odb: $(TOP)/4_cts.odb flow/top/global_route.tcl $(TOP_ROUTE_STAGE)
+	$(call layout_stage,fal_top,flow/top/global_route.tcl,$<,$(TOP_SDC),global_route,$(TOP_SRAM),fal_lane)
+
+# fill cells and detailed route
+top-route: $(TOP)/5_2_route.odb
+$(TOP)/5_2_route.odb: $(TOP)/5_1_global_route.odb flow/top/route.tcl $(TOP_ROUTE_STAGE)
+	$(call layout_stage,fal_top,flow/top/route.tcl,$<,$(TOP_SDC),route,$(TOP_SRAM),fal_lane)
+
+# final checks, database, DEF and netlist, timing on extracted wires
+top-final: $(TOP)/6_final.odb
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_2_route.odb flow/top/final.tcl $(TOP_ROUTE_STAGE)
+	$(call layout_stage,fal_top,flow/top/final.tcl,$<,$(TOP_SDC),final,$(TOP_SRAM),fal_lane)
+
+# GDS: the final DEF with the kit's cell and SRAM layouts and the lanes' own.
+# The reader looks for a relative LEF or layout beside the DEF, and makes an
+# empty cell of a block that it can't find there, so the lane's files go in
+# by their full paths.
+top-gds: $(TOP)/6_final.gds
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/6_final.gds $(LANE)/final/fal_lane.lef flow/common/gds_merge.py
+	@mkdir -p $(TOP)/logs
+	klayout -zz -r flow/common/gds_merge.py -rd def_file=$< -rd out_file=$@ \
+	    -rd tech_file=$(gds_platform)/sg13g2.lyt \
+	    -rd lef_list="$(gds_platform)/lef/sg13g2_tech.lef $(gds_platform)/lef/sg13g2_stdcell.lef \
+	        $(gds_kit)/sg13g2_sram/lef/$(TOP_SRAM).lef $(abspath $(LANE)/final/fal_lane.lef)" \
+	    -rd layout_list="$(gds_kit)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	        $(gds_kit)/sg13g2_sram/gds/$(TOP_SRAM).gds $(abspath $(LANE)/6_final.gds)" \
+	    > $(TOP)/logs/gds.log 2>&1 || { tail -20 $(TOP)/logs/gds.log; exit 1; }
+	@tail -1 $(TOP)/logs/gds.log
+
+# picture of the routed top
+top-final-picture: $(TOP)/6_final.png
+$(TOP)/6_final.png: $(TOP)/6_final.def flow/common/picture.tcl
+	$(call picture,fal_top,$<,$@,$(TOP_SRAM),fal_lane,4)
+
+# ---------------------------------------------------------------------------
+# Routed views of the top, hand-off and the whole sign-off
+#
+# make signoff rebuilds both levels to GDS, runs the sign-off command on the
+# lane and then on the top, and then the project's own checks on the routed
+# design. make handoff gathers the views that chip integration takes.
+
+TOP_FINAL_VIEWS := $(TOP)/final/fal_top.lef $(TOP)/final/fal_top_slow.lib \
+                   $(TOP)/final/fal_top_typ.lib $(TOP)/final/fal_top_fast.lib
+.PHONY: top-final-views signoff signoff-lane signoff-top signoff-checks handoff
+
+top-final-views: $(TOP_FINAL_VIEWS)
+$(TOP)/final/fal_top.lef $(TOP)/final/fal_top_slow.lib &: $(TOP)/6_final.odb flow/common/write_final_views.tcl $(TOP_STAGE)
+	$(call layout_stage,fal_top,flow/common/write_final_views.tcl,$<,$(TOP_SDC),final_views_slow,$(TOP_SRAM),fal_lane,slow)
+$(TOP)/final/fal_top_%.lib: $(TOP)/6_final.odb flow/common/write_final_views.tcl $(TOP_STAGE)
+	$(call layout_stage,fal_top,flow/common/write_final_views.tcl,$<,$(TOP_SDC),final_views_$*,$(TOP_SRAM),fal_lane,$*)
+
+signoff: signoff-top signoff-checks
+
+signoff-lane: lane-routed
+	signoff run signoff/fal_lane.toml --out build/signoff/fal_lane
+
+signoff-top: signoff-lane top-routed
+	signoff run signoff/fal_top.toml --out build/signoff/fal_top
+
+signoff-checks: lane-routed top-routed
+	$(MAKE) gate-checks LANE_NETLIST=$(LANE)/6_final.v TOP_NETLIST=$(TOP)/6_final.v GATE_CHECKS=build/gate_checks_final
+	$(MAKE) flat-timing flat-timing-guards flat-timing-final
+	$(MAKE) grid-analysis grid-analysis-fails power-model power-model-fails
+
+HANDOFF := build/handoff
+handoff: lane-routed lane-final-views top-routed top-final-views
+	@mkdir -p $(HANDOFF)/fal_lane $(HANDOFF)/fal_top
+	cp $(LANE)/6_final.gds $(LANE)/6_final.v $(LANE)/6_final.def $(LANE)/final/* $(HANDOFF)/fal_lane/
+	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.def $(TOP)/final/* $(HANDOFF)/fal_top/
+	cp constraints/fal_lane_*.sdc $(HANDOFF)/fal_lane/
+	cp constraints/fal_top_*.sdc $(HANDOFF)/fal_top/
+	@ls $(HANDOFF)/fal_lane $(HANDOFF)/fal_top
+
+# flat timing of the routed design on the extracted wires of each level, with
+# propagated clocks: flat-timing-final-CORNER.MODE
+FLAT_FINAL_IN := $(TOP)/6_final.v $(LANE)/6_final.v $(TOP_SDC) constraints/fal_top_shift.sdc scripts/flat_timing.tcl \
+                 $(LANE)/final/fal_lane_slow.lib $(LANE)/final/fal_lane_fast.lib \
+                 $(TOP)/final/fal_top_slow.lib $(TOP)/final/fal_top_fast.lib
+.PHONY: flat-timing-final $(addprefix flat-timing-final-,$(FLAT_RUNS))
+flat-timing-final: $(addprefix flat-timing-final-,$(FLAT_RUNS))
+$(addprefix flat-timing-final-,$(FLAT_RUNS)): export CLOCKS = propagated
+$(addprefix flat-timing-final-,$(FLAT_RUNS)): flat-timing-final-%: $(FLAT_FINAL_IN)
+	$(call flat_timing,$(flat_corner),$(flat_mode),constraints/fal_top_$(flat_mode).sdc,$(TOP)/6_final.v,$(LANE)/6_final.v,$(TOP)/final/fal_top_$(flat_corner).spef,$(LANE)/final/fal_lane_$(flat_corner).spef,$(FLAT_SRAM),$(TOP)/flat_final)

@@ -41,6 +41,13 @@ missing = sorted(name for name in masters
 if missing:
     raise RuntimeError("no layout for " + ", ".join(missing))
 
+# A layout file that is not found leaves an empty cell of the master's name,
+# so every master must also hold shapes.
+empty = sorted(name for name in masters
+               if not name.startswith("VIA_") and layout.cell(layout.cell_by_name(name)).is_empty())
+if empty:
+    raise RuntimeError("empty layout for " + ", ".join(empty))
+
 # Without time stamps the same DEF gives the same file.
 save = pya.SaveLayoutOptions()
 save.gds2_write_timestamps = False

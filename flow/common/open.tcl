@@ -23,7 +23,7 @@ foreach macro $macros {
 }
 set hardened [expr {[info exists ::env(HARDENED)] ? $::env(HARDENED) : {}}]
 foreach block $hardened {
-    read_lef build/$block/$block.lef
+    read_lef build/$block/final/$block.lef
 }
 
 # timing views
@@ -32,7 +32,7 @@ foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
 }
 foreach block $hardened {
-    read_liberty build/$block/${block}_$corner.lib
+    read_liberty build/$block/final/${block}_$corner.lib
 }
 
 # design

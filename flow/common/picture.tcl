@@ -8,7 +8,7 @@ foreach macro $::env(MACROS) {
   read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$macro.lef
 }
 foreach block $::env(HARDENED) {
-  read_lef build/$block/$block.lef
+  read_lef build/$block/final/$block.lef
 }
 read_def $::env(DESIGN_IN)
 

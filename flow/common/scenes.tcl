@@ -12,8 +12,8 @@ foreach macro $macros {
     lappend fast_views $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
 }
 foreach block $hardened {
-    lappend slow_views build/$block/${block}_slow.lib
-    lappend fast_views build/$block/${block}_fast.lib
+    lappend slow_views build/$block/final/${block}_slow.lib
+    lappend fast_views build/$block/final/${block}_fast.lib
 }
 # Each scene names its own libraries, so that the cells of both corners may
 # share their names.

@@ -11,7 +11,11 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 set views $results/final
 file mkdir $views
+# The top's clock crossing bounds end inside the block, and a timing model
+# cannot carry them. It is then tighter than the block, which is safe.
+allow_message LPN-0006
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+write_spef $views/${level}_$corner.spef
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
