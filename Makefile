@@ -233,18 +233,19 @@ $(GRID_LANE)/u_lane%/grid.rpt: export ACTIVITY = $(WORKLOAD)/fal_lane$*.vcd
 $(GRID_LANE)/u_lane%/grid.rpt: export ACTIVITY_WINDOW = $(WORKLOAD)/window.json
 $(GRID_LANE)/u_lane%/grid.rpt: export BLOCK_POWER =
 $(GRID_LANE)/u_lane%/grid.rpt: export REMOVE_TAP_PATH =
-$(GRID_LANE)/u_lane%/grid.rpt: $(WORKLOAD)/window.json $(LANE)/3_place.odb scripts/grid_analysis.tcl scripts/grid_analysis.py
-	$(call layout_stage,fal_lane,scripts/grid_analysis.tcl,$(LANE)/3_place.odb,$(LANE_SDC),grid,$(LANE_SRAM),,typ,$(GRID_LANE)/u_lane$*)
+$(GRID_LANE)/u_lane%/grid.rpt: $(WORKLOAD)/window.json $(LANE)/6_final.odb scripts/grid_analysis.tcl scripts/grid_analysis.py
+	$(call layout_stage,fal_lane,scripts/grid_analysis.tcl,$(LANE)/6_final.odb,$(LANE_SDC),grid,$(LANE_SRAM),,typ,$(GRID_LANE)/u_lane$*)
 	python3 scripts/grid_analysis.py check $(GRID_LANE)/u_lane$* --level fal_lane --lef $(TECH_LEF) \
 	    --limits signoff/fal_lane.limits.toml --report $@
 $(GRID_TOP)/lane_power.txt: $(foreach k,0 1 2 3,$(GRID_LANE)/u_lane$(k)/grid.rpt)
+	@mkdir -p $(GRID_TOP)
 	python3 scripts/grid_analysis.py block-power $(foreach k,0 1 2 3,u_lane$(k)=$(GRID_LANE)/u_lane$(k)) --out $@
 $(GRID_TOP)/grid.rpt: export ACTIVITY = $(WORKLOAD)/fal_top.vcd
 $(GRID_TOP)/grid.rpt: export ACTIVITY_WINDOW = $(WORKLOAD)/window.json
 $(GRID_TOP)/grid.rpt: export BLOCK_POWER = $(GRID_TOP)/lane_power.txt
 $(GRID_TOP)/grid.rpt: export REMOVE_TAP_PATH =
-$(GRID_TOP)/grid.rpt: $(GRID_TOP)/lane_power.txt $(TOP)/3_place.odb scripts/grid_analysis.tcl scripts/grid_analysis.py
-	$(call layout_stage,fal_top,scripts/grid_analysis.tcl,$(TOP)/3_place.odb,$(TOP_SDC),grid,$(TOP_SRAM),fal_lane,typ,$(GRID_TOP))
+$(GRID_TOP)/grid.rpt: $(GRID_TOP)/lane_power.txt $(TOP)/6_final.odb scripts/grid_analysis.tcl scripts/grid_analysis.py
+	$(call layout_stage,fal_top,scripts/grid_analysis.tcl,$(TOP)/6_final.odb,$(TOP_SDC),grid,$(TOP_SRAM),fal_lane,typ,$(GRID_TOP))
 	python3 scripts/grid_analysis.py check $(GRID_TOP) --level fal_top --taps --block-power $(GRID_TOP)/lane_power.txt \
 	    --lef $(TECH_LEF) --limits signoff/fal_top.limits.toml --report $@
 grid-analysis: $(GRID_TOP)/grid.rpt
@@ -255,12 +256,12 @@ grid-analysis-fails: export ACTIVITY = $(WORKLOAD)/fal_top.vcd
 grid-analysis-fails: export ACTIVITY_WINDOW = $(WORKLOAD)/window.json
 grid-analysis-fails: export BLOCK_POWER = $(GRID_TOP)/lane_power.txt
 grid-analysis-fails: $(GRID_TOP)/lane_power.txt
-	$(call layout_stage_fails,fal_top,scripts/grid_analysis.tcl,$(TOP)/3_place.odb,$(TOP_SDC),grid_fails,$(TOP_SRAM),fal_lane,typ,$(GRID_TOP)/no_bridge)
+	$(call layout_stage_fails,fal_top,scripts/grid_analysis.tcl,$(TOP)/6_final.odb,$(TOP_SDC),grid_fails,$(TOP_SRAM),fal_lane,typ,$(GRID_TOP)/no_bridge)
 
 power-model: $(GRID_TOP)/grid.rpt
 	python3 scripts/power_model.py model $(WORKLOAD) --report $(WORKLOAD)/power_model.rpt \
-	    --power fal_lane,$(LANE)/3_place.v,$(GRID_LANE)/u_lane0/instance_power.rpt \
-	    fal_top,$(TOP)/3_place.v,$(GRID_TOP)/instance_power.rpt
+	    --power fal_lane,$(LANE)/6_final.v,$(GRID_LANE)/u_lane0/instance_power.rpt \
+	    fal_top,$(TOP)/6_final.v,$(GRID_TOP)/instance_power.rpt
 power-model-fails:
 	if python3 scripts/power_model.py activity $(WORKLOAD)/missing.vcd --out $(WORKLOAD)/missing; then exit 1; fi
 

@@ -30,6 +30,11 @@ if {![regexp {"begin_ps":\s*(\d+)} $window -> begin_ps] || ![regexp {"end_ps":\s
 }
 read_vcd -nets -scope activity -begin_time $begin_ps -end_time $end_ps $::env(ACTIVITY)
 report_activity_annotation > $grid_results/activity_annotation.rpt
+# A hardened block's timing view carries no power. Its power comes from its
+# own run and is set on it below.
+if {[info exists ::env(BLOCK_POWER)] && $::env(BLOCK_POWER) ne ""} {
+  allow_message STA-9720
+}
 report_power > $grid_results/power.rpt
 report_power -instances [get_cells *] -digits 4 > $grid_results/instance_power.rpt
 
@@ -312,6 +317,11 @@ foreach net_name $nets {
 }
 
 # analysis of each rail
+# The ends of a lane's supply straps that no top strap crosses are joined
+# inside the lane, whose own run analyses them.
+if {[info exists ::env(BLOCK_POWER)] && $::env(BLOCK_POWER) ne ""} {
+  allow_message PSM-9101
+}
 foreach net_name $nets {
   analyze_power_grid -net $net_name -vsrc $grid_results/$net_name.vsrc -enable_em \
     -em_outfile $grid_results/$net_name.current.csv -voltage_file $grid_results/$net_name.voltage.csv \
