@@ -60,3 +60,13 @@ before the clock tree. Areas are standard-cell area after the stage.
      - not run
      - not run
      - 352,326
+   * - 005
+     - 1bae574
+     - lane, sign-off
+     - routed, 8 checks open (`004 lane route <004-lane-route.rst>`_)
+     - +0.881
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 306,505
