@@ -416,8 +416,15 @@ signoff-checks: lane-routed top-routed
 HANDOFF := build/handoff
 handoff: lane-routed lane-final-views top-routed top-final-views
 	@mkdir -p $(HANDOFF)/fal_lane $(HANDOFF)/fal_top
-	cp $(LANE)/6_final.gds $(LANE)/6_final.v $(LANE)/6_final.def $(LANE)/final/* $(HANDOFF)/fal_lane/
-	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.def $(TOP)/final/* $(HANDOFF)/fal_top/
+	rm -f $(HANDOFF)/fal_lane/* $(HANDOFF)/fal_top/*
+	cp $(LANE)/6_final.gds $(HANDOFF)/fal_lane/fal_lane.gds
+	cp $(LANE)/6_final.v $(HANDOFF)/fal_lane/fal_lane.v
+	cp $(LANE)/6_final.def $(HANDOFF)/fal_lane/fal_lane.def
+	cp $(LANE)/final/* $(HANDOFF)/fal_lane/
+	cp $(TOP)/6_final.gds $(HANDOFF)/fal_top/fal_top.gds
+	cp $(TOP)/6_final.v $(HANDOFF)/fal_top/fal_top.v
+	cp $(TOP)/6_final.def $(HANDOFF)/fal_top/fal_top.def
+	cp $(TOP)/final/* $(HANDOFF)/fal_top/
 	cp constraints/fal_lane_*.sdc $(HANDOFF)/fal_lane/
 	cp constraints/fal_top_*.sdc $(HANDOFF)/fal_top/
 	@ls $(HANDOFF)/fal_lane $(HANDOFF)/fal_top

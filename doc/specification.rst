@@ -1124,10 +1124,13 @@ Status
 
 This revision rests on *Changwon-FAL implementation requirements*,
 *Changwon-FAL architecture* with its design review, the interface
-specification and the RTL as now written, and on figures read from the kit:
-the slow-corner Liberty of the standard cells and of both SRAMs, the SRAM
-LEF sizes and the technology LEF's resistances and current limits. The runs
-behind it are listed in the project's run table: the first
-synthesis of both levels and their placement at 8.51 ns. Clock trees,
-routing and the grid and power analyses have not been run, so their figures
-here are estimates.
+specification and the RTL, and on figures read from the kit: the
+slow-corner Liberty of the standard cells and of both SRAMs, the SRAM LEF
+sizes and the technology LEF's resistances and current limits. The runs
+behind its figures are listed in the project's run table.
+
+The RTL is frozen at commit 4f6fc04, the last RTL change, which followed the
+review of the changed design. After it the testbench reaches 99.7% of the
+RTL's lines and 99.6% of its branches with no exclusion, and the mutant bars
+are met at both levels. Later changes to the RTL go through an ECO, with the
+frozen RTL left as it is.

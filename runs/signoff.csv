@@ -1,0 +1,18 @@
+name,figure,value
+fal_lane,bench_luma_latency_cycles,6
+fal_lane,bench_pairs_per_cycle,8
+fal_lane,bench_record_latency_cycles,15
+fal_lane,bench_workload_end_ns,512771
+fal_lane,bench_workload_start_ns,22546.5
+fal_lane,cell_area_um2,306505
+fal_lane,core_area_um2,592529
+fal_lane,die_area_um2,605102
+fal_lane,excepted_endpoints,0
+fal_lane,exceptions,2
+fal_lane,hold_slack_ns,0.108286
+fal_lane,period_ns,8.51
+fal_lane,power_mw,8.29625
+fal_lane,setup_slack_ns,0.881187
+fal_lane,synth_cells,16013
+fal_lane,timed_endpoints,13334
+fal_lane,wire_length_um,1.11137e+06
