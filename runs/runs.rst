@@ -70,3 +70,33 @@ before the clock tree. Areas are standard-cell area after the stage.
      - 0
      - 0
      - 306,505
+   * - 006
+     - dff4f60
+     - lane, sign-off
+     - SIGNOFF PASS (`006 sign-off <006-signoff.rst>`_)
+     - +0.881
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 306,505
+   * - 007
+     - dff4f60
+     - top, sign-off
+     - SIGNOFF PASS (`006 sign-off <006-signoff.rst>`_)
+     - +0.701
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 324,634
+   * - 008
+     - c44a61f
+     - both, own checks on the routed design
+     - all pass but the power claim (`007 own checks <007-own-checks.rst>`_)
+     - +0.778 (flat)
+     - 0
+     - +0.078 (flat)
+     - 
+     - 
+     - 
