@@ -333,7 +333,7 @@ lane-final-equivalence: $(LANE)/6_final.odb
 # the fast corner. The lanes come in by their abstract and timing views, and
 # into the GDS by their own final layout.
 
-TOP_ROUTE_STAGE := $(TOP_STAGE) $(subst _func.sdc,_shift.sdc,$(TOP_SDC)) flow/common/scenes.tcl \
+TOP_ROUTE_STAGE := $(TOP_STAGE) flow/top/report_clock_groups.tcl $(subst _func.sdc,_shift.sdc,$(TOP_SDC)) flow/common/scenes.tcl \
                    flow/common/report_scenes.tcl flow/common/report.tcl scripts/utilization.tcl \
                    $(LANE)/final/fal_lane.lef $(LANE)/final/fal_lane_slow.lib $(LANE)/final/fal_lane_fast.lib
 
