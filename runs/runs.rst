@@ -100,3 +100,23 @@ before the clock tree. Areas are standard-cell area after the stage.
      - 
      - 
      - 
+   * - 009
+     - 1a16a7f
+     - both, outline attempts
+     - 1.42:1 placed at -1.269, 1.52:1 placed at +0.776 (`008 outline <008-outline.rst>`_)
+     - +0.776
+     - 0
+     - -0.637
+     - 
+     - 
+     - 
+   * - 010
+     - 1a16a7f
+     - both, clean rebuild with ``make signoff``
+     - SIGNOFF PASS at both levels, own checks pass but the power claim
+     - +0.701 (top)
+     - 0
+     - +0.097 (top)
+     - 0
+     - 0
+     - 

@@ -147,6 +147,12 @@ create_blockage -soft -region [list $x0 $y0 $core_x2 $stack_y1]
 create_blockage -soft -region [list $x0 $stack_y2 $core_x2 $core_y2]
 create_blockage -soft -region [list $x0 $stack_y1 [expr {$x0 + $lane_x}] $stack_y2]
 create_blockage -soft -region [list [expr {$x0 + $ring_channel_x}] $stack_y1 [expr {$x0 + $bank_x - $bank_halo_west}] $stack_y2]
+# Where the ring column is taller than the lane stack, the rows above the
+# stack stay free as well, for the grid and the buffers of the north pins.
+set lanes_top [expr {$y0 + $strip + $stack_height}]
+if {$lanes_top < $stack_y2} {
+  create_blockage -soft -region [list $x0 $lanes_top [expr {$x0 + $ring_channel_x}] $stack_y2]
+}
 foreach position {0 1 2} {
   set channel_y1 [expr {$stack_y1 + ($position + 1) * $lane_height + $position * $channel}]
   create_blockage -soft -region [list [expr {$x0 + $lane_x}] $channel_y1 \
