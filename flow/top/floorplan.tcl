@@ -150,7 +150,7 @@ create_blockage -soft -region [list [expr {$x0 + $ring_channel_x}] $stack_y1 [ex
 # Where the ring column is taller than the lane stack, the rows above the
 # stack stay free as well, for the grid and the buffers of the north pins.
 set lanes_top [expr {$y0 + $strip + $stack_height}]
-if {$lanes_top < $stack_y2} {
+if {$stack_y2 - $lanes_top > $row_height / 2} {
   create_blockage -soft -region [list $x0 $lanes_top [expr {$x0 + $ring_channel_x}] $stack_y2]
 }
 foreach position {0 1 2} {
