@@ -430,12 +430,64 @@ handoff: lane-routed lane-final-views top-routed top-final-views
 	@ls $(HANDOFF)/fal_lane $(HANDOFF)/fal_top
 
 # flat timing of the routed design on the extracted wires of each level, with
-# propagated clocks: flat-timing-final-CORNER.MODE
-FLAT_FINAL_IN := $(TOP)/6_final.v $(LANE)/6_final.v $(TOP_SDC) constraints/fal_top_shift.sdc scripts/flat_timing.tcl \
-                 $(LANE)/final/fal_lane_slow.lib $(LANE)/final/fal_lane_fast.lib \
-                 $(TOP)/final/fal_top_slow.lib $(TOP)/final/fal_top_fast.lib
-.PHONY: flat-timing-final $(addprefix flat-timing-final-,$(FLAT_RUNS))
-flat-timing-final: $(addprefix flat-timing-final-,$(FLAT_RUNS))
+# propagated clocks: flat-timing-final-CORNER.MODE. As at sign-off, the slow
+# corner is timed with maximum RC and the fast corner with minimum RC, and
+# any negative slack or limit violation fails. Summaries:
+# $(TOP)/flat_final/reports/flat_timing.CORNER.MODE.txt
+#
+# Each routed level is extracted at both RC corners, one session a corner
+# (scripts/extract_rc.tcl). Sign-off extracts with the kit's nominal rules
+# and scales only the capacitance, by 1.12 for maximum and 0.88 for minimum
+# RC, the spread of the kit's other rule sets; the same is done here.
+LANE_ROUTED_DB ?= $(LANE)/6_final.odb
+TOP_ROUTED_DB ?= $(TOP)/6_final.odb
+FLAT_LANE_NETLIST ?= $(LANE)/6_final.v
+FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
+RC_SCALE_max := 1.12
+RC_SCALE_min := 0.88
+FLAT_RC_slow := max
+FLAT_RC_fast := min
+flat_rc = $(FLAT_RC_$(flat_corner))
+rc_spef = $(1)/extraction/$(notdir $(1))_$(2).spef
+FLAT_RC_SPEF := $(foreach rc,min max,$(call rc_spef,$(LANE),$(rc)) $(call rc_spef,$(TOP),$(rc)))
+
+.PHONY: flat-extraction
+flat-extraction: $(FLAT_RC_SPEF)
+$(FLAT_RC_SPEF): export RC_CORNER = $*
+$(FLAT_RC_SPEF): export RC_SCALE = $(RC_SCALE_$*)
+$(FLAT_RC_SPEF): export SPEF_OUT = $@
+$(LANE)/extraction/fal_lane_%.spef: $(LANE_ROUTED_DB) scripts/extract_rc.tcl
+	$(call layout_stage,fal_lane,scripts/extract_rc.tcl,$<,$(LANE_SDC),extract_rc_$*,$(LANE_SRAM))
+$(TOP)/extraction/fal_top_%.spef: $(TOP_ROUTED_DB) scripts/extract_rc.tcl
+	$(call layout_stage,fal_top,scripts/extract_rc.tcl,$<,$(TOP_SDC),extract_rc_$*,$(TOP_SRAM),fal_lane)
+
+FLAT_FINAL_IN := $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) $(FLAT_RC_SPEF) $(TOP_SDC) constraints/fal_top_shift.sdc \
+                 scripts/flat_timing.tcl flow/lane/settings.tcl
+.PHONY: flat-timing-final flat-timing-final-guards $(addprefix flat-timing-final-,$(FLAT_RUNS))
+flat-timing-final: $(addprefix flat-timing-final-,$(FLAT_RUNS)) flat-timing-final-guards
 $(addprefix flat-timing-final-,$(FLAT_RUNS)): export CLOCKS = propagated
+$(addprefix flat-timing-final-,$(FLAT_RUNS)): export RC_SCALE = $(RC_SCALE_$(flat_rc))
+$(addprefix flat-timing-final-,$(FLAT_RUNS)): export HOLD_WNS_FLOOR = 0
+$(addprefix flat-timing-final-,$(FLAT_RUNS)): export CHECK_LIMITS = 1
+$(addprefix flat-timing-final-,$(FLAT_RUNS)): FLAT_SETUP_WNS_FLOOR = 0
 $(addprefix flat-timing-final-,$(FLAT_RUNS)): flat-timing-final-%: $(FLAT_FINAL_IN)
-	$(call flat_timing,$(flat_corner),$(flat_mode),constraints/fal_top_$(flat_mode).sdc,$(TOP)/6_final.v,$(LANE)/6_final.v,$(TOP)/final/fal_top_$(flat_corner).spef,$(LANE)/final/fal_lane_$(flat_corner).spef,$(FLAT_SRAM),$(TOP)/flat_final)
+	$(call flat_timing,$(flat_corner),$(flat_mode),constraints/fal_top_$(flat_mode).sdc,$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),$(call rc_spef,$(TOP),$(flat_rc)),$(call rc_spef,$(LANE),$(flat_rc)),$(FLAT_SRAM),$(TOP)/flat_final)
+
+# Each check of the routed flat run, shown to fail once on a bad input: the
+# lane's minimum RC at the slow corner, the top's maximum RC missing, the
+# top's SPEF in the lane's place, 0.5 ns of hold uncertainty and a fanout
+# limit of 2.
+FLAT_FINAL_GUARDS := $(TOP)/flat_final_guards
+flat-timing-final-guards: export CLOCKS = propagated
+flat-timing-final-guards: export RC_SCALE = $(RC_SCALE_max)
+flat-timing-final-guards: export HOLD_WNS_FLOOR = 0
+flat-timing-final-guards: export CHECK_LIMITS = 1
+flat-timing-final-guards: $(FLAT_FINAL_IN)
+	@mkdir -p $(FLAT_FINAL_GUARDS)
+	$(call flat_timing_fails,slow,func,$(TOP_SDC),$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),$(call rc_spef,$(TOP),max),$(call rc_spef,$(LANE),min),$(FLAT_SRAM),$(FLAT_FINAL_GUARDS)/lane_min_rc,the lane's minimum RC at the slow corner)
+	$(call flat_timing_fails,slow,func,$(TOP_SDC),$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),$(FLAT_FINAL_GUARDS)/missing_max.spef,$(call rc_spef,$(LANE),max),$(FLAT_SRAM),$(FLAT_FINAL_GUARDS)/top_max_rc_missing,no maximum-RC SPEF of the top)
+	$(call flat_timing_fails,slow,func,$(TOP_SDC),$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),$(call rc_spef,$(TOP),max),$(call rc_spef,$(TOP),max),$(FLAT_SRAM),$(FLAT_FINAL_GUARDS)/top_spef_in_lane,the top's SPEF in the lane's place)
+	sed 's/-hold 0.05 \[get_clocks clk\]/-hold 0.5 [get_clocks clk]/' $(TOP_SDC) > $(FLAT_FINAL_GUARDS)/hold_uncertainty.sdc
+	$(call flat_timing_fails,slow,func,$(FLAT_FINAL_GUARDS)/hold_uncertainty.sdc,$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),$(call rc_spef,$(TOP),max),$(call rc_spef,$(LANE),max),$(FLAT_SRAM),$(FLAT_FINAL_GUARDS)/hold_uncertainty,0.5 ns of hold uncertainty)
+	sed 's/^set_max_fanout 8 /set_max_fanout 2 /' $(TOP_SDC) > $(FLAT_FINAL_GUARDS)/fanout_limit.sdc
+	$(call flat_timing_fails,slow,func,$(FLAT_FINAL_GUARDS)/fanout_limit.sdc,$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),$(call rc_spef,$(TOP),max),$(call rc_spef,$(LANE),max),$(FLAT_SRAM),$(FLAT_FINAL_GUARDS)/fanout_limit,a fanout limit of 2)

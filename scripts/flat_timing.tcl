@@ -23,6 +23,11 @@ set clocks [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) : "ideal"}]
 set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : {u_lane0 u_lane1 u_lane2 u_lane3}}]
 # 5% of the 8.51 ns period, the placement target
 set setup_wns_floor [expr {[info exists ::env(SETUP_WNS_FLOOR)] ? $::env(SETUP_WNS_FLOOR) : -0.43}]
+# on the routed design: hold and the electrical limits judged too
+set hold_wns_floor [expr {[info exists ::env(HOLD_WNS_FLOOR)] ? $::env(HOLD_WNS_FLOOR) : ""}]
+set check_limits [expr {[info exists ::env(CHECK_LIMITS)] && $::env(CHECK_LIMITS)}]
+# capacitance unit of both SPEFs: 1 for nominal wires, else the RC corner's scale
+set rc_scale [expr {[info exists ::env(RC_SCALE)] ? $::env(RC_SCALE) : 1}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set top_module fal_top
@@ -78,6 +83,33 @@ foreach input $inputs {
 if {($top_spef eq "") != ($lane_spef eq "")} {
     fault "parasitics given for one level only"
 }
+if {[llength $faults]} finish
+
+# SPEF headers
+# Each level's file must be of that level and of this run's RC corner, which
+# its capacitance unit tells.
+if {![string is double -strict $rc_scale]} {
+    fault "capacitance scale '$rc_scale' is no number"
+    finish
+}
+foreach {spef module} [list $top_spef $top_module $lane_spef $lane_module] {
+    if {$spef eq ""} continue
+    set file [open $spef]
+    set design ""
+    set unit ""
+    while {($design eq "" || $unit eq "") && [gets $file line] >= 0 && ![string match {\*D_NET *} $line]} {
+        regexp {^\*DESIGN\s+"([^"]*)"} $line -> design
+        regexp {^\*C_UNIT\s+(\S+)\s+PF\s*$} $line -> unit
+    }
+    close $file
+    if {$design ne $module} {
+        fault "$spef is of design '$design', not $module"
+    }
+    if {![string is double -strict $unit] || abs($unit - $rc_scale) > 1e-6} {
+        fault "$spef has a capacitance unit of '$unit' PF, where this corner wants $rc_scale"
+    }
+}
+lappend summary rc_scale $rc_scale
 if {[llength $faults]} finish
 
 # corner names
@@ -168,8 +200,21 @@ foreach instance [get_cells -hierarchical *] {
 lappend summary lane_cells [lindex $lane_cells 0] black_boxes $black_boxes
 if {[llength $faults]} finish
 
+# parasitics, before and after the constraints
+# Behind the tree the SDC's port budgets count from the clock arrival, which
+# needs the wires. Once the SDC has asked for an arrival, the timer keeps
+# each net's reduced model, which the SDC's port loads then miss, so the
+# files are read again after it, as at sign-off.
+proc read_parasitics {} {
+    if {$::top_spef eq ""} return
+    read_spef $::top_spef
+    foreach lane $::lanes {
+        read_spef -path $lane $::lane_spef
+    }
+}
+read_parasitics
+
 # constraints
-# Behind the tree the SDC's port budgets follow the clock arrival.
 if {$clocks eq "propagated"} {
     set ::clock_tree_built 1
 }
@@ -177,14 +222,9 @@ read_sdc $sdc
 if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
+read_parasitics
 
-# parasitics
 if {$top_spef ne ""} {
-    read_spef $top_spef
-    foreach lane $lanes {
-        read_spef -path $lane $lane_spef
-    }
-
     # drivers without parasitics
     # Constant nets, drivers that nothing reads and ideal clocks need none.
     # A net's pins leave out the port of its own level, so a net that
@@ -232,6 +272,12 @@ if {$top_spef ne ""} {
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $prefix.setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $prefix.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.limits.rpt
+set limit_violations 0
+foreach limit {slew capacitance fanout} {
+    set count [sta::max_${limit}_violation_count]
+    lappend summary max_${limit}_violations $count
+    incr limit_violations $count
+}
 
 set setup_wns [sta::worst_slack -max]
 lappend summary setup_wns_ns [format %.3f $setup_wns]
@@ -299,12 +345,14 @@ dict for {crossing side} $crossings {
 # inside each lane, against the lane alone
 foreach lane $lanes {
     set cells [get_cells $lane/*]
-    set worst [find_timing_paths -path_delay max -from $cells -to $cells]
-    if {$worst eq ""} {
-        fault "no setup path inside $lane"
-        continue
+    foreach {check delay} {setup max hold min} {
+        set worst [find_timing_paths -path_delay $delay -from $cells -to $cells]
+        if {$worst eq ""} {
+            fault "no $check path inside $lane"
+            continue
+        }
+        lappend summary ${lane}_inside_${check}_wns_ns [slack_ns [worst_of $worst]]
     }
-    lappend summary ${lane}_inside_setup_wns_ns [slack_ns [worst_of $worst]]
 }
 # The levels' own stage reports are at the slow corner in the functional mode.
 if {![regexp {^\d+_(\w+)\.v$} [file tail $top_netlist] -> stage]} {
@@ -329,9 +377,19 @@ foreach {level netlist} [expr {$corner eq "slow" && $mode eq "func" && [info exi
     if {$found != 3} { fault "$alone lacks setup_wns_ns, setup_tns_ns or hold_wns_ns" }
 }
 
-# threshold
+# thresholds
 if {$setup_wns < $setup_wns_floor} {
     fault [format "setup WNS %.3f ns below %.3f ns" $setup_wns $setup_wns_floor]
 }
 lappend summary setup_wns_floor_ns $setup_wns_floor
+if {$hold_wns_floor ne ""} {
+    set hold_wns [sta::worst_slack -min]
+    if {$hold_wns < $hold_wns_floor} {
+        fault [format "hold WNS %.3f ns below %.3f ns" $hold_wns $hold_wns_floor]
+    }
+    lappend summary hold_wns_floor_ns $hold_wns_floor
+}
+if {$check_limits && $limit_violations > 0} {
+    fault "$limit_violations slew, capacitance or fanout violations, in $prefix.limits.rpt"
+}
 finish
