@@ -164,6 +164,38 @@ four-state-fails: $(LANE_NETLIST) $(TOP_NETLIST) tests/cases/four_state_unreset.
 	$(call four_state_fails,$(LANE_NETLIST),$(GATE_CHECKS)/bad/fal_top_unreset.v,$(GATE_CHECKS)/four_state_unreset)
 
 # ---------------------------------------------------------------------------
+# Netlist figures: the bench's workload on the routed netlists, the lanes'
+# linked into the top's, with its throughput and both latencies judged
+# against the limits. The check is also shown to fail once on a lane with a
+# luminance bit stuck at 0, and once on a log whose record latency is over.
+FIGURES_LANE ?= $(LANE)/6_final.v
+FIGURES_TOP ?= $(TOP)/6_final.v
+FIGURES ?= build/netlist_figures
+FIGURES_LIMITS := signoff/fal_top.limits.toml
+
+.PHONY: netlist-figures netlist-figures-fails
+
+netlist-figures: $(FIGURES_LANE) $(FIGURES_TOP)
+	python3 scripts/netlist_figures.py prepare --lane $(FIGURES_LANE) --top $(FIGURES_TOP) --work $(FIGURES)/workload
+	$(call simulate_gates,$(FIGURES)/workload,fal_tb)
+	python3 scripts/netlist_figures.py judge --work $(FIGURES)/workload --report $(FIGURES)/figures.rpt $(FIGURES_LIMITS)
+
+netlist-figures-fails: $(FIGURES_LANE) $(FIGURES_TOP) tests/cases/netlist_figures_stuck.txt tests/cases/netlist_figures_late.log
+	python3 scripts/netlist_figures.py stick $(FIGURES_LANE) tests/cases/netlist_figures_stuck.txt $(FIGURES)/bad/fal_lane_stuck.v
+	python3 scripts/netlist_figures.py prepare --lane $(FIGURES)/bad/fal_lane_stuck.v --top $(FIGURES_TOP) --work $(FIGURES)/stuck
+	$(call simulate_gates,$(FIGURES)/stuck,fal_tb)
+	if python3 scripts/netlist_figures.py judge --work $(FIGURES)/stuck $(FIGURES_LIMITS) > $(FIGURES)/stuck/judge.log; then \
+	    cat $(FIGURES)/stuck/judge.log; echo "netlist figures passed on a stuck luminance bit, where they must fail"; exit 1; fi
+	@grep FAULT $(FIGURES)/stuck/judge.log
+	@mkdir -p $(FIGURES)/late
+	cp tests/cases/netlist_figures_late.log $(FIGURES)/late/sim.log
+	echo 0 > $(FIGURES)/late/sim.rc
+	if python3 scripts/netlist_figures.py judge --work $(FIGURES)/late $(FIGURES_LIMITS) > $(FIGURES)/late/judge.log; then \
+	    cat $(FIGURES)/late/judge.log; echo "netlist figures passed on a late record, where they must fail"; exit 1; fi
+	@grep FAULT $(FIGURES)/late/judge.log
+	@echo "netlist figures fail on both bad inputs, as they must"
+
+# ---------------------------------------------------------------------------
 # Flat timing: the top with every lane linked in from the lane's own netlist,
 # timed flat on each level's estimated parasitics, one corner and mode a run
 # (scripts/flat_timing.tcl). Summaries: $(TOP)/reports/flat_timing.CORNER.MODE.txt
@@ -413,21 +445,73 @@ signoff-checks: lane-routed top-routed
 	$(MAKE) flat-timing flat-timing-guards flat-timing-final
 	$(MAKE) grid-analysis grid-analysis-fails power-model power-model-fails
 
+# Hand-off views for chip integration, one folder a level in build/handoff:
+# GDS, DEF, LEF, netlist, Liberty and SPEF at each corner, stand-alone
+# constraints of each mode, the activity and results of the grid analysis,
+# and a manifest with checksums and the commit. The grid analysis is not run
+# here, so its files must be there from make grid-analysis; the gathering
+# names every file that is missing and stops.
 HANDOFF := build/handoff
-handoff: lane-routed lane-final-views top-routed top-final-views
-	@mkdir -p $(HANDOFF)/fal_lane $(HANDOFF)/fal_top
-	rm -f $(HANDOFF)/fal_lane/* $(HANDOFF)/fal_top/*
-	cp $(LANE)/6_final.gds $(HANDOFF)/fal_lane/fal_lane.gds
-	cp $(LANE)/6_final.v $(HANDOFF)/fal_lane/fal_lane.v
-	cp $(LANE)/6_final.def $(HANDOFF)/fal_lane/fal_lane.def
-	cp $(LANE)/final/* $(HANDOFF)/fal_lane/
-	cp $(TOP)/6_final.gds $(HANDOFF)/fal_top/fal_top.gds
-	cp $(TOP)/6_final.v $(HANDOFF)/fal_top/fal_top.v
-	cp $(TOP)/6_final.def $(HANDOFF)/fal_top/fal_top.def
-	cp $(TOP)/final/* $(HANDOFF)/fal_top/
-	cp constraints/fal_lane_*.sdc $(HANDOFF)/fal_lane/
-	cp constraints/fal_top_*.sdc $(HANDOFF)/fal_top/
-	@ls $(HANDOFF)/fal_lane $(HANDOFF)/fal_top
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_LANES := 0 1 2 3
+HANDOFF_GRID_FILES := grid.rpt grid.json power.rpt VDD.voltage.csv VSS.voltage.csv
+
+# grid results and the activity that they used, from the grid section's folders
+HANDOFF_LANE_GRID = $(foreach k,$(HANDOFF_LANES),$(foreach file,$(HANDOFF_GRID_FILES),grid/u_lane$(k)/$(file)=$(GRID_LANE)/u_lane$(k)/$(file)))
+HANDOFF_LANE_ACTIVITY = $(foreach k,$(HANDOFF_LANES),activity/fal_lane$(k).vcd.gz=$(WORKLOAD)/fal_lane$(k).vcd) \
+                        activity/window.json=$(WORKLOAD)/window.json
+HANDOFF_TOP_GRID = $(foreach file,$(HANDOFF_GRID_FILES) taps.csv lane_power.txt,grid/$(file)=$(GRID_TOP)/$(file))
+HANDOFF_TOP_ACTIVITY = activity/fal_top.vcd.gz=$(WORKLOAD)/fal_top.vcd activity/window.json=$(WORKLOAD)/window.json
+
+# views of a level as NAME=SOURCE: $(1) level, $(2) its build folder
+handoff_views = $(1).gds=$(2)/6_final.gds $(1).def=$(2)/6_final.def $(1).v=$(2)/6_final.v $(1).lef=$(2)/final/$(1).lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib=$(2)/final/$(1)_$(corner).lib \
+        $(1)_$(corner).spef=$(2)/final/$(1)_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc=$(2)/handoff/$(1)_$(mode).sdc)
+
+.PHONY: handoff-check handoff-check-fails
+
+handoff: $(foreach mode,$(HANDOFF_MODES),$(LANE)/handoff/fal_lane_$(mode).sdc $(TOP)/handoff/fal_top_$(mode).sdc) \
+         $(LANE)/6_final.gds $(LANE_FINAL_VIEWS) $(TOP)/6_final.gds $(TOP_FINAL_VIEWS)
+	python3 scripts/handoff.py gather --level fal_lane --out $(HANDOFF)/fal_lane \
+	    $(call handoff_views,fal_lane,$(LANE)) $(HANDOFF_LANE_GRID) $(HANDOFF_LANE_ACTIVITY)
+	python3 scripts/handoff.py gather --level fal_top --out $(HANDOFF)/fal_top --lane-netlist $(HANDOFF)/fal_lane/fal_lane.v \
+	    $(call handoff_views,fal_top,$(TOP)) $(HANDOFF_TOP_GRID) $(HANDOFF_TOP_ACTIVITY)
+	$(MAKE) handoff-check
+
+handoff-check:
+	python3 scripts/handoff.py check --level fal_lane $(HANDOFF)/fal_lane
+	python3 scripts/handoff.py check --level fal_top $(HANDOFF)/fal_top
+
+# After make handoff: a linked copy of the lane's views without its typical
+# Liberty, and the lane's written constraints with a shorter clock period.
+HANDOFF_BAD := build/handoff_bad
+handoff-check-fails: export HANDOFF_SDC = $(HANDOFF_BAD)/fal_lane_func.sdc
+handoff-check-fails:
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	cp -rl $(HANDOFF)/fal_lane $(HANDOFF_BAD)/fal_lane
+	rm $(HANDOFF_BAD)/fal_lane/fal_lane_typ.lib
+	if python3 scripts/handoff.py check --level fal_lane $(HANDOFF_BAD)/fal_lane; then \
+	    echo "the hand-off check passed without a view, where it must fail"; exit 1; fi
+	sed 's/-period 8.5100 /-period 8.0000 /' $(LANE)/handoff/fal_lane_func.sdc > $(HANDOFF_SDC)
+	grep -q -- "-period 8.0000 " $(HANDOFF_SDC)
+	cp $(LANE)/handoff/fal_lane_func.sdc.slack $(HANDOFF_SDC).slack
+	$(call layout_stage_fails,fal_lane,scripts/handoff.tcl,$(LANE)/6_final.odb,$(HANDOFF_SDC),handoff_fails,$(LANE_SRAM),,slow,$(HANDOFF_BAD))
+	@echo "the hand-off checks fail on both bad inputs, as they must"
+
+# Stand-alone constraints of each level and mode. The first session writes
+# them from the project's constraints, and the second reads them in their
+# place and must find the same worst slack.
+$(LANE)/handoff/fal_lane_%.sdc: export HANDOFF_SDC = $@
+$(LANE)/handoff/fal_lane_%.sdc: $(LANE)/6_final.odb constraints/fal_lane_%.sdc scripts/handoff.tcl $(LANE_STAGE)
+	$(call layout_stage,fal_lane,scripts/handoff.tcl,$<,constraints/fal_lane_$*.sdc,handoff_$*,$(LANE_SRAM),,slow,$(LANE)/handoff)
+	$(call layout_stage,fal_lane,scripts/handoff.tcl,$<,$@,handoff_$*_check,$(LANE_SRAM),,slow,$(LANE)/handoff)
+$(TOP)/handoff/fal_top_%.sdc: export HANDOFF_SDC = $@
+$(TOP)/handoff/fal_top_%.sdc: $(TOP)/6_final.odb constraints/fal_top_%.sdc scripts/handoff.tcl $(TOP_STAGE) \
+                              $(LANE)/final/fal_lane.lef $(LANE)/final/fal_lane_slow.lib
+	$(call layout_stage,fal_top,scripts/handoff.tcl,$<,constraints/fal_top_$*.sdc,handoff_$*,$(TOP_SRAM),fal_lane,slow,$(TOP)/handoff)
+	$(call layout_stage,fal_top,scripts/handoff.tcl,$<,$@,handoff_$*_check,$(TOP_SRAM),fal_lane,slow,$(TOP)/handoff)
 
 # flat timing of the routed design on the extracted wires of each level, with
 # propagated clocks: flat-timing-final-CORNER.MODE. As at sign-off, the slow

@@ -1,0 +1,419 @@
+Changwon-FAL integration
+========================
+
+``fal_top`` reaches the chip as one hard block with its pixel bus on the west
+edge, luminance and flash records on the east edge, the APB slave and both
+clocks on the north edge, and the test ports on the south edge. The chip
+connects supply only at five TopMetal2 taps a rail on the north and south
+edges. Inside, four copies of the lane partition ``fal_lane`` are placed as
+blocks, so the lane's views are handed over too, for reference and for flat
+timing.
+
+Every figure below was read from the clean rebuild of commit 1a16a7f (run
+010), and each names the report that gave it. The layout will be rebuilt on
+a new outline, so read sizes, positions and currents from the named reports
+of the current build, not from this page. The targets that refresh them are
+``make handoff`` (``build/handoff``), ``make signoff`` (``build/signoff``),
+``make grid-analysis`` (``build/fal_*/grid``) and ``make flat-timing-final``.
+What each port does is given in the interface specification (*Changwon-FAL
+interface*), and the budgets and the grid are derived in the specification
+(*Changwon-FAL specification*).
+
+Views
+-----
+
+``make handoff`` gathers the views of each level into
+``build/handoff/fal_top`` and ``build/handoff/fal_lane``, writes a manifest
+with the commit and a sha256 checksum of every file (``manifest.txt``), and
+then checks that every view is there and unchanged (``make handoff-check``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - file
+     - contents and how it was made
+   * - ``LEVEL.gds``
+     - the routed layout merged with the kit's cell and SRAM layouts, and at
+       the top with the lanes' own GDS
+   * - ``LEVEL.def``, ``LEVEL.v``
+     - the routed database as DEF, and its netlist without supply pins
+   * - ``LEVEL.lef``
+     - the abstract, written from the routed database in the slow-corner
+       session with every occupied layer obstructed over the whole outline
+   * - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and
+       -40 C (the SRAMs' fast view is at -55 C)
+   * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - extracted parasitics, written in the same sessions as the models
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode as read after the clock tree, written
+       as plain SDC that sources no other file
+   * - ``pins.rpt``, ``insertion.rpt``, ``scan_order.txt``
+     - pins by edge, clock insertion delay from the models, and the scan
+       chains in shift order
+   * - ``activity/``, ``grid/``
+     - the workload's switching activity and the results of the grid
+       analysis that used it
+
+Each timing model and its SPEF come from a session of their own, one corner
+a session, on the routed database with its wires extracted and its clocks
+propagated (``make lane-final-views``, ``make top-final-views``). With
+several corners loaded in one session the fast model would take the slow
+clock-to-output and hide hold misses at the level above. The constraints are
+read without the port drivers for the models, because a model would
+otherwise count the driver into every arc. The top's model leaves out the
+8.5 ns bounds of its clock crossings, which end inside the block, so it is
+tighter than the block there.
+
+The stand-alone SDC of each mode is written in a session of its own on the
+routed database, where the project's constraints take their port budgets
+from the mean clock arrival of the built tree. Each budget then counts from
+the clock pin of the register nearest the mean, which the file names as
+``-reference_pin`` (``out_luma[48]$_DFF_PP0_/CLK`` for ``clk`` and
+``u_apb.prdata[15]$_DFF_PP0_/CLK`` for ``pclk`` at the top, in
+``build/handoff/fal_top/fal_top_func.sdc``). The pin is chosen at the slow
+corner. A second session reads the written file in place of the project's
+and must find the same worst setup and hold slack.
+
+Outline and pins
+----------------
+
+From ``build/handoff/fal_top/pins.rpt`` and
+``build/handoff/fal_lane/pins.rpt`` (``make handoff``), the top is
+2,473.92 x 1,954.26 um and the lane 1,392 x 434.7 um. The top's abstract
+obstructs Metal1 to TopMetal2 over the whole outline, and the lane's Metal1
+to TopMetal1, so nothing of the chip may be routed across the block.
+
+.. list-table:: Pins of fal_top (positions along the edge from its first corner, in um)
+   :header-rows: 1
+   :widths: 10 10 16 64
+
+   * - edge
+     - layer
+     - span
+     - pins
+   * - north
+     - Metal4
+     - 1,440.00, 1,446.72
+     - ``clk`` and then ``rst_n``, above the channel between the lane stack
+       and the ring column
+   * - north
+     - Metal2
+     - 2,252.64 to 2,423.52
+     - the APB port and ``pclk``, above the logic column
+   * - west
+     - Metal3
+     - 122.64 to 1,842.12
+     - ``in_data`` in four groups of 40 bits, each level with the lane that
+       takes it (bits 0 to 39 at ``u_lane0`` in the north), and the five
+       markers together near the middle of the edge (945.0 to 971.9)
+   * - east
+     - Metal3
+     - 137.76 to 1,780.80
+     - ``out_luma`` in four groups of 24 bits level with their lanes,
+       ``out_valid`` and its markers level with ``u_lane0``, and
+       ``rec_valid`` with ``rec_data`` near the middle (827.4 to 991.2)
+   * - south
+     - Metal2
+     - 39.84 to 2,384.16
+     - ``scan_in`` and ``scan_out`` bits 0 to 15 under the lane stack,
+       ``test_mode``, ``scan_en`` and bits 16 to 19 under the ring and logic
+       columns
+
+West and east edges are counted from the north corner and the others from
+the west corner. Within each group the pin placer chose the order to suit
+the logic, not the bit order, so the exact sequence is the one in
+``pins.rpt``. The lane has its ``pix_*`` pins on the west edge (45, Metal3),
+its ``lum_*``, ``cnt_*`` and ``cfg_*`` pins on the east edge (130, Metal3),
+``clk`` and ``rst_n`` on the north edge and the test ports on the south edge
+(Metal4), with scan chain k in the k-th quarter of that edge. Its supply pins
+are TopMetal1 straps over its full height, 2.2 um wide every 75.6 um (18 for
+VDD and 19 for VSS).
+
+Both abstracts carry antenna gate or diffusion areas on every signal pin
+that reaches a cell. The unread inputs have none (``penable`` and
+``pwdata[31:29]`` at the top, ``test_mode`` and four ``cfg_cell_w`` bits at
+the lane), since they reach no gate.
+
+Clocks
+------
+
+Each level has one tree per clock, and the shift mode uses the same trees
+with a 40 ns tester clock, so every figure below holds in both modes
+(sign-off reports them equal). The insertion delay is the models' minimum and
+maximum clock tree path at 0 ns input slew (``insertion.rpt``, which also
+gives them at 0.1 ns). The mean arrival and the port skew, which is the
+largest distance of a port register's arrival from that mean, are the
+sign-off figures ``clock_arrival_*`` and the items ``port_skew/*`` of
+``build/signoff/fal_top/report.json`` and
+``build/signoff/fal_lane/report.json`` (``make signoff``). Sign-off times
+them with the ``sg13g2_buf_4`` that drives each clock port in the
+constraints, which the models leave out, so the mean lies above the models'
+figures.
+
+.. list-table:: Clock insertion delay and skew (ns)
+   :header-rows: 1
+
+   * - level and clock
+     - corner
+     - insertion, min to max
+     - mean arrival at the registers
+     - port skew
+   * - ``fal_top`` ``clk``
+     - slow
+     - 1.302 to 1.781
+     - 1.793
+     - 0.073
+   * -
+     - typ
+     - 0.837 to 1.143
+     - 1.119
+     - 0.043
+   * -
+     - fast
+     - 0.570 to 0.773
+     - 0.738
+     - 0.029
+   * - ``fal_top`` ``pclk``
+     - slow
+     - 0.226 to 0.234
+     - 0.302
+     - 0.007
+   * -
+     - typ
+     - 0.148 to 0.153
+     - 0.197
+     - 0.007
+   * -
+     - fast
+     - 0.105 to 0.109
+     - 0.140
+     - 0.008
+   * - ``fal_lane`` ``clk``
+     - slow
+     - 0.713 to 0.910
+     - 1.001
+     - 0.091
+   * -
+     - typ
+     - 0.461 to 0.585
+     - 0.624
+     - 0.054
+   * -
+     - fast
+     - 0.310 to 0.396
+     - 0.408
+     - 0.037
+
+Sign-off gives the clock skew as 0.222 ns at the top and 0.168 ns in the
+lane, and the worst clock slew as 131 ps and 106 ps (figures
+``clock_skew_ns`` and ``clock_slew_ps``). The top's tree reaches the lanes'
+``clk`` pins early by about the lanes' own insertion (0.910 ns at the slow
+corner), so that the lanes' registers line up with the top's.
+``build/fal_top/reports/final.clock_groups.txt`` (``make top-final``) gives
+the late arrival at the slow corner as 0.657 to 0.806 ns at the lane pins,
+1.720 to 1.850 ns at the ring banks and 1.738 to 1.937 ns at the top's
+``clk`` registers. The chip should balance its tree to the block's mean
+arrival, since the port budgets below count from it.
+
+``clk`` and ``pclk`` are asynchronous. The block synchronizes every crossing
+itself, and the chip needs no relation between them.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the block's registers, with
+every input driven by ``sg13g2_buf_4`` and every output loaded with 20 fF.
+An input budget is the time that the chip may take before the pin, and an
+output budget the time that it needs after it.
+
+.. list-table:: Budgets of fal_top
+   :header-rows: 1
+
+   * - ports
+     - func
+     - shift
+   * - ``in_*`` (west)
+     - input 3.4 ns
+     - 10 ns (25% of 40 ns)
+   * - ``out_*``, ``rec_*`` (east)
+     - output 4.3 ns
+     - 10 ns
+   * - APB on ``pclk`` (north)
+     - 9 ns each way
+     - 10 ns
+   * - ``scan_in``, ``scan_out`` (south)
+     - 25% of their clock's period
+     - 10 ns
+   * - ``rst_n``, ``presetn``
+     - at most 8.5 ns to the synchronizers
+     - at most 8.5 ns to every clear pin
+
+The lane's budgets are shares of the top's, derived in the specification,
+section Port budgets. A ``pix_*`` input gets the top's 3.4 ns plus what the
+signal spends in the top's port column before the lane pin, 4.0 ns in all.
+The ``lum_*`` and ``cnt_*`` outputs and the ``cfg_*`` and ``rst_n`` inputs
+cross about 1 mm of the ring column and get 5.0 ns each. Scan ports get 25%
+of the period, and every port 25% of 40 ns in shift. The flat timing of the
+routed design checks that the shares add up. At the slow corner in the
+functional mode it leaves 2.129 ns on the paths from the west pins to the
+lanes, 3.494 ns from the lanes' outputs to the top's registers and 1.644 ns
+from the top's configuration registers into the lanes
+(``build/fal_top/flat_final/reports/flat_timing.slow.func.txt``,
+``make flat-timing-final``).
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB slave. Each is asserted
+asynchronously, released on the second rising edge of its own clock, and
+may be applied alone, in either order or together. The minimum lengths are
+80 ns (four ``pclk`` periods) for ``rst_n`` and 40 ns (two) for
+``presetn``, as the interface specification gives in section Resets, where
+the reasons are. An APB transfer that starts within 3 ``clk`` and 6
+``pclk`` cycles after ``rst_n`` rises may still end with PSLVERR. The
+lengths assume that both clocks run during the reset, since each side sees
+the other's reset through a synchronizer.
+
+Test
+----
+
+The block is full scan, with clock gates that open while ``scan_en`` is 1.
+``test_mode`` must be held at 1 for the whole of a scan test and at 0 in
+mission mode. It bypasses both reset synchronizers, so that the tester
+drives every clear pin from ``rst_n`` and ``presetn``. The chains shift on the 25 MHz
+tester clock (40 ns) at both ``clk`` and ``pclk``, never invert, and do not
+cross between the clocks. ``scan_out`` is undefined while ``scan_en`` is 0.
+
+.. list-table:: Scan chains of fal_top
+   :header-rows: 1
+
+   * - bits
+     - clock
+     - flops each
+     - contents
+   * - 4j to 4j+3
+     - ``clk``
+     - 581, 582, 581, 582
+     - chains 0 to 3 of lane j
+   * - 16 to 18
+     - ``clk``
+     - 920
+     - the top's own core registers
+   * - 19
+     - ``pclk``
+     - 83
+     - the APB slave
+
+A load therefore takes 920 shift cycles, 36.8 us at 25 MHz. The lengths are from
+``build/handoff/fal_top/scan_order.txt``, which lists every chain in shift
+order with the lanes' chains as single entries, and
+``build/handoff/fal_lane/scan_order.txt``, which lists the lane's own. The
+stitch reports ``build/fal_top/reports/scan_chains.txt`` and
+``build/fal_lane/reports/scan_chains.txt`` give the same lengths with each
+chain's clock, and ``make gate-checks`` flushes a pattern through every chain
+of the routed netlists.
+
+The twelve SRAMs (one 256x32 in each lane and eight 512x64 in the top) have
+their BIST ports tied off inside the block, so no BIST pin reaches the chip.
+``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM`` sit on
+tie-low cells, and ``A_DLY`` and every bit of ``A_BM`` on tie-high cells
+(in the netlists ``fal_lane.v`` and ``fal_top.v`` of ``build/handoff``).
+The arrays can therefore be exercised only through the functional port.
+
+Power
+-----
+
+VDD and VSS each enter at five TopMetal2 pins of 10 x 10 um on the die edge,
+three on the north edge and two on the south edge, each VSS pin 40 um east of
+its VDD pin. The chip's straps must land on exactly these pins. The table
+gives their centres from ``build/handoff/fal_top/pins.rpt`` and the current
+of each tap path at 1.25 times the workload's power from
+``build/fal_top/grid/grid.rpt`` (``make grid-analysis``).
+
+.. list-table:: Supply taps at 1.25 times the workload's power
+   :header-rows: 1
+
+   * - tap
+     - VDD x (um)
+     - VDD (mA)
+     - VSS x (um)
+     - VSS (mA)
+   * - north 1
+     - 412.32
+     - 7.76
+     - 452.32
+     - 8.34
+   * - north 2
+     - 1,236.96
+     - 8.12
+     - 1,276.96
+     - 8.06
+   * - north 3
+     - 2,061.60
+     - 9.83
+     - 2,101.60
+     - 9.58
+   * - south 1
+     - 824.64
+     - 10.48
+     - 864.64
+     - 10.45
+   * - south 2
+     - 1,649.28
+     - 12.27
+     - 1,689.28
+     - 12.02
+
+Each rail carries 48.45 mA in all. The workload draws 7.59 to 7.60 mW in
+each lane and 16.10 mW in the top's own cells and SRAMs at the typical
+corner (``build/fal_lane/grid/u_lane*/grid.rpt`` and
+``build/fal_top/grid/grid.rpt``). The activity behind these figures is in
+``build/handoff/fal_top/activity`` and ``build/handoff/fal_lane/activity``,
+and the grid results, voltage maps included, in the ``grid`` folders beside
+them.
+
+The requirements hold the static drop to 24 mV (2%) a rail at 1.25 times the
+workload's power. The block shares this between its levels, because their
+drops add: at the workload's power the lane is held to 0.5% and the top to
+1.1%, that is 7.5 mV and 16.5 mV at 1.25 times. The analysis holds each tap
+at the ideal supply. The worst drops at 1.25 times are 2.70 mV (VDD) and
+3.05 mV (VSS) in a lane, from its own TopMetal1 straps, and 10.12 mV (VDD)
+and 6.97 mV (VSS) in the top, from the taps (``grid.rpt`` of each level).
+The chip adds its own drop from its supply to the taps on top of these, and
+the block's 24 mV does not cover it. The chip may model the block by the tap
+currents above, but its own grid will share the current among the taps
+somewhat differently from ideal taps.
+
+Left to the chip
+----------------
+
+* Metal density fill. The block's GDS has no metal fill, since its filler
+  cells fill only the rows, and sign-off's DRC left density out (its note in
+  ``build/signoff/fal_top/report.json``).
+* The antenna rule on the chip's nets into the block's pins, judged with the
+  antenna areas of ``fal_top.lef``.
+* The supply straps onto the ten taps, and any decoupling. The block holds
+  no decoupling cells.
+* The clock trees to ``clk`` and ``pclk``, balanced to the arrivals above, and
+  the test access to ``test_mode``, ``scan_en`` and the twenty chains.
+
+Not checked
+-----------
+
+* The three SPEF files of a level come from one nominal extraction, because
+  the kit's extraction rules are nominal only. Sign-off scales their
+  capacitance by 1.12 and 0.88 for the slow and fast corners, but the handed
+  files are the same at every corner.
+* Flat hold at minimum RC, since the flat timing uses the nominal
+  extraction.
+* The SRAMs' insides, which DRC and LVS treat as black boxes.
+* The antenna areas of the abstracts against the GDS.
+* Dynamic drop and any grid analysis at a corner other than typical.
+* Scan capture, test patterns and fault coverage. Only the shift through
+  every chain is simulated.
+* The stand-alone SDC at the typical and fast corners. Its reference pins
+  are chosen at the slow corner, and only the slow corner is timed again
+  with it.
