@@ -19,9 +19,9 @@ TOP_SDC := constraints/fal_top_func.sdc
 COMMON := flow/common/open.tcl flow/common/check_constraints.tcl
 LANE_STAGE := $(COMMON) flow/lane/settings.tcl $(LANE_SDC)
 
-.PHONY: all ci ci-flow pictures top-floorplan top-grid top-place lane lane-synth lane-floorplan lane-grid lane-place lane-views \
+.PHONY: all ci ci-flow pictures top-ring-pictures top-floorplan top-grid top-place lane lane-synth lane-floorplan lane-grid lane-place lane-views \
         lane-equivalence lane-check-floorplan lane-check-floorplan-fails lane-guards \
-        top-synth top-equivalence clean-lane
+        top-synth top-equivalence clean-lane top-check-floorplan top-check-floorplan-fails
 
 all: lane-views top-place pictures
 
@@ -31,7 +31,7 @@ ci: ci-flow
 # floorplan check, the placed netlist proved against the RTL, each guard
 # shown to fail on a bad input, and the top's netlist on the lane's views
 ci-flow: lane-place lane-check-floorplan lane-check-floorplan-fails lane-equivalence lane-guards \
-         lane-views top-synth top-equivalence top-place
+         lane-views top-synth top-equivalence top-place top-check-floorplan top-check-floorplan-fails
 
 lane: lane-views
 
@@ -45,6 +45,15 @@ lane-floorplan: $(LANE)/2_1_floorplan.odb
 $(LANE)/2_1_floorplan.odb: $(LANE)/1_synth.v flow/lane/floorplan.tcl $(LANE_STAGE) \
                        flow/common/scan_swap.tcl flow/common/tracks.tcl flow/common/check_macros.tcl
 	$(call layout_stage,fal_lane,flow/lane/floorplan.tcl,$<,$(LANE_SDC),floorplan,$(LANE_SRAM))
+
+# top floorplan check, and the same check on the first signed-off outline of
+# 1.27:1, where it must fail
+top-check-floorplan: $(TOP)/3_place.odb
+	$(call layout_stage,fal_top,scripts/check_floorplan.tcl,$<,$(TOP_SDC),check_floorplan,$(TOP_SRAM),fal_lane)
+
+top-check-floorplan-fails: export CHECK_CASE = tests/cases/outline_127.tcl
+top-check-floorplan-fails: $(TOP)/3_place.odb
+	$(call layout_stage_fails,fal_top,scripts/check_floorplan.tcl,$<,$(TOP_SDC),check_floorplan_fails,$(TOP_SRAM),fal_lane)
 
 # lane power grid
 lane-grid: $(LANE)/2_2_grid.odb
@@ -126,6 +135,16 @@ $(LANE)/3_place.png: $(LANE)/3_place.odb flow/common/picture.tcl
 	$(call picture,fal_lane,$(LANE)/3_place.def,$@,$(LANE_SRAM),,3)
 $(TOP)/3_place.png: $(TOP)/3_place.odb flow/common/picture.tcl
 	$(call picture,fal_top,$(TOP)/3_place.def,$@,$(TOP_SRAM),fal_lane,4)
+
+# The ring column after global routing, and the overflow of global routing
+# over its adjusted capacity on the same outline
+top-ring-pictures: $(TOP)/5_1_global_route.ring.png $(TOP)/5_1_global_route.congestion.png
+$(TOP)/5_1_global_route.ring.png: export PICTURE_MASTER = $(TOP_SRAM)
+$(TOP)/5_1_global_route.ring.png: $(TOP)/5_1_global_route.odb flow/common/picture.tcl
+	$(call picture,fal_top,$(TOP)/5_1_global_route.def,$@,$(TOP_SRAM),fal_lane,4)
+$(TOP)/5_1_global_route.congestion.png: $(TOP)/5_1_global_route.odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(TOP)/5_1_global_route.def $(TOP)/reports/global_route.congestion.rpt $@ \
+	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(TOP_SRAM).lef $(LANE)/final/fal_lane.lef
 
 clean-lane:
 	rm -rf $(LANE)

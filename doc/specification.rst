@@ -729,16 +729,22 @@ Lane
 A lane is a strip with pixels entering at the west edge and luminance and
 counts leaving at the east edge.
 
-* Cells: 16,000 cells at about 21.9 um\ :sup:`2` each (scan flops included)
-  are about 350,000 um\ :sup:`2`. At 53% they need 660,400 um\ :sup:`2` of
-  rows.
-* SRAM: 416.64 x 118.78 um with a 10 um halo takes 436.64 x 138.78 =
-  60,600 um\ :sup:`2`.
-* The sum, about 721,000 um\ :sup:`2`, gives a strip of 1,700 x 425 um
-  (722,500 um\ :sup:`2`, 52.9% over its rows).
+* Cells: the first synthesis gave 16,013 cells taking 284,224
+  um\ :sup:`2` with scan flops (run 001). At 53% they need 536,272
+  um\ :sup:`2` of rows.
+* SRAM: 416.64 x 118.78 um on the south edge, with a 10 um halo on its other
+  three sides, takes 436.64 x 128.78 = 56,230 um\ :sup:`2`.
+* The sum, 592,502 um\ :sup:`2`, over 104 rows (393.12 um) gives a core of
+  1,507.20 um and a die of 1,512.00 x 400.68 um (605,828 um\ :sup:`2`,
+  within the goal of 620,000 um\ :sup:`2`).
 
-The height of 425 um comes from the top, where four lanes, three channels and
-two edge strips make up the height of the ring column. The table and
+The plan's lane was a strip of 1,700 x 425 um for an estimated 350,000
+um\ :sup:`2` of cells. A lane stays a strip about 3.8 times as long as it is
+tall, because four of them stack in the ring column's height, and the
+requirements' 3:2 holds for the block's outline (see Top).
+
+The lane's height comes from the top, where four lanes, three channels and
+two edge strips make up the height of the ring column (see Top). The table and
 converters fill the west two thirds. The SRAM sits in the east third against
 the south edge, next to the count stages, and is flipped (MX) so that its
 pins face north into the logic. Signals use Metal1 to TopMetal1.
@@ -762,102 +768,142 @@ pins face north into the logic. Signals use Metal1 to TopMetal1.
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 10
 
-The east edge is the busiest, at one pin per 3.3 um of its 425 um.
+The east edge is the busiest, at one pin per 3.1 um of its 400.68 um.
 
 Top
 ~~~
 
-The top is laid out in columns, following the data from west to east.
+The top is laid out in columns, following the data from west to east. The
+ring column of eight SRAM banks runs the core's full height and sets the
+die's height. The lanes are re-rowed to fit it, and the widths of the lanes
+and of the top logic column follow from the 53% utilization.
 
 ::
 
-   north strip: clk, rst_n above the lane/ring channel, APB above the logic
-   +----+------------------+--+-------------------+--+-------+
-   |port| u_lane0          |  | bank0 R0 (pins v) |  |       |
-   |    +------------------+  |   channel 0/1     |  |  top  |
-   |    | u_lane1          |  | bank1 MX (pins ^) |  | logic |
-   |    +------------------+  | bank2 / ch / bank3|  |       |
-   |    | u_lane2          |  | bank4 / ch / bank5|  |       |
-   |    +------------------+  | bank6 / ch / bank7|  |       |
-   |    | u_lane3          |  |                   |  |       |
-   +----+------------------+--+-------------------+--+-------+
-   south strip: test ports
+   north: clk, rst_n above the lane/ring channel, APB above the logic
+   +----+------------------+---+-------------------+--+-------+
+   |port| edge strip       |   | bank0 R0 (pins v) |  |       |
+   |    +------------------+   |   channel 0       |  |  top  |
+   |    | u_lane0          |   | bank1 MX (pins ^) |  | logic |
+   |    +------------------+   | bank2 / ch / bank3|  |       |
+   |    | u_lane1 .. 3     |   | bank4 / ch / bank5|  |       |
+   |    +------------------+   | bank6 / ch        |  |       |
+   |    | edge strip       |   | bank7 MX          |  |       |
+   +----+------------------+---+-------------------+--+-------+
+   south: test ports
+
+The sizes below are those of the signed-off layout (run record 009).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 20 56
+   :widths: 24 22 54
 
    * - region
      - size (um)
      - holds
    * - port column
-     - 15 wide
+     - 15.36 wide
      - buffers of the west ports
    * - lane stack
-     - 1,700 x 1,775
-     - four lanes of 425 um and three 25 um channels
+     - 1,512.00 x 1,682.10
+     - four lanes of 400.68 um and three 26.46 um channels
    * - lane to ring channel
-     - 25 wide
-     - clock trunk, repeaters for ``lum_*``, ``cnt_*`` and ``cfg_*``
+     - 29.76 wide
+     - clock trunk, repeaters of the lanes' outputs, lane antenna diodes
    * - ring column
-     - 805 x 1,801
-     - four bank pairs with their channels
-   * - ring to logic strip
-     - 25 wide
-     - repeaters where the Metal5 crossing ends, clock spine of the logic
-       column
+     - 784.48 x 1,794.06
+     - eight banks in four pairs with their channels
    * - top logic column
-     - 220 wide
+     - 218.88 wide, 10.40 east of the banks
      - cell sum, integral, crossbar, window sums, maximum tracker, flash
        rule, registers, APB slave, east output registers
-   * - north and south strips
-     - 45 tall
+   * - north and south edge strips
+     - 52.92 tall
      - TopMetal2 edge straps, tap bridges, pin buffers
    * - core
-     - 2,790 x 1,865
+     - 2,570.88 x 1,795.50
      -
    * - die
-     - 2,830 x 1,905
-     - 20 um margin on each side, 1.49:1
+     - 2,592.96 x 1,803.06
+     - 4,675,263 um\ :sup:`2`, 1.44:1
 
-The sizes are derived as follows.
+The outline is held to about 3:2, between 1.4:1 and 1.6:1 width to height,
+and to the die-area goal of the specification's limits (at most 4,900,000
+um\ :sup:`2`). The project's floorplan check fails on any other aspect
+ratio.
 
-* Height: 45 + 4 x 425 + 3 x 25 + 45 = 1,865 um.
-* Ring column: a 512x64 bank is 784.48 x 191.34 um. With 10 um halos on the
-  east and west the column is 805 um wide. A bank pair is 2 x 191.34 + 60 =
-  442.68 um tall, and four pairs 10 um apart take 1,800.7 um. The column is
-  centred, so it reaches 13 um into each edge strip. Only TopMetal2 straps
-  and TopMetal1 bridges lie there, and both pass over the banks.
-* Bank pairs: the upper bank is R0 with its pins down, the lower is MX with
-  its pins up, so both face the 60 um channel between them. The channel has
-  40 um of rows between the halos, about 32,200 um\ :sup:`2`. A bank has
-  150 flops (port registers 12, write buffer 52, capture 44, holding 42).
-  The holding registers feed the crossbar and are counted in the logic
-  column, so the channel holds 216 scan flops (about 13,900 um\ :sup:`2` at
-  64 um\ :sup:`2` a flop) and their hold buffers, 43% of its rows. With the
-  holding registers it would be 60%.
-* Top logic column: the top's own cells are about 12,000 x 21.9 = 262,500
-  um\ :sup:`2`. Less the four channels' registers (55,600 um\ :sup:`2`),
-  206,900 um\ :sup:`2` remain, which need 390,400 um\ :sup:`2` at 53%, or
-  209 um over the core height. We keep the plan's 220 um, 50% over its rows,
-  until the first synthesis recomputes the region sizes.
-  Its rows run through the edge strips, because no tap bridge lies east of
-  the ring column (see Power grid).
-* Width: 15 + 1,700 + 25 + 805 + 25 + 220 = 2,790 um.
+Ring column
+~~~~~~~~~~~
 
-The lanes' outputs cross the ring column on Metal5 over the banks and
-through the bank-pair channels. There are about 220 of them (luminance,
-counts and tokens) plus the 79 ``cfg_*`` lines going west, and a bank's
-height offers 455 Metal5 tracks. Each lane's 40 data pins on the west edge
-lie along that lane. The five ``in_*`` markers enter at the middle of the
-stack and fan out to all four lanes in the port column. On the east edge,
-each lane's 24 luminance bits leave at the height of that lane.
+A 512x64 bank is 784.48 x 191.34 um, and eight of them stand 1,530.72 um
+tall. Everything else in the column's height is derived from what it holds.
+
+* Bank channel, 61.92 um between the pins. The upper bank of a pair is R0
+  with its pins down and the lower one MX with its pins up, so both face the
+  channel. Each bank has 348 signal pins on Metal2 along its facing edge, at
+  a pitch of 2.24 um, and a 10 um halo keeps the rows clear of them for the
+  escapes to Metal3. Between the halos lie 10 rows (37.80 um, 29,653
+  um\ :sup:`2`). They hold each bank's port, write-buffer and capture
+  registers (216 scan flops, 13,700 um\ :sup:`2` for the pair), a tie cell
+  for each of the 229 tied pins of each bank (3,300 um\ :sup:`2`), and the
+  hold buffers at the data and address pins, 23,000 to 24,000 um\ :sup:`2`
+  in all after repair, or 76 to 81% of the rows.
+* The channel's tracks carry what leaves it for the logic column: the 42
+  write-data and 9 write-address bits, which all banks share, and each
+  bank's 42 read-data bits, 9 read-address bits and two requests, 157 nets,
+  plus clock, scan and reset. The banks block Metal1 to
+  Metal4, so a net can leave the channel over a bank only by climbing to
+  TopMetal1, which carries the supply straps, and the channel's own Metal3
+  and Metal5 carry nearly all of it. 61.92 um give 147 tracks on each, of
+  which global routing used 45 to 76 on Metal3 and 55 to 88 on Metal5 at the
+  channels' east ends. With 50.58 um channels (5 um halos) global routing
+  overflowed by 8,676 tracks, and we keep the channel at 61.92 um.
+* Over the banks, Metal5 carries the lanes' buses and the configuration
+  across the column (about 250 nets over 3,640 tracks), and TopMetal1 the
+  supply straps. Nothing else passes there.
+* Pair gap, 5.22 um: one row rounded to the row grid. It holds no cells, and
+  only the TopMetal2 straps pass over it.
+* Edge strips, 52.92 um: the two TopMetal2 edge straps (15 um each, 5 um
+  apart, 12 um inside the core) and the ground taps' TopMetal1 bridges under
+  the outer strap reach 47 um into the core, and the rows beyond the bridges
+  hold the north and south pins' buffers. Over the ring column the strips lie
+  over the end banks, since TopMetal2 and TopMetal1 pass over them, so the
+  strips cost the lanes height but not the die.
+* Die margins: one row (3.78 um) north and south, which holds the pins and
+  the ends of the tap stubs, and 11.04 um east and west for the pins.
+
+The ring column is 4 x 191.34 x 2 + 4 x 61.92 + 3 x 5.22 = 1,794.06 um, the
+core 1,795.50 um (475 rows) and the die 1,803.06 um tall. The lanes take
+the core less the two strips and three 26.46 um lane channels, (1,795.50 -
+105.84 - 79.38) / 4 = 402.57 um at most, which is 104 rows and their
+margins, 400.68 um. At 53% a lane is then 1,512.00 um wide.
+
+Widths, west to east: 11.04 + 15.36 + 1,512.00 + 29.76 + 784.48 + 10.40 +
+218.88 + 11.04 = 2,592.96 um. The logic column is sized so that the top's
+cells, 257,828 um\ :sup:`2` with scan flops, take 53% of it and the bank
+channels together (486,791 um\ :sup:`2`). The port column, the lane to
+ring channel and the strips are left out of that sum, as the specification's
+definition of starting utilization has it, though repair and the crossing
+repeaters later place cells there. The lane to ring channel stays within the
+requirements' 30 um for plain channels between partitions.
+
+The lanes' outputs cross the ring column on Metal5 over the banks, and each
+gets a repeater (``sg13g2_buf_8``) beside its lane pin. Each net into the
+lanes gets four repeaters at the logic column's west edge, one level with
+each lane's pin, so that the net fans out in the logic column and crosses
+the ring column once for each lane. The lane to ring channel then carries
+no configuration trunk, which at 25 um overflowed there. The nets are kept
+whole through the placer's timing repair, because a repeater over the ring
+column can only stand in a bank channel, where it takes the channel's own
+tracks. Each lane's 40 data pins on
+the west edge lie along that lane. The five ``in_*`` markers enter at the
+middle of the stack and fan out to all four lanes in the port column. On the
+east edge, each lane's 24 luminance bits leave at the height of that lane.
 
 The clock enters on the north edge above the lane to ring channel and runs
 south in that channel. It feeds each lane's ``clk`` pin from there and
 branches east through the four bank-pair channels to the capture registers
-and on to the spine in the ring to logic strip. Insertion delay and skew
-targets are set from the first clock tree.
+and on to the logic column.
 
 Port budgets
 ------------
@@ -940,7 +986,7 @@ Power grid
 VDD and VSS each enter at five TopMetal2 taps where the chip's straps land:
 three on the north edge at x = W/6, W/2 and 5W/6 and two on the south edge at
 x = W/3 and 2W/3, where W is the die width. Each VSS tap lies 40 um east of
-its VDD tap. With W = 2,830 um the taps are at:
+its VDD tap. With W = 2,592.96 um the taps are at:
 
 .. list-table::
    :header-rows: 1
@@ -950,24 +996,24 @@ its VDD tap. With W = 2,830 um the taps are at:
      - VSS x (um)
      - over
    * - north
-     - 471.7
-     - 511.7
+     - 432.16
+     - 472.16
      - lane stack
    * - north
-     - 1,415.0
-     - 1,455.0
+     - 1,296.48
+     - 1,336.48
      - lane stack
    * - north
-     - 2,358.3
-     - 2,398.3
+     - 2,160.80
+     - 2,200.80
      - ring column
    * - south
-     - 943.3
-     - 983.3
+     - 864.32
+     - 904.32
      - lane stack
    * - south
-     - 1,886.7
-     - 1,926.7
+     - 1,728.64
+     - 1,768.64
      - ring column
 
 The taps are the sources of the top's IR analysis.
@@ -984,7 +1030,7 @@ draws its own Metal1, Metal5 and TopMetal1 grid. Current spreads east and
 west in TopMetal2 and north and south in TopMetal1.
 
 Along the north and south edges each rail has a wide TopMetal2 edge strap in
-the 45 um strip. The outer strap lies between the inner rail's taps and the
+the 52.92 um strip. The outer strap lies between the inner rail's taps and the
 inner strap, so each inner-rail tap reaches its strap through a TopMetal1
 bridge under the outer strap (design review, finding R8). The lanes draw
 about 80% of the current, and the taps over the lanes carry more than a
@@ -1112,12 +1158,13 @@ regions, with flops counted at their scan size (run 003).
      - 53.0%
 
 The lane's cells take 284,224 um2 with scan flops, well below the plan's
-350,000 um2, so the lane strip is 1,392 x 434.7 um rather than 1,700 x
-425 um. Its height is set so that four lanes and three 26.46 um channels
-span the ring column (1,816.74 um), which the SRAMs fix. The top's die is
-then 2,473.92 x 1,954.26 um, 1.27:1. The requirements ask for about 3:2. A
-wider die with lanes at 53% would leave empty rows beside the lane stack, so
-the aspect ratio stays an open target.
+350,000 um2. The first layout kept the lanes 113 rows tall so that the lane
+stack spanned the ring column, which gave a lane of 1,392 x 434.7 um and a
+die of 2,473.92 x 1,954.26 um (1.27:1). The ring column now runs the core's
+full height with the edge strips over its end banks, the pair gaps are one
+row and the die margins one row, so the lanes are 104 rows (1,512.00 x
+400.68 um, 605,828 um\ :sup:`2`) and the die is 2,592.96 x 1,803.06 um,
+1.44:1 (see Floorplan).
 
 Status
 ------

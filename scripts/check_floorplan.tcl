@@ -14,10 +14,22 @@ set targets [dict create fal_lane {
     not_last     {*u_sync*stage1*}
     layers       {Metal1 TopMetal1}
     supply_layer TopMetal1
+} fal_top {
+    settings     flow/top/settings.tcl
+    aspect       {1.4 1.6}
+    macros       {fal_lane {R0} RM_IHPSG13_1P_512x64_c2_bm_bist {R0 MX}}
+    pin_sides    {left {in_*} right {out_* rec_*}
+                  top {clk rst_n pclk presetn psel penable pwrite pready pslverr paddr* pwdata* prdata*}
+                  bottom {test_mode scan_en scan_in* scan_out*}}
+    chains       {16 clk 17 clk 18 clk 19 pclk}
+    not_last     {*sync*.stage1*}
+    layers       {Metal1 TopMetal1}
+    supply_layer TopMetal2
 }]
 if {![dict exists $targets $level]} { error "check_floorplan: no targets for $level" }
 set target [dict get $targets $level]
 source [dict get $target settings]
+if {[info exists ::env(CHECK_CASE)]} { source $::env(CHECK_CASE) }
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,10 +39,16 @@ set faults {}
 proc fault {text} { lappend ::faults $text }
 
 # flow settings
-lassign [dict get $target utilization] planned lowest highest
-if {abs($utilization - $planned) > 1e-6} { fault "settings: utilization $utilization, planned $planned" }
-if {abs($sram_halo - [dict get $target halo]) > 1e-6} { fault "settings: halo $sram_halo um, planned [dict get $target halo]" }
-if {[lrange $pin_sides 0 end] ne [lrange [dict get $target pin_sides] 0 end]} { fault "settings: pin sides differ from the plan" }
+if {[dict exists $target utilization]} {
+    lassign [dict get $target utilization] planned lowest highest
+    if {abs($utilization - $planned) > 1e-6} { fault "settings: utilization $utilization, planned $planned" }
+}
+if {[dict exists $target halo] && abs($sram_halo - [dict get $target halo]) > 1e-6} {
+    fault "settings: halo $sram_halo um, planned [dict get $target halo]"
+}
+if {[info exists pin_sides] && [lrange $pin_sides 0 end] ne [lrange [dict get $target pin_sides] 0 end]} {
+    fault "settings: pin sides differ from the plan"
+}
 if {$scan_chains ne [dict get $target chains]} { fault "settings: scan chains $scan_chains, planned [dict get $target chains]" }
 if {$signal_layers ne [join [dict get $target layers] -]} { fault "settings: signal layers $signal_layers" }
 
@@ -49,6 +67,21 @@ foreach supply {VDD VSS} {
                 fault "$supply pin on [[$box getTechLayer] getName]"
             }
         }
+    }
+}
+
+# outline
+# The top's die is about 3:2, width to height, within the tolerance of the
+# specification's floorplan.
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+puts [format "die %.2f x %.2f um, %.0f um2, %.3f:1" $die_width $die_height \
+    [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
+if {[dict exists $target aspect]} {
+    lassign [dict get $target aspect] narrowest widest
+    set aspect [expr {$die_width / $die_height}]
+    if {$aspect < $narrowest || $aspect > $widest} {
+        fault [format "outline %.3f:1 outside %.1f:1 to %.1f:1" $aspect $narrowest $widest]
     }
 }
 
@@ -71,10 +104,11 @@ foreach row [$block getRows] {
 set used [expr {$row_area > 0 ? $cell_area / $row_area : 0}]
 puts [format "utilization %.3f of the rows (%.0f of %.0f um2)" $used \
     [expr {$cell_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}]]
-if {$used < $lowest || $used > $highest} { fault [format "utilization %.3f outside %.2f to %.2f" $used $lowest $highest] }
+if {[dict exists $target utilization] && ($used < $lowest || $used > $highest)} {
+    fault [format "utilization %.3f outside %.2f to %.2f" $used $lowest $highest]
+}
 
 # macros and halos
-set halo [expr {round([dict get $target halo] * $dbu)}]
 set third [expr {[$core dx] / 3}]
 foreach inst $macros {
     set name [$inst getName]
@@ -82,7 +116,15 @@ foreach inst $macros {
     if {![dict exists $target macros $master]} { fault "$name: $master is not in the plan"; continue }
     lassign [dict get $target macros $master] orientation edge column
     set box [$inst getBBox]
+    # The ring banks alternate, so that both banks of a pair face their channel.
+    if {[llength [dict get $target macros $master]] == 2} {
+        if {![regexp {bank\W*(\d+)} $name -> index]} { fault "$name has no bank index"; continue }
+        set orientation [lindex [dict get $target macros $master] [expr {$index % 2}]]
+        set edge ""
+    }
     if {[$inst getOrient] ne $orientation} { fault "$name is [$inst getOrient], planned $orientation" }
+    if {![dict exists $target halo]} continue
+    set halo [expr {round([dict get $target halo] * $dbu)}]
     if {$edge eq "south" && [$box yMin] != [$core yMin]} { fault "$name is not on the south edge of the core" }
     if {$column eq "east_third" && [$box xMin] < [$core xMin] + 2 * $third} { fault "$name is not in the east third" }
     set keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
@@ -122,7 +164,7 @@ foreach bterm [$block getBTerms] {
     incr pins
     if {$wanted eq ""} { fault "$name has no planned side"; continue }
     if {$side ne $wanted} { fault "$name is on the $side side, planned $wanted" }
-    if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> way chain]} {
+    if {$level eq "fal_lane" && [regexp {^scan_(in|out)\[(\d+)\]$} $name -> way chain]} {
         set quarter [expr {[$die dx] / $chain_total}]
         set middle [expr {([$box xMin] + [$box xMax]) / 2 - [$die xMin]}]
         if {$middle / $quarter != $chain} { fault "$name lies outside the south edge's part for chain $chain" }
@@ -163,7 +205,7 @@ proc scan_loads {net} {
     return [list $found $nets]
 }
 set stitched {}
-set lengths {}
+set lengths [dict create]
 dict for {index clock} [dict get $target chains] {
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} { fault "chain $index has no scan_in"; continue }
@@ -192,7 +234,7 @@ dict for {index clock} [dict get $target chains] {
         fault "chain $index ends on the synchronizer stage [$last getName]"
     }
     if {$length == 0} { fault "chain $index holds no flop" }
-    lappend lengths $length
+    dict lappend lengths $clock $length
     puts "chain $index: $length flops on $clock"
 }
 set scan_flops 0
@@ -201,8 +243,10 @@ foreach inst [$block getInsts] {
     incr scan_flops
     if {![dict exists $stitched [$inst getName]]} { fault "[$inst getName] is on no chain" }
 }
-if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-    fault "chains are unbalanced: $lengths"
+dict for {clock counts} $lengths {
+    if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1} {
+        fault "chains on $clock are unbalanced: $counts"
+    }
 }
 puts "scan flops: $scan_flops, [dict size $stitched] on chains"
 

@@ -3,10 +3,10 @@
 # floorplan
 set utilization 0.53
 # The lane's height is set by the top: four lanes and three 26.46 um
-# channels span the ring column of four bank pairs (1,816.74 um), so each
-# lane is 115 rows tall with its margins, and its width follows from the
-# utilization.
-set core_rows 113
+# channels fill the ring column's 1,795.50 um of core less its two 52.92 um
+# edge strips, so a lane is at most 402.6 um tall, or 104 rows and its
+# margins. Its width follows from the utilization.
+set core_rows 104
 # The core starts one row above the die edge, because rows are counted from
 # the die origin, and five sites in from its sides.
 set core_margin_x 2.40

@@ -55,24 +55,32 @@ set lane_height [expr {[[[lindex $lanes 0] getMaster] getHeight] / double($dbu)}
 set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
 
-# Heights. Every macro sits on the row grid, so the channels and strips
-# are rounded up to whole rows.
+# Heights. Every macro sits on the row grid, so the channels and gaps are
+# rounded up to whole rows. A bank channel holds its rows of cells between
+# the two pin halos. The ring column runs the core's full height, with the
+# edge strips over its end banks, and the lanes fill what the strips leave.
 set strip [snap_up $edge_strip $row_height]
 set channel [snap_up $lane_channel $row_height]
 set lane_pitch [expr {$lane_height + $channel}]
 set stack_height [expr {4 * $lane_height + 3 * $channel}]
-set bank_step [snap_up [expr {$bank_height + $bank_channel}] $row_height]
+set below_channel [expr {ceil(($bank_height + $bank_halo_pins) / $row_height - 1e-9)}]
+set bank_step [snap_up [expr {($below_channel + $bank_channel_rows) * $row_height + $bank_halo_pins}] $row_height]
 set pair_height [expr {$bank_step + $bank_height}]
 set pair_pitch [snap_up [expr {$pair_height + $bank_pair_gap}] $row_height]
 set ring_height [expr {3 * $pair_pitch + $pair_height}]
-set core_height [snap_up [expr {max($stack_height, $ring_height) + 2 * $strip}] $row_height]
+set core_height [snap_up [expr {max($stack_height + 2 * $strip, $ring_height)}] $row_height]
 set ring_bottom [snap [expr {($core_height - $ring_height) / 2}] $row_height]
+set stack_bottom [snap [expr {($core_height - $stack_height) / 2}] $row_height]
+if {$stack_bottom < $strip} {
+  error [format "lane stack of %.2f um leaves less than the edge strips in a core of %.2f um" $stack_height $core_height]
+}
+puts [format "ring column %.2f um: bank channels %.2f um between pins, pair gaps %.2f um; lane stack %.2f um" \
+  $ring_height [expr {$bank_step - $bank_height}] [expr {$pair_pitch - $pair_height}] $stack_height]
 
 # Widths, west to east
 set lane_x [snap_up $port_column $site_width]
 set ring_channel_x [expr {$lane_x + $lane_width}]
-# Rounded down, so that the plain channel between lane and bank stays
-# within its limit of 30 um
+# Rounded down, so that the channel between lane and bank stays as planned
 set bank_x [snap_down [expr {$ring_channel_x + $ring_channel + $bank_halo_west}] $site_width]
 set logic_x [snap_up [expr {$bank_x + $bank_width + $bank_halo}] $site_width]
 
@@ -80,16 +88,16 @@ set logic_x [snap_up [expr {$bank_x + $bank_width + $bank_halo}] $site_width]
 # area that the cells need at the target utilization. The channel rows are
 # those clear of both banks' halos.
 set cell_area [utilization::cell_area 1]
-set channel_rows [expr {floor(($bank_step - $bank_halo) / $row_height + 1e-9) - ceil(($bank_height + $bank_halo) / $row_height - 1e-9)}]
+set channel_rows [expr {floor(($bank_step - $bank_halo_pins) / $row_height + 1e-9) - $below_channel}]
 set channel_area [expr {4 * $channel_rows * $row_height * $bank_width}]
-set logic_height [expr {$core_height - 2 * $strip}]
+set logic_height $stack_height
 set logic_width [snap_up [expr {($cell_area / $target_utilization - $channel_area) / $logic_height}] $site_width]
 set core_width [expr {$logic_x + $logic_width}]
 puts [format "floorplan: cells %.0f um2 with scan, channels %.0f um2, top logic column %.2f x %.2f um" \
   $cell_area $channel_area $logic_width $logic_height]
 
-set x0 [snap_up $die_margin $site_width]
-set y0 [snap_up $die_margin $row_height]
+set x0 [snap_up $die_margin_x $site_width]
+set y0 [snap_up $die_margin_y $row_height]
 set die_width [expr {$core_width + 2 * $x0}]
 set die_height [expr {$core_height + 2 * $y0}]
 initialize_floorplan -site $site \
@@ -100,7 +108,7 @@ set_routing_layers -signal $signal_layers
 
 # Lanes, u_lane0 at the top of the stack
 foreach lane $lanes position {3 2 1 0} {
-  set y [expr {$y0 + $strip + $position * $lane_pitch}]
+  set y [expr {$y0 + $stack_bottom + $position * $lane_pitch}]
   place_macro -macro_name [$lane getName] -location [list [expr {$x0 + $lane_x}] $y] -orientation R0 -exact
 }
 
@@ -126,11 +134,15 @@ foreach lane $lanes {
     [expr {[$box xMin] / double($dbu) - $lane_halo}] [expr {[$box yMin] / double($dbu) - $lane_halo}] \
     [expr {[$box xMax] / double($dbu) + $lane_halo}] [expr {[$box yMax] / double($dbu) + $lane_halo}]]
 }
+# A bank's pin edge keeps the narrower halo, so that the channel rows
+# start close to the pins that they serve.
 foreach bank $banks {
   set box [$bank getBBox]
+  set below [expr {[$bank getOrient] eq "R0" ? $bank_halo_pins : $bank_halo}]
+  set above [expr {[$bank getOrient] eq "R0" ? $bank_halo : $bank_halo_pins}]
   create_blockage -region [list \
-    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - $bank_halo}] \
-    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu) + $bank_halo}]]
+    [expr {[$box xMin] / double($dbu)}] [expr {max($y0, [$box yMin] / double($dbu) - $below)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {min($y0 + $core_height, [$box yMax] / double($dbu) + $above)}]]
 }
 set ring_y1 [expr {[[[lindex $banks end] getBBox] yMin] / double($dbu)}]
 set ring_y2 [expr {[[[lindex $banks 0] getBBox] yMax] / double($dbu)}]
@@ -141,18 +153,12 @@ create_blockage -region [list [expr {$x0 + $bank_x + $bank_width}] $ring_y1 [exp
 # channel and the edge strips stay free for buffers and the grid
 set core_x2 [expr {$x0 + $core_width}]
 set core_y2 [expr {$y0 + $core_height}]
-set stack_y1 [expr {$y0 + $strip}]
-set stack_y2 [expr {$core_y2 - $strip}]
+set stack_y1 [expr {$y0 + $stack_bottom}]
+set stack_y2 [expr {$stack_y1 + $stack_height}]
 create_blockage -soft -region [list $x0 $y0 $core_x2 $stack_y1]
 create_blockage -soft -region [list $x0 $stack_y2 $core_x2 $core_y2]
 create_blockage -soft -region [list $x0 $stack_y1 [expr {$x0 + $lane_x}] $stack_y2]
 create_blockage -soft -region [list [expr {$x0 + $ring_channel_x}] $stack_y1 [expr {$x0 + $bank_x - $bank_halo_west}] $stack_y2]
-# Where the ring column is taller than the lane stack, the rows above the
-# stack stay free as well, for the grid and the buffers of the north pins.
-set lanes_top [expr {$y0 + $strip + $stack_height}]
-if {$stack_y2 - $lanes_top > $row_height / 2} {
-  create_blockage -soft -region [list $x0 $lanes_top [expr {$x0 + $ring_channel_x}] $stack_y2]
-}
 foreach position {0 1 2} {
   set channel_y1 [expr {$stack_y1 + ($position + 1) * $lane_height + $position * $channel}]
   create_blockage -soft -region [list [expr {$x0 + $lane_x}] $channel_y1 \

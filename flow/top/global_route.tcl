@@ -61,19 +61,19 @@ detailed_placement
 # to pin access. Over the ring banks, which block Metal1 to Metal4 in part or
 # whole, the luminance and count buses cross the ring column on Metal5.
 set_routing_layers -signal $signal_layers
-set_global_routing_layer_adjustment Metal1 0.8
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal1 0.5
+set_global_routing_layer_adjustment Metal2-Metal3 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+# TopMetal1 has few tracks to a routing cell beside its straps, so any
+# adjustment there takes a whole track of each cell.
+set_global_routing_layer_adjustment TopMetal1 0
 
 # Only the ring channels and the logic column hold cells, and there Metal2
-# and Metal3 keep room for the router to reach the pins. The channels
-# between them carry the lanes' buses, the lanes' configuration above all,
-# which runs the height of the stack beside the lanes, and need the tracks.
+# and Metal3 keep some room for the router to reach the pins.
 foreach region [utilization::regions] {
   set box [lmap value [dict get $region bbox] {expr {$value / double($dbu)}}]
-  set_global_routing_region_adjustment $box -layer Metal2 -adjustment 0.5
-  set_global_routing_region_adjustment $box -layer Metal3 -adjustment 0.3
+  set_global_routing_region_adjustment $box -layer Metal2 -adjustment 0.2
+  set_global_routing_region_adjustment $box -layer Metal3 -adjustment 0.1
 }
 
 # global route
@@ -118,3 +118,4 @@ utilization::report -names [top_region_names] -file $results/reports/global_rout
 end_checks placement clocked timed
 write_db $results/5_1_global_route.odb
 write_guides $results/5_1_global_route.guide
+write_def $results/5_1_global_route.def

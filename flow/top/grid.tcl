@@ -87,10 +87,10 @@ foreach {edge numerator denominator} {north 1 6 north 1 2 north 5 6 south 1 3 so
 # tap crosses the outer strap on a TopMetal1 bridge, whose path is kept
 # clear of the grid's own TopMetal1 until the bridges are drawn.
 set strip_north [expr {$core_y2 - $edge_strip}]
-set outer_south [list [expr {$core_y1 + 2}] [expr {$core_y1 + 2 + $edge_strap_width}]]
+set outer_south [list [expr {$core_y1 + $edge_strap_offset}] [expr {$core_y1 + $edge_strap_offset + $edge_strap_width}]]
 set inner_south [list [expr {[lindex $outer_south 1] + $edge_strap_spacing}] \
   [expr {[lindex $outer_south 1] + $edge_strap_spacing + $edge_strap_width}]]
-set outer_north [list [expr {$core_y2 - 2 - $edge_strap_width}] [expr {$core_y2 - 2}]]
+set outer_north [list [expr {$core_y2 - $edge_strap_offset - $edge_strap_width}] [expr {$core_y2 - $edge_strap_offset}]]
 set inner_north [list [expr {[lindex $outer_north 0] - $edge_strap_spacing - $edge_strap_width}] \
   [expr {[lindex $outer_north 0] - $edge_strap_spacing}]]
 set bridge_keepouts {}

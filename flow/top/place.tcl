@@ -13,7 +13,24 @@ set synthesized [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set synthesized [$inst getName] 1
 }
+# The lanes' buses cross the ring column on Metal5 over the banks. Timing
+# repair in the placer would put their repeaters in the bank channels, the
+# only rows on the way, so these nets keep their wires whole through global
+# placement and get their repeaters beside the lanes and the logic column.
+set crossing {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    if {[[$iterm getMTerm] getName] in {clk scan_en test_mode}} continue
+    lappend crossing [$net getName]
+  }
+}
+set crossing [get_nets [lsort -unique $crossing]]
+set_dont_touch $crossing
 global_placement -timing_driven -density $place_density
+unset_dont_touch $crossing
 utilization::report -names [top_region_names] -cells $synthesized -file $results/reports/place.utilization.rpt
 utilization::report -names [top_region_names] -file $results/reports/place_global.utilization.rpt
 
@@ -21,6 +38,60 @@ utilization::report -names [top_region_names] -file $results/reports/place_globa
 source flow/common/scan_stitch.tcl
 write_db $results/3_1_place_global.odb
 write_def $results/3_1_place_global.def
+
+# lane crossing repeaters
+# Each lane output gets a repeater beside its pin in the lane to ring
+# channel, which drives the crossing to the logic column. Each net into the
+# lanes gets one repeater for each lane at the logic column's west edge,
+# level with that lane's pin, so that the net fans out in the logic column
+# and crosses the ring column once for each lane. The lane to ring channel
+# then carries no trunk of the configuration.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set lane_east 0
+set ring_east 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq $lane_master} {
+    set lane_east [expr {max($lane_east, [[$inst getBBox] xMax])}]
+  } elseif {$master_name eq $bank_master} {
+    set ring_east [expr {max($ring_east, [[$inst getBBox] xMax])}]
+  }
+}
+set west_x [expr {$lane_east / double($dbu) + $lane_halo + 4.0}]
+set east_x [expr {$ring_east / double($dbu) + $bank_halo + 4.0}]
+set repeaters {}
+foreach net [lsort -unique [lmap net $crossing {get_full_name $net}]] {
+  set lane_pins {}
+  set from_lane 0
+  foreach pin [get_pins -of_objects [get_nets $net]] {
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    if {[[[$iterm getInst] getMaster] getName] ne $lane_master} continue
+    set box [$iterm getBBox]
+    lappend lane_pins [list $pin [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    if {[$iterm isOutputSignal]} {
+      set from_lane 1
+    }
+  }
+  if {$from_lane} {
+    lassign [lindex $lane_pins 0] pin y
+    lappend repeaters [insert_buffer -buffer_cell $crossing_repeater -net [get_nets $net] \
+      -location [list $west_x $y] -buffer_name crossing]
+  } else {
+    foreach entry $lane_pins {
+      lassign $entry pin y
+      lappend repeaters [insert_buffer -buffer_cell $crossing_repeater -load_pins $pin \
+        -location [list $east_x $y] -buffer_name crossing]
+    }
+  }
+}
+set_dont_touch $repeaters
+puts "lane crossing repeaters: [llength $repeaters]"
+detailed_placement
+# Repair moves buffers toward the pins that they drive, so the repeaters are
+# locked where they stand.
+foreach repeater $repeaters {
+  [[ord::get_db_block] findInst [get_full_name $repeater]] setPlacementStatus LOCKED
+}
 
 # buffering and legal places
 # repair_design also builds the scan_en tree, since scan_en reaches every

@@ -6,14 +6,16 @@ set lane_index_pattern {u_lane(\d+)}
 set bank_index_pattern {bank\W*(\d+)}
 
 # floorplan, west to east and south to north, in um
-set die_margin 20.0
-set edge_strip 45.0
+set die_margin_x 11.0
+set die_margin_y 3.78
+set edge_strip 50.0
 set port_column 15.0
 set lane_channel 25.0
 set lane_halo 2.0
 set ring_channel 25.0
-set bank_channel 60.0
-set bank_pair_gap 10.0
+set bank_channel_rows 10
+set bank_halo_pins 10.0
+set bank_pair_gap 3.78
 set bank_halo 10.0
 set bank_halo_west 5.0
 set target_utilization 0.53
@@ -37,6 +39,7 @@ set narrow_spacing 2.0
 set topmetal2_width 10.0
 set topmetal2_spacing 5.0
 set topmetal2_straps_per_lane 3
+set edge_strap_offset 12.0
 set edge_strap_width 15.0
 set edge_strap_spacing 5.0
 set tap_width 10.0
@@ -48,6 +51,7 @@ set topvia2_array {4 4}
 # placement
 set signal_layers Metal1-TopMetal1
 set place_density 0.60
+set crossing_repeater sg13g2_buf_8
 
 # scan: the top's own chains, after the sixteen lane chains
 set scan_chains {16 clk 17 clk 18 clk 19 pclk}
