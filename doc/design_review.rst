@@ -237,3 +237,113 @@ and two corrected the documents alone.
        shifts a 0, sends no record and leaves the flash state and FRAME as
        they were.
      - bench run flash
+
+Review of the changed floorplan
+-------------------------------
+
+A fourth round reviewed the floorplan for the 3:2 outline. The reviewer read
+only the requirements and the specification's Floorplan and Power grid
+sections, and worked each case with the kit's LEF and Liberty figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The Lane section still sized the lane from the plan's 350,000
+       um\ :sup:`2` of cells. Those cells would fill the 104-row lane to
+       65.6%, and a lane at 53% for them would break both die-area goals.
+     - major
+     - The Lane section now sizes the lane from the first synthesis,
+       284,224 um\ :sup:`2` (53.2%).
+     - record 009, floorplan check
+   * - F2
+     - The lane is 3.77:1, and the requirements' outline could be read as
+       holding the lane to about 3:2 as well. Four 3:2 lanes do not stack in
+       the ring column's height, and a 2 x 2 arrangement breaks the top's
+       goals.
+     - note
+     - The plan's lanes are strips (1,700 x 425 um), and the specification's
+       limits give the lane only a die-area goal. The Lane section now says
+       that 3:2 holds for the block's outline.
+     - 
+   * - F3
+     - The section did not say how the supply crosses the lane stack north
+       to south, where only the lanes' own TopMetal1 straps run upright,
+       nor how the 24 mV is shared between the levels.
+     - major
+     - The Power grid section states the TopMetal1 joins across the lane
+       channels and strips, and its Limits subsection the shares (lane 0.5%,
+       top 1.1%). The grid analysis runs both levels from the taps.
+     - power analysis
+   * - F4
+     - The widths of the region table summed to 5.12 um less than the die.
+     - minor
+     - The table and the sum now give the 10.40 um halo east of the banks
+       and the 29.76 um between lane and bank.
+     - 
+   * - F5
+     - The bank channels' rows end 77 to 81% full, before clock and
+       scan-enable buffers, and the address and control pins bunch at 0.51
+       um over 33 um of the bank's edge.
+     - minor
+     - An eleventh row was tried: the placer filled the larger channels to
+       the same level and the die fell to 1.42:1, so ten rows stay. The
+       routed channels have no DRC.
+     - record 009
+   * - F6
+     - The section's 100 nets a bank (200 a channel) did not match the 100
+       to 164 that global routing put through the channels' ends.
+     - minor
+     - Write data and write address are shared by all banks, so a channel
+       carries 157 nets and clock, scan and reset.
+     - record 009
+   * - F7
+     - The top's utilization counts only the logic column and the bank
+       channels, though repeaters stand in the lane to ring channel.
+     - minor
+     - The Top section states the basis, which is the specification's
+       definition of starting utilization.
+     - 
+   * - F8
+     - The SRAMs' supply vias may be the tightest point for current density:
+       a lane SRAM at one access a cycle draws about 4.6 mA at 1.25 times
+       its power through Metal4 to Metal5 via arrays.
+     - minor
+     - The grid analysis checks every via and segment against 70% of its
+       LEF limit, with the SRAMs' access power counted.
+     - power analysis
+   * - F9
+     - No power figure is stated beside the grid.
+     - note
+     - The power analysis gives the workload's power and its run.
+     - power analysis
+   * - F10
+     - The lane's die-area goal leaves 2.6% of cell area for growth.
+     - note
+     - Recorded; the RTL is frozen.
+     - 
+   * - F11
+     - A 50 um lane to ring channel broke the 30 um limit for plain
+       channels between partitions.
+     - minor
+     - The channel is back to 29.76 um. The configuration nets fan out in
+       the logic column and cross once for each lane, so no trunk runs in
+       the channel.
+     - record 009
+   * - F12
+     - The taps are derived from the die width, where the requirements have
+       the top-level owner fix them.
+     - note
+     - The architecture places them at W/6, W/2, 5W/6 north and W/3, 2W/3
+       south, and the integration notes give the coordinates.
+     - 
+
+The reviewer's checks of the heights, the areas, the SRAM pins and ties, the
+tap positions, the tap paths' current density (at most 19% of the limit at
+30% of a rail's current) and the pin counts per edge found no fault.

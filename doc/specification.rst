@@ -1025,7 +1025,9 @@ pins (VDD!, VDDARRAY!, VSS!) and connected to them by via arrays.
 
 The top's grid has horizontal TopMetal2 straps over the whole die. One strap
 lies over each lane channel, so that current passes from one lane's TopMetal1
-straps to the next lane's. In the ring column and the logic column the top
+straps to the next lane's. Each lane strap is also joined on TopMetal1 to
+the top's pieces in the lane channels and the edge strips, so that the
+supply runs north to south through the whole stack on TopMetal1 as well. In the ring column and the logic column the top
 draws its own Metal1, Metal5 and TopMetal1 grid. Current spreads east and
 west in TopMetal2 and north and south in TopMetal1.
 
