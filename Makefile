@@ -29,9 +29,11 @@ ci: ci-flow
 
 # flow that CI runs on every landing: the lane through placement, its
 # floorplan check, the placed netlist proved against the RTL, each guard
-# shown to fail on a bad input, and the top's netlist on the lane's views
+# shown to fail on a bad input, the ECO stage shown to repair and to fail,
+# and the top's netlist on the lane's views
 ci-flow: lane-place lane-check-floorplan lane-check-floorplan-fails lane-equivalence lane-guards \
-         lane-views top-synth top-equivalence top-place top-check-floorplan top-check-floorplan-fails
+         lane-views eco-repairs eco-fails top-synth top-equivalence top-place top-check-floorplan \
+         top-check-floorplan-fails
 
 lane: lane-views
 
@@ -328,8 +330,8 @@ LANE_SHIFT_SDC := constraints/fal_lane_shift.sdc
 LANE_ROUTE_STAGE := $(LANE_STAGE) $(LANE_SHIFT_SDC) flow/common/scenes.tcl flow/common/report_scenes.tcl \
                     flow/common/report.tcl
 
-.PHONY: lane-cts lane-global-route lane-route lane-final lane-gds lane-final-views lane-final-picture lane-routed \
-        lane-final-equivalence
+.PHONY: lane-cts lane-global-route lane-route lane-eco lane-final lane-gds lane-final-views lane-final-picture lane-routed \
+        lane-final-equivalence eco-repairs eco-fails
 
 lane-routed: lane-gds lane-final-views lane-final-picture
 
@@ -348,9 +350,15 @@ lane-route: $(LANE)/5_2_route.odb
 $(LANE)/5_2_route.odb: $(LANE)/5_1_global_route.odb flow/lane/route.tcl $(LANE_ROUTE_STAGE)
 	$(call layout_stage,fal_lane,flow/lane/route.tcl,$<,$(LANE_SDC),route,$(LANE_SRAM))
 
+# ECO: setup, hold and limit repair on extracted wires, the touched nets
+# routed again, report in reports/eco.txt
+lane-eco: $(LANE)/5_3_eco.odb
+$(LANE)/5_3_eco.odb $(LANE)/5_3_eco.def &: $(LANE)/5_2_route.odb flow/lane/eco.tcl flow/common/eco.tcl $(LANE_ROUTE_STAGE)
+	$(call layout_stage,fal_lane,flow/lane/eco.tcl,$<,$(LANE_SDC),eco,$(LANE_SRAM))
+
 # final checks, database, DEF and netlist, timing on extracted wires
 lane-final: $(LANE)/6_final.odb
-$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v &: $(LANE)/5_2_route.odb flow/lane/final.tcl $(LANE_ROUTE_STAGE)
+$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v &: $(LANE)/5_3_eco.odb flow/lane/final.tcl $(LANE_ROUTE_STAGE)
 	$(call layout_stage,fal_lane,flow/lane/final.tcl,$<,$(LANE_SDC),final,$(LANE_SRAM))
 
 # GDS: the final DEF with the kit's cell and SRAM layouts
@@ -372,6 +380,29 @@ lane-final-picture: $(LANE)/6_final.png
 $(LANE)/6_final.png: $(LANE)/6_final.def flow/common/picture.tcl
 	$(call picture,fal_lane,$<,$@,$(LANE_SRAM),,3)
 
+# The ECO stage on the routed lane with constraints under which one register
+# misses setup, one misses hold and one output overloads its driver: it must
+# repair all three and report the cells that it changed. Under a hold miss
+# longer than the clock period it must fail.
+ECO_TEST := $(LANE)/eco_repairs
+eco-repairs: $(LANE)/5_2_route.odb tests/cases/eco_violations.sdc flow/lane/eco.tcl flow/common/eco.tcl $(LANE_ROUTE_STAGE)
+	@mkdir -p $(ECO_TEST)
+	cat $(LANE_SDC) tests/cases/eco_violations.sdc > $(ECO_TEST)/fal_lane_func.sdc
+	cp $(LANE_SHIFT_SDC) $(ECO_TEST)/fal_lane_shift.sdc
+	$(call layout_stage,fal_lane,flow/lane/eco.tcl,$<,$(ECO_TEST)/fal_lane_func.sdc,eco,$(LANE_SRAM),,,$(ECO_TEST))
+	awk '$$1 == "cells_added" || $$1 == "cells_resized" { changed += $$2 } $$1 == "limit_violations_before" { limits = $$2 } \
+	     NF == 4 && $$3 ~ /^-[0-9.]+$$/ { missed++ } \
+	     END { if (!changed || !limits || missed < 2) { print "the ECO test case made no violation to repair"; exit 1 } }' \
+	    $(ECO_TEST)/reports/eco.txt
+	@sed -n '2,/^$$/p' $(ECO_TEST)/reports/eco.txt | paste -sd ' '
+
+ECO_FAILS := $(LANE)/eco_fails
+eco-fails: $(LANE)/5_2_route.odb tests/cases/eco_unrepairable.sdc flow/lane/eco.tcl flow/common/eco.tcl $(LANE_ROUTE_STAGE)
+	@mkdir -p $(ECO_FAILS)
+	cat $(LANE_SDC) tests/cases/eco_unrepairable.sdc > $(ECO_FAILS)/fal_lane_func.sdc
+	cp $(LANE_SHIFT_SDC) $(ECO_FAILS)/fal_lane_shift.sdc
+	$(call layout_stage_fails,fal_lane,flow/lane/eco.tcl,$<,$(ECO_FAILS)/fal_lane_func.sdc,eco,$(LANE_SRAM),,,$(ECO_FAILS))
+
 # the routed netlist against the RTL
 lane-final-equivalence: $(LANE)/6_final.odb
 	$(call prove,fal_lane,$(LANE)/6_final.v,clk,$(LANE_SRAM),$(LANE_RTL),$(LANE)/equivalence_final)
@@ -388,7 +419,7 @@ TOP_ROUTE_STAGE := $(TOP_STAGE) flow/top/report_clock_groups.tcl $(subst _func.s
                    flow/common/report_scenes.tcl flow/common/report.tcl scripts/utilization.tcl \
                    $(LANE)/final/fal_lane.lef $(LANE)/final/fal_lane_slow.lib $(LANE)/final/fal_lane_fast.lib
 
-.PHONY: top-cts top-global-route top-route top-final top-gds top-final-picture top-routed
+.PHONY: top-cts top-global-route top-route top-eco top-final top-gds top-final-picture top-routed
 
 top-routed: top-gds top-final-picture
 
@@ -408,9 +439,15 @@ top-route: $(TOP)/5_2_route.odb
 $(TOP)/5_2_route.odb: $(TOP)/5_1_global_route.odb flow/top/route.tcl $(TOP_ROUTE_STAGE)
 	$(call layout_stage,fal_top,flow/top/route.tcl,$<,$(TOP_SDC),route,$(TOP_SRAM),fal_lane)
 
+# ECO: setup, hold and limit repair on extracted wires, the touched nets
+# routed again, report in reports/eco.txt
+top-eco: $(TOP)/5_3_eco.odb
+$(TOP)/5_3_eco.odb $(TOP)/5_3_eco.def &: $(TOP)/5_2_route.odb flow/top/eco.tcl flow/common/eco.tcl $(TOP_ROUTE_STAGE)
+	$(call layout_stage,fal_top,flow/top/eco.tcl,$<,$(TOP_SDC),eco,$(TOP_SRAM),fal_lane)
+
 # final checks, database, DEF and netlist, timing on extracted wires
 top-final: $(TOP)/6_final.odb
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_2_route.odb flow/top/final.tcl $(TOP_ROUTE_STAGE)
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_3_eco.odb flow/top/final.tcl $(TOP_ROUTE_STAGE)
 	$(call layout_stage,fal_top,flow/top/final.tcl,$<,$(TOP_SDC),final,$(TOP_SRAM),fal_lane)
 
 # GDS: the final DEF with the kit's cell and SRAM layouts and the lanes' own.

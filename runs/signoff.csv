@@ -4,33 +4,33 @@ fal_lane,bench_pairs_per_cycle,8
 fal_lane,bench_record_latency_cycles,15
 fal_lane,bench_workload_end_ns,512771
 fal_lane,bench_workload_start_ns,22546.5
-fal_lane,cell_area_um2,306505
-fal_lane,core_area_um2,592529
-fal_lane,die_area_um2,605102
+fal_lane,cell_area_um2,308384
+fal_lane,core_area_um2,592510
+fal_lane,die_area_um2,605828
 fal_lane,excepted_endpoints,0
 fal_lane,exceptions,2
-fal_lane,hold_slack_ns,0.108286
+fal_lane,hold_slack_ns,0.074896
 fal_lane,period_ns,8.51
-fal_lane,power_mw,8.29625
-fal_lane,setup_slack_ns,0.881187
+fal_lane,power_mw,8.49775
+fal_lane,setup_slack_ns,0.932107
 fal_lane,synth_cells,16013
 fal_lane,timed_endpoints,13334
-fal_lane,wire_length_um,1.11137e+06
+fal_lane,wire_length_um,1.13848e+06
 fal_top,bench_luma_latency_cycles,6
 fal_top,bench_pairs_per_cycle,8
 fal_top,bench_record_latency_cycles,15
 fal_top,bench_workload_end_ns,512771
 fal_top,bench_workload_start_ns,22546.5
-fal_top,cell_area_um2,324634
-fal_top,core_area_um2,4.6455e+06
-fal_top,die_area_um2,4.83468e+06
+fal_top,cell_area_um2,342238
+fal_top,core_area_um2,4.61602e+06
+fal_top,die_area_um2,4.67526e+06
 fal_top,excepted_endpoints,1602
 fal_top,exceptions,14
-fal_top,hold_slack_ns,0.097282
+fal_top,hold_slack_ns,0.075008
 fal_top,max_delays_ns,8.5
 fal_top,period_ns,8.51
-fal_top,power_mw,54.3313
-fal_top,setup_slack_ns,0.700643
-fal_top,synth_cells,11434
+fal_top,power_mw,55.6565
+fal_top,setup_slack_ns,0.566395
+fal_top,synth_cells,11463
 fal_top,timed_endpoints,14944
-fal_top,wire_length_um,1.83589e+06
+fal_top,wire_length_um,1.8702e+06

@@ -1,0 +1,19 @@
+# Top post-route ECO: setup, hold and limit repair on extracted wires
+
+source flow/common/open.tcl
+source flow/top/settings.tcl
+set ::clock_tree_built 1
+source flow/common/scenes.tcl
+set_routing_layers -signal $signal_layers
+
+# The lanes' inputs have no antenna values in their abstract; the diodes
+# beside them stand in for these.
+allow_message ANT-9312
+
+# margins
+# On the routed top of commit 1a16a7f, sign-off read setup 0.08 ns below
+# this stage's extraction and hold 0.023 ns below it.
+set eco_setup_margin 0.15
+set eco_hold_margin 0.03
+
+source flow/common/eco.tcl
