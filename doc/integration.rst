@@ -9,10 +9,9 @@ edges. Inside, four copies of the lane partition ``fal_lane`` are placed as
 blocks, so the lane's views are handed over too, for reference and for flat
 timing.
 
-Every figure below was read from the clean rebuild of commit 1a16a7f (run
-010), and each names the report that gave it. The layout will be rebuilt on
-a new outline, so read sizes, positions and currents from the named reports
-of the current build, not from this page. The targets that refresh them are
+Every figure below was read from the layout of commit d8d9b23, except the
+supply currents and drops in section Power, and each names the report that
+gave it. The targets that refresh them are
 ``make handoff`` (``build/handoff``), ``make signoff`` (``build/signoff``),
 ``make grid-analysis`` (``build/fal_*/grid``) and ``make flat-timing-final``.
 What each port does is given in the interface specification (*Changwon-FAL
@@ -70,9 +69,9 @@ The stand-alone SDC of each mode is written in a session of its own on the
 routed database, where the project's constraints take their port budgets
 from the mean clock arrival of the built tree. Each budget then counts from
 the clock pin of the register nearest the mean, which the file names as
-``-reference_pin`` (``out_luma[48]$_DFF_PP0_/CLK`` for ``clk`` and
-``u_apb.prdata[15]$_DFF_PP0_/CLK`` for ``pclk`` at the top, in
-``build/handoff/fal_top/fal_top_func.sdc``). The pin is chosen at the slow
+``-reference_pin`` (``u_measure.u_max_decrease.max_area[8]$_DFFE_PP0P_/CLK``
+for ``clk`` and ``u_apb.prdata[0]$_DFF_PP0_/CLK`` for ``pclk`` at the top,
+in ``build/handoff/fal_top/fal_top_func.sdc``). The pin is chosen at the slow
 corner. A second session reads the written file in place of the project's
 and must find the same worst setup and hold slack.
 
@@ -81,7 +80,7 @@ Outline and pins
 
 From ``build/handoff/fal_top/pins.rpt`` and
 ``build/handoff/fal_lane/pins.rpt`` (``make handoff``), the top is
-2,473.92 x 1,954.26 um and the lane 1,392 x 434.7 um. The top's abstract
+2,592.96 x 1,803.06 um and the lane 1,512 x 400.68 um. The top's abstract
 obstructs Metal1 to TopMetal2 over the whole outline, and the lane's Metal1
 to TopMetal1, so nothing of the chip may be routed across the block.
 
@@ -95,31 +94,32 @@ to TopMetal1, so nothing of the chip may be routed across the block.
      - pins
    * - north
      - Metal4
-     - 1,440.00, 1,446.72
-     - ``clk`` and then ``rst_n``, above the channel between the lane stack
-       and the ring column
+     - 1,550.88, 1,557.60
+     - ``clk`` and then ``rst_n``, above the 29.76 um channel between the
+       lane stack and the ring column
    * - north
      - Metal2
-     - 2,252.64 to 2,423.52
+     - 2,364.00 to 2,544.48
      - the APB port and ``pclk``, above the logic column
    * - west
      - Metal3
-     - 122.64 to 1,842.12
+     - 123.48 to 1,696.80
      - ``in_data`` in four groups of 40 bits, each level with the lane that
        takes it (bits 0 to 39 at ``u_lane0`` in the north), and the five
-       markers together near the middle of the edge (945.0 to 971.9)
+       markers together near the middle of the edge (874.4 to 901.3)
    * - east
      - Metal3
-     - 137.76 to 1,780.80
+     - 119.28 to 1,568.28
      - ``out_luma`` in four groups of 24 bits level with their lanes,
        ``out_valid`` and its markers level with ``u_lane0``, and
-       ``rec_valid`` with ``rec_data`` near the middle (827.4 to 991.2)
+       ``rec_valid`` with ``rec_data`` near the middle (751.8 to 905.5)
    * - south
      - Metal2
-     - 39.84 to 2,384.16
+     - 31.20 to 2,508.96
      - ``scan_in`` and ``scan_out`` bits 0 to 15 under the lane stack,
-       ``test_mode``, ``scan_en`` and bits 16 to 19 under the ring and logic
-       columns
+       ``scan_in[16]`` at the east end of the lane stack, ``scan_out``
+       bits 16 to 19 and ``test_mode`` under the ring column, and
+       ``scan_en`` with ``scan_in`` bits 17 to 19 under the logic column
 
 West and east edges are counted from the north corner and the others from
 the west corner. Within each group the pin placer chose the order to suit
@@ -128,8 +128,9 @@ the logic, not the bit order, so the exact sequence is the one in
 its ``lum_*``, ``cnt_*`` and ``cfg_*`` pins on the east edge (130, Metal3),
 ``clk`` and ``rst_n`` on the north edge and the test ports on the south edge
 (Metal4), with scan chain k in the k-th quarter of that edge. Its supply pins
-are TopMetal1 straps over its full height, 2.2 um wide every 75.6 um (18 for
-VDD and 19 for VSS).
+are TopMetal1 straps over its full height, 2.2 um wide every 75.6 um (20 for
+VDD and 19 for VSS), and one more VSS strap in nine short pieces along the
+east side of the SRAM (x = 1,480.08 to 1,482.28 um, y = 3.15 to 132.93 um).
 
 Both abstracts carry antenna gate or diffusion areas on every signal pin
 that reaches a cell. The unread inputs have none (``penable`` and
@@ -143,9 +144,10 @@ Each level has one tree per clock, and the shift mode uses the same trees
 with a 40 ns tester clock, so every figure below holds in both modes
 (sign-off reports them equal). The insertion delay is the models' minimum and
 maximum clock tree path at 0 ns input slew (``insertion.rpt``, which also
-gives them at 0.1 ns). The mean arrival and the port skew, which is the
-largest distance of a port register's arrival from that mean, are the
-sign-off figures ``clock_arrival_*`` and the items ``port_skew/*`` of
+gives them at 0.0966 ns, the models' index nearest to 0.1 ns). The mean
+arrival and the port skew, which is the largest distance of a port
+register's arrival from that mean, are the sign-off figures
+``clock_arrival_*`` and the items ``port_skew/*`` of
 ``build/signoff/fal_top/report.json`` and
 ``build/signoff/fal_lane/report.json`` (``make signoff``). Sign-off times
 them with the ``sg13g2_buf_4`` that drives each clock port in the
@@ -162,58 +164,58 @@ figures.
      - port skew
    * - ``fal_top`` ``clk``
      - slow
-     - 1.302 to 1.781
-     - 1.793
-     - 0.073
+     - 1.317 to 1.690
+     - 1.746
+     - 0.061
    * -
      - typ
-     - 0.837 to 1.143
-     - 1.119
-     - 0.043
+     - 0.845 to 1.089
+     - 1.097
+     - 0.037
    * -
      - fast
-     - 0.570 to 0.773
-     - 0.738
-     - 0.029
+     - 0.571 to 0.731
+     - 0.732
+     - 0.024
    * - ``fal_top`` ``pclk``
      - slow
-     - 0.226 to 0.234
-     - 0.302
-     - 0.007
+     - 0.232 to 0.239
+     - 0.317
+     - 0.004
    * -
      - typ
-     - 0.148 to 0.153
-     - 0.197
-     - 0.007
+     - 0.152 to 0.154
+     - 0.206
+     - 0.004
    * -
      - fast
      - 0.105 to 0.109
-     - 0.140
-     - 0.008
+     - 0.144
+     - 0.005
    * - ``fal_lane`` ``clk``
      - slow
-     - 0.713 to 0.910
-     - 1.001
-     - 0.091
+     - 0.758 to 0.978
+     - 1.074
+     - 0.107
    * -
      - typ
-     - 0.461 to 0.585
-     - 0.624
-     - 0.054
+     - 0.483 to 0.626
+     - 0.669
+     - 0.066
    * -
      - fast
-     - 0.310 to 0.396
-     - 0.408
-     - 0.037
+     - 0.325 to 0.423
+     - 0.443
+     - 0.053
 
-Sign-off gives the clock skew as 0.222 ns at the top and 0.168 ns in the
-lane, and the worst clock slew as 131 ps and 106 ps (figures
+Sign-off gives the clock skew as 0.149 ns at the top and 0.205 ns in the
+lane, and the worst clock slew as 136 ps and 113 ps (figures
 ``clock_skew_ns`` and ``clock_slew_ps``). The top's tree reaches the lanes'
-``clk`` pins early by about the lanes' own insertion (0.910 ns at the slow
+``clk`` pins early by about the lanes' own insertion (0.978 ns at the slow
 corner), so that the lanes' registers line up with the top's.
 ``build/fal_top/reports/final.clock_groups.txt`` (``make top-final``) gives
-the late arrival at the slow corner as 0.657 to 0.806 ns at the lane pins,
-1.720 to 1.850 ns at the ring banks and 1.738 to 1.937 ns at the top's
+the late arrival at the slow corner as 0.611 to 0.639 ns at the lane pins,
+1.651 to 1.681 ns at the ring banks and 1.694 to 1.841 ns at the top's
 ``clk`` registers. The chip should balance its tree to the block's mean
 arrival, since the port budgets below count from it.
 
@@ -254,14 +256,19 @@ The lane's budgets are shares of the top's, derived in the specification,
 section Port budgets. A ``pix_*`` input gets the top's 3.4 ns plus what the
 signal spends in the top's port column before the lane pin, 4.0 ns in all.
 The ``lum_*`` and ``cnt_*`` outputs and the ``cfg_*`` and ``rst_n`` inputs
-cross about 1 mm of the ring column and get 5.0 ns each. Scan ports get 25%
-of the period, and every port 25% of 40 ns in shift. The flat timing of the
-routed design checks that the shares add up. At the slow corner in the
-functional mode it leaves 2.129 ns on the paths from the west pins to the
-lanes, 3.494 ns from the lanes' outputs to the top's registers and 1.644 ns
+cross the ring column on about 1 mm of wire and get 5.0 ns each. Each lane
+output is driven across by a repeater beside its lane pin, and each net into
+the lanes gets one repeater per lane at the logic column's west edge, level
+with that lane's pin. Scan ports get 25% of the period, and every port 25%
+of 40 ns in shift. The flat timing of the routed design checks that the
+shares add up. At the slow corner with maximum RC in the functional mode it
+leaves a setup slack of 2.012 ns on the paths from the west pins to the
+lanes, 2.420 ns from the lanes' outputs to the top's registers and 2.292 ns
 from the top's configuration registers into the lanes
 (``build/fal_top/flat_final/reports/flat_timing.slow.func.txt``,
-``make flat-timing-final``).
+``make flat-timing-final``). At the fast corner with minimum RC the hold
+slack on the same paths is 0.121, 0.174 and 0.411 ns
+(``flat_timing.fast.func.txt``).
 
 Resets
 ------
@@ -329,9 +336,13 @@ Power
 VDD and VSS each enter at five TopMetal2 pins of 10 x 10 um on the die edge,
 three on the north edge and two on the south edge, each VSS pin 40 um east of
 its VDD pin. The chip's straps must land on exactly these pins. The table
-gives their centres from ``build/handoff/fal_top/pins.rpt`` and the current
-of each tap path at 1.25 times the workload's power from
-``build/fal_top/grid/grid.rpt`` (``make grid-analysis``).
+gives their centres from ``build/handoff/fal_top/pins.rpt``, at a sixth, a
+half and five sixths of the die's width on the north edge and at a third and
+two thirds on the south edge, and the current of each tap path at 1.25 times
+the workload's power from ``build/fal_top/grid/grid.rpt``
+(``make grid-analysis``). The currents and drops in this section are still
+those of the grid analysis of the previous outline (commit 1a16a7f, run
+010).
 
 .. list-table:: Supply taps at 1.25 times the workload's power
    :header-rows: 1
@@ -342,29 +353,29 @@ of each tap path at 1.25 times the workload's power from
      - VSS x (um)
      - VSS (mA)
    * - north 1
-     - 412.32
+     - 432.16
      - 7.76
-     - 452.32
+     - 472.16
      - 8.34
    * - north 2
-     - 1,236.96
+     - 1,296.48
      - 8.12
-     - 1,276.96
+     - 1,336.48
      - 8.06
    * - north 3
-     - 2,061.60
+     - 2,160.80
      - 9.83
-     - 2,101.60
+     - 2,200.80
      - 9.58
    * - south 1
-     - 824.64
+     - 864.32
      - 10.48
-     - 864.64
+     - 904.32
      - 10.45
    * - south 2
-     - 1,649.28
+     - 1,728.64
      - 12.27
-     - 1,689.28
+     - 1,768.64
      - 12.02
 
 Each rail carries 48.45 mA in all. The workload draws 7.59 to 7.60 mW in
@@ -407,8 +418,9 @@ Not checked
   the kit's extraction rules are nominal only. Sign-off scales their
   capacitance by 1.12 and 0.88 for the slow and fast corners, but the handed
   files are the same at every corner.
-* Flat hold at minimum RC, since the flat timing uses the nominal
-  extraction.
+* Resistance at the RC corners. Sign-off and the flat timing scale only the
+  capacitance of the nominal extraction, so the wire resistance is nominal at
+  every corner.
 * The SRAMs' insides, which DRC and LVS treat as black boxes.
 * The antenna areas of the abstracts against the GDS.
 * Dynamic drop and any grid analysis at a corner other than typical.
