@@ -120,3 +120,55 @@ before the clock tree. Areas are standard-cell area after the stage.
      - 0
      - 0
      - 
+   * - 011
+     - a4d3eb2
+     - top, global route on the new outline
+     - 1.44:1, 12 tracks over the adjusted capacity, none short of tracks
+       (`009 outline <009-outline.rst>`_)
+     - +0.596
+     - 0
+     - +0.150
+     - 12
+     - 
+     - 342,238
+   * - 012
+     - a4d3eb2
+     - lane, sign-off on the new outline
+     - SIGNOFF PASS (`010 sign-off <010-signoff-outline.rst>`_)
+     - +0.932
+     - 0
+     - +0.075
+     - 54
+     - 0
+     - 308,384
+   * - 013
+     - d8d9b23
+     - top, sign-off without the ECO stage
+     - SIGNOFF PASS (`010 sign-off <010-signoff-outline.rst>`_)
+     - +0.566
+     - 0
+     - +0.075
+     - 12
+     - 0
+     - 342,240
+   * - 014
+     - 1502e93
+     - top, sign-off with the ECO stage
+     - SIGNOFF PASS, 10 hold buffers added (`010 sign-off <010-signoff-outline.rst>`_)
+     - +0.567
+     - 0
+     - +0.080
+     - 12
+     - 0
+     - 342,297
+   * - 015
+     - 1502e93
+     - both, own checks on the routed design
+     - scan shift, four-state, flat timing at both RC corners and netlist
+       figures pass (`011 own checks <011-own-checks.rst>`_)
+     - +0.492 (flat)
+     - 0
+     - +0.091 (flat)
+     - 
+     - 
+     - 
