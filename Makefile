@@ -261,60 +261,156 @@ flat-timing-guards: $(FLAT_IN)
 	$(call flat_timing_fails,slow,func,$(FLAT_GUARDS)/fast_clock.sdc,$(TOP)/3_place.v,$(LANE)/3_place.v,$(TOP)/3_place.func.spef,$(LANE)/3_place.func.spef,$(FLAT_SRAM),$(FLAT_GUARDS)/fast_clock,a clock at half its period)
 
 # ---------------------------------------------------------------------------
-# Grid and power analysis at the workload's activity (scripts/grid_analysis.*,
-# scripts/power_model.py); results in doc/power.rst
+# Grid and power analysis at the activity of gate-level workload runs
+# (scripts/grid_analysis.*, scripts/power_activity.py, scripts/power_model.py);
+# results in doc/power.rst
+#
+# Each workload is a run of the bench's power test on the routed netlists of
+# both levels, with the activity of every net written from the first frame
+# on. Each level's power run extracts its own parasitics from 6_final.odb.
+# The grid is judged at the larger power of the peak workload's two runs
+# (short frames and 2160p), and at any other workload that draws more, as a
+# margin.
 WORKLOAD := build/fal_top/workload
+POWER := build/fal_top/power
 GRID_LANE := build/fal_lane/grid
 GRID_TOP := build/fal_top/grid
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-.PHONY: grid-analysis grid-analysis-fails power-model power-model-fails
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fal_top.json"))["bench"]["files"]))')
 
+# workloads: the peak workload (alternating black and white frames with
+# per-pixel noise) at the short geometry (cells of 16 x 1, four frames of
+# 1920 x 60) and at 2160p (cells of 32 x 36, one frame), and four others at
+# the short geometry
+POWER_START_NS := 40000
+SHORT_RUNS := peak still random fade flash
+POWER_RUNS := $(SHORT_RUNS) peak_2160p
+REQUIRED_RUNS := peak peak_2160p
+power_plusargs = +test=power +pattern=$(patsubst %_2160p,%,$(1)) \
+    $(if $(filter %_2160p,$(1)),+cell_w=32 +cell_h=36 +frames=1,+cell_w=16 +cell_h=1 +frames=4)
+# The bench's workload run, counted from time 0 as the sign-off power check
+# counts it, is kept for the comparison of power engines below.
+CROSSCHECK_RUNS := bench_workload
+plusargs_of = $(if $(filter bench_workload,$(1)),+test=workload,$(call power_plusargs,$(1)))
+start_of = $(if $(filter bench_workload,$(1)),0,$(POWER_START_NS))
+# The RTL dump of the 2160p run covers cell rows 40 and 41, where the window
+# sums run.
+rtl_window = $(if $(filter %_2160p,$(1)),+dump_line=1440 +dump_lines=72)
+
+.PHONY: power-activity power-levels power-crosscheck grid-analysis grid-analysis-fails grid-summary-fails \
+        power-model power-model-fails power-activity-fails
+
+# gate-level runs
+$(POWER)/files.f: $(LANE)/6_final.v $(TOP)/6_final.v designs/fal_top.json
+	@mkdir -p $(dir $@)
+	printf '%s\n' $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
+	    $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/$(LANE_SRAM).v \
+	    $(SRAM_MODELS)/$(TOP_SRAM).v $(LANE)/6_final.v $(TOP)/6_final.v $(BENCH_FILES) > $@
+$(POWER)/%/activity.saif: $(POWER)/files.f $(BENCH_FILES)
+	$(call workload_activity,$@,$(POWER)/files.f,$(call plusargs_of,$*),$(call start_of,$*))
+$(POWER)/%/window.json: $(POWER)/%/activity.saif scripts/power_activity.py
+	python3 scripts/power_activity.py levels $< --out $(POWER)/$*
+power-activity: $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/window.json)
+
+# Power and grid of both levels at one workload: a lane run for each lane
+# instance, on that lane's activity, and the top's run with each lane at the
+# power of its own run
+# $(1) workload
+define level_runs
+$(GRID_LANE)/$(1)/u_lane%/power.rpt: $(POWER)/$(1)/window.json $(LANE)/6_final.odb scripts/grid_analysis.tcl scripts/power_activity.tcl
+	export ACTIVITY=$(POWER)/$(1)/fal_lane$$*.activity BLOCK_POWER= REMOVE_TAP_PATH=; \
+	$$(call layout_stage,fal_lane,scripts/grid_analysis.tcl,$(LANE)/6_final.odb,$(LANE_SDC),grid,$(LANE_SRAM),,typ,$(GRID_LANE)/$(1)/u_lane$$*)
+$(GRID_LANE)/$(1)/u_lane%/grid.rpt: $(GRID_LANE)/$(1)/u_lane%/power.rpt scripts/grid_analysis.py
+	python3 scripts/grid_analysis.py check $(GRID_LANE)/$(1)/u_lane$$* --level fal_lane --lef $(TECH_LEF) \
+	    --limits signoff/fal_lane.limits.toml --report $$@ $(if $(filter $(1),$(REQUIRED_RUNS)),,--margin)
+$(GRID_TOP)/$(1)/lane_power.txt: $(foreach k,0 1 2 3,$(GRID_LANE)/$(1)/u_lane$(k)/grid.rpt)
+	@mkdir -p $$(dir $$@)
+	python3 scripts/grid_analysis.py block-power $(foreach k,0 1 2 3,u_lane$(k)=$(GRID_LANE)/$(1)/u_lane$(k)) --out $$@
+$(GRID_TOP)/$(1)/power.rpt: $(GRID_TOP)/$(1)/lane_power.txt $(TOP)/6_final.odb scripts/grid_analysis.tcl scripts/power_activity.tcl
+	export ACTIVITY=$(POWER)/$(1)/fal_top.activity BLOCK_POWER=$(GRID_TOP)/$(1)/lane_power.txt REMOVE_TAP_PATH=; \
+	$$(call layout_stage,fal_top,scripts/grid_analysis.tcl,$(TOP)/6_final.odb,$(TOP_SDC),grid,$(TOP_SRAM),fal_lane,typ,$(GRID_TOP)/$(1))
+$(GRID_TOP)/$(1)/grid.rpt: $(GRID_TOP)/$(1)/power.rpt scripts/grid_analysis.py
+	python3 scripts/grid_analysis.py check $(GRID_TOP)/$(1) --level fal_top --taps \
+	    --block-power $(GRID_TOP)/$(1)/lane_power.txt --lef $(TECH_LEF) --limits signoff/fal_top.limits.toml --report $$@ \
+	    $(if $(filter $(1),$(REQUIRED_RUNS)),,--margin)
+endef
+$(foreach run,$(POWER_RUNS) $(CROSSCHECK_RUNS),$(eval $(call level_runs,$(run))))
+power-levels: $(foreach run,$(POWER_RUNS),$(GRID_TOP)/$(run)/grid.rpt)
+.SECONDARY: $(foreach run,$(POWER_RUNS) $(CROSSCHECK_RUNS),$(POWER)/$(run)/activity.saif $(POWER)/$(run)/window.json \
+                $(GRID_TOP)/$(run)/power.rpt $(foreach k,0 1 2 3,$(GRID_LANE)/$(run)/u_lane$(k)/power.rpt) \
+                $(WORKLOAD)/$(run)/samples.npz)
+
+# Every workload's grid is analysed. The limits bind the required run, the
+# larger of the peak workload's two, and the summary names any workload that
+# draws more as a margin run.
+$(GRID_TOP)/summary.rpt: $(foreach run,$(POWER_RUNS),$(GRID_TOP)/$(run)/grid.rpt) scripts/grid_analysis.py
+	python3 scripts/grid_analysis.py summary --required $(REQUIRED_RUNS) \
+	    $(foreach run,$(POWER_RUNS),--run $(run),$(GRID_TOP)/$(run),$(GRID_LANE)/$(run)) --report $@
+grid-analysis: $(GRID_TOP)/summary.rpt
+
+# The same activity files and SPEFs in the open timing engine, for the peak
+# workload and for the bench's workload run that sign-off counts, so that the
+# two engines' figures can be set side by side
+CROSSCHECK := build/fal_top/power_crosscheck
+open_power = mkdir -p $(6)/logs && RESULTS=$(6) DESIGN_IN=$(2) SDC=$(3) SPEF=$(4) ACTIVITY=$(5) MACROS="$(7)" HARDENED="$(8)" \
+    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/power_crosscheck.tcl > $(6)/logs/power.log 2>&1 \
+    || { tail -20 $(6)/logs/power.log; exit 1; }
+$(CROSSCHECK)/%/power.rpt: $(GRID_TOP)/%/grid.rpt $(LANE)/6_final.def $(TOP)/6_final.def $(LANE)/final/fal_lane_typ.lib \
+                           scripts/power_crosscheck.tcl scripts/power_activity.tcl
+	$(foreach k,0 1 2 3,$(call open_power,fal_lane,$(LANE)/6_final.def,$(LANE_SDC),$(GRID_LANE)/$*/u_lane$(k)/fal_lane.spef,$(POWER)/$*/fal_lane$(k).activity,$(CROSSCHECK)/$*/u_lane$(k),$(LANE_SRAM),) && ) true
+	$(call open_power,fal_top,$(TOP)/6_final.def,$(TOP_SDC),$(GRID_TOP)/$*/fal_top.spef,$(POWER)/$*/fal_top.activity,$(CROSSCHECK)/$*,$(TOP_SRAM),fal_lane)
+power-crosscheck: $(foreach run,peak $(CROSSCHECK_RUNS),$(CROSSCHECK)/$(run)/power.rpt) $(GRID_TOP)/summary.rpt
+	python3 scripts/power_activity.py crosscheck \
+	    $(foreach run,peak $(CROSSCHECK_RUNS),--run $(run),$(GRID_LANE)/$(run),$(GRID_TOP)/$(run),$(CROSSCHECK)/$(run)) \
+	    --summary $(GRID_TOP)/summary.json --ratio-run peak \
+	    $(if $(wildcard build/signoff/fal_top/report.json),--signoff build/signoff/fal_top/report.json) --report $(CROSSCHECK)/crosscheck.rpt
+
+# one tap bridge removed: the check must fail
+grid-analysis-fails: $(GRID_TOP)/peak/lane_power.txt
+	export ACTIVITY=$(POWER)/peak/fal_top.activity BLOCK_POWER=$(GRID_TOP)/peak/lane_power.txt \
+	    REMOVE_TAP_PATH="VSS south 2 bridge"; \
+	$(call layout_stage_fails,fal_top,scripts/grid_analysis.tcl,$(TOP)/6_final.odb,$(TOP_SDC),grid_fails,$(TOP_SRAM),fal_lane,typ,$(GRID_TOP)/no_bridge)
+
+# the required run's top drops tripled, so that the two levels add up to more
+# than 24 mV: the summary must fail
+grid-summary-fails: $(GRID_TOP)/summary.rpt
+	@mkdir -p $(GRID_TOP)/high_drop
+	python3 -c 'import json, sys; data = json.load(open(sys.argv[1])); \
+	    [net.update(drop_mv=3 * net["drop_mv"]) for net in data["nets"].values()]; \
+	    json.dump(data, open(sys.argv[2], "w"))' $(GRID_TOP)/peak/grid.json $(GRID_TOP)/high_drop/grid.json
+	if python3 scripts/grid_analysis.py summary --required peak --run peak,$(GRID_TOP)/high_drop,$(GRID_LANE)/peak \
+	    --report $(GRID_TOP)/high_drop/summary.rpt; then echo "the grid summary passed on tripled drops"; exit 1; fi
+	@echo "the grid summary fails on tripled drops, as it must"
+
+# activity that names a net the routed netlist lacks: the power run must fail
+power-activity-fails: $(POWER)/peak/window.json
+	@mkdir -p $(GRID_TOP)/foreign_net
+	sed '$$a no_such_net 10 0.5' $(POWER)/peak/fal_top.activity > $(GRID_TOP)/foreign_net/fal_top.activity
+	export ACTIVITY=$(GRID_TOP)/foreign_net/fal_top.activity BLOCK_POWER=$(GRID_TOP)/peak/lane_power.txt REMOVE_TAP_PATH=; \
+	$(call layout_stage_fails,fal_top,scripts/grid_analysis.tcl,$(TOP)/6_final.odb,$(TOP_SDC),grid_fails,$(TOP_SRAM),fal_lane,typ,$(GRID_TOP)/foreign_net)
+
+# Datapath words of each workload from an RTL run of the same stimulus, for
+# the dual-bit-type model
 $(WORKLOAD)/files.f: designs/fal_top.json
 	@mkdir -p $(dir $@)
 	printf '%s\n' $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-	    $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	    $(TOP_RTL) $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fal_top.json"))["bench"]["files"]))') > $@
+	    $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(CELL_MODELS)/sg13g2_stdcell.v \
+	    $(TOP_RTL) $(BENCH_FILES) > $@
+$(WORKLOAD)/%/workload.vcd: $(WORKLOAD)/files.f $(TOP_RTL) $(BENCH_FILES)
+	$(call workload_window_vcd,$@,$(WORKLOAD)/files.f,$(call power_plusargs,$*) +start_ns=$(POWER_START_NS) $(call rtl_window,$*))
+$(WORKLOAD)/%/samples.npz: $(WORKLOAD)/%/workload.vcd scripts/power_model.py
+	python3 scripts/power_model.py activity $< --out $(WORKLOAD)/$*
 
-$(WORKLOAD)/workload.vcd: $(WORKLOAD)/files.f $(TOP_RTL) model/fal_model.sv tb/fal_tb.sv
-	$(call workload_vcd,$@,$(WORKLOAD)/files.f)
-$(WORKLOAD)/window.json: $(WORKLOAD)/workload.vcd scripts/power_model.py
-	python3 scripts/power_model.py activity $< --out $(WORKLOAD)
+$(WORKLOAD)/%/power_model.rpt: $(WORKLOAD)/%/samples.npz
+	python3 scripts/power_model.py model $(WORKLOAD)/$* --report $@ > /dev/null
 
-$(GRID_LANE)/u_lane%/grid.rpt: export ACTIVITY = $(WORKLOAD)/fal_lane$*.vcd
-$(GRID_LANE)/u_lane%/grid.rpt: export ACTIVITY_WINDOW = $(WORKLOAD)/window.json
-$(GRID_LANE)/u_lane%/grid.rpt: export BLOCK_POWER =
-$(GRID_LANE)/u_lane%/grid.rpt: export REMOVE_TAP_PATH =
-$(GRID_LANE)/u_lane%/grid.rpt: $(WORKLOAD)/window.json $(LANE)/6_final.odb scripts/grid_analysis.tcl scripts/grid_analysis.py
-	$(call layout_stage,fal_lane,scripts/grid_analysis.tcl,$(LANE)/6_final.odb,$(LANE_SDC),grid,$(LANE_SRAM),,typ,$(GRID_LANE)/u_lane$*)
-	python3 scripts/grid_analysis.py check $(GRID_LANE)/u_lane$* --level fal_lane --lef $(TECH_LEF) \
-	    --limits signoff/fal_lane.limits.toml --report $@
-$(GRID_TOP)/lane_power.txt: $(foreach k,0 1 2 3,$(GRID_LANE)/u_lane$(k)/grid.rpt)
-	@mkdir -p $(GRID_TOP)
-	python3 scripts/grid_analysis.py block-power $(foreach k,0 1 2 3,u_lane$(k)=$(GRID_LANE)/u_lane$(k)) --out $@
-$(GRID_TOP)/grid.rpt: export ACTIVITY = $(WORKLOAD)/fal_top.vcd
-$(GRID_TOP)/grid.rpt: export ACTIVITY_WINDOW = $(WORKLOAD)/window.json
-$(GRID_TOP)/grid.rpt: export BLOCK_POWER = $(GRID_TOP)/lane_power.txt
-$(GRID_TOP)/grid.rpt: export REMOVE_TAP_PATH =
-$(GRID_TOP)/grid.rpt: $(GRID_TOP)/lane_power.txt $(TOP)/6_final.odb scripts/grid_analysis.tcl scripts/grid_analysis.py
-	$(call layout_stage,fal_top,scripts/grid_analysis.tcl,$(TOP)/6_final.odb,$(TOP_SDC),grid,$(TOP_SRAM),fal_lane,typ,$(GRID_TOP))
-	python3 scripts/grid_analysis.py check $(GRID_TOP) --level fal_top --taps --block-power $(GRID_TOP)/lane_power.txt \
-	    --lef $(TECH_LEF) --limits signoff/fal_top.limits.toml --report $@
-grid-analysis: $(GRID_TOP)/grid.rpt
-
-# one tap bridge removed: the check must fail
-grid-analysis-fails: export REMOVE_TAP_PATH = VSS south 2 bridge
-grid-analysis-fails: export ACTIVITY = $(WORKLOAD)/fal_top.vcd
-grid-analysis-fails: export ACTIVITY_WINDOW = $(WORKLOAD)/window.json
-grid-analysis-fails: export BLOCK_POWER = $(GRID_TOP)/lane_power.txt
-grid-analysis-fails: $(GRID_TOP)/lane_power.txt
-	$(call layout_stage_fails,fal_top,scripts/grid_analysis.tcl,$(TOP)/6_final.odb,$(TOP_SDC),grid_fails,$(TOP_SRAM),fal_lane,typ,$(GRID_TOP)/no_bridge)
-
-power-model: $(GRID_TOP)/grid.rpt
-	python3 scripts/power_model.py model $(WORKLOAD) --report $(WORKLOAD)/power_model.rpt \
-	    --power fal_lane,$(LANE)/6_final.v,$(GRID_LANE)/u_lane0/instance_power.rpt \
-	    fal_top,$(TOP)/6_final.v,$(GRID_TOP)/instance_power.rpt
+# The verdict on the peak workload compares the runs of one geometry.
+power-model: $(foreach run,$(POWER_RUNS),$(WORKLOAD)/$(run)/power_model.rpt $(GRID_TOP)/$(run)/grid.rpt)
+	python3 scripts/power_model.py compare --lane-netlist $(LANE)/6_final.v --top-netlist $(TOP)/6_final.v \
+	    $(foreach run,$(POWER_RUNS),--run $(run),$(WORKLOAD)/$(run),$(GRID_LANE)/$(run),$(GRID_TOP)/$(run)) \
+	    --peak peak --same-geometry $(SHORT_RUNS) --report $(WORKLOAD)/power_model.rpt
 power-model-fails:
 	if python3 scripts/power_model.py activity $(WORKLOAD)/missing.vcd --out $(WORKLOAD)/missing; then exit 1; fi
 
@@ -500,7 +596,8 @@ signoff-checks: lane-routed top-routed
 	$(MAKE) gate-checks LANE_NETLIST=$(LANE)/6_final.v TOP_NETLIST=$(TOP)/6_final.v GATE_CHECKS=build/gate_checks_final
 	$(MAKE) flat-timing flat-timing-guards flat-timing-final
 	$(MAKE) netlist-figures netlist-figures-fails
-	$(MAKE) grid-analysis grid-analysis-fails power-model power-model-fails
+	$(MAKE) grid-analysis grid-analysis-fails grid-summary-fails power-activity-fails power-model power-model-fails \
+	    power-crosscheck
 
 # Hand-off views for chip integration, one folder a level in build/handoff:
 # GDS, DEF, LEF, netlist, Liberty and SPEF at each corner, stand-alone
@@ -514,12 +611,17 @@ HANDOFF_MODES := func shift
 HANDOFF_LANES := 0 1 2 3
 HANDOFF_GRID_FILES := grid.rpt grid.json power.rpt VDD.voltage.csv VSS.voltage.csv
 
-# grid results and the activity that they used, from the grid section's folders
-HANDOFF_LANE_GRID = $(foreach k,$(HANDOFF_LANES),$(foreach file,$(HANDOFF_GRID_FILES),grid/u_lane$(k)/$(file)=$(GRID_LANE)/u_lane$(k)/$(file)))
-HANDOFF_LANE_ACTIVITY = $(foreach k,$(HANDOFF_LANES),activity/fal_lane$(k).vcd.gz=$(WORKLOAD)/fal_lane$(k).vcd) \
-                        activity/window.json=$(WORKLOAD)/window.json
-HANDOFF_TOP_GRID = $(foreach file,$(HANDOFF_GRID_FILES) taps.csv lane_power.txt,grid/$(file)=$(GRID_TOP)/$(file))
-HANDOFF_TOP_ACTIVITY = activity/fal_top.vcd.gz=$(WORKLOAD)/fal_top.vcd activity/window.json=$(WORKLOAD)/window.json
+# grid results of the required workload runs and the activity that they
+# used, from the grid section's folders
+HANDOFF_LANE_GRID = $(foreach run,$(REQUIRED_RUNS),$(foreach k,$(HANDOFF_LANES),$(foreach file,$(HANDOFF_GRID_FILES),\
+    grid/$(run)/u_lane$(k)/$(file)=$(GRID_LANE)/$(run)/u_lane$(k)/$(file))))
+HANDOFF_LANE_ACTIVITY = $(foreach run,$(REQUIRED_RUNS),$(foreach k,$(HANDOFF_LANES),\
+    activity/$(run)/fal_lane$(k).activity.gz=$(POWER)/$(run)/fal_lane$(k).activity) \
+    activity/$(run)/window.json=$(POWER)/$(run)/window.json)
+HANDOFF_TOP_GRID = $(foreach run,$(REQUIRED_RUNS),$(foreach file,$(HANDOFF_GRID_FILES) taps.csv lane_power.txt,\
+    grid/$(run)/$(file)=$(GRID_TOP)/$(run)/$(file))) grid/summary.rpt=$(GRID_TOP)/summary.rpt
+HANDOFF_TOP_ACTIVITY = $(foreach run,$(REQUIRED_RUNS),activity/$(run)/fal_top.activity.gz=$(POWER)/$(run)/fal_top.activity \
+    activity/$(run)/window.json=$(POWER)/$(run)/window.json)
 
 # views of a level as NAME=SOURCE: $(1) level, $(2) its build folder
 handoff_views = $(1).gds=$(2)/6_final.gds $(1).def=$(2)/6_final.def $(1).v=$(2)/6_final.v $(1).lef=$(2)/final/$(1).lef \
@@ -530,7 +632,7 @@ handoff_views = $(1).gds=$(2)/6_final.gds $(1).def=$(2)/6_final.def $(1).v=$(2)/
 .PHONY: handoff-check handoff-check-fails
 
 handoff: $(foreach mode,$(HANDOFF_MODES),$(LANE)/handoff/fal_lane_$(mode).sdc $(TOP)/handoff/fal_top_$(mode).sdc) \
-         $(LANE)/6_final.gds $(LANE_FINAL_VIEWS) $(TOP)/6_final.gds $(TOP_FINAL_VIEWS)
+         $(LANE)/6_final.gds $(LANE_FINAL_VIEWS) $(TOP)/6_final.gds $(TOP_FINAL_VIEWS) $(GRID_TOP)/summary.rpt
 	python3 scripts/handoff.py gather --level fal_lane --out $(HANDOFF)/fal_lane \
 	    $(call handoff_views,fal_lane,$(LANE)) $(HANDOFF_LANE_GRID) $(HANDOFF_LANE_ACTIVITY)
 	python3 scripts/handoff.py gather --level fal_top --out $(HANDOFF)/fal_top --lane-netlist $(HANDOFF)/fal_lane/fal_lane.v \

@@ -2,37 +2,64 @@ Power and power grid analysis
 =============================
 
 The supply grid is judged at 1.25 times the power of the peak workload, which
-is alternating black and full-white frames with per-pixel noise. This page
-gives the method and the results of the analysis on the routed databases
-(``6_final``) of both levels, built from commit c44a61f, with the activity of
-one workload run of the top-level testbench (sha256 ce9b01c320f5,
-``+test=workload``, seed 1) on the RTL. It replaces the first analysis, which
-we made on the placed databases at commit 3db9ac2.
+is alternating black and full-white frames with per-pixel noise. We measure
+that power on the routed databases (``6_final``) of both levels, with the
+switching activity of every net taken from a gate-level run of the routed
+netlists and the parasitics extracted from the same databases. Four other
+workloads are measured the same way, to see whether any of them draws more
+and to test the requirements' claim about the signed-change and sum
+datapaths.
 
-What was run
-------------
+All figures on this page come from the routed databases of commit 1a16a7f,
+analysed with the scripts of this revision. They are copied from the reports
+named with each table, and a new layout refreshes them by the targets below.
+
+Workloads
+---------
+
+Every workload is a run of the bench's power test (``+test=power``), which
+sets up the block, waits until 40 us and then plays the frames. A pattern is
+a function of frame, line and pixel, so the previous-frame code of each
+pixel pair is the code of the frame before.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - what it does
-     - result
-   * - ``make grid-analysis``
-     - workload simulation, activity files, one grid run per lane instance
-       (``u_lane0`` to ``u_lane3``) and the top's grid run
-     - both levels pass
-   * - ``make grid-analysis-fails``
-     - the top's grid run with the bridge of VSS south tap 2 removed
-     - fails, as it must
-   * - ``make power-model``
-     - dual-bit-type model against the simulated toggles, power per unit
-     - report written
+     - plusargs
+     - frames
+     - cycles counted
+   * - ``peak``
+     - ``+pattern=peak``, black and full-white frames in turn with noise of
+       0 to 63 codes
+     - four of 1,920 x 60 (cells of 16 x 1)
+     - 57,626
+   * - ``peak_2160p``
+     - ``+pattern=peak +cell_w=32 +cell_h=36 +frames=1``
+     - one of 3,840 x 2,160 (cells of 32 x 36)
+     - 1,036,826
+   * - ``still``
+     - ``+pattern=still``, a fixed picture (bars over a ramp) with the same
+       noise
+     - four of 1,920 x 60
+     - 57,626
+   * - ``random``
+     - ``+pattern=random``, every code drawn afresh in every frame
+     - four of 1,920 x 60
+     - 57,626
+   * - ``fade``
+     - ``+pattern=fade``, the picture dimmed by 1/64 a frame, with noise
+     - four of 1,920 x 60
+     - 57,626
+   * - ``flash``
+     - ``+pattern=flash``, the west half as ``peak``, the east half as
+       ``still``
+     - four of 1,920 x 60
+     - 57,626
 
-The check that the activity step refuses a missing VCD
-(``make power-model-fails``) leaves no report, so we do not count it here.
-Everything is at the typical corner and static. No other corner, no dynamic
-drop and no 2160p workload was run.
+The activity is counted from the first frame at 40 us to the end of the run,
+a few dozen cycles after the last record. The 11 runs of the bench in
+``designs/fal_top.json`` are unchanged, and the power test is not among them.
 
 Method
 ------
@@ -40,123 +67,411 @@ Method
 Activity
 ~~~~~~~~
 
-The workload run writes a VCD of the whole design. ``scripts/power_model.py
-activity`` splits it into one activity file per lane instance and one for the
-top, with the signal names of the level's netlist, so that the registers of
-the routed netlist take their activity from the simulation. The timing engine
-propagates it through the combinational cells, without glitches. The window
-runs from the first frame start at the top's ports to the last flash record
-(57,615 cycles, four frames). The bench plays frames of 1920 x 60 pixels with
-cells of 16 x 1, so the sums are updated every other cycle. At 2160p with
-32 x 36 cells they are updated far less often.
+The simulator runs the bench on the routed netlists of the top and the lane
+(``6_final.v``) with the kit's cell and SRAM models and no delays, and writes
+the toggle count and the high time of every net as SAIF.
+``scripts/power_activity.py levels`` splits the file into one activity file
+per lane instance (``u_lane0`` to ``u_lane3``) and one for the top.
+``scripts/power_activity.tcl`` gives each net's toggle rate and duty to all
+pins on the net. The run fails if the file names a net that the database
+lacks, or if it covers less than 95% of the database's nets. In the peak run
+every signal net of both levels is covered (18,986 of 18,988 nets in a lane,
+19,911 of 19,913 at the top, all but VDD and VSS). The clock ports keep the
+activity of their clocks. Only the clock roots and the output ports are left
+without an activity of their own (57 of 73,870 pins in a lane, 224 of 63,955
+at the top). Glitches are not counted.
 
-Power is computed at the typical corner (1.2 V, 25 C), as sign-off does. The
-routed databases have their clock trees, so clock power is now included.
+The first analysis took the activity of an RTL run and matched it to the
+netlist by register name. Only the registers' pins then carried simulated
+activity (12,963 of 73,870 in a lane), and the timing engine propagated it
+through the logic with its default probabilities.
+
+Parasitics and power
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/grid_analysis.tcl`` runs in a layout session on the level's routed
+database at the typical corner (1.2 V, 25 C). It reads the activity,
+propagates the clocks through their trees, reports the power on pin loads
+alone (``power_pin_loads.rpt``), then extracts the routed wires of the
+database, writes them as SPEF (``fal_lane.spef``, ``fal_top.spef``) and reads
+them back, and reports the power again (``power.rpt``). Each lane instance
+gets a run of its own on its own activity. The top's run sets each lane to
+the power of its lane run, because a hardened block's timing view carries no
+power.
 
 Grid
 ~~~~
 
-``scripts/grid_analysis.tcl`` runs in a layout session on the level's routed
-database. It reads the activity, reports the power, and solves each rail
-(VDD and VSS) with ``analyze_power_grid``, with the current of every wire
-piece and via. The sources are the net's pins on their highest layer. In the
-lane that is a point every 10 um along the TopMetal1 strap pins, and at the
-top the ten TopMetal2 taps on the north and south edges. At the top each lane
-draws the power of its own lane run, spread over the lane's TopMetal1 pins.
-The script also names each tap path, that is the stub from the tap and, where
-a VSS tap crosses the VDD edge strap, its TopMetal1 bridge and the TopVia2
-arrays at both ends.
+The same session then solves each rail (VDD and VSS) with
+``analyze_power_grid``, with the current of every wire piece and via. The
+sources are the net's pins on their highest layer. In the lane that is a
+point every 10 um along the TopMetal1 strap pins, and at the top the ten
+TopMetal2 taps on the north and south edges. At the top each lane draws its
+power spread over the lane's TopMetal1 pins. The script also names each tap
+path, that is the stub from the tap and, where a VSS tap crosses the VDD edge
+strap, its TopMetal1 bridge and the TopVia2 arrays at both ends.
 
-``scripts/grid_analysis.py check`` then judges the solution. The grid is
-linear, so drops and currents scale by exactly 1.25. The drop limit is the
-level's share from its locked limits (lane 0.5%, top 1.1% at the workload's
-power) times 1.25, that is 7.5 mV and 16.5 mV, which add up to 24 mV.
-Current density is held to 70% of DCCURRENTDENSITY in the technology LEF,
-with via limits per via. Where the solver joins the two layers of a via array
-between its cuts, we put the whole current on a single cut. The check fails
-on a drop or density over its limit, on a tap path without current, on a wire
-piece that lies on no supply shape, and on any missing input.
+``scripts/grid_analysis.py check`` judges each level. The grid is linear, so
+drops and currents scale by exactly 1.25. The drop limit is the level's share
+from its locked limits (lane 0.5%, top 1.1% at the workload's power) times
+1.25, that is 7.5 mV and 16.5 mV, which add up to 24 mV. Current density is
+held to 70% of DCCURRENTDENSITY in the technology LEF, with via limits per
+via. Where the solver joins the two layers of a via array between its cuts,
+we put the whole current on a single cut. The check fails on a drop or
+density over its limit, on a tap path without current, on a wire piece that
+lies on no supply shape, and on any missing input.
+
+Every workload's grid is solved. ``scripts/grid_analysis.py summary`` adds
+the worst lane drop to the top's drop for each rail and holds the sum to
+24 mV. The limits bind the required run, which is the larger in power of
+``peak`` and ``peak_2160p``. A workload that draws more is a margin run,
+whose figures are reported next to the required ones without failing the
+target.
+
+What was run
+------------
+
+On a new layout the targets run in this order, each after the routed
+databases, netlists and the lane's typical timing view are in ``build/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+     - time (3 threads)
+   * - ``make power-activity``
+     - the six gate-level runs and their activity files
+     - 2 min for each short run, 35 min for ``peak_2160p``
+   * - ``make grid-analysis``
+     - power and grid of both levels for every workload, the summary
+       (``build/fal_top/grid/summary.rpt``)
+     - 30 s for each workload
+   * - ``make grid-analysis-fails``
+     - the top's run with the bridge of VSS south tap 2 removed
+     - fails, as it must
+   * - ``make grid-summary-fails``
+     - the summary with the top's drops of the required run tripled, so that
+       the levels add up to more than 24 mV
+     - fails, as it must
+   * - ``make power-activity-fails``
+     - the top's run on an activity file with a net that the design lacks
+     - fails, as it must
+   * - ``make power-model``
+     - RTL runs of the same stimulus for the datapath words, the
+       dual-bit-type model and the comparison of workloads
+       (``build/fal_top/workload/power_model.rpt``)
+     - 4 min
+   * - ``make power-model-fails``
+     - the word sampler on a missing VCD
+     - fails, as it must
+   * - ``make power-crosscheck``
+     - the power runs of ``peak`` and of the bench's workload run again in
+       the open timing engine (``build/fal_top/power_crosscheck/
+       crosscheck.rpt``)
+     - 6 min
+
+Everything is at the typical corner and static. No other corner and no
+dynamic drop was analysed.
 
 Results
 -------
 
-Power at the workload's activity
+Power at the workloads' activity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the lane runs and the top run of ``make grid-analysis``:
+From ``make power-model`` (``build/fal_top/workload/power_model.rpt``), which
+adds up the lane runs and the top's run of ``make grid-analysis``:
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - power (mW)
-     - of it clock (mW)
-     - pins with simulated activity
-   * - each lane (``u_lane0``, ``u_lane1`` 7.59, ``u_lane2``, ``u_lane3`` 7.60)
-     - 7.59 to 7.60
-     - 0.88
-     - 12,963 of 73,870
-   * - top, own cells and SRAMs
-     - 16.10
-     - 2.95
-     - 9,835 of 63,955
-   * - whole design
-     - 46.48
-     - 6.45
-     -
+   * - run
+     - whole design (mW)
+     - four lanes (mW)
+     - top's own cells and SRAMs (mW)
+     - lane SRAMs, four (mW)
+     - top SRAMs, eight (mW)
+   * - ``peak``
+     - 43.80
+     - 27.91
+     - 15.89
+     - 0.005
+     - 2.09
+   * - ``peak_2160p``
+     - 42.03
+     - 30.51
+     - 11.52
+     - 3.09
+     - 0.006
+   * - ``still``
+     - 48.23
+     - 31.04
+     - 17.20
+     - 0.034
+     - 2.17
+   * - ``random``
+     - 57.68
+     - 39.75
+     - 17.93
+     - 0.047
+     - 2.19
+   * - ``fade``
+     - 48.35
+     - 31.17
+     - 17.18
+     - 0.033
+     - 2.17
+   * - ``flash``
+     - 46.40
+     - 29.65
+     - 16.75
+     - 0.024
+     - 2.14
 
-This is 15% below the plan's estimate of 55 mW (specification, section Power
-grid). The placed analysis gave 40.92 mW without clock trees, and the routed
-levels' clock power is 6.45 mW. At 1.25 times the design draws 58.1 mW, or
-48.4 mA a rail.
+The four lanes agree within 0.02 mW in each run. The 2160p run draws 4% less
+than the short frames, so ``peak`` is the required run. All four other
+workloads draw more than the peak workload, and uncorrelated random frames
+draw the most, 57.68 mW, 32% more. Random codes keep every bit of the
+luminance converters busy (27.45 mW in the four lanes, against 16.99 mW),
+while the black frames of the peak workload convert to nearly constant
+values.
+
+Changes against the first analysis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first analysis gave 46.48 mW for the peak workload on the same layout
+(lanes 7.59 to 7.60 mW, top 16.10 mW), with the activity of registers only
+and no wires. From the same runs of ``make grid-analysis``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``peak``
+     - lanes, four (mW)
+     - top (mW)
+     - whole design (mW)
+   * - first analysis: register activity, propagated, pin loads only
+     - 30.38
+     - 16.10
+     - 46.48
+   * - gate-level activity, pin loads only (``power_pin_loads.rpt``)
+     - 20.87
+     - 13.43
+     - 34.30
+   * - gate-level activity with the extracted wires (``power.rpt``)
+     - 27.91
+     - 15.89
+     - 43.80
+
+The wires add 9.50 mW, nearly all of it switching power in the lanes' logic
+and the clock trees. The gate-level activity lowers the power of the logic,
+because propagation with default probabilities overstated its toggling. In a
+lane the combinational cells drew 3.98 mW in the first analysis and draw
+1.97 mW on pin loads with the gate-level activity, and the registers 2.74 mW
+against 2.37 mW.
+
+SRAMs
+~~~~~
+
+The lane SRAM drew 1.2 uW in the first analysis, and it still does in the
+``peak`` run. Its activity is not lost: with the gate-level activity the
+macro's pins carry the simulated toggles of their own nets. The SRAM is not
+accessed at cells one line high. ``fal_lane_cells`` reads a cell's word only
+on a line that is not the first of its cell row and writes it back only on a
+line that is not the last, and with ``+cell_h=1`` every line is both. In the
+RTL run of ``peak`` the macro's ``A_MEN`` stays low from reset to the end.
+At 2160p (cells 36 lines high) each cell's word is read and written back on
+35 of the cell's 36 lines, and the four draw 3.09 mW in ``peak_2160p``.
+
+The top's eight ring SRAMs drew 2.09 mW in the first analysis, which had
+already annotated their enables by name. With the gate-level activity and
+the wires they draw 2.09 mW of internal power plus 0.27 mW of switching on
+their pin nets in ``peak``, and 0.006 mW in ``peak_2160p``, where the ring is
+written and read once a cell row of 36 lines. A ring SRAM access costs 69 to
+80 pJ at the typical corner, so 0.26 mW a macro is an access in about 3% of
+the cycles.
+
+Sign-off's figure
+~~~~~~~~~~~~~~~~~
+
+The sign-off power check of commit 1a16a7f reported 54.33 mW for the top with
+its lanes, on the bench's ``+test=workload`` run counted from time 0 and on
+its own extraction. ``make power-crosscheck`` reads the same activity files,
+the same SPEFs and the same typical libraries as our power runs into the open
+timing engine. For the bench's workload run, counted from time
+0 as sign-off counts it, the open engine gives 54.50 mW, 0.3% from sign-off's
+figure, and the layout tool's engine gives 43.45 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench's workload run, whole design
+     - layout tool (mW)
+     - open engine (mW)
+   * - sequential, internal
+     - 16.37
+     - 27.74
+   * - sequential, switching
+     - 1.09
+     - 1.09
+   * - combinational, internal and switching
+     - 14.62
+     - 14.56
+   * - clock, internal and switching
+     - 9.17
+     - 9.17
+   * - SRAMs
+     - 2.18
+     - 1.92
+   * - total
+     - 43.45
+     - 54.50
+
+So the whole difference lies in the internal power of the registers. The
+scan flops' library gives their output and clock pins both state-dependent
+internal power (on SCE, and on D, SCD and Q) and a default, and the two
+engines weigh these differently. One register of the lane's input stage
+(``data_l1[3]``) draws 5.49 uW in the layout tool and 7.55 uW in the open
+engine at the same activity (``instance_power.rpt`` of ``u_lane0`` in
+``build/fal_lane/grid/peak`` and ``build/fal_top/power_crosscheck/peak``).
+We have not found which reading the library intends. The counting window,
+the frames alone against the whole run, makes 0.35 mW (``peak`` against the
+bench's workload run in the same engine).
+
+The grid is solved with the layout tool's power. Drops and currents scale
+with power, and ``make power-crosscheck`` scales the grid's figures by the
+engines' ratio for ``peak`` (lanes 1.200, whole design 1.253). That is an
+estimate, because the extra power sits in the registers only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - sum of drops VDD / VSS (mV), limit 24
+     - worst density, of the 70% limit
+   * - ``peak``, required
+     - 12.68 / 14.19
+     - 51.1%
+   * - ``random``, margin
+     - 14.80 / 15.45
+     - 65.9%
+
+2160p against the short frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``make power-model`` (``build/fal_top/workload/power_model.rpt``). The
+gate-level runs cover the whole 2160p frame. The RTL run that gives the words
+dumps cell rows 40 and 41 only (lines 1,440 to 1,511, 34,560 cycles), where
+the window sums run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``peak``, 16 x 1 cells
+     - ``peak_2160p``, 32 x 36 cells
+   * - whole design (mW)
+     - 43.80
+     - 42.03
+   * - four lanes (mW)
+     - 27.91
+     - 30.51
+   * - of it lane SRAMs (mW)
+     - 0.005
+     - 3.09
+   * - top (mW)
+     - 15.89
+     - 11.52
+   * - of it integral ring, ring SRAMs, sum datapaths (mW)
+     - 6.24, 2.09, 0.56
+     - 4.76, 0.006, 0.35
+   * - signed change D, toggles a cycle, all words
+     - 37.67
+     - 37.66
+   * - codes, toggles a cycle
+     - 23.99
+     - 24.05
+   * - luminance, toggles a cycle
+     - 22.94
+     - 8.31
+   * - integral, row prefix, window sum, toggles a cycle
+     - 2.02, 1.00, 1.44
+     - 0.04, 0.03, 0.02
+
+The lanes' pixel datapaths toggle alike at both geometries. The luminance
+words are of the current pixels, which are all black in the one 2160p frame,
+so they toggle less there. The lane SRAMs come into use at 2160p and draw
+3.09 mW, and the lanes draw 2.60 mW more in all. The top draws less, because
+its ring and sums work once a cell row of 36 lines rather than on every line.
+The short frames draw 1.77 mW more in all, so the grid is judged at their
+power.
 
 Static drop at 1.25 times
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the lane runs (worst of the four) and the top run of
-``make grid-analysis``:
+From ``make grid-analysis`` (``build/fal_top/grid/summary.rpt`` and the
+level reports beside it), each run at 1.25 times its own power:
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - VDD (mV)
-     - VSS (mV)
-     - limit (mV)
-     - worst place
-   * - lane, worst of the four
-     - 2.70
-     - 3.05
-     - 7.5
-     - VDD at a conversion table register (931.3, 83.7) um, VSS at a clock
-       buffer (731.8, 252.9) um
-   * - top
-     - 10.12
-     - 6.97
-     - 16.5
-     - VDD at a ring queue register (2445.2, 78.9) um, VSS at a ring register
-       (2264.1, 105.5) um
-   * - sum
-     - 12.8
-     - 10.0
-     - 24
-     - lane and top added
+   * - run
+     - power (mW)
+     - lane, worst of four, VDD / VSS (mV, limit 7.5)
+     - top VDD / VSS (mV, limit 16.5)
+     - sum VDD / VSS (mV, limit 24)
+   * - ``random``, margin
+     - 57.68
+     - 2.95 / 3.58
+     - 8.98 / 8.90
+     - 11.94 / 12.48
+   * - ``fade``, margin
+     - 48.35
+     - 2.93 / 3.54
+     - 8.40 / 8.32
+     - 11.33 / 11.86
+   * - ``still``, margin
+     - 48.23
+     - 2.93 / 3.54
+     - 8.39 / 8.32
+     - 11.32 / 11.87
+   * - ``flash``, margin
+     - 46.40
+     - 2.93 / 3.53
+     - 7.93 / 8.20
+     - 10.86 / 11.73
+   * - ``peak``, required
+     - 43.80
+     - 2.92 / 3.50
+     - 7.32 / 7.97
+     - 10.24 / 11.47
+   * - ``peak_2160p``
+     - 42.03
+     - 2.93 / 3.54
+     - 6.17 / 7.49
+     - 9.09 / 11.03
 
-The four lanes agree within 0.03 mV. Both levels pass with room to spare. At
-the workload's own power the top's worst drop is 0.67% of the supply against
-its 1.1%.
+The lanes agree within 0.01 mV. In each lane the worst drop is at a clock
+buffer near the middle of the strip (VDD at (624.7, 256.5) um, VSS at
+(731.8, 252.9) um), whose current does not depend on the workload, so the
+lane's worst drop hardly moves between workloads. The top's worst drop is
+in the logic column near the east edge (VDD at a buffer at (2452.8, 752.4)
+um, VSS at (2271.1, 469.0) um).
 
 In the top's VDD solve the solver warns that part of each lane's VDD pin metal
-(at most 1.4% of the pin's area, in ``u_lane0``) is joined to no top wire or
-via. These are strap ends that no top strap crosses. The solver takes them as
-joined to the pin's nearest metal inside the lane, which the lane's own run
-analyses. A sign-off tool may not count that join.
+is joined to no top wire or via. These are strap ends that no top strap
+crosses. The solver takes them as joined to the pin's nearest metal inside the
+lane, which the lane's own run analyses. A sign-off tool may not count that
+join.
 
 Current density at 1.25 times
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the top run and the lane runs of ``make grid-analysis``. Figures are
-mA/um of width for wires and mA a cut for vias, with the share of the limit.
+From the top's and the lanes' reports of the required run ``peak``
+(``build/fal_top/grid/peak/grid.rpt`` and ``build/fal_lane/grid/peak``).
+Figures are mA/um of width for wires and mA a cut for vias, with the share of
+the limit.
 
 .. list-table::
    :header-rows: 1
@@ -168,43 +483,38 @@ mA/um of width for wires and mA a cut for vias, with the share of the limit.
      - where (top)
    * - TopMetal2
      - 11.2 mA/um
-     - 1.23 (11.0%)
+     - 1.12 (10.0%)
      -
      - VDD south 2 stub
    * - TopVia2
      - 7 mA a via
-     - 3.11 (44.5%)
+     - 2.85 (40.8%)
      -
      - VSS south 2, vias at the stub
    * - TopMetal1
      - 10.5 mA/um
-     - 1.20 (11.4%)
-     - 0.019 (0.2%)
+     - 1.10 (10.5%)
+     - 0.024 (0.2%)
      - VSS south 2 bridge
    * - TopVia1
      - 0.98 mA a via
-     - 0.034 (3.4%)
-     - 0.031 (3.1%)
-     - VDD near the south edge, x 1,584 um
+     - 0.045 (4.6%)
+     - 0.029 (2.9%)
+     - VSS at (1435.6, 1126.4) um
    * - Metal5
      - 1.4 mA/um
-     - 0.152 (10.8%)
+     - 0.140 (10.0%)
      - 0.000
      - VDD near the south edge, x 1,584 um
-   * - Metal4
+   * - Metal2 to Metal4
      - 1.4 mA/um
-     - 0.040 (2.8%)
+     - 0.037 (2.6%)
      - 0.000
-     -
-   * - Metal2 and Metal3
-     - 1.4 mA/um
-     - 0.035 (2.5%)
-     -
      -
    * - Via1 to Via4
      - 0.28 mA a via
-     - 0.006 (2.3%)
-     - 0.012 (4.4%)
+     - 0.018 (6.5%)
+     - 0.011 (4.1%)
      -
    * - Metal1
      - 0.7 mA/um
@@ -212,62 +522,48 @@ mA/um of width for wires and mA a cut for vias, with the share of the limit.
      - 0.002 (0.3%)
      -
 
-The lane has no supply metal on Metal2, Metal3, TopVia2 or TopMetal2. Inside
-the lane abstracts the top's solver joins 32 pieces of cut pins, and the
-largest of these links carries 0.109 mA (``u_lane3``, TopMetal1). That is the
-lane's own metal, which the lane's runs judge.
+The lane has no supply metal on Metal2, Metal3, TopVia2 or TopMetal2. Under
+the margin run ``random`` the worst figure is again a TopVia2 cut of VSS
+south 2, at 52.6% of its limit.
 
 Tap paths at 1.25 times
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-From the top run of ``make grid-analysis``. Each rail carries 48.45 mA
-through its five taps. The VSS taps are the inner rail, so each has a bridge,
-and its bridge, stub and both via arrays carry the same current within
-0.003 mA.
+From the top's report of the required run. The VSS taps are the inner rail,
+so each has a bridge, and its bridge, stub and both via arrays carry the same
+current.
 
 .. list-table::
    :header-rows: 1
 
    * - tap (x of VDD / VSS)
      - VDD stub (mA)
-     - share
      - VSS bridge and stub (mA)
-     - share
-     - VSS vias at the stub, worst cut (mA, of 7)
+     - VSS vias at the stub, worst cut (of the 7 mA limit)
    * - north 1 (412 / 452 um)
-     - 7.76
-     - 16.0%
-     - 8.34
-     - 17.2%
-     - 2.16
+     - 7.22
+     - 7.78
+     - 28.8%
    * - north 2 (1,237 / 1,277 um)
-     - 8.12
-     - 16.8%
-     - 8.06
-     - 16.6%
-     - 2.09
+     - 7.67
+     - 7.62
+     - 28.2%
    * - north 3 (2,062 / 2,102 um)
-     - 9.83
-     - 20.3%
-     - 9.58
-     - 19.8%
-     - 2.48
+     - 9.57
+     - 9.27
+     - 34.3%
    * - south 1 (825 / 865 um)
-     - 10.48
-     - 21.6%
-     - 10.45
-     - 21.6%
-     - 2.71
+     - 9.69
+     - 9.67
+     - 35.8%
    * - south 2 (1,649 / 1,689 um)
-     - 12.27
-     - 25.3%
-     - 12.02
-     - 24.8%
-     - 3.11
+     - 11.20
+     - 11.01
+     - 40.8%
 
-The south taps carry the most, although the plan expected the north taps
-over the lanes to. No tap carries more than 25.3% of its rail, within the 30%
-that each path is sized for.
+Each rail carries 45.3 mA through its five taps, and no tap more than 24.7%
+of it, within the 30% that each path is sized for. The south taps carry the
+most, as in the first analysis.
 
 With the bridge of VSS south tap 2 removed from the top's database
 (``make grid-analysis-fails``), the connectivity check finds the stub and its
@@ -277,249 +573,98 @@ Switching of the datapaths
 --------------------------
 
 The requirements (section 5, Supply) ask us to show with the dual-bit-type
-model that the signed-change and sum datapaths draw the most under this
-workload. We follow *Models for Power Consumption and Power Grid Noise Due to
-Datapath Transition Activity* (Gao and Parhi), sections 2 and 3. For each
-datapath word and frame, ``scripts/power_model.py model`` takes the mean,
-standard deviation and lag-1 correlation of the word's valid samples and
-places the breakpoints at ``BP0 = log2(sigma) + log2(sqrt(1 - rho^2) +
-abs(rho)/8)`` and ``BP1 = log2(abs(mean) + 3 sigma)``, the original forms that
-section 2.2 summarizes. The sign region gets the sign-bit probability of
-section 2.3 for a Gaussian word. For section 3's spread of the word's toggle
-count, the correlation rises linearly from 0 at BP0 to 1 at BP1. We count
-toggles in either direction, so a random bit has 0.5, twice the paper's
-0-to-1 probability.
+model that the peak workload draws the most in the signed-change and sum
+datapaths. The first analysis read this as those datapaths' share of the
+block's power, and that reading does not hold (1.7% of a lane and 6.0% of the
+top then, 1.2% of the lanes and 3.5% of the top with the activity of this
+page). Here we test the other reading, that the peak workload makes these
+datapaths draw more than any other workload does.
 
-From ``make power-model``, toggles per valid sample within frames (model and
-simulation), per clock cycle over the whole window (simulation), and the
-spread of the word's toggle count:
+We follow *Models for Power Consumption and Power Grid Noise Due to Datapath
+Transition Activity* (Gao and Parhi), sections 2 and 3. For each datapath
+word and frame, ``scripts/power_model.py`` takes the mean, standard deviation
+and lag-1 correlation of the word's valid samples and places the breakpoints
+at ``BP0 = log2(sigma) + log2(sqrt(1 - rho^2) + abs(rho)/8)`` and ``BP1 =
+log2(abs(mean) + 3 sigma)``, the original forms that section 2.2 summarizes.
+The sign region gets the sign-bit probability of section 2.3 for a Gaussian
+word. We count toggles in either direction, so a random bit has 0.5, twice
+the paper's 0-to-1 probability. The words come from an RTL run of the same
+stimulus as each gate-level run, and the power of each unit from the
+instance power of the gate-level runs (registers together with the
+combinational cells that feed them).
 
-.. list-table::
-   :header-rows: 1
-
-   * - datapath
-     - words
-     - model, word
-     - simulated, word
-     - simulated per cycle, word
-     - top bit, model / simulated
-     - spread, model / simulated
-   * - signed change D (13 bits)
-     - 8
-     - 5.11
-     - 4.71
-     - 4.71
-     - 0.008 / 0
-     - 1.79 / 1.58
-   * - code (10 bits)
-     - 8
-     - 3.36
-     - 3.00
-     - 3.00
-     - 0.044 / 0
-     - 1.47 / 1.23
-   * - luminance (12 bits)
-     - 8
-     - 3.07
-     - 2.87
-     - 2.87
-     - 0.058 / 0
-     - 1.28 / 2.22
-   * - integral I (21 bits)
-     - 2
-     - 3.86
-     - 2.02
-     - 1.01
-     - 0 / 0
-     - 1.03 / 2.37
-   * - window sum W (21 bits)
-     - 2
-     - 3.81
-     - 0
-     - 0.72
-     - 0 / 0
-     - 1.45 / 0.08
-   * - row prefix S (18 bits)
-     - 2
-     - 2.54
-     - 1.00
-     - 0.50
-     - 0 / 0
-     - 0.86 / 1.37
-   * - cell sum (11 bits)
-     - 2
-     - 0.20
-     - 0
-     - 0
-     - 0 / 0
-     - 0.41 / 0.01
-   * - lane count (9 bits)
-     - 8
-     - 0
-     - 0
-     - 0
-     - 0 / 0
-     - 0 / 0
-
-Within a frame D keeps one sign (mean magnitude 3,799, sigma 170), so its
-bits 10 to 12 never toggle and bit 9 toggles at 0.23. Its nine low bits
-toggle as random bits, so D is the busiest datapath word, 4.71 toggles a
-cycle against the model's 5.11. Its eight words make 37.7 toggles a cycle,
-against 24.0 for the codes and 22.9 for the luminance. The model puts 0.12 to
-0.33 on bits 9 to 11, we think because the bench's noise is bounded rather
-than Gaussian. The sign bits flip only at frame boundaries, where all three
-top bits toggled at each of the 24 boundaries seen.
-
-The sums behave as counters, not as Gaussian words. Every pixel changes the
-same way within a frame, so one word of each increase and decrease pair stays
-0 for the whole frame, which halves the per-word figures above. Each cell sum
-is constant within a frame, and the active window sum holds the full window
-(28,800). Its register still toggles 0.72 times a cycle between valid
-samples. The active integrals and prefixes climb by a constant step, so their
-four low bits stay still and the next bits toggle as a counter's. The model
-overstates the integrals about two times (3.86 against 2.02) and the prefixes
-2.5 times (2.54 against 1.00). It gives the constant window sums 3.81 because
-the first valid sample of each frame still holds the previous frame's value,
-and that one sample makes a sigma of about 660. Section 3's spread fits D but
-understates the luminance and the integral by about half. The model figures
-for the integral and prefix are lower than in the placed analysis (5.77 and
-3.34), with the same simulated toggles. The workload run was made again for
-this page, and we have not traced the change.
-
-Power per unit, from ``make power-model`` on the instance power of the lane
-run of ``u_lane0`` and of the top run (registers together with the
-combinational cells that feed them):
+From ``make power-model`` (``build/fal_top/workload/power_model.rpt``), all
+five workloads at the short geometry:
 
 .. list-table::
    :header-rows: 1
 
-   * - lane unit
-     - mW
-     - share of the lane
-   * - luminance converters
-     - 5.08
-     - 67.0%
-   * - cell counts and SRAM
-     - 0.76
-     - 10.0%
-   * - clock tree, buffers and other logic
-     - 0.74
-     - 9.8%
-   * - other registers
-     - 0.25
-     - 3.3%
-   * - input registers
-     - 0.23
-     - 3.0%
-   * - geometry
-     - 0.16
-     - 2.1%
-   * - signed change and classification
-     - 0.13
-     - 1.7%
-   * - conversion table
-     - 0.13
-     - 1.7%
-   * - east luminance register
-     - 0.11
-     - 1.5%
+   * - run
+     - signed change D, toggles a cycle, model / simulated
+     - signed change and classification, four lanes (mW)
+     - sums, toggles a cycle, model / simulated
+     - sum datapaths, top (mW)
+     - whole design (mW)
+   * - ``peak``
+     - 40.88 / 37.67
+     - 0.326
+     - 7.59 / 4.45
+     - 0.557
+     - 43.80
+   * - ``still``
+     - 52.00 / 51.97
+     - 0.488
+     - 13.65 / 14.85
+     - 0.749
+     - 48.23
+   * - ``random``
+     - 51.98 / 52.03
+     - 0.533
+     - 14.42 / 19.34
+     - 0.840
+     - 57.68
+   * - ``fade``
+     - 49.77 / 50.90
+     - 0.481
+     - 13.49 / 14.57
+     - 0.744
+     - 48.35
+   * - ``flash``
+     - 46.84 / 44.88
+     - 0.415
+     - 14.39 / 11.87
+     - 0.695
+     - 46.40
 
-.. list-table::
-   :header-rows: 1
+The sums are the cell sums, row prefixes, integrals and window sums of both
+signs (eight words). The toggles are of all words of each datapath.
 
-   * - top unit
-     - mW
-     - share of the top
-   * - integral ring
-     - 7.73
-     - 47.9%
-   * - clock tree, buffers and other logic
-     - 2.84
-     - 17.6%
-   * - ring SRAMs
-     - 2.09
-     - 12.9%
-   * - flash rule and record
-     - 0.89
-     - 5.5%
-   * - APB and registers
-     - 0.61
-     - 3.8%
-   * - window sum
-     - 0.42
-     - 2.6%
-   * - other registers
-     - 0.37
-     - 2.3%
-   * - integral
-     - 0.34
-     - 2.1%
-   * - measure input registers
-     - 0.23
-     - 1.4%
-   * - window position and control
-     - 0.21
-     - 1.3%
-   * - maximum trackers
-     - 0.20
-     - 1.2%
-   * - row prefix
-     - 0.15
-     - 0.9%
-   * - cell sum
-     - 0.06
-     - 0.4%
+This reading does not hold either. The peak workload makes the signed-change
+and the sum datapaths draw the least of the five, by the model, by the
+simulated toggles and by power. The model explains why. Within a frame of
+the peak workload D keeps one sign and a large mean (magnitude 3,799,
+sigma 170), so its sign-extension bits stand still and only the noise bits
+toggle. In a still picture with noise, D is small around zero (mean
+magnitude 0.9, sigma 125) and changes sign from pixel to pixel, and section 2.3's sign-bit probability then approaches 0.5 for all
+bits above BP0. That is the two's complement effect that section 4 of the
+paper points out. Random frames give the same for D, and they also give the
+sums the most varied cell counts, where the peak workload, which changes
+every pixel the same way, makes the cell sums constant within a frame and
+the integrals and prefixes climb by a constant step.
 
-The top's instance power adds up to 16.13 mW, against 16.10 mW in the
-level's power report, and the shares are of 16.13 mW. Of the ring's 7.73 mW,
-its 1,759 registers draw 6.38 mW, nearly all of it internal power
-(6.19 mW), and the logic that feeds them draws the rest.
-
-Over the whole design (46.48 mW), with the lanes taken as four times
-``u_lane0`` (an estimate, the lanes' totals differ by 0.01 mW):
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - mW
-     - share of the design
-   * - luminance converters, four lanes
-     - 20.32
-     - 43.7%
-   * - integral ring, top
-     - 7.73
-     - 16.6%
-   * - sum datapaths (cell sum, row prefix, integral, window sum), top
-     - 0.97
-     - 2.1%
-   * - signed change and classification, four lanes
-     - 0.52
-     - 1.1%
-
-So the claim does not hold for this workload. The signed change is the
-busiest datapath word by transitions, but little logic hangs on it, and it
-draws 0.13 mW, 1.7% of a lane. The sum datapaths draw 0.97 mW, 6.0% of the
-top's own power. Together the signed change and the sums draw 1.49 mW, 3.2%
-of the design. Most of a lane's power goes to its luminance converters (5.08
-mW, 67.0%), and the largest part of the top's to the integral ring (7.73 mW,
-47.9%), 6.38 mW of it in the ring's registers. Even with the ring counted as
-part of the sums (8.70 mW), they draw less than half of what the four
-converters draw.
+The whole design also draws more under each of the other four workloads,
+the most under random frames (57.68 mW, see the margin run above).
 
 Not verified
 ------------
 
-* The power session reads no extracted parasitics of the routed wires, so we
-  believe switching power counts pin loads only. The figures above are then
-  low by the wire load, which we have not estimated.
-* The lane SRAM's power at the workload's activity comes out at 1.2 uW,
-  which looks too low. Its enables may not carry simulated activity.
-* Activity from the RTL run is matched to the netlist by register name, and
-  only the pins counted above take simulated activity. Renamed or merged
-  registers fall back to propagated activity.
+* The two engines disagree by a quarter on the registers' internal power
+  (see Sign-off's figure). The grid is solved with the lower figure, and the
+  higher one is applied as a scale only.
+* Activity comes from zero-delay runs, so glitches are not counted.
+* The 2160p run covers one frame, whose current pixels are black and whose
+  previous pixels are white. A second frame, with the two swapped, has not
+  been run at 2160p.
 * The lane's VDD pin metal that the top reaches only through the lane (see
   static drop) is judged by the lane's runs, not by a joint solve.
-* The workload runs at the bench's short-frame geometry (16 x 1 cells). The
-  2160p geometry has not been simulated.
 * Only the typical corner and static drop were analysed.

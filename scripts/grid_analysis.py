@@ -13,6 +13,7 @@ from pathlib import Path
 
 NETS = ("VDD", "VSS")
 SUPPLY_V = 1.2
+TOTAL_DROP_PCT = 2.0
 TOLERANCE = 0.002
 BUCKET = 50.0
 NO_CURRENT_A = 1e-6
@@ -322,16 +323,19 @@ def analyse(arguments):
 
     lines.append("")
     summary["faults"] = faults
+    summary["margin"] = arguments.margin
+    # A margin run reports its excesses but does not fail: it is not the
+    # workload that the limits are set for.
     if faults:
-        lines.extend(f"FAULT {fault}" for fault in faults)
-        lines.append("grid analysis: FAIL")
+        lines.extend(f"{'OVER' if arguments.margin else 'FAULT'} {fault}" for fault in faults)
+        lines.append("grid analysis (margin): over the limits" if arguments.margin else "grid analysis: FAIL")
     else:
-        lines.append("grid analysis: PASS")
+        lines.append("grid analysis" + (" (margin)" if arguments.margin else "") + ": PASS")
     report = "\n".join(lines) + "\n"
     Path(arguments.report).write_text(report)
     Path(arguments.report).with_suffix(".json").write_text(json.dumps(summary, indent=1) + "\n")
     print(report, end="")
-    return 1 if faults else 0
+    return 1 if faults and not arguments.margin else 0
 
 
 def power_of(path):
@@ -342,6 +346,64 @@ def power_of(path):
         if words[:1] == ["Total"] and len(words) >= 5:
             return float(words[4])
     raise Failure(f"{path} has no total power")
+
+
+def summarize(arguments):
+    """Both levels of every workload, the required run and the margin runs."""
+    runs = {}
+    for item in arguments.run:
+        name, top_folder, lane_folder = item.split(",")
+        top = read_json(Path(top_folder) / "grid.json")
+        lanes = [read_json(Path(lane_folder) / f"u_lane{lane}" / "grid.json") for lane in range(4)]
+        runs[name] = {"top": top, "lanes": lanes, "power_mw": top["power_mw"]}
+    missing = [name for name in arguments.required if name not in runs]
+    if missing:
+        raise Failure(f"required runs without results: {', '.join(missing)}")
+    required = max(arguments.required, key=lambda name: runs[name]["power_mw"])
+    limit_mv = TOTAL_DROP_PCT / 100.0 * SUPPLY_V * 1e3
+    lines = [f"Grid analysis of both levels, each workload at {runs[required]['top']['scale']:g} times its power",
+             f"required run: {required}, the larger power of {', '.join(arguments.required)}", "",
+             "  run           power mW  lane worst VDD/VSS mV  top VDD/VSS mV  sum VDD/VSS mV  worst density  result"]
+    faults = []
+    for name, run in sorted(runs.items(), key=lambda item: -item[1]["power_mw"]):
+        lane_drop = {net: max(lane["nets"][net]["drop_mv"] for lane in run["lanes"]) for net in NETS}
+        top_drop = {net: run["top"]["nets"][net]["drop_mv"] for net in NETS}
+        total = {net: lane_drop[net] + top_drop[net] for net in NETS}
+        density = max(item["ratio"] for level in [run["top"]] + run["lanes"]
+                      for item in level["worst_density"].values())
+        over = [fault for level in [run["top"]] + run["lanes"] for fault in level["faults"]]
+        over += [f"{net} drops {total[net]:.2f} mV over both levels, over {limit_mv:.1f} mV"
+                 for net in NETS if total[net] > limit_mv]
+        role = "required" if name == required else (
+            "margin" if run["power_mw"] > runs[required]["power_mw"] else "")
+        result = "pass" if not over else ("FAIL" if name == required else "over")
+        lines.append(f"  {name:13s} {run['power_mw']:8.2f}  {lane_drop['VDD']:9.2f} / {lane_drop['VSS']:5.2f}  "
+                     f"{top_drop['VDD']:7.2f} / {top_drop['VSS']:5.2f}  {total['VDD']:6.2f} / {total['VSS']:5.2f}  "
+                     f"{density:12.1%}  {result} {role}".rstrip())
+        run.update({"lane_drop_mv": lane_drop, "top_drop_mv": top_drop, "total_drop_mv": total,
+                    "worst_density": density, "over": over, "role": role})
+        if name == required:
+            faults.extend(over)
+    margins = [name for name, run in runs.items() if run["role"] == "margin"]
+    lines.append("")
+    lines.append(f"drop limit {limit_mv:.1f} mV a rail over both levels; density against 70% of the LEF limits")
+    lines.append("margin runs (more power than the required run): " + (", ".join(margins) if margins else "none"))
+    lines.extend(f"FAULT {fault}" for fault in faults)
+    lines.append("grid summary: " + ("FAIL" if faults else "PASS"))
+    report = "\n".join(lines) + "\n"
+    Path(arguments.report).write_text(report)
+    Path(arguments.report).with_suffix(".json").write_text(json.dumps(
+        {"required": required, "margins": margins, "runs": {name: {key: value for key, value in run.items()
+                                                                    if key not in ("top", "lanes")}
+                                                             for name, run in runs.items()}}, indent=1) + "\n")
+    print(report, end="")
+    return 1 if faults else 0
+
+
+def read_json(path):
+    if not path.is_file():
+        raise Failure(f"{path} is missing")
+    return json.loads(path.read_text())
 
 
 def block_power(arguments):
@@ -368,12 +430,17 @@ def main():
     step.add_argument("--share", type=float, default=0.7)
     step.add_argument("--taps", action="store_true", help="the level is fed at taps on its edges")
     step.add_argument("--block-power")
+    step.add_argument("--margin", action="store_true", help="report excesses without failing")
+    step = commands.add_parser("summary", help="required and margin runs of both levels")
+    step.add_argument("--required", nargs="+", required=True)
+    step.add_argument("--run", action="append", required=True, metavar="NAME,TOP_FOLDER,LANE_FOLDER")
+    step.add_argument("--report", required=True)
     step = commands.add_parser("block-power", help="lane powers for the top's analysis")
     step.add_argument("runs", nargs="+", metavar="INSTANCE=FOLDER")
     step.add_argument("--out", required=True)
     arguments = parser.parse_args()
     try:
-        return {"check": analyse, "block-power": block_power}[arguments.command](arguments)
+        return {"check": analyse, "summary": summarize, "block-power": block_power}[arguments.command](arguments)
     except Failure as failure:
         print(f"FAIL: {failure}", file=sys.stderr)
         return 1

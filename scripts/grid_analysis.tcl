@@ -1,5 +1,6 @@
-# Static IR drop and supply currents of one level at the workload's activity
+# Power, static IR drop and supply currents of one level at a workload's activity
 
+set ::clock_tree_built 1
 source flow/common/open.tcl
 
 set block [ord::get_db_block]
@@ -15,27 +16,33 @@ proc um {value} {
 }
 
 # workload activity
-# The activity file holds the level's own signals, named as in its netlist,
-# and the window of the workload's frames.
-foreach name {ACTIVITY ACTIVITY_WINDOW} {
-  if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
-    error "activity input $name is missing"
-  }
+if {![info exists ::env(ACTIVITY)]} {
+  error "activity input ACTIVITY is missing"
 }
-set window_file [open $::env(ACTIVITY_WINDOW)]
-set window [read $window_file]
-close $window_file
-if {![regexp {"begin_ps":\s*(\d+)} $window -> begin_ps] || ![regexp {"end_ps":\s*(\d+)} $window -> end_ps]} {
-  error "no workload window in $::env(ACTIVITY_WINDOW)"
-}
-read_vcd -nets -scope activity -begin_time $begin_ps -end_time $end_ps $::env(ACTIVITY)
+source scripts/power_activity.tcl
+read_net_activity $::env(ACTIVITY)
 report_activity_annotation > $grid_results/activity_annotation.rpt
+
+# The clocks run through their routed trees, whose slews set the registers'
+# internal power.
+set_propagated_clock [all_clocks]
 # A hardened block's timing view carries no power. Its power comes from its
 # own run and is set on it below.
 if {[info exists ::env(BLOCK_POWER)] && $::env(BLOCK_POWER) ne ""} {
   allow_message STA-9720
 }
-report_power > $grid_results/power.rpt
+
+# The power before the wires are read counts pin loads only, and is kept
+# for comparison.
+report_power -digits 4 > $grid_results/power_pin_loads.rpt
+
+# routed wires
+# The parasitics are extracted from this database with the platform's rules
+# and read back, since power sees extracted wires only through a SPEF.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $grid_results/$level.spef
+read_spef $grid_results/$level.spef
+report_power -digits 4 > $grid_results/power.rpt
 report_power -instances [get_cells *] -digits 4 > $grid_results/instance_power.rpt
 
 # hardened blocks, at the power of their own runs

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Datapath switching under the workload: activity files, dual-bit-type model and power shares."""
+"""Datapath switching under the workloads: word samples, dual-bit-type model and power per unit."""
 
 import argparse
 import json
@@ -138,35 +138,12 @@ def activity(arguments):
     column = {code: index for index, code in enumerate(tracked)}
     clock_code = by_name[CLOCK][0]
 
-    # flat activity files, one a hardened level, names below the level's scope
-    levels = {f"fal_lane{lane}": (f"{DUT}.u_lane{lane}.", None) for lane in range(LANES)}
-    levels["fal_top"] = (f"{DUT}.", f"{DUT}.u_lane")
-    outputs = {}
-    for level, (prefix, excluded) in levels.items():
-        handle = open(out / f"{level}.vcd", "w")
-        handle.write("$timescale 1 ps $end\n$scope module activity $end\n")
-        codes = set()
-        for code, entries in variables.items():
-            for full, width, bits in entries:
-                if not full.startswith(prefix) or (excluded and full.startswith(excluded)):
-                    continue
-                relative = full[len(prefix):]
-                handle.write(f"$var wire {width} {code} {relative} {bits} $end\n".replace("  ", " "))
-                codes.add(code)
-        handle.write("$upscope $end\n$enddefinitions $end\n")
-        outputs[level] = (handle, codes)
-    level_of = {}
-    for level, (handle, codes) in outputs.items():
-        for code in codes:
-            level_of.setdefault(code, []).append(handle)
-
     values = [0] * len(tracked)
     before = {}
     rising = False
     time = 0
     samples = []
     times = []
-    pending = {handle: [] for handle, codes in outputs.values()}
     for line in stream:
         first = line[0]
         if first == "#":
@@ -178,11 +155,6 @@ def activity(arguments):
                 times.append(time)
             before.clear()
             rising = False
-            for handle, lines in pending.items():
-                if lines:
-                    handle.write(f"#{time}\n")
-                    handle.writelines(lines)
-                    lines.clear()
             time = int(line[1:])
             continue
         if first == "b":
@@ -197,8 +169,6 @@ def activity(arguments):
             continue
         else:
             raise Failure(f"unparsed VCD line at time {time}: {line.strip()[:60]}")
-        for handle in level_of.get(code, ()):
-            pending[handle].append(line)
         index = column.get(code)
         if index is not None:
             if index not in before:
@@ -206,12 +176,6 @@ def activity(arguments):
             values[index] = to_int(value)
             if code == clock_code and value == "1":
                 rising = True
-    for handle, lines in pending.items():
-        if lines:
-            handle.write(f"#{time}\n")
-            handle.writelines(lines)
-        handle.write(f"#{time + 1}\n")
-        handle.close()
     if not samples:
         raise Failure("no clock edge in the activity file")
 
@@ -219,10 +183,15 @@ def activity(arguments):
     clock_times = np.array(times, dtype=np.int64)
     in_sof = table[:, column[by_name[DUT + ".in_sof"][0]]] & table[:, column[by_name[DUT + ".in_valid"][0]]]
     rec_valid = table[:, column[by_name[DUT + ".rec_valid"][0]]]
-    if not in_sof.any() or not rec_valid.any():
-        raise Failure("the activity file holds no frame and record")
-    first = int(np.flatnonzero(in_sof)[0])
-    last = int(np.flatnonzero(rec_valid)[-1])
+    # A dump of whole frames runs from the first frame start at the ports to
+    # the last record. A dump of a window of lines is taken whole.
+    if in_sof.any() and rec_valid.any():
+        first = int(np.flatnonzero(in_sof)[0])
+        last = int(np.flatnonzero(rec_valid)[-1])
+    elif not in_sof.any() and not rec_valid.any():
+        first, last = 0, len(table) - 1
+    else:
+        raise Failure("the activity file holds a frame start without a record, or a record without a frame")
     window = {
         "begin_ps": int(clock_times[first]),
         "end_ps": int(clock_times[last]),
@@ -305,8 +274,8 @@ def dbt_spread(bits, bp0, bp1):
 
 
 def frames_of(valid, sof):
-    """Valid samples of each frame, split at the frame markers."""
-    starts = list(np.flatnonzero(sof)) + [len(valid)]
+    """Valid samples of each frame, split at the frame markers and at the start of the window."""
+    starts = sorted({0, *np.flatnonzero(sof).tolist()}) + [len(valid)]
     frames = []
     for begin, end in zip(starts[:-1], starts[1:]):
         index = begin + np.flatnonzero(valid[begin:end])
@@ -320,8 +289,9 @@ def bit_toggles(values, width):
     return np.array([((changes >> i) & 1).sum() for i in range(width)], dtype=float)
 
 
-def model(arguments):
-    folder = Path(arguments.samples)
+def statistics(folder):
+    """Model and simulated toggles of every datapath in one workload's samples."""
+    folder = Path(folder)
     for name in ("samples.npz", "words.json", "window.json"):
         if not (folder / name).is_file():
             raise Failure(f"{folder / name} is missing: run the activity step first")
@@ -410,6 +380,7 @@ def model(arguments):
             "model_top_bit": float(modelled[-1]), "simulated_top_bit": float(measured[-1]),
             "cycle_top_bit": float(per_cycle[-1]),
             "cycle_all_words": float(per_cycle.sum() * entry["words"]),
+            "model_all_words": float(modelled.sum() * entry["words"] * entry["pairs"] / entry["cycles"]),
         }
     lines.append("")
     lines.append("Simulated toggles per cycle, all words of each datapath (whole design):")
@@ -419,9 +390,11 @@ def model(arguments):
         lines.append(f"  {name:16s} {item['words']:6d} {item['width']:10d} {item['cycle_word']:9.2f} "
                      f"{item['cycle_all_words']:10.2f} {item['cycle_top_bit']:8.3f}")
 
-    if arguments.power:
-        lines.append("")
-        lines.extend(shares(arguments.power))
+    return lines, summary
+
+
+def model(arguments):
+    lines, summary = statistics(arguments.samples)
     report = "\n".join(lines) + "\n"
     if arguments.report:
         Path(arguments.report).write_text(report)
@@ -460,19 +433,18 @@ def read_power(path):
     return powers
 
 
-def shares(specification):
-    lines = ["Power share per unit at the workload's activity (registers with the logic that feeds them):"]
-    for item in specification:
-        level, netlist, report = item.split(",")
-        if level not in UNITS:
-            raise Failure(f"no units for level {level}")
-        for path in (netlist, report):
-            if not Path(path).is_file():
-                raise Failure(f"{path} is missing")
+NETLISTS = {}
+
+
+def unit_powers(level, netlist, report):
+    """Power of each unit of a level, from its instance power report."""
+    if level not in UNITS:
+        raise Failure(f"no units for level {level}")
+    for path in (netlist, report):
+        if not Path(path).is_file():
+            raise Failure(f"{path} is missing")
+    if netlist not in NETLISTS:
         cells = read_netlist(netlist)
-        powers = read_power(report)
-        if not powers:
-            raise Failure(f"{report} holds no instance power")
         driver = {}
         for name, (master, pins) in cells.items():
             for pin, net in pins.items():
@@ -501,39 +473,155 @@ def shares(specification):
                 seen.add(source)
                 owner.setdefault(source, set()).add(unit)
                 stack.extend(net for pin, net in cells[source][1].items() if pin not in OUTPUT_PINS)
-        totals = {}
-        for name, power in powers.items():
+        units = {}
+        for name in cells:
             if name in sequential:
-                units = {unit_of(name) or ("hardened lanes" if cells[name][0] == "fal_lane" else "other registers")}
-                if cells[name][0].startswith("RM_"):
-                    units = {"SRAM macros"}
+                master = cells[name][0]
+                if master.startswith("RM_"):
+                    units[name] = {"SRAM macros"}
+                elif master == "fal_lane":
+                    units[name] = {"hardened lanes"}
+                else:
+                    units[name] = {unit_of(name) or "other registers"}
             else:
-                units = owner.get(name, {"clock tree, buffers and other logic"})
-            for unit in units:
-                totals[unit] = totals.get(unit, 0.0) + power / len(units)
-        total = sum(totals.values())
-        unmatched = len(set(powers) - set(cells))
-        lines.append(f"  {level}: {total * 1e3:.2f} mW over {len(powers)} instances from {report}"
-                     + (f" ({unmatched} not in the netlist)" if unmatched else ""))
-        lines.append("    unit                                    mW   share")
-        for unit, power in sorted(totals.items(), key=lambda item: -item[1]):
-            lines.append(f"    {unit:36s} {power * 1e3:6.2f}  {100 * power / total:5.1f}%")
-    return lines
+                units[name] = owner.get(name, {"clock tree, buffers and other logic"})
+        NETLISTS[netlist] = units
+    units = NETLISTS[netlist]
+    powers = read_power(report)
+    if not powers:
+        raise Failure(f"{report} holds no instance power")
+    # Fill and decoupling cells are in the database but not in the netlist.
+    unknown = set(powers) - set(units)
+    unknown_power = sum(powers[name] for name in unknown)
+    if unknown_power > 0.01 * sum(powers.values()):
+        raise Failure(f"{len(unknown)} instances of {report} that draw {unknown_power * 1e3:.3f} mW are not in "
+                      f"{netlist}, first {sorted(unknown)[0]}")
+    totals = {"cells outside the netlist": unknown_power} if unknown else {}
+    for name, power in powers.items():
+        if name in unknown:
+            continue
+        for unit in units[name]:
+            totals[unit] = totals.get(unit, 0.0) + power / len(units[name])
+    return totals
+
+
+def total_power(path):
+    if not Path(path).is_file():
+        raise Failure(f"power report {path} is missing")
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words[:1] == ["Total"] and len(words) >= 5:
+            return float(words[4])
+    raise Failure(f"{path} has no total power")
+
+
+# comparison of workloads
+
+SIGNED_CHANGE = ["signed change and classification"]
+SUMS = ["cell sum", "row prefix", "integral", "window sum"]
+
+
+def compare(arguments):
+    runs = {}
+    for item in arguments.run:
+        name, samples, lane_folder, top_folder = item.split(",")
+        _, words = statistics(samples)
+        lane_units = {}
+        lane_total = 0.0
+        pin_loads = total_power(Path(top_folder) / "power_pin_loads.rpt")
+        for lane in range(LANES):
+            folder = Path(lane_folder) / f"u_lane{lane}"
+            for unit, power in unit_powers("fal_lane", arguments.lane_netlist, folder / "instance_power.rpt").items():
+                lane_units[unit] = lane_units.get(unit, 0.0) + power
+            lane_total += total_power(folder / "power.rpt")
+            pin_loads += total_power(folder / "power_pin_loads.rpt")
+        top_units = unit_powers("fal_top", arguments.top_netlist, Path(top_folder) / "instance_power.rpt")
+        top_units.pop("hardened lanes", None)
+        top_total = total_power(Path(top_folder) / "power.rpt")
+        runs[name] = {
+            "design_mw": (lane_total + top_total) * 1e3, "lanes_mw": lane_total * 1e3, "top_mw": top_total * 1e3,
+            "pin_loads_mw": pin_loads * 1e3,
+            "signed_change_mw": sum(lane_units.get(unit, 0.0) for unit in SIGNED_CHANGE) * 1e3,
+            "sums_mw": sum(top_units.get(unit, 0.0) for unit in SUMS) * 1e3,
+            "ring_mw": top_units.get("integral ring", 0.0) * 1e3,
+            "converters_mw": lane_units.get("luminance converters", 0.0) * 1e3,
+            "lane_sram_mw": lane_units.get("SRAM macros", 0.0) * 1e3,
+            "top_sram_mw": top_units.get("SRAM macros", 0.0) * 1e3,
+            "lane_units_mw": {unit: power * 1e3 for unit, power in lane_units.items()},
+            "top_units_mw": {unit: power * 1e3 for unit, power in top_units.items()},
+            "words": words,
+        }
+
+    lines = ["Workloads compared: power of the whole design and of the datapath units (gate-level activity),",
+             "and datapath toggles per clock cycle, all words (dual-bit-type model / RTL simulation)", ""]
+    lines.append("  workload      design mW  lanes mW  top mW  signed change mW  sums mW  ring mW  "
+                 "converters mW  SRAMs lane/top mW  design without wires mW")
+    for name, run in runs.items():
+        lines.append(f"  {name:13s} {run['design_mw']:9.2f} {run['lanes_mw']:9.2f} {run['top_mw']:7.2f} "
+                     f"{run['signed_change_mw']:17.3f} {run['sums_mw']:8.3f} {run['ring_mw']:8.3f} "
+                     f"{run['converters_mw']:14.2f} {run['lane_sram_mw']:8.3f} / {run['top_sram_mw']:.3f}"
+                     f"{run['pin_loads_mw']:15.2f}")
+    lines.append("")
+    lines.append("  workload      " + "  ".join(f"{name:>19s}" for name in DATAPATHS))
+    for name, run in runs.items():
+        cells = [f"{run['words'][path]['model_all_words']:8.2f} / {run['words'][path]['cycle_all_words']:8.2f}"
+                 for path in DATAPATHS]
+        lines.append(f"  {name:13s} " + "  ".join(f"{cell:>19s}" for cell in cells))
+    lines.append("")
+
+    comparable = [name for name in runs if name in arguments.same_geometry] or list(runs)
+    verdict = {}
+    for key, label in (("signed_change_mw", "signed change"), ("sums_mw", "sum datapaths"),
+                       ("design_mw", "whole design")):
+        most = max(comparable, key=lambda name: runs[name][key])
+        verdict[key] = most
+        lines.append(f"most power in the {label}, of {', '.join(comparable)}: {most} "
+                     f"({runs[most][key]:.3f} mW)")
+    for name, run in runs.items():
+        run["toggles"] = {
+            "signed change": {kind: run["words"]["signed change"][f"{kind}_all_words"] for kind in ("model", "cycle")},
+            "sums": {kind: sum(run["words"][path][f"{kind}_all_words"] for path in SUMS) for kind in ("model", "cycle")},
+        }
+    for group in ("signed change", "sums"):
+        for kind, label in (("model", "dual-bit-type model"), ("cycle", "RTL simulation")):
+            ranking = sorted(comparable, key=lambda name: -runs[name]["toggles"][group][kind])
+            verdict[f"{group} toggles, {kind}"] = ranking[0]
+            lines.append(f"{group} toggles a cycle, {label}: " + ", ".join(
+                f"{name} {runs[name]['toggles'][group][kind]:.2f}" for name in ranking))
+    peak = arguments.peak
+    if peak not in comparable:
+        raise Failure(f"the peak workload {peak} is not among the compared runs")
+    holds = verdict["signed_change_mw"] == peak and verdict["sums_mw"] == peak
+    lines.append(f"the peak workload draws the most in both the signed-change and the sum datapaths: "
+                 f"{'yes' if holds else 'no'}")
+    if verdict["design_mw"] != peak:
+        lines.append(f"the whole design draws more under {verdict['design_mw']} than under {peak}")
+    report = "\n".join(lines) + "\n"
+    Path(arguments.report).write_text(report)
+    Path(arguments.report).with_suffix(".json").write_text(json.dumps(
+        {"runs": runs, "verdict": verdict, "peak_holds": holds}, indent=1) + "\n")
+    print(report, end="")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
-    step = commands.add_parser("activity", help="flat activity files and datapath samples from the workload VCD")
+    step = commands.add_parser("activity", help="datapath word samples from a workload VCD")
     step.add_argument("vcd")
     step.add_argument("--out", required=True)
     step = commands.add_parser("model", help="dual-bit-type model against the simulated toggles")
     step.add_argument("samples")
     step.add_argument("--report")
-    step.add_argument("--power", nargs="*", metavar="LEVEL,NETLIST,INSTANCE_POWER")
+    step = commands.add_parser("compare", help="power and toggles of the datapaths under each workload")
+    step.add_argument("--run", action="append", required=True, metavar="NAME,SAMPLES,LANE_RUNS,TOP_RUN")
+    step.add_argument("--lane-netlist", required=True)
+    step.add_argument("--top-netlist", required=True)
+    step.add_argument("--peak", default="peak")
+    step.add_argument("--same-geometry", nargs="*", default=[], help="the runs whose verdicts are compared")
+    step.add_argument("--report", required=True)
     arguments = parser.parse_args()
     try:
-        {"activity": activity, "model": model}[arguments.command](arguments)
+        {"activity": activity, "model": model, "compare": compare}[arguments.command](arguments)
     except Failure as failure:
         print(f"FAIL: {failure}", file=sys.stderr)
         return 1
