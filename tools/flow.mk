@@ -186,3 +186,24 @@ define merge_gds
 	    > build/$(1)/logs/gds.log 2>&1 || { tail -20 build/$(1)/logs/gds.log; exit 1; }
 	@tail -1 build/$(1)/logs/gds.log
 endef
+
+# Gate-level workload run of the routed netlists with the bench, and the
+# activity of every net as SAIF from the start of its frames
+# $(1) SAIF, $(2) file list, $(3) plusargs, $(4) start of the frames in ns
+define workload_activity
+	@mkdir -p $(dir $(1))
+	poppy sim -f $(2) --top fal_tb --seed 1 --threads $(THREADS) -nospecify -DFUNCTIONAL \
+	    --activity $(1) --activity-scope fal_tb.dut --activity-from $(4)000 +period_ns=8.51 +start_ns=$(4) $(3) \
+	    > $(dir $(1))/sim.log 2>&1 || { tail -20 $(dir $(1))/sim.log; exit 1; }
+	@grep -q "^BENCH PASS" $(dir $(1))/sim.log || { echo "$(1): the run did not pass"; exit 1; }
+endef
+
+# A workload run on the RTL with plusargs and a VCD of the whole design
+# $(1) VCD, $(2) file list, $(3) plusargs
+define workload_window_vcd
+	@mkdir -p $(dir $(1))
+	poppy sim -f $(2) -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v --top fal_tb --seed 1 \
+	    --threads $(THREADS) -nospecify -DFUNCTIONAL -vcd $(1) +period_ns=8.51 $(3) \
+	    > $(dir $(1))/rtl.log 2>&1 || { tail -20 $(dir $(1))/rtl.log; exit 1; }
+	@grep -q "^BENCH PASS" $(dir $(1))/rtl.log || { echo "$(1): the run did not pass"; exit 1; }
+endef
