@@ -1089,9 +1089,12 @@ Power analysis
 --------------
 
 The peak workload is alternating black and full-white frames with per-pixel
-noise, so every pixel changes in every frame. The top-level testbench's
-workload run plays it and writes the switching activity that the power and
-grid analyses use.
+noise, so every pixel changes in every frame. The testbench's power test
+plays it on the routed netlists of both levels, at the short geometry of the
+other runs and at 2160p, and writes the activity of every net. The power and
+grid analyses use that activity with each level's extracted wires. Four
+other workloads run the same way: a still picture with per-pixel noise,
+uncorrelated random frames, a slow fade and a half-screen flash.
 
 The requirements (section 5, Supply) ask us to show with a signal-statistics
 switching model that the block draws the most in the signed-change and sum
@@ -1108,7 +1111,7 @@ the peak activity compared with sign and magnitude.
 
 The analysis runs in these steps:
 
-#. From the workload run, take the mean, standard deviation and lag-1
+#. From an RTL run of each workload, take the mean, standard deviation and lag-1
    correlation of each datapath word per frame: the codes, the luminance,
    the signed change D (13-bit two's complement), the beat and line counts,
    the integrals and the window sums.
@@ -1122,8 +1125,12 @@ frame. Within one frame of this workload D keeps one sign, and its upper bits
 flip only when the next frame reverses it, while noise keeps its low bits
 busy. The window sums and integrals switch in bursts on the last line of each
 cell row. Whether these datapaths draw the most is therefore a result of the
-comparison above, and is to be measured. The grid analysis uses the power
-from the workload's activity, scaled by 1.25.
+comparison above, and is to be measured. We test the claim in two
+readings: as these datapaths' share of the block's power under the peak
+workload, and as the peak workload being the one that makes them draw the
+most, against the other four. The grid analysis uses the larger of the peak
+workload's two powers, scaled by 1.25, and any workload that draws more is
+analysed as a margin. The power analysis gives the results.
 
 Size and utilization
 --------------------
