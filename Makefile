@@ -372,6 +372,8 @@ grid-analysis-fails: $(GRID_TOP)/peak/lane_power.txt
 	export ACTIVITY=$(POWER)/peak/fal_top.activity BLOCK_POWER=$(GRID_TOP)/peak/lane_power.txt \
 	    REMOVE_TAP_PATH="VSS south 2 bridge"; \
 	$(call layout_stage_fails,fal_top,scripts/grid_analysis.tcl,$(TOP)/6_final.odb,$(TOP_SDC),grid_fails,$(TOP_SRAM),fal_lane,typ,$(GRID_TOP)/no_bridge)
+	@grep -q "^removed VSS south 2 bridge" $(GRID_TOP)/no_bridge/logs/grid_fails.log \
+	    || { echo "the grid run failed before the bridge was removed"; exit 1; }
 
 # the required run's top drops tripled, so that the two levels add up to more
 # than 24 mV: the summary must fail
@@ -390,6 +392,8 @@ power-activity-fails: $(POWER)/peak/window.json
 	sed '$$a no_such_net 10 0.5' $(POWER)/peak/fal_top.activity > $(GRID_TOP)/foreign_net/fal_top.activity
 	export ACTIVITY=$(GRID_TOP)/foreign_net/fal_top.activity BLOCK_POWER=$(GRID_TOP)/peak/lane_power.txt REMOVE_TAP_PATH=; \
 	$(call layout_stage_fails,fal_top,scripts/grid_analysis.tcl,$(TOP)/6_final.odb,$(TOP_SDC),grid_fails,$(TOP_SRAM),fal_lane,typ,$(GRID_TOP)/foreign_net)
+	@grep -q "not in the design, first no_such_net" $(GRID_TOP)/foreign_net/logs/grid_fails.log \
+	    || { echo "the power run failed for another reason than the foreign net"; exit 1; }
 
 # Datapath words of each workload from an RTL run of the same stimulus, for
 # the dual-bit-type model

@@ -824,8 +824,8 @@ The sizes below are those of the signed-off layout (run record 009).
      - 2,570.88 x 1,795.50
      -
    * - die
-     - 2,592.96 x 1,803.06
-     - 4,675,263 um\ :sup:`2`, 1.44:1
+     - 2,592.96 x 1,825.74
+     - 4,734,040 um\ :sup:`2`, 1.42:1
 
 The outline is held to about 3:2, between 1.4:1 and 1.6:1 width to height,
 and to the die-area goal of the specification's limits (at most 4,900,000
@@ -869,11 +869,16 @@ tall. Everything else in the column's height is derived from what it holds.
   hold the north and south pins' buffers. Over the ring column the strips lie
   over the end banks, since TopMetal2 and TopMetal1 pass over them, so the
   strips cost the lanes height but not the die.
-* Die margins: one row (3.78 um) north and south, which holds the pins and
-  the ends of the tap stubs, and 11.04 um east and west for the pins.
+* Die margins: four rows (15.12 um) north and south, and 11.04 um east and
+  west for the pins. A tap's 10 um pin sits on the die edge, and a ground
+  tap's stub runs on past it to a via array onto the bridge, which ends 5 um
+  short of the outer strap. Pin, array and spacing need 23 um from the edge
+  to the outer strap, which is 12 um inside the core. With one row of
+  margin the arrays lay under the pins, so the stubs carried no current, and
+  the ground rail's drop at the top doubled (record 009).
 
 The ring column is 4 x 191.34 x 2 + 4 x 61.92 + 3 x 5.22 = 1,794.06 um, the
-core 1,795.50 um (475 rows) and the die 1,803.06 um tall. The lanes take
+core 1,795.50 um (475 rows) and the die 1,825.74 um tall. The lanes take
 the core less the two strips and three 26.46 um lane channels, (1,795.50 -
 105.84 - 79.38) / 4 = 402.57 um at most, which is 104 rows and their
 margins, 400.68 um. At 53% a lane is then 1,512.00 um wide.
@@ -1171,9 +1176,9 @@ The lane's cells take 284,224 um2 with scan flops, well below the plan's
 stack spanned the ring column, which gave a lane of 1,392 x 434.7 um and a
 die of 2,473.92 x 1,954.26 um (1.27:1). The ring column now runs the core's
 full height with the edge strips over its end banks, the pair gaps are one
-row and the die margins one row, so the lanes are 104 rows (1,512.00 x
-400.68 um, 605,828 um\ :sup:`2`) and the die is 2,592.96 x 1,803.06 um,
-1.44:1 (see Floorplan).
+row, so the lanes are 104 rows (1,512.00 x
+400.68 um, 605,828 um\ :sup:`2`) and the die is 2,592.96 x 1,825.74 um,
+1.42:1 (see Floorplan).
 
 Status
 ------

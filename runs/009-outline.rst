@@ -83,13 +83,21 @@ real tracks except where noted.
      - 2,592.96 x 1,803.06, 1.44:1
      - 12
      - 12 routing-cell edges over the adjusted capacity after repair, all in
-       the channels, all with free tracks (GRT-9010); none short of real
+       the channels, all with free tracks; none short of real
        tracks
-   * - same with 11 channel rows
+   * - as the row above, with 11 channel rows
      - 2,585.76 x 1,818.18, 1.42:1
      - 4
      - the placer filled the larger channels to the same 74 to 81%; not
        taken
+   * - die margins of four rows (15.12 um) north and south, after the grid
+       analysis found the ground taps' via arrays under their pins, their
+       stubs carrying no current and the ground rail's drop at the top at
+       16.5 mV of 16.5 (run 016)
+     - 2,592.96 x 1,825.74, 1.42:1
+     - 39
+     - none short of real tracks; the top's drops at 1.25 times the peak
+       workload 10.9 mV (VDD) and 8.3 mV (VSS)
 
 The repeaters are what the plan meant by repeaters at either end of the
 Metal5 crossing, and they take the lanes' buses out of the bank channels.
@@ -106,13 +114,13 @@ Before and after, top:
      - this run
    * - die (um)
      - 2,473.92 x 1,954.26
-     - 2,592.96 x 1,803.06
+     - 2,592.96 x 1,825.74
    * - die area (um2)
      - 4,834,680
-     - 4,675,263
+     - 4,734,040
    * - aspect
      - 1.27:1
-     - 1.44:1
+     - 1.42:1
    * - lane die (um)
      - 1,392.00 x 434.70
      - 1,512.00 x 400.68
@@ -124,13 +132,13 @@ Before and after, top:
      - 53.2%, 53.0%
    * - global-route overflow over the adjusted capacity
      - 1,435
-     - 12
+     - 39
    * - global-route edges short of real tracks
      - 0
      - 0
-   * - setup WNS at global route (ns)
-     - +0.909
-     - +0.596
+   * - setup WNS after routing and the ECO stage (ns)
+     - +0.934
+     - +0.674
 
 The pictures ``fal_top_ring.png`` (the ring column after global routing)
 and ``fal_top_congestion.png`` (overflow over the adjusted capacity,

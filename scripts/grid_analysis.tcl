@@ -155,7 +155,10 @@ foreach net_name $tap_nets {
       set arrays {}
       foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
-          if {[$wire isVia] && [inside [list [expr {([$wire xMin] + [$wire xMax]) / 2}] \
+          # Over the end banks the bridge also covers the banks' own via
+          # arrays below it, which belong to no tap path.
+          if {[$wire isVia] && [[via_of $wire] getBottomLayer] eq $lower
+              && [inside [list [expr {([$wire xMin] + [$wire xMax]) / 2}] \
                                  [expr {([$wire yMin] + [$wire yMax]) / 2}]] $bridge]} {
             set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
             set key [expr {abs($y - [lindex $bridge 1]) < abs($y - [lindex $bridge 3]) ? "low" : "high"}]
@@ -182,7 +185,7 @@ foreach net_name $tap_nets {
         foreach shape $shapes {
           set cuts [expr {$cuts + [tcl::mathfunc::max 0 {*}[dict values [via_cuts $shape]]]}]
         }
-        set part_layer [[[[lindex $shapes 0] getTechVia] getBottomLayer] getUpperLayer]
+        set part_layer [[[via_of [lindex $shapes 0]] getBottomLayer] getUpperLayer]
       }
       puts $taps_file [format "%s,%s,%s,%s,%.3f,%.3f,%.3f,%.3f,%d" $path $net_name $name [$part_layer getName] \
         [um $x1] [um $y1] [um $x2] [um $y2] $cuts]

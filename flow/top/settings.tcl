@@ -7,7 +7,7 @@ set bank_index_pattern {bank\W*(\d+)}
 
 # floorplan, west to east and south to north, in um
 set die_margin_x 11.0
-set die_margin_y 3.78
+set die_margin_y 15.0
 set edge_strip 50.0
 set port_column 15.0
 set lane_channel 25.0
