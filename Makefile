@@ -598,7 +598,7 @@ signoff-top: signoff-lane top-routed
 
 signoff-checks: lane-routed top-routed
 	$(MAKE) gate-checks LANE_NETLIST=$(LANE)/6_final.v TOP_NETLIST=$(TOP)/6_final.v GATE_CHECKS=build/gate_checks_final
-	$(MAKE) flat-timing flat-timing-guards flat-timing-final
+	$(MAKE) flat-timing-guards flat-timing-final
 	$(MAKE) netlist-figures netlist-figures-fails
 	$(MAKE) grid-analysis grid-analysis-fails grid-summary-fails power-activity-fails power-model power-model-fails \
 	    power-crosscheck

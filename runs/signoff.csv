@@ -21,16 +21,16 @@ fal_top,bench_pairs_per_cycle,8
 fal_top,bench_record_latency_cycles,15
 fal_top,bench_workload_end_ns,512771
 fal_top,bench_workload_start_ns,22546.5
-fal_top,cell_area_um2,342238
+fal_top,cell_area_um2,344297
 fal_top,core_area_um2,4.61602e+06
-fal_top,die_area_um2,4.67526e+06
+fal_top,die_area_um2,4.73407e+06
 fal_top,excepted_endpoints,1602
 fal_top,exceptions,14
-fal_top,hold_slack_ns,0.075008
+fal_top,hold_slack_ns,0.098164
 fal_top,max_delays_ns,8.5
 fal_top,period_ns,8.51
-fal_top,power_mw,55.6565
-fal_top,setup_slack_ns,0.566395
+fal_top,power_mw,55.4781
+fal_top,setup_slack_ns,0.610884
 fal_top,synth_cells,11463
 fal_top,timed_endpoints,14944
-fal_top,wire_length_um,1.8702e+06
+fal_top,wire_length_um,1.88619e+06
