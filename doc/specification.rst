@@ -825,7 +825,7 @@ The sizes below are those of the signed-off layout (run record 009).
      -
    * - die
      - 2,592.96 x 1,825.74
-     - 4,734,040 um\ :sup:`2`, 1.42:1
+     - 4,734,071 um\ :sup:`2`, 1.42:1
 
 The outline is held to about 3:2, between 1.4:1 and 1.6:1 width to height,
 and to the die-area goal of the specification's limits (at most 4,900,000

@@ -117,7 +117,7 @@ Before and after, top:
      - 2,592.96 x 1,825.74
    * - die area (um2)
      - 4,834,680
-     - 4,734,040
+     - 4,734,071
    * - aspect
      - 1.27:1
      - 1.42:1

@@ -172,3 +172,45 @@ before the clock tree. Areas are standard-cell area after the stage.
      - 
      - 
      - 
+   * - 016
+     - 8634e75
+     - top, grid and power on the 1.44:1 outline
+     - failed: ground taps' stubs carry no current, ground drop 16.46 of
+       16.50 mV (`012 power and grid <012-power-grid.rst>`_)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 017
+     - 98857c3
+     - top, sign-off on the 1.42:1 outline
+     - SIGNOFF PASS (`009 outline <009-outline.rst>`_)
+     - +0.611
+     - 0
+     - +0.098
+     - 39
+     - 0
+     - 344,297
+   * - 018
+     - 0a57c2d
+     - both, own checks and grid and power on the 1.42:1 outline
+     - all pass but the power claim (`012 power and grid <012-power-grid.rst>`_)
+     - +0.613 (flat)
+     - 0
+     - +0.091 (flat)
+     - 
+     - 
+     - 
+   * - 019
+     - 0a57c2d
+     - both, release 1.0: clean rebuild with ``make signoff``
+     - SIGNOFF PASS at both levels, own checks pass but the power claim
+       (`013 release <013-release.rst>`_)
+     - +0.611 (top)
+     - 0
+     - +0.098 (top)
+     - 39
+     - 0
+     - 344,297
