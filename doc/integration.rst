@@ -9,9 +9,8 @@ edges. Inside, four copies of the lane partition ``fal_lane`` are placed as
 blocks, so the lane's views are handed over too, for reference and for flat
 timing.
 
-Every figure below was read from the layout of commit d8d9b23, except the
-supply currents and drops in section Power, and each names the report that
-gave it. The targets that refresh them are
+Every figure below was read from the layout of commit 0a57c2d, and each
+names the report that gave it. The targets that refresh them are
 ``make handoff`` (``build/handoff``), ``make signoff`` (``build/signoff``),
 ``make grid-analysis`` (``build/fal_*/grid``) and ``make flat-timing-final``.
 What each port does is given in the interface specification (*Changwon-FAL
@@ -69,18 +68,18 @@ The stand-alone SDC of each mode is written in a session of its own on the
 routed database, where the project's constraints take their port budgets
 from the mean clock arrival of the built tree. Each budget then counts from
 the clock pin of the register nearest the mean, which the file names as
-``-reference_pin`` (``u_measure.u_max_decrease.max_area[8]$_DFFE_PP0P_/CLK``
-for ``clk`` and ``u_apb.prdata[0]$_DFF_PP0_/CLK`` for ``pclk`` at the top,
-in ``build/handoff/fal_top/fal_top_func.sdc``). The pin is chosen at the slow
-corner. A second session reads the written file in place of the project's
-and must find the same worst setup and hold slack.
+``-reference_pin`` (``u_measure.u_ring.corner[4]$_DFFE_PP_/CLK`` for ``clk``
+and ``u_apb.prdata[11]$_DFF_PP0_/CLK`` for ``pclk`` at the top, in
+``build/handoff/fal_top/fal_top_func.sdc`` and ``fal_top_shift.sdc``). The
+pin is chosen at the slow corner. A second session reads the written file
+in place of the project's and must find the same worst setup and hold slack.
 
 Outline and pins
 ----------------
 
 From ``build/handoff/fal_top/pins.rpt`` and
 ``build/handoff/fal_lane/pins.rpt`` (``make handoff``), the top is
-2,592.96 x 1,803.06 um and the lane 1,512 x 400.68 um. The top's abstract
+2,592.96 x 1,825.74 um and the lane 1,512 x 400.68 um. The top's abstract
 obstructs Metal1 to TopMetal2 over the whole outline, and the lane's Metal1
 to TopMetal1, so nothing of the chip may be routed across the block.
 
@@ -103,16 +102,16 @@ to TopMetal1, so nothing of the chip may be routed across the block.
      - the APB port and ``pclk``, above the logic column
    * - west
      - Metal3
-     - 123.48 to 1,696.80
+     - 134.40 to 1,708.56
      - ``in_data`` in four groups of 40 bits, each level with the lane that
        takes it (bits 0 to 39 at ``u_lane0`` in the north), and the five
-       markers together near the middle of the edge (874.4 to 901.3)
+       markers near the middle of the edge (870.2 to 924.0)
    * - east
      - Metal3
-     - 119.28 to 1,568.28
+     - 130.20 to 1,581.72
      - ``out_luma`` in four groups of 24 bits level with their lanes,
        ``out_valid`` and its markers level with ``u_lane0``, and
-       ``rec_valid`` with ``rec_data`` near the middle (751.8 to 905.5)
+       ``rec_valid`` with ``rec_data`` near the middle (763.6 to 918.1)
    * - south
      - Metal2
      - 31.20 to 2,508.96
@@ -164,34 +163,34 @@ figures.
      - port skew
    * - ``fal_top`` ``clk``
      - slow
-     - 1.317 to 1.690
-     - 1.746
-     - 0.061
+     - 1.352 to 1.950
+     - 1.891
+     - 0.083
    * -
      - typ
-     - 0.845 to 1.089
-     - 1.097
-     - 0.037
+     - 0.861 to 1.256
+     - 1.179
+     - 0.047
    * -
      - fast
-     - 0.571 to 0.731
-     - 0.732
-     - 0.024
+     - 0.574 to 0.839
+     - 0.767
+     - 0.028
    * - ``fal_top`` ``pclk``
      - slow
-     - 0.232 to 0.239
-     - 0.317
-     - 0.004
+     - 0.233 to 0.238
+     - 0.321
+     - 0.006
    * -
      - typ
-     - 0.152 to 0.154
-     - 0.206
-     - 0.004
+     - 0.152 to 0.157
+     - 0.207
+     - 0.008
    * -
      - fast
-     - 0.105 to 0.109
-     - 0.144
-     - 0.005
+     - 0.105 to 0.111
+     - 0.143
+     - 0.010
    * - ``fal_lane`` ``clk``
      - slow
      - 0.758 to 0.978
@@ -208,14 +207,14 @@ figures.
      - 0.443
      - 0.053
 
-Sign-off gives the clock skew as 0.149 ns at the top and 0.205 ns in the
-lane, and the worst clock slew as 136 ps and 113 ps (figures
+Sign-off gives the clock skew as 0.273 ns at the top and 0.205 ns in the
+lane, and the worst clock slew as 134 ps and 113 ps (figures
 ``clock_skew_ns`` and ``clock_slew_ps``). The top's tree reaches the lanes'
 ``clk`` pins early by about the lanes' own insertion (0.978 ns at the slow
 corner), so that the lanes' registers line up with the top's.
 ``build/fal_top/reports/final.clock_groups.txt`` (``make top-final``) gives
-the late arrival at the slow corner as 0.611 to 0.639 ns at the lane pins,
-1.651 to 1.681 ns at the ring banks and 1.694 to 1.841 ns at the top's
+the late arrival at the slow corner as 0.639 to 0.666 ns at the lane pins,
+1.863 to 1.995 ns at the ring banks and 1.853 to 2.107 ns at the top's
 ``clk`` registers. The chip should balance its tree to the block's mean
 arrival, since the port budgets below count from it.
 
@@ -262,12 +261,12 @@ the lanes gets one repeater per lane at the logic column's west edge, level
 with that lane's pin. Scan ports get 25% of the period, and every port 25%
 of 40 ns in shift. The flat timing of the routed design checks that the
 shares add up. At the slow corner with maximum RC in the functional mode it
-leaves a setup slack of 2.012 ns on the paths from the west pins to the
-lanes, 2.420 ns from the lanes' outputs to the top's registers and 2.292 ns
+leaves a setup slack of 2.070 ns on the paths from the west pins to the
+lanes, 2.487 ns from the lanes' outputs to the top's registers and 2.210 ns
 from the top's configuration registers into the lanes
 (``build/fal_top/flat_final/reports/flat_timing.slow.func.txt``,
 ``make flat-timing-final``). At the fast corner with minimum RC the hold
-slack on the same paths is 0.121, 0.174 and 0.411 ns
+slack on the same paths is 0.126, 0.262 and 0.472 ns
 (``flat_timing.fast.func.txt``).
 
 Resets
@@ -339,10 +338,10 @@ its VDD pin. The chip's straps must land on exactly these pins. The table
 gives their centres from ``build/handoff/fal_top/pins.rpt``, at a sixth, a
 half and five sixths of the die's width on the north edge and at a third and
 two thirds on the south edge, and the current of each tap path at 1.25 times
-the workload's power from ``build/fal_top/grid/grid.rpt``
-(``make grid-analysis``). The currents and drops in this section are still
-those of the grid analysis of the previous outline (commit 1a16a7f, run
-010).
+the workload's power. The currents and drops in this section are those of
+the required run ``peak`` (``build/fal_top/grid/summary.rpt``), read from
+``build/fal_top/grid/peak/grid.rpt`` and
+``build/fal_lane/grid/peak/u_lane*/grid.rpt`` (``make grid-analysis``).
 
 .. list-table:: Supply taps at 1.25 times the workload's power
    :header-rows: 1
@@ -354,45 +353,45 @@ those of the grid analysis of the previous outline (commit 1a16a7f, run
      - VSS (mA)
    * - north 1
      - 432.16
-     - 7.76
+     - 7.60
      - 472.16
-     - 8.34
+     - 8.20
    * - north 2
      - 1,296.48
-     - 8.12
+     - 7.99
      - 1,336.48
-     - 8.06
+     - 7.60
    * - north 3
      - 2,160.80
-     - 9.83
+     - 9.46
      - 2,200.80
-     - 9.58
+     - 9.71
    * - south 1
      - 864.32
-     - 10.48
+     - 9.41
      - 904.32
-     - 10.45
+     - 9.91
    * - south 2
      - 1,728.64
-     - 12.27
+     - 12.18
      - 1,768.64
-     - 12.02
+     - 11.21
 
-Each rail carries 48.45 mA in all. The workload draws 7.59 to 7.60 mW in
-each lane and 16.10 mW in the top's own cells and SRAMs at the typical
-corner (``build/fal_lane/grid/u_lane*/grid.rpt`` and
-``build/fal_top/grid/grid.rpt``). The activity behind these figures is in
-``build/handoff/fal_top/activity`` and ``build/handoff/fal_lane/activity``,
-and the grid results, voltage maps included, in the ``grid`` folders beside
-them.
+Each rail carries 46.6 mA in all. The peak workload draws 7.18 to 7.19 mW
+in each lane and 16.07 mW in the top's own cells and SRAMs at the typical
+corner, 44.81 mW in all (the same reports). The activity behind these
+figures is in ``build/handoff/fal_top/activity`` and
+``build/handoff/fal_lane/activity``, and the grid results, voltage maps
+included, in the ``grid`` folders beside them.
 
 The requirements hold the static drop to 24 mV (2%) a rail at 1.25 times the
 workload's power. The block shares this between its levels, because their
 drops add: at the workload's power the lane is held to 0.5% and the top to
 1.1%, that is 7.5 mV and 16.5 mV at 1.25 times. The analysis holds each tap
-at the ideal supply. The worst drops at 1.25 times are 2.70 mV (VDD) and
-3.05 mV (VSS) in a lane, from its own TopMetal1 straps, and 10.12 mV (VDD)
-and 6.97 mV (VSS) in the top, from the taps (``grid.rpt`` of each level).
+at the ideal supply. The worst drops at 1.25 times are 2.48 mV (VDD) and
+2.99 mV (VSS) in a lane, from its own TopMetal1 straps, and 10.90 mV (VDD)
+and 8.26 mV (VSS) in the top, from the taps (``grid.rpt`` of each level),
+13.38 mV and 11.25 mV over both levels (``summary.rpt``).
 The chip adds its own drop from its supply to the taps on top of these, and
 the block's 24 mV does not cover it. The chip may model the block by the tap
 currents above, but its own grid will share the current among the taps

@@ -10,9 +10,11 @@ workloads are measured the same way, to see whether any of them draws more
 and to test the requirements' claim about the signed-change and sum
 datapaths.
 
-All figures on this page come from the routed databases of commit 1a16a7f,
-analysed with the scripts of this revision. They are copied from the reports
-named with each table, and a new layout refreshes them by the targets below.
+All figures on this page come from the routed databases of commit 0a57c2d,
+analysed with the scripts of this revision, except those of the first
+analysis, which was made on the earlier layout of commit 1a16a7f and is
+marked as such wherever it is quoted. They are copied from the reports named
+with each table, and a new layout refreshes them by the targets below.
 
 Workloads
 ---------
@@ -75,16 +77,18 @@ per lane instance (``u_lane0`` to ``u_lane3``) and one for the top.
 ``scripts/power_activity.tcl`` gives each net's toggle rate and duty to all
 pins on the net. The run fails if the file names a net that the database
 lacks, or if it covers less than 95% of the database's nets. In the peak run
-every signal net of both levels is covered (18,986 of 18,988 nets in a lane,
-19,911 of 19,913 at the top, all but VDD and VSS). The clock ports keep the
-activity of their clocks. Only the clock roots and the output ports are left
-without an activity of their own (57 of 73,870 pins in a lane, 224 of 63,955
-at the top). Glitches are not counted.
+every signal net of both levels is covered (19,030 of 19,032 nets in a lane,
+21,027 of 21,029 at the top, all but VDD and VSS, from the runs' logs). The
+clock ports keep the activity of their clocks. Only the clock roots and the
+output ports are left without an activity of their own (57 of 73,978 pins in
+a lane, 224 of 66,237 at the top, in ``activity_annotation.rpt``). Glitches
+are not counted.
 
 The first analysis took the activity of an RTL run and matched it to the
 netlist by register name. Only the registers' pins then carried simulated
-activity (12,963 of 73,870 in a lane), and the timing engine propagated it
-through the logic with its default probabilities.
+activity (12,963 of 73,870 in a lane of the layout of commit 1a16a7f), and
+the timing engine propagated it through the logic with its default
+probabilities.
 
 Parasitics and power
 ~~~~~~~~~~~~~~~~~~~~
@@ -193,56 +197,58 @@ adds up the lane runs and the top's run of ``make grid-analysis``:
      - lane SRAMs, four (mW)
      - top SRAMs, eight (mW)
    * - ``peak``
-     - 43.80
-     - 27.91
-     - 15.89
+     - 44.81
+     - 28.74
+     - 16.07
      - 0.005
      - 2.09
    * - ``peak_2160p``
-     - 42.03
-     - 30.51
-     - 11.52
+     - 42.87
+     - 31.33
+     - 11.54
      - 3.09
      - 0.006
    * - ``still``
-     - 48.23
-     - 31.04
-     - 17.20
+     - 49.39
+     - 31.90
+     - 17.49
      - 0.034
      - 2.17
    * - ``random``
-     - 57.68
-     - 39.75
-     - 17.93
+     - 59.08
+     - 40.76
+     - 18.33
      - 0.047
-     - 2.19
+     - 2.20
    * - ``fade``
-     - 48.35
-     - 31.17
-     - 17.18
+     - 49.51
+     - 32.03
+     - 17.47
      - 0.033
      - 2.17
    * - ``flash``
-     - 46.40
-     - 29.65
-     - 16.75
+     - 47.51
+     - 30.51
+     - 17.00
      - 0.024
      - 2.14
 
 The four lanes agree within 0.02 mW in each run. The 2160p run draws 4% less
 than the short frames, so ``peak`` is the required run. All four other
 workloads draw more than the peak workload, and uncorrelated random frames
-draw the most, 57.68 mW, 32% more. Random codes keep every bit of the
-luminance converters busy (27.45 mW in the four lanes, against 16.99 mW),
+draw the most, 59.08 mW, 32% more. Random codes keep every bit of the
+luminance converters busy (28.03 mW in the four lanes, against 17.33 mW),
 while the black frames of the peak workload convert to nearly constant
 values.
 
 Changes against the first analysis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first analysis gave 46.48 mW for the peak workload on the same layout
-(lanes 7.59 to 7.60 mW, top 16.10 mW), with the activity of registers only
-and no wires. From the same runs of ``make grid-analysis``:
+The first analysis was made on the layout of commit 1a16a7f. It gave
+46.48 mW for the peak workload there (lanes 7.59 to 7.60 mW, top 16.10 mW),
+with the activity of registers only and no wires. The other two rows are from
+the runs of ``make grid-analysis`` on the layout of commit 0a57c2d, so the
+step from the first row to the second also holds the change of layout:
 
 .. list-table::
    :header-rows: 1
@@ -251,25 +257,26 @@ and no wires. From the same runs of ``make grid-analysis``:
      - lanes, four (mW)
      - top (mW)
      - whole design (mW)
-   * - first analysis: register activity, propagated, pin loads only
+   * - first analysis (layout of commit 1a16a7f): register activity,
+       propagated, pin loads only
      - 30.38
      - 16.10
      - 46.48
    * - gate-level activity, pin loads only (``power_pin_loads.rpt``)
-     - 20.87
-     - 13.43
-     - 34.30
+     - 21.22
+     - 13.54
+     - 34.76
    * - gate-level activity with the extracted wires (``power.rpt``)
-     - 27.91
-     - 15.89
-     - 43.80
+     - 28.74
+     - 16.07
+     - 44.81
 
-The wires add 9.50 mW, nearly all of it switching power in the lanes' logic
-and the clock trees. The gate-level activity lowers the power of the logic,
-because propagation with default probabilities overstated its toggling. In a
-lane the combinational cells drew 3.98 mW in the first analysis and draw
-1.97 mW on pin loads with the gate-level activity, and the registers 2.74 mW
-against 2.37 mW.
+The wires add 10.05 mW, of which 8.9 mW is switching power in the lanes'
+logic and in the clock trees of both levels. The gate-level activity lowers
+the power of the logic, because propagation with default probabilities
+overstated its toggling. In a lane the combinational cells drew 3.98 mW in
+the first analysis and draw 1.99 mW on pin loads with the gate-level
+activity, and the registers 2.74 mW against 2.37 mW.
 
 SRAMs
 ~~~~~
@@ -286,22 +293,24 @@ At 2160p (cells 36 lines high) each cell's word is read and written back on
 
 The top's eight ring SRAMs drew 2.09 mW in the first analysis, which had
 already annotated their enables by name. With the gate-level activity and
-the wires they draw 2.09 mW of internal power plus 0.27 mW of switching on
-their pin nets in ``peak``, and 0.006 mW in ``peak_2160p``, where the ring is
-written and read once a cell row of 36 lines. A ring SRAM access costs 69 to
-80 pJ at the typical corner, so 0.26 mW a macro is an access in about 3% of
-the cycles.
+the wires they draw 2.08 mW of internal power plus 0.05 mW of switching on
+their pin nets in ``peak``, and 0.006 mW in ``peak_2160p``, where the
+ring is written and read once a cell row of 36 lines. A ring SRAM access
+costs 69 to 80 pJ at the typical corner, so 0.26 mW a macro is an access in
+about 3% of the cycles.
 
 Sign-off's figure
 ~~~~~~~~~~~~~~~~~
 
-The sign-off power check of commit 1a16a7f reported 54.33 mW for the top with
-its lanes, on the bench's ``+test=workload`` run counted from time 0 and on
-its own extraction. ``make power-crosscheck`` reads the same activity files,
-the same SPEFs and the same typical libraries as our power runs into the open
-timing engine. For the bench's workload run, counted from time
-0 as sign-off counts it, the open engine gives 54.50 mW, 0.3% from sign-off's
-figure, and the layout tool's engine gives 43.45 mW:
+The sign-off power check of commit 0a57c2d reported 55.48 mW for the top
+with its lanes (``build/signoff/fal_top/report.json``), on the bench's
+``+test=workload`` run counted from time 0 and on its own extraction.
+``make power-crosscheck`` reads the same activity files, the same SPEFs and
+the same typical libraries as our power runs into the open timing engine.
+For the bench's workload run, counted from time 0 as sign-off counts it, the
+open engine gives 55.29 mW, 0.3% from sign-off's figure, and the layout
+tool's engine gives 44.45 mW (``build/fal_top/power_crosscheck/
+crosscheck.rpt``):
 
 .. list-table::
    :header-rows: 1
@@ -310,38 +319,40 @@ figure, and the layout tool's engine gives 43.45 mW:
      - layout tool (mW)
      - open engine (mW)
    * - sequential, internal
-     - 16.37
+     - 16.36
      - 27.74
    * - sequential, switching
-     - 1.09
-     - 1.09
+     - 1.10
+     - 1.10
    * - combinational, internal and switching
-     - 14.62
-     - 14.56
+     - 15.52
+     - 15.03
    * - clock, internal and switching
-     - 9.17
-     - 9.17
+     - 9.48
+     - 9.48
    * - SRAMs
-     - 2.18
+     - 1.97
      - 1.92
    * - total
-     - 43.45
-     - 54.50
+     - 44.45
+     - 55.29
 
-So the whole difference lies in the internal power of the registers. The
-scan flops' library gives their output and clock pins both state-dependent
-internal power (on SCE, and on D, SCD and Q) and a default, and the two
-engines weigh these differently. One register of the lane's input stage
-(``data_l1[3]``) draws 5.49 uW in the layout tool and 7.55 uW in the open
-engine at the same activity (``instance_power.rpt`` of ``u_lane0`` in
-``build/fal_lane/grid/peak`` and ``build/fal_top/power_crosscheck/peak``).
-We have not found which reading the library intends. The counting window,
-the frames alone against the whole run, makes 0.35 mW (``peak`` against the
-bench's workload run in the same engine).
+The registers' internal power accounts for the difference: it is 11.38 mW
+higher in the open engine, which gives the combinational cells 0.49 mW less.
+The scan flops' library gives their output and clock pins both
+state-dependent internal power (on SCE, and on D, SCD and Q) and a default,
+and the two engines weigh these differently. One register of the lane's
+input stage (``data_l1[3]``) draws 5.51 uW of internal power in the layout
+tool and 7.57 uW in the open engine at the same activity
+(``instance_power.rpt`` of ``u_lane0`` in ``build/fal_lane/grid/peak`` and
+``build/fal_top/power_crosscheck/peak``). We have not found which reading the
+library intends. The counting window, the frames alone against the whole
+run, makes 0.39 mW (``peak`` against the bench's workload run in the open
+engine).
 
 The grid is solved with the layout tool's power. Drops and currents scale
 with power, and ``make power-crosscheck`` scales the grid's figures by the
-engines' ratio for ``peak`` (lanes 1.200, whole design 1.253). That is an
+engines' ratio for ``peak`` (lanes 1.194, whole design 1.242). That is an
 estimate, because the extra power sits in the registers only:
 
 .. list-table::
@@ -351,11 +362,11 @@ estimate, because the extra power sits in the registers only:
      - sum of drops VDD / VSS (mV), limit 24
      - worst density, of the 70% limit
    * - ``peak``, required
-     - 12.68 / 14.19
-     - 51.1%
+     - 16.51 / 13.84
+     - 51.6%
    * - ``random``, margin
-     - 14.80 / 15.45
-     - 65.9%
+     - 18.27 / 15.18
+     - 66.7%
 
 2160p against the short frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -372,20 +383,20 @@ the window sums run.
      - ``peak``, 16 x 1 cells
      - ``peak_2160p``, 32 x 36 cells
    * - whole design (mW)
-     - 43.80
-     - 42.03
+     - 44.81
+     - 42.87
    * - four lanes (mW)
-     - 27.91
-     - 30.51
+     - 28.74
+     - 31.33
    * - of it lane SRAMs (mW)
      - 0.005
      - 3.09
    * - top (mW)
-     - 15.89
-     - 11.52
+     - 16.07
+     - 11.54
    * - of it integral ring, ring SRAMs, sum datapaths (mW)
-     - 6.24, 2.09, 0.56
-     - 4.76, 0.006, 0.35
+     - 6.31, 2.09, 0.55
+     - 4.74, 0.006, 0.35
    * - signed change D, toggles a cycle, all words
      - 37.67
      - 37.66
@@ -402,9 +413,9 @@ the window sums run.
 The lanes' pixel datapaths toggle alike at both geometries. The luminance
 words are of the current pixels, which are all black in the one 2160p frame,
 so they toggle less there. The lane SRAMs come into use at 2160p and draw
-3.09 mW, and the lanes draw 2.60 mW more in all. The top draws less, because
+3.09 mW, and the lanes draw 2.59 mW more in all. The top draws less, because
 its ring and sums work once a cell row of 36 lines rather than on every line.
-The short frames draw 1.77 mW more in all, so the grid is judged at their
+The short frames draw 1.94 mW more in all, so the grid is judged at their
 power.
 
 Static drop at 1.25 times
@@ -422,48 +433,48 @@ level reports beside it), each run at 1.25 times its own power:
      - top VDD / VSS (mV, limit 16.5)
      - sum VDD / VSS (mV, limit 24)
    * - ``random``, margin
-     - 57.68
-     - 2.95 / 3.58
-     - 8.98 / 8.90
-     - 11.94 / 12.48
+     - 59.08
+     - 2.58 / 3.07
+     - 12.22 / 9.27
+     - 14.80 / 12.34
    * - ``fade``, margin
-     - 48.35
-     - 2.93 / 3.54
-     - 8.40 / 8.32
-     - 11.33 / 11.86
+     - 49.51
+     - 2.51 / 3.04
+     - 11.70 / 8.67
+     - 14.22 / 11.71
    * - ``still``, margin
-     - 48.23
-     - 2.93 / 3.54
-     - 8.39 / 8.32
-     - 11.32 / 11.87
+     - 49.39
+     - 2.51 / 3.03
+     - 11.71 / 8.63
+     - 14.22 / 11.66
    * - ``flash``, margin
-     - 46.40
-     - 2.93 / 3.53
-     - 7.93 / 8.20
-     - 10.86 / 11.73
+     - 47.51
+     - 2.49 / 3.02
+     - 11.40 / 8.49
+     - 13.89 / 11.51
    * - ``peak``, required
-     - 43.80
-     - 2.92 / 3.50
-     - 7.32 / 7.97
-     - 10.24 / 11.47
+     - 44.81
+     - 2.48 / 2.99
+     - 10.90 / 8.26
+     - 13.38 / 11.25
    * - ``peak_2160p``
-     - 42.03
-     - 2.93 / 3.54
-     - 6.17 / 7.49
-     - 9.09 / 11.03
+     - 42.87
+     - 2.48 / 3.00
+     - 9.94 / 7.10
+     - 12.42 / 10.10
 
 The lanes agree within 0.01 mV. In each lane the worst drop is at a clock
-buffer near the middle of the strip (VDD at (624.7, 256.5) um, VSS at
-(731.8, 252.9) um), whose current does not depend on the workload, so the
-lane's worst drop hardly moves between workloads. The top's worst drop is
-in the logic column near the east edge (VDD at a buffer at (2452.8, 752.4)
-um, VSS at (2271.1, 469.0) um).
+buffer (in ``peak`` VDD at (552.2, 227.3) um and VSS at (1341.4, 147.0) um),
+whose current does not depend on the workload, so the lane's worst drop
+hardly moves between workloads. The top's worst drop is in the logic column
+near the east edge (VDD at a buffer at (2580.6, 812.4) um, VSS at
+(2376.9, 899.9) um).
 
-In the top's VDD solve the solver warns that part of each lane's VDD pin metal
-is joined to no top wire or via. These are strap ends that no top strap
-crosses. The solver takes them as joined to the pin's nearest metal inside the
-lane, which the lane's own run analyses. A sign-off tool may not count that
-join.
+In the top's VSS solve the solver warns that part of four lane VSS pins,
+at most 1.3% of the pin's metal (``u_lane0``), is joined to no top wire or
+via. The solver takes that metal as joined to the pin's nearest metal inside
+the lane, which the lane's own run analyses. A sign-off tool may not count
+that join.
 
 Current density at 1.25 times
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -483,48 +494,48 @@ the limit.
      - where (top)
    * - TopMetal2
      - 11.2 mA/um
-     - 1.12 (10.0%)
+     - 1.22 (10.9%)
      -
      - VDD south 2 stub
    * - TopVia2
      - 7 mA a via
-     - 2.85 (40.8%)
+     - 2.91 (41.5%)
      -
      - VSS south 2, vias at the stub
    * - TopMetal1
      - 10.5 mA/um
-     - 1.10 (10.5%)
-     - 0.024 (0.2%)
+     - 1.12 (10.7%)
+     - 0.026 (0.3%)
      - VSS south 2 bridge
    * - TopVia1
      - 0.98 mA a via
-     - 0.045 (4.6%)
-     - 0.029 (2.9%)
-     - VSS at (1435.6, 1126.4) um
+     - 0.057 (5.8%)
+     - 0.031 (3.2%)
+     - VSS at (1557.5, 1149.1) um, in the channel east of the lanes
    * - Metal5
      - 1.4 mA/um
-     - 0.140 (10.0%)
+     - 0.145 (10.3%)
      - 0.000
-     - VDD near the south edge, x 1,584 um
+     - VSS at the same via stack
    * - Metal2 to Metal4
      - 1.4 mA/um
-     - 0.037 (2.6%)
+     - 0.076 (5.4%)
      - 0.000
      -
    * - Via1 to Via4
      - 0.28 mA a via
-     - 0.018 (6.5%)
-     - 0.011 (4.1%)
+     - 0.015 (5.3%)
+     - 0.012 (4.4%)
      -
    * - Metal1
      - 0.7 mA/um
-     - 0.030 (4.3%)
-     - 0.002 (0.3%)
-     -
+     - 0.079 (11.2%)
+     - 0.002 (0.2%)
+     - VDD at (1552.8, 1152.9) um, beside that via stack
 
 The lane has no supply metal on Metal2, Metal3, TopVia2 or TopMetal2. Under
 the margin run ``random`` the worst figure is again a TopVia2 cut of VSS
-south 2, at 52.6% of its limit.
+south 2, at 53.7% of its limit.
 
 Tap paths at 1.25 times
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -540,30 +551,38 @@ current.
      - VDD stub (mA)
      - VSS bridge and stub (mA)
      - VSS vias at the stub, worst cut (of the 7 mA limit)
-   * - north 1 (412 / 452 um)
-     - 7.22
-     - 7.78
-     - 28.8%
-   * - north 2 (1,237 / 1,277 um)
-     - 7.67
-     - 7.62
-     - 28.2%
-   * - north 3 (2,062 / 2,102 um)
-     - 9.57
-     - 9.27
-     - 34.3%
-   * - south 1 (825 / 865 um)
-     - 9.69
-     - 9.67
-     - 35.8%
-   * - south 2 (1,649 / 1,689 um)
-     - 11.20
-     - 11.01
-     - 40.8%
+   * - north 1 (432 / 472 um)
+     - 7.60
+     - 8.20
+     - 30.3%
+   * - north 2 (1,296 / 1,336 um)
+     - 7.99
+     - 7.60
+     - 28.1%
+   * - north 3 (2,161 / 2,201 um)
+     - 9.46
+     - 9.71
+     - 35.9%
+   * - south 1 (864 / 904 um)
+     - 9.41
+     - 9.91
+     - 36.7%
+   * - south 2 (1,729 / 1,769 um)
+     - 12.18
+     - 11.21
+     - 41.5%
 
-Each rail carries 45.3 mA through its five taps, and no tap more than 24.7%
-of it, within the 30% that each path is sized for. The south taps carry the
-most, as in the first analysis.
+Each rail carries 46.6 mA through its five taps, and no tap more than 26.1%
+of it, within the 30% that each path is sized for. South tap 2 carries the
+most on both rails, as in the first analysis.
+
+Between the first analysis and this one, the top's grid was analysed with
+the gate-level activity on a 1.44:1 outline (2,592.96 x 1,803.06 um) with die
+margins of one row (3.78 um) north and south. There the via array at the stub
+of each ground tap lay under the tap's own pin, so the stubs carried no
+current. Die margins of four rows (15.12 um) set every array beyond its pin.
+That run's figures are left out, and every figure on this page that is not
+marked as the first analysis is from the four-row outline.
 
 With the bridge of VSS south tap 2 removed from the top's database
 (``make grid-analysis-fails``), the connectivity check finds the stub and its
@@ -576,9 +595,10 @@ The requirements (section 5, Supply) ask us to show with the dual-bit-type
 model that the peak workload draws the most in the signed-change and sum
 datapaths. The first analysis read this as those datapaths' share of the
 block's power, and that reading does not hold (1.7% of a lane and 6.0% of the
-top then, 1.2% of the lanes and 3.5% of the top with the activity of this
-page). Here we test the other reading, that the peak workload makes these
-datapaths draw more than any other workload does.
+top then, on the layout of commit 1a16a7f, and 1.2% of the lanes and 3.4% of
+the top with the activity of this page). Here we test the other reading, that
+the peak workload makes these datapaths draw more than any other workload
+does.
 
 We follow *Models for Power Consumption and Power Grid Noise Due to Datapath
 Transition Activity* (Gao and Parhi), sections 2 and 3. For each datapath
@@ -607,34 +627,34 @@ five workloads at the short geometry:
      - whole design (mW)
    * - ``peak``
      - 40.88 / 37.67
-     - 0.326
+     - 0.331
      - 7.59 / 4.45
-     - 0.557
-     - 43.80
+     - 0.545
+     - 44.81
    * - ``still``
      - 52.00 / 51.97
-     - 0.488
+     - 0.485
      - 13.65 / 14.85
-     - 0.749
-     - 48.23
+     - 0.744
+     - 49.39
    * - ``random``
      - 51.98 / 52.03
-     - 0.533
+     - 0.529
      - 14.42 / 19.34
-     - 0.840
-     - 57.68
+     - 0.839
+     - 59.08
    * - ``fade``
      - 49.77 / 50.90
-     - 0.481
+     - 0.479
      - 13.49 / 14.57
-     - 0.744
-     - 48.35
+     - 0.740
+     - 49.51
    * - ``flash``
      - 46.84 / 44.88
      - 0.415
      - 14.39 / 11.87
-     - 0.695
-     - 46.40
+     - 0.685
+     - 47.51
 
 The sums are the cell sums, row prefixes, integrals and window sums of both
 signs (eight words). The toggles are of all words of each datapath.
@@ -653,7 +673,7 @@ every pixel the same way, makes the cell sums constant within a frame and
 the integrals and prefixes climb by a constant step.
 
 The whole design also draws more under each of the other four workloads,
-the most under random frames (57.68 mW, see the margin run above).
+the most under random frames (59.08 mW, see the margin run above).
 
 Not verified
 ------------
@@ -665,6 +685,6 @@ Not verified
 * The 2160p run covers one frame, whose current pixels are black and whose
   previous pixels are white. A second frame, with the two swapped, has not
   been run at 2160p.
-* The lane's VDD pin metal that the top reaches only through the lane (see
+* The lane's VSS pin metal that the top reaches only through the lane (see
   static drop) is judged by the lane's runs, not by a joint solve.
 * Only the typical corner and static drop were analysed.
