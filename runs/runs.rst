@@ -186,7 +186,7 @@ before the clock tree. Areas are standard-cell area after the stage.
    * - 017
      - 98857c3
      - top, sign-off on the 1.42:1 outline
-     - SIGNOFF PASS (`009 outline <009-outline.rst>`_)
+     - SIGNOFF PASS (`013 release <013-release.rst>`_)
      - +0.611
      - 0
      - +0.098
