@@ -33,6 +33,11 @@ design. It took 55 minutes on the machine's 15 cores, most of it the gate-level 
    * - hand-off views and their check
      - 65 views of the lane and 34 of the top, manifest at commit 0a57c2d, check passed
 
+The ECO stage changed nothing in the lane and added 4 buffers and resized 4
+cells in the top, with 13 nets routed again and no router violation. Global
+routing of the top left no routing-cell edge short of tracks and 39 tracks
+over the adjusted capacity.
+
 The top's GDS is byte for byte the one of run 018 on the same commit, and
 the grid summary and the flat and netlist figures are the same, since the
 flow repeats exactly at a fixed thread count. The sign-off excerpts in
