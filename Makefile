@@ -738,3 +738,23 @@ flat-timing-final-guards: $(FLAT_FINAL_IN)
 	$(call flat_timing_fails,slow,func,$(FLAT_FINAL_GUARDS)/hold_uncertainty.sdc,$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),$(call rc_spef,$(TOP),max),$(call rc_spef,$(LANE),max),$(FLAT_SRAM),$(FLAT_FINAL_GUARDS)/hold_uncertainty,0.5 ns of hold uncertainty)
 	sed 's/^set_max_fanout 8 /set_max_fanout 2 /' $(TOP_SDC) > $(FLAT_FINAL_GUARDS)/fanout_limit.sdc
 	$(call flat_timing_fails,slow,func,$(FLAT_FINAL_GUARDS)/fanout_limit.sdc,$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),$(call rc_spef,$(TOP),max),$(call rc_spef,$(LANE),max),$(FLAT_SRAM),$(FLAT_FINAL_GUARDS)/fanout_limit,a fanout limit of 2)
+
+# ---------------------------------------------------------------------------
+# Release 1.1: violation status over APB, as an engineering change on the
+# routed top of release 1.0 (specification, Release 1.1 change). rtl/, tb/,
+# constraints and the 1.0 stages stay as released; the change is a patch of
+# the RTL and one of the bench in eco/, applied here to copies in
+# build/eco/src, which the ECO's design description (designs/fal_top_eco.json)
+# and its sign-off configuration (signoff/fal_top_eco.toml) read.
+ECO_SRC := build/eco/src
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/applied
+$(ECO_SRC)/applied: eco/rtl.patch eco/tb.patch $(TOP_RTL) tb/fal_tb.sv
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch -i $(CURDIR)/eco/rtl.patch
+	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch -i $(CURDIR)/eco/tb.patch
+	@if find $(ECO_SRC) -name '*.rej' | grep -q .; then echo "eco: a patch left rejects"; exit 1; fi
+	touch $@
+$(ECO_RTL) $(ECO_SRC)/tb/fal_tb.sv: $(ECO_SRC)/applied

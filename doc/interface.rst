@@ -267,12 +267,16 @@ fields not listed read as 0 and are ignored on write.
      - CTRL
      - RW
      - [0] ENABLE: measure frames that start while set; [1] ABORT: write 1
-       to end an open measured frame at once, in error (reads 0)
+       to end an open measured frame at once, in error (reads 0);
+       [2] CLEAR: write 1 to clear VIOLATED and VIOL_COUNT (reads 0; from
+       release 1.1)
      - 0
    * - 0x004
      - STATUS
      - RO
-     - [0] ACTIVE: a measured frame is open or its record is not sent yet
+     - [0] ACTIVE: a measured frame is open or its record is not sent yet;
+       [1] VIOLATED: a record with VIOLATION set has been sent since the
+       core reset or the last CLEAR (from release 1.1)
      - 0
    * - 0x008
      - GEOM
@@ -304,6 +308,12 @@ fields not listed read as 0 and are ignored on write.
      - RO
      - [6:0] SEGMENTS
      - SEGMENTS
+   * - 0x020
+     - VIOL_COUNT
+     - RO
+     - [7:0] records sent with VIOLATION set since the core reset or the
+       last CLEAR, saturating at 255 (from release 1.1)
+     - 0
    * - 0x400 + 4i
      - TAB[i], i < SEGMENTS
      - WO, config
@@ -315,7 +325,7 @@ A transfer ends with PSLVERR and has no effect in each of these cases:
 
 #. the pclk side sees the core in reset when the transfer starts;
 #. ``paddr[1:0]`` is not 0, or the address is not in the table above;
-#. a write to STATUS or INFO;
+#. a write to STATUS, INFO or VIOL_COUNT;
 #. a write to a config register while CTRL.ENABLE or STATUS.ACTIVE is 1;
 #. a write of CELL_W other than 16, 24 or 32, CELL_H outside 1 to 36,
    DARK_MAX above 4096 or FRAME_RATE outside 1 to 120.
@@ -344,6 +354,35 @@ and ACTIVE falls 15 cycles after its last beat, in the cycle after
 ``rec_valid``. Records can come in consecutive cycles only when frames are
 cut short by ``in_sof`` in consecutive beats. A frame cut short by ``in_sof``
 gets its record 15 cycles after that beat.
+
+Violation status (from release 1.1)
+-----------------------------------
+
+STATUS.VIOLATED and VIOL_COUNT let software see the flash rule's outcome
+without listening to the record stream. Both live in the core clock domain.
+
+* A record is sent in the core cycle in which ``rec_valid`` is 1. If its
+  VIOLATION bit is set, VIOLATED is 1 and VIOL_COUNT one higher from the next
+  cycle on; VIOL_COUNT stays at 255 once there. Records without VIOLATION,
+  error records included when their VIOLATION bit is 0, change nothing.
+* CTRL.CLEAR is applied in the core cycle in which the core applies the
+  CTRL write, the same cycle in which it would apply ENABLE and ABORT. A
+  write of CTRL always loads ENABLE, so software that only wants to clear
+  writes ENABLE's present value with CLEAR. CLEAR is not a config write: it
+  is applied whatever ENABLE and ACTIVE are, and it does not touch ENABLE,
+  ABORT, the flash history or a record on its way.
+* A CLEAR and a record with VIOLATION set in the same core cycle: the CLEAR
+  is taken first, then the record, so VIOLATED reads 1 and VIOL_COUNT 1
+  afterwards. No violating record is lost to a CLEAR.
+* A read returns the value that the register holds in the core cycle in
+  which the core serves the read: the cycle after the first one in which
+  the output of the core's two-flop request synchronizer is 1. A violating
+  record sent in that same cycle is not in the value, and the next read
+  sees it. The core holds the value in its response register
+  until the pclk side has taken it, so a read never returns a count that is
+  half updated, however the count moves while the read crosses.
+* A core reset clears VIOLATED and VIOL_COUNT. An APB reset alone keeps
+  them, as it keeps every core register.
 
 APB transfers
 -------------
@@ -379,7 +418,8 @@ rises. In ``test_mode`` the synchronizers are bypassed.
      - rst_n alone (core)
      - presetn alone (APB)
    * - during reset
-     - pipelines, lanes, registers, flash history and frame number clear;
+     - pipelines, lanes, registers, flash history, frame number, VIOLATED
+       and VIOL_COUNT clear;
        beats are dropped; ``out_valid`` and ``rec_valid`` are 0; APB
        transfers end with PSLVERR once the pclk side sees the reset
      - ``pready`` and ``pslverr`` are 0; the core keeps running with its

@@ -1180,6 +1180,84 @@ row, so the lanes are 104 rows (1,512.00 x
 400.68 um, 605,828 um\ :sup:`2`) and the die is 2,592.96 x 1,825.74 um,
 1.42:1 (see Floorplan).
 
+Release 1.1 change
+------------------
+
+Release 1.1 adds the violation status of the interface specification,
+section Violation status, to the routed top of release 1.0 as an engineering
+change (ECO). The lanes are not touched, and rtl/, tb/, the constraints and
+the 1.0 stages stay as released, so that make still rebuilds the 1.0 layout
+byte for byte. The change is a patch of the RTL and one of the testbench in
+eco/, which make applies to copies in build/eco/src.
+
+Function
+~~~~~~~~
+
+The status sits in ``fal_regs`` beside the other core registers. It takes
+the record port's own registers, ``rec_valid`` and bit 58 (VIOLATION) of
+``rec_data`` in ``u_measure.u_flash``, so a record is counted in the cycle
+in which it leaves the block and the record path itself is not loaded with
+new logic. The new state is nine flops (``violated`` and ``viol_count``
+[7:0]) with the core reset. A clear is ``apply`` of a CTRL write with bit 2
+set, in the same cycle as ENABLE and ABORT. In that cycle the next state is
+the record's contribution alone (``violated`` = counted,
+``viol_count`` = counted), which gives the order of the interface
+specification: the clear first, then the record. Otherwise a violating record
+sets ``violated`` and increments ``viol_count`` unless it is at 255.
+
+The read multiplexer gains STATUS bit 1 and the VIOL_COUNT word, and the
+decode gains address 0x020 as mapped and read-only. So the registers whose
+next state changes are the nine new flops, ``response_value`` [7:0] (which
+read them) and ``response_error`` (a read of 0x020 is no longer an error).
+Every other register keeps its next-state function; the changed decode
+reaches ``apply`` only through addresses that were already refused.
+
+A read is served in the DECODE cycle, where ``response_value`` takes the
+register's value. A record counted in that cycle lands at the edge that ends
+it, so the read returns the count before it, and the value then stays in the
+response register until the pclk side has taken it. DECODE is the cycle
+after the first one in which the request synchronizer's output is 1 (that
+one is IDLE, where the transfer is copied), which is how the testbench aims
+a read at the cycle of a record.
+
+How the ECO is built
+~~~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so the flow builds it from the two
+netlists. Each step is a make stage after the 1.0 top's final database, and
+nothing is edited by hand.
+
+#. The patched RTL is synthesized with the release's synthesis script and
+   settings into ``build/fal_top_eco/1_synth.v``, the ECO's reference netlist.
+#. The equivalence checker compares that netlist with the 1.0 netlist
+   register by register. The registers that differ, with the registers whose
+   data cone reads a new register (the checker can't pair those), are the
+   changed registers.
+#. ``scripts/eco_cones.py`` takes each changed register's data cone from the
+   new netlist, back to registers, ports, macro and lane pins. A leaf is
+   named by its instance and pin, which the routed database keeps, so the
+   copy joins the existing nets (on the 1.0 netlist, 207 cells for 18
+   registers).
+#. The patch stage reads the routed 1.0 database, creates the new flops as
+   scan flops under their RTL names, copies the cones, moves each changed
+   register's data pin to its new cone, and sweeps what is left without a
+   load. The new cells start at the centroid of the pins that they join and
+   are legalized with every old cell locked.
+#. Each new flop is clocked from the nearest existing leaf of the ``clk``
+   tree with fewer than 8 sinks, and takes its reset and scan enable from the
+   nearest existing nets of its kind with fewer than 8 loads. The tree gets
+   no new level.
+#. The new flops join scan chain 18, the ``clk`` chain that holds most of
+   the register block, ahead of the ``u_regs`` flop of that chain that lies
+   nearest to them. The chain grows from 920 to 929 flops.
+#. The touched nets lose their wires and are routed incrementally, then the
+   post-route repair stage of the release runs on the result, followed by
+   fill, the final reports and the GDS.
+
+The ECO is signed off on its own configuration, a variant of ``fal_top``
+under the same locked limits, whose [frozen] table holds the 1.0 database's
+ports, pins, pin order, outline, placement and clock tree.
+
 Status
 ------
 
