@@ -384,6 +384,15 @@ without listening to the record stream. Both live in the core clock domain.
 * A core reset clears VIOLATED and VIOL_COUNT. An APB reset alone keeps
   them, as it keeps every core register.
 
+Counted at the ports, a transfer whose ``psel`` the slave first samples at
+pclk edge P, with the handshake idle, raises its request at P. The core's
+synchronizer takes it at the first and second clk edges after P (an edge at
+P itself does not count), the core copies the transfer at the third and
+serves it in the cycle that ends at the fourth. A read therefore returns the
+value held just before that fourth edge, and a CTRL write applies CLEAR at
+that edge. A record with VIOLATION set that is on ``rec_valid`` in the cycle
+that ends at the fourth edge meets the read or the CLEAR in the same cycle.
+
 APB transfers
 -------------
 
