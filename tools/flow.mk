@@ -8,13 +8,22 @@ export PDK_ROOT FLOW_HOME
 
 # synthesis of a level
 # $(1) level, $(2) constraints, $(3) sources, $(4) SRAM masters,
-# $(5) hardened levels, $(6) reset inputs
+# $(5) hardened levels, $(6) reset inputs, $(7) result folder (build/LEVEL
+# if empty)
 define synthesize
-	@mkdir -p build/$(1)/logs
-	gatesyn tools/synth.tcl level $(1) out build/$(1) sdc $(2) rtl "$(3)" macros "$(4)" \
-	    hardened "$(5)" resets "$(6)" threads $(THREADS) > build/$(1)/logs/synth.log 2>&1 \
-	    || { tail -30 build/$(1)/logs/synth.log; exit 1; }
-	@cat build/$(1)/synth_counts.txt
+	@mkdir -p $(or $(7),build/$(1))/logs
+	gatesyn tools/synth.tcl level $(1) out $(or $(7),build/$(1)) sdc $(2) rtl "$(3)" macros "$(4)" \
+	    hardened "$(5)" resets "$(6)" threads $(THREADS) > $(or $(7),build/$(1))/logs/synth.log 2>&1 \
+	    || { tail -30 $(or $(7),build/$(1))/logs/synth.log; exit 1; }
+	@cat $(or $(7),build/$(1))/synth_counts.txt
+endef
+
+# registers whose next state differs between two netlists of a level
+# $(1) level, $(2) released netlist, $(3) changed netlist, $(4) clocks,
+# $(5) SRAM masters, $(6) hardened levels, $(7) list written, one register
+# a line
+define changed_registers
+	THREADS=$(THREADS) tools/changed_registers.sh $(1) $(2) $(3) "$(4)" "$(5)" "$(6)" $(7)
 endef
 
 # one layout stage
