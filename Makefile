@@ -758,3 +758,51 @@ $(ECO_SRC)/applied: eco/rtl.patch eco/tb.patch $(TOP_RTL) tb/fal_tb.sv
 	@if find $(ECO_SRC) -name '*.rej' | grep -q .; then echo "eco: a patch left rejects"; exit 1; fi
 	touch $@
 $(ECO_RTL) $(ECO_SRC)/tb/fal_tb.sv: $(ECO_SRC)/applied
+
+# The ECO's layout stages, in build/fal_top_eco. Synthesis of the patched RTL
+# with the release's script, the registers whose next state changed, their
+# cones, the patch on the routed 1.0 top with the touched nets routed again,
+# then the release's post-route repair, final and GDS stages on the result.
+ECO_TOP := build/fal_top_eco
+.PHONY: eco-synth eco-patch eco-top eco-routed
+eco-synth: $(ECO_TOP)/1_synth.v
+$(ECO_TOP)/1_synth.v: $(ECO_RTL) $(TOP_SDC) tools/synth.tcl $(LANE)/final/fal_lane.lef $(LANE)/final/fal_lane_slow.lib
+	$(call synthesize,fal_top,$(TOP_SDC),$(ECO_RTL),$(TOP_SRAM),fal_lane,rst_n presetn,$(ECO_TOP))
+
+$(ECO_TOP)/changed_registers.txt: $(ECO_TOP)/1_synth.v $(TOP)/1_synth.v tools/changed_registers.sh
+	$(call changed_registers,fal_top,$(TOP)/1_synth.v,$(ECO_TOP)/1_synth.v,clk pclk,$(TOP_SRAM),fal_lane,$@)
+
+$(ECO_TOP)/eco_patch.json $(ECO_TOP)/eco_patch.tcl &: $(ECO_TOP)/1_synth.v $(ECO_TOP)/changed_registers.txt scripts/eco_cones.py
+	python3 scripts/eco_cones.py --netlist $(ECO_TOP)/1_synth.v --changed $(ECO_TOP)/changed_registers.txt \
+	    --baseline $(TOP)/1_synth.v --out $(ECO_TOP)/eco_patch.json
+
+# patch, placement of the new cells with the old ones held, scan chain and
+# incremental route
+eco-patch: $(ECO_TOP)/5_2_route.odb
+$(ECO_TOP)/5_2_route.odb: export ECO_PATCH = $(ECO_TOP)/eco_patch.tcl
+$(ECO_TOP)/5_2_route.odb: export SCAN_REPORT_IN = $(TOP)/reports/scan_chains.txt
+$(ECO_TOP)/5_2_route.odb: $(TOP)/6_final.odb $(ECO_TOP)/eco_patch.tcl flow/top/eco_patch.tcl $(TOP_ROUTE_STAGE)
+	$(call layout_stage,fal_top,flow/top/eco_patch.tcl,$<,$(TOP_SDC),eco_patch,$(TOP_SRAM),fal_lane,,$(ECO_TOP))
+
+$(ECO_TOP)/5_3_eco.odb $(ECO_TOP)/5_3_eco.def &: $(ECO_TOP)/5_2_route.odb flow/top/eco.tcl flow/common/eco.tcl $(TOP_ROUTE_STAGE)
+	$(call layout_stage,fal_top,flow/top/eco.tcl,$<,$(TOP_SDC),eco,$(TOP_SRAM),fal_lane,,$(ECO_TOP))
+
+$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v &: $(ECO_TOP)/5_3_eco.odb flow/top/final.tcl $(TOP_ROUTE_STAGE)
+	$(call layout_stage,fal_top,flow/top/final.tcl,$<,$(TOP_SDC),final,$(TOP_SRAM),fal_lane,,$(ECO_TOP))
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(LANE)/6_final.gds $(LANE)/final/fal_lane.lef flow/common/gds_merge.py
+	@mkdir -p $(ECO_TOP)/logs
+	klayout -zz -r flow/common/gds_merge.py -rd def_file=$< -rd out_file=$@ \
+	    -rd tech_file=$(gds_platform)/sg13g2.lyt \
+	    -rd lef_list="$(gds_platform)/lef/sg13g2_tech.lef $(gds_platform)/lef/sg13g2_stdcell.lef \
+	        $(gds_kit)/sg13g2_sram/lef/$(TOP_SRAM).lef $(abspath $(LANE)/final/fal_lane.lef)" \
+	    -rd layout_list="$(gds_kit)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	        $(gds_kit)/sg13g2_sram/gds/$(TOP_SRAM).gds $(abspath $(LANE)/6_final.gds)" \
+	    > $(ECO_TOP)/logs/gds.log 2>&1 || { tail -20 $(ECO_TOP)/logs/gds.log; exit 1; }
+	@tail -1 $(ECO_TOP)/logs/gds.log
+
+$(ECO_TOP)/6_final.png: $(ECO_TOP)/6_final.def flow/common/picture.tcl
+	$(call picture,fal_top,$<,$@,$(TOP_SRAM),fal_lane,4)
+
+eco-top: $(ECO_TOP)/6_final.gds
+eco-routed: $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.png

@@ -75,3 +75,46 @@ reason = "held in pclk registers from before the request rises until the acknowl
 scheme = "qualified"
 from = ["u_regs.response_value", "u_regs.response_error"]
 reason = "held in core registers from before the acknowledge rises until the request falls, and loaded by the pclk side under the synchronized acknowledge"
+
+# What the ECO must leave as release 1.0 built it
+[frozen]
+start = "build/fal_top/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The cells of the old read multiplexer and decode that the sweep removed
+# (reports/eco_patch.txt of the ECO build), and the nine new registers,
+# which the clock tree gains on existing leaves.
+except = [
+    "_09416_", "_09461_", "_09466_", "_09468_", "_09471_", "_09492_", "_09493_", "_09494_",
+    "_09497_", "_09498_", "_09499_", "_09500_", "_09508_", "_09509_", "_09510_", "_09511_",
+    "_09514_", "_09515_", "_09516_", "_09517_", "_09518_", "_09519_", "_09520_", "_09522_",
+    "_09523_", "_09524_", "_09525_", "_09527_", "_09528_", "_09529_", "_09530_", "_09532_",
+    "_09533_", "_09535_", "_09536_", "_09537_", "_09540_", "_09541_", "_09549_", "_09550_",
+    "_09551_", "_09552_", "_09553_", "_09554_", "_09557_", "_09558_", "_09560_", "_09561_",
+    "_17944_", "_17945_", "rebuffer15278", "rebuffer15286", "rebuffer15287", "remap14308",
+    "remap14309",
+    "u_regs.viol_count*", "u_regs.violated*",
+]
+reason = "the changed registers' old cones are swept once their data pins move to the new cones, and the new status registers join the clock tree at existing leaves"
+
+# The ECO's own targets (specification, Release 1.1 change): the copied
+# cones with their registers and the repair's buffers, the swept cells, no
+# old cell moved, and the nets that the incremental route may touch.
+[[goal]]
+figure = "cells_added"
+max = 250
+
+[[goal]]
+figure = "cells_removed"
+max = 80
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 10
+
+[[goal]]
+figure = "nets_rerouted"
+max = 700
