@@ -3,12 +3,28 @@
 source flow/common/open.tcl
 source flow/top/settings.tcl
 set ::clock_tree_built 1
+source flow/top/regions.tcl
+source scripts/utilization.tcl
 source flow/common/scenes.tcl
+
+# layers, with the global route stage's adjustments
+# Without them the incremental route finds Metal2 to Metal4 full over the
+# register block and lifts the touched clock leaves to TopMetal1, which
+# costs their slew.
 set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment Metal1 0.5
+set_global_routing_layer_adjustment Metal2-Metal3 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+set_global_routing_layer_adjustment TopMetal1 0
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+foreach region [utilization::regions] {
+    set box [lmap value [dict get $region bbox] {expr {$value / double($dbu)}}]
+    set_global_routing_region_adjustment $box -layer Metal2 -adjustment 0.2
+    set_global_routing_region_adjustment $box -layer Metal3 -adjustment 0.1
+}
 file mkdir $results/reports
 source $::env(ECO_PATCH)
 
@@ -18,7 +34,15 @@ set scan_twins {
     sg13g2_dfrbp_1  sg13g2_sdfrbp_1
     sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
-set max_loads 8
+# Loads a net may have after the patch: the fanout limit, and one less on
+# the clock leaves, whose slew at the typical corner has little room.
+set max_loads {CLK 7 RESET_B 8 SCE 8}
+
+# The database keeps the brackets of bus bits in instance and net names
+# escaped, as the netlist writer and the extraction expect.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
 
 # Fill cells come out so that the new cells find room, and go back before
 # the route.
@@ -33,9 +57,9 @@ dict for {name entry} [dict get $patch registers] {
     if {![dict get $entry new]} continue
     set master [dict get $entry master]
     if {![dict exists $scan_twins $master]} { error "eco patch: $name has no scan twin of $master" }
-    if {[$block findInst $name] ne "NULL"} { error "eco patch: $name is already in the database" }
-    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] $name]
-    set q_net [odb::dbNet_create $block [dict get $entry q]]
+    if {[$block findInst [db_name $name]] ne "NULL"} { error "eco patch: $name is already in the database" }
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] [db_name $name]]
+    set q_net [odb::dbNet_create $block [db_name [dict get $entry q]]]
     if {$q_net eq "NULL"} { error "eco patch: net [dict get $entry q] is already in the database" }
     [$inst findITerm Q] connect $q_net
     lappend added $inst
@@ -67,13 +91,13 @@ proc patch_net {ref} {
         }
         return $net
     }
-    set inst [$block findInst [dict get $ref inst]]
+    set inst [$block findInst [db_name [dict get $ref inst]]]
     if {$inst eq "NULL"} { error "eco patch: no instance [dict get $ref inst]" }
     set iterm [$inst findITerm [dict get $ref pin]]
     if {$iterm eq "NULL"} { error "eco patch: no pin [dict get $ref inst]/[dict get $ref pin]" }
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[dict get $ref inst].[dict get $ref pin]"]
+        set net [odb::dbNet_create $block [db_name "[dict get $ref inst].[dict get $ref pin]"]]
         $iterm connect $net
     }
     return $net
@@ -92,7 +116,7 @@ foreach cell [dict get $patch cells] {
 set old_data {}
 set changed_registers {}
 dict for {name entry} [dict get $patch registers] {
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     if {$inst eq "NULL"} { error "eco patch: no register $name" }
     set data [$inst findITerm D]
     if {![dict get $entry new]} {
@@ -194,17 +218,6 @@ for {set round 0} {$round < 30} {incr round} {
 }
 foreach inst $added { $inst setPlacementStatus PLACED }
 
-# legal places, with every cell of release 1.0 held
-set held {}
-foreach inst [$block getInsts] {
-    if {[dict exists $new_names [$inst getName]]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-}
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
-
 # clock, reset and scan enable of the new registers
 # Each takes the nearest existing net of its kind with room for one more
 # load: clock from the leaves of the tree, so that the tree gets no new
@@ -223,17 +236,27 @@ proc net_driver_center {net} {
     }
     error "eco patch: net [$net getName] has no driver"
 }
-proc nearest_net {inst nets} {
+
+# The nearest net is the one with a pin nearest to the new register. A new
+# register then moves beside that pin of its clock leaf, since the leaves
+# over the register block are near their slew limit and a long branch, or
+# one that the router lifts over the block, takes them past it.
+proc nearest_net {inst nets limit} {
     lassign [inst_center $inst] x y
     set best ""
+    set ::nearest_pin {}
     set best_distance 0
     foreach net $nets {
-        if {[load_count $net] >= $::max_loads} continue
-        lassign [net_driver_center $net] net_x net_y
-        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+        if {[load_count $net] >= $limit} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            lassign [inst_center [$iterm getInst]] pin_x pin_y
+            set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+                set ::nearest_pin [$iterm getInst]
+            }
         }
     }
     if {$best eq ""} { error "eco patch: no net with room for [$inst getName]" }
@@ -241,30 +264,62 @@ proc nearest_net {inst nets} {
 }
 
 set control_report {}
+set clock_leaves [dict create]
 dict for {name entry} [dict get $patch registers] {
     if {![dict get $entry new]} continue
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     foreach pin {CLK RESET_B} {
         set nets {}
         foreach other [dict get $entry control $pin] {
-            set other_inst [$block findInst $other]
+            set other_inst [$block findInst [db_name $other]]
             if {$other_inst eq "NULL"} { error "eco patch: no register $other" }
             set net [[$other_inst findITerm $pin] getNet]
             if {$net ne "NULL"} { lappend nets $net }
         }
-        set net [nearest_net $inst [lsort -unique $nets]]
+        set net [nearest_net $inst [lsort -unique $nets] [dict get $max_loads $pin]]
         [$inst findITerm $pin] connect $net
+        if {$pin eq "CLK"} {
+            $inst setLocation {*}[$::nearest_pin getLocation]
+            dict set clock_leaves [$net getName] $net
+        }
         lappend control_report "$name $pin [$net getName]"
     }
     set nets {}
     foreach other [dict get $entry control CLK] {
-        set net [[[$block findInst $other] findITerm SCE] getNet]
+        set net [[[$block findInst [db_name $other]] findITerm SCE] getNet]
         if {$net ne "NULL"} { lappend nets $net }
     }
-    set net [nearest_net $inst [lsort -unique $nets]]
+    set net [nearest_net $inst [lsort -unique $nets] [dict get $max_loads SCE]]
     [$inst findITerm SCE] connect $net
     lappend control_report "$name SCE [$net getName]"
 }
+
+# A leaf buffer of the smallest size that takes a new register goes one size
+# up, which keeps its slew at the typical corner within the limit; the tree
+# keeps its levels. It may move in legalization, as the new cells do.
+set resized {}
+dict for {name net} $clock_leaves {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[[$driver getMaster] getName] eq "sg13g2_buf_1"} {
+            $driver swapMaster [$db findMaster sg13g2_buf_2]
+            lappend resized $driver
+            dict set new_names [$driver getName] 1
+        }
+    }
+}
+
+# legal places, with every cell of release 1.0 held
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $new_names [$inst getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
 
 # scan chain
 # The new registers join the chain that holds most of the changed
@@ -331,7 +386,7 @@ set new_registers {}
 set sum_x 0.0
 set sum_y 0.0
 foreach name [dict get $patch new_registers] {
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     lappend new_registers $inst
     lassign [inst_center $inst] x y
     set sum_x [expr {$sum_x + $x}]
@@ -395,7 +450,7 @@ close $chain_report
 # Every net with a pin of a new cell, and every net that lost a pin, loses
 # its wires, so that the router builds it again from its pins.
 set touched [dict create]
-foreach inst [concat $added [lmap name $changed_registers {$block findInst $name}] [list $target]] {
+foreach inst [concat $added $resized [lmap name $changed_registers {$block findInst $name}] [list $target]] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
@@ -429,6 +484,7 @@ puts $report "changed_registers [llength $changed_registers]"
 puts $report "new_registers [llength $new_registers]"
 puts $report "cells_added [llength $added]"
 puts $report "cells_removed [llength $removed]"
+puts $report "clock_leaves_resized [llength $resized] ([lmap inst $resized {$inst getName}])"
 puts $report "nets_touched [dict size $touched]"
 puts $report "wires_destroyed $wires_destroyed"
 puts $report "scan_chain $best_chain length [llength $members] ahead_of [$target getName]"
