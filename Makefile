@@ -316,61 +316,98 @@ power-activity: $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/window.json)
 
 # Power and grid of both levels at one workload: a lane run for each lane
 # instance, on that lane's activity, and the top's run with each lane at the
-# power of its own run
+# power of its own run. Every run is solved twice. The layout tool's session
+# reads the activity, extracts the wires and solves at its own engine's power.
+# The open timing engine then reads the same activity and that session's SPEF,
+# and a second solve takes each instance's power from its report. The limits
+# judge the open engine's solve, which reads the scan flops' internal power
+# higher, and the layout tool's solve is kept as a cross-check.
+OPEN_ENGINE := open_engine
+open_power = mkdir -p $(6)/logs && RESULTS=$(6) DESIGN_IN=$(2) SDC=$(3) SPEF=$(4) ACTIVITY=$(5) MACROS="$(7)" HARDENED="$(8)" \
+    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/power_crosscheck.tcl > $(6)/logs/power.log 2>&1 \
+    || { tail -20 $(6)/logs/power.log; exit 1; }
+
 # $(1) workload
 define level_runs
+# layout tool's power and solve
 $(GRID_LANE)/$(1)/u_lane%/power.rpt: $(POWER)/$(1)/window.json $(LANE)/6_final.odb scripts/grid_analysis.tcl scripts/power_activity.tcl
-	export ACTIVITY=$(POWER)/$(1)/fal_lane$$*.activity BLOCK_POWER= REMOVE_TAP_PATH=; \
+	export ACTIVITY=$(POWER)/$(1)/fal_lane$$*.activity INSTANCE_POWER= BLOCK_POWER= REMOVE_TAP_PATH=; \
 	$$(call layout_stage,fal_lane,scripts/grid_analysis.tcl,$(LANE)/6_final.odb,$(LANE_SDC),grid,$(LANE_SRAM),,typ,$(GRID_LANE)/$(1)/u_lane$$*)
 $(GRID_LANE)/$(1)/u_lane%/grid.rpt: $(GRID_LANE)/$(1)/u_lane%/power.rpt scripts/grid_analysis.py
 	python3 scripts/grid_analysis.py check $(GRID_LANE)/$(1)/u_lane$$* --level fal_lane --lef $(TECH_LEF) \
-	    --limits signoff/fal_lane.limits.toml --report $$@ $(if $(filter $(1),$(REQUIRED_RUNS)),,--margin)
+	    --limits signoff/fal_lane.limits.toml --report $$@ --cross-check
 $(GRID_TOP)/$(1)/lane_power.txt: $(foreach k,0 1 2 3,$(GRID_LANE)/$(1)/u_lane$(k)/grid.rpt)
 	@mkdir -p $$(dir $$@)
 	python3 scripts/grid_analysis.py block-power $(foreach k,0 1 2 3,u_lane$(k)=$(GRID_LANE)/$(1)/u_lane$(k)) --out $$@
 $(GRID_TOP)/$(1)/power.rpt: $(GRID_TOP)/$(1)/lane_power.txt $(TOP)/6_final.odb scripts/grid_analysis.tcl scripts/power_activity.tcl
-	export ACTIVITY=$(POWER)/$(1)/fal_top.activity BLOCK_POWER=$(GRID_TOP)/$(1)/lane_power.txt REMOVE_TAP_PATH=; \
+	export ACTIVITY=$(POWER)/$(1)/fal_top.activity INSTANCE_POWER= BLOCK_POWER=$(GRID_TOP)/$(1)/lane_power.txt REMOVE_TAP_PATH=; \
 	$$(call layout_stage,fal_top,scripts/grid_analysis.tcl,$(TOP)/6_final.odb,$(TOP_SDC),grid,$(TOP_SRAM),fal_lane,typ,$(GRID_TOP)/$(1))
 $(GRID_TOP)/$(1)/grid.rpt: $(GRID_TOP)/$(1)/power.rpt scripts/grid_analysis.py
 	python3 scripts/grid_analysis.py check $(GRID_TOP)/$(1) --level fal_top --taps \
 	    --block-power $(GRID_TOP)/$(1)/lane_power.txt --lef $(TECH_LEF) --limits signoff/fal_top.limits.toml --report $$@ \
-	    $(if $(filter $(1),$(REQUIRED_RUNS)),,--margin)
+	    --cross-check
+
+# open engine's power of each instance
+$(GRID_LANE)/$(1)/$(OPEN_ENGINE)/u_lane%/power.rpt: $(GRID_LANE)/$(1)/u_lane%/power.rpt $(LANE)/6_final.def \
+                                                   scripts/power_crosscheck.tcl scripts/power_activity.tcl
+	$$(call open_power,fal_lane,$(LANE)/6_final.def,$(LANE_SDC),$(GRID_LANE)/$(1)/u_lane$$*/fal_lane.spef,$(POWER)/$(1)/fal_lane$$*.activity,$(GRID_LANE)/$(1)/$(OPEN_ENGINE)/u_lane$$*,$(LANE_SRAM),)
+$(GRID_TOP)/$(1)/$(OPEN_ENGINE)/power.rpt: $(GRID_TOP)/$(1)/power.rpt $(TOP)/6_final.def $(LANE)/final/fal_lane_typ.lib \
+                                           scripts/power_crosscheck.tcl scripts/power_activity.tcl
+	$$(call open_power,fal_top,$(TOP)/6_final.def,$(TOP_SDC),$(GRID_TOP)/$(1)/fal_top.spef,$(POWER)/$(1)/fal_top.activity,$(GRID_TOP)/$(1)/$(OPEN_ENGINE),$(TOP_SRAM),fal_lane)
+
+# solve at the open engine's power
+$(GRID_LANE)/$(1)/$(OPEN_ENGINE)/u_lane%/VSS.voltage.csv: $(GRID_LANE)/$(1)/$(OPEN_ENGINE)/u_lane%/power.rpt $(LANE)/6_final.odb \
+                                                         scripts/grid_analysis.tcl
+	export INSTANCE_POWER=$(GRID_LANE)/$(1)/$(OPEN_ENGINE)/u_lane$$*/instance_power.rpt ACTIVITY= BLOCK_POWER= REMOVE_TAP_PATH=; \
+	$$(call layout_stage,fal_lane,scripts/grid_analysis.tcl,$(LANE)/6_final.odb,$(LANE_SDC),grid,$(LANE_SRAM),,typ,$(GRID_LANE)/$(1)/$(OPEN_ENGINE)/u_lane$$*)
+$(GRID_LANE)/$(1)/$(OPEN_ENGINE)/u_lane%/grid.rpt: $(GRID_LANE)/$(1)/$(OPEN_ENGINE)/u_lane%/VSS.voltage.csv scripts/grid_analysis.py
+	python3 scripts/grid_analysis.py check $(GRID_LANE)/$(1)/$(OPEN_ENGINE)/u_lane$$* --level fal_lane --lef $(TECH_LEF) \
+	    --limits signoff/fal_lane.limits.toml --report $$@ $(if $(filter $(1),$(REQUIRED_RUNS)),,--margin)
+$(GRID_TOP)/$(1)/$(OPEN_ENGINE)/lane_power.txt: $(foreach k,0 1 2 3,$(GRID_LANE)/$(1)/$(OPEN_ENGINE)/u_lane$(k)/grid.rpt)
+	@mkdir -p $$(dir $$@)
+	python3 scripts/grid_analysis.py block-power $(foreach k,0 1 2 3,u_lane$(k)=$(GRID_LANE)/$(1)/$(OPEN_ENGINE)/u_lane$(k)) --out $$@
+$(GRID_TOP)/$(1)/$(OPEN_ENGINE)/VSS.voltage.csv: $(GRID_TOP)/$(1)/$(OPEN_ENGINE)/power.rpt $(GRID_TOP)/$(1)/$(OPEN_ENGINE)/lane_power.txt \
+                                                $(TOP)/6_final.odb scripts/grid_analysis.tcl
+	export INSTANCE_POWER=$(GRID_TOP)/$(1)/$(OPEN_ENGINE)/instance_power.rpt ACTIVITY= \
+	    BLOCK_POWER=$(GRID_TOP)/$(1)/$(OPEN_ENGINE)/lane_power.txt REMOVE_TAP_PATH=; \
+	$$(call layout_stage,fal_top,scripts/grid_analysis.tcl,$(TOP)/6_final.odb,$(TOP_SDC),grid,$(TOP_SRAM),fal_lane,typ,$(GRID_TOP)/$(1)/$(OPEN_ENGINE))
+$(GRID_TOP)/$(1)/$(OPEN_ENGINE)/grid.rpt: $(GRID_TOP)/$(1)/$(OPEN_ENGINE)/VSS.voltage.csv scripts/grid_analysis.py
+	python3 scripts/grid_analysis.py check $(GRID_TOP)/$(1)/$(OPEN_ENGINE) --level fal_top --taps \
+	    --block-power $(GRID_TOP)/$(1)/$(OPEN_ENGINE)/lane_power.txt --lef $(TECH_LEF) --limits signoff/fal_top.limits.toml \
+	    --report $$@ $(if $(filter $(1),$(REQUIRED_RUNS)),,--margin)
 endef
 $(foreach run,$(POWER_RUNS) $(CROSSCHECK_RUNS),$(eval $(call level_runs,$(run))))
-power-levels: $(foreach run,$(POWER_RUNS),$(GRID_TOP)/$(run)/grid.rpt)
+power-levels: $(foreach run,$(POWER_RUNS),$(GRID_TOP)/$(run)/$(OPEN_ENGINE)/grid.rpt)
 .SECONDARY: $(foreach run,$(POWER_RUNS) $(CROSSCHECK_RUNS),$(POWER)/$(run)/activity.saif $(POWER)/$(run)/window.json \
-                $(GRID_TOP)/$(run)/power.rpt $(foreach k,0 1 2 3,$(GRID_LANE)/$(run)/u_lane$(k)/power.rpt) \
+                $(GRID_TOP)/$(run)/power.rpt $(foreach k,0 1 2 3,$(GRID_LANE)/$(run)/u_lane$(k)/power.rpt \
+                $(GRID_LANE)/$(run)/$(OPEN_ENGINE)/u_lane$(k)/power.rpt $(GRID_LANE)/$(run)/$(OPEN_ENGINE)/u_lane$(k)/VSS.voltage.csv) \
                 $(WORKLOAD)/$(run)/samples.npz)
 
-# Every workload's grid is analysed. The limits bind the required run, the
-# larger of the peak workload's two, and the summary names any workload that
-# draws more as a margin run.
-$(GRID_TOP)/summary.rpt: $(foreach run,$(POWER_RUNS),$(GRID_TOP)/$(run)/grid.rpt) scripts/grid_analysis.py
+# Every workload's grid is analysed at both engines' power. The limits bind
+# the required run, the larger of the peak workload's two at the open
+# engine's power, and the summary names any workload that draws more as a
+# margin run.
+$(GRID_TOP)/summary.rpt: $(foreach run,$(POWER_RUNS),$(GRID_TOP)/$(run)/$(OPEN_ENGINE)/grid.rpt $(GRID_TOP)/$(run)/grid.rpt) \
+                         scripts/grid_analysis.py
 	python3 scripts/grid_analysis.py summary --required $(REQUIRED_RUNS) \
-	    $(foreach run,$(POWER_RUNS),--run $(run),$(GRID_TOP)/$(run),$(GRID_LANE)/$(run)) --report $@
+	    $(foreach run,$(POWER_RUNS),--run $(run),$(GRID_TOP)/$(run)/$(OPEN_ENGINE),$(GRID_LANE)/$(run)/$(OPEN_ENGINE) \
+	        --cross-check $(run),$(GRID_TOP)/$(run),$(GRID_LANE)/$(run)) --report $@
 grid-analysis: $(GRID_TOP)/summary.rpt
 
-# The same activity files and SPEFs in the open timing engine, for the peak
-# workload and for the bench's workload run that sign-off counts, so that the
-# two engines' figures can be set side by side
+# The two engines' power of the whole design by group, for the peak workload
+# and for the bench's workload run that sign-off counts
 CROSSCHECK := build/fal_top/power_crosscheck
-open_power = mkdir -p $(6)/logs && RESULTS=$(6) DESIGN_IN=$(2) SDC=$(3) SPEF=$(4) ACTIVITY=$(5) MACROS="$(7)" HARDENED="$(8)" \
-    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/power_crosscheck.tcl > $(6)/logs/power.log 2>&1 \
-    || { tail -20 $(6)/logs/power.log; exit 1; }
-$(CROSSCHECK)/%/power.rpt: $(GRID_TOP)/%/grid.rpt $(LANE)/6_final.def $(TOP)/6_final.def $(LANE)/final/fal_lane_typ.lib \
-                           scripts/power_crosscheck.tcl scripts/power_activity.tcl
-	$(foreach k,0 1 2 3,$(call open_power,fal_lane,$(LANE)/6_final.def,$(LANE_SDC),$(GRID_LANE)/$*/u_lane$(k)/fal_lane.spef,$(POWER)/$*/fal_lane$(k).activity,$(CROSSCHECK)/$*/u_lane$(k),$(LANE_SRAM),) && ) true
-	$(call open_power,fal_top,$(TOP)/6_final.def,$(TOP_SDC),$(GRID_TOP)/$*/fal_top.spef,$(POWER)/$*/fal_top.activity,$(CROSSCHECK)/$*,$(TOP_SRAM),fal_lane)
-power-crosscheck: $(foreach run,peak $(CROSSCHECK_RUNS),$(CROSSCHECK)/$(run)/power.rpt) $(GRID_TOP)/summary.rpt
+open_runs = $(GRID_TOP)/$(1)/$(OPEN_ENGINE)/power.rpt $(foreach k,0 1 2 3,$(GRID_LANE)/$(1)/$(OPEN_ENGINE)/u_lane$(k)/power.rpt)
+power-crosscheck: $(foreach run,peak $(CROSSCHECK_RUNS),$(call open_runs,$(run)))
+	@mkdir -p $(CROSSCHECK)
 	python3 scripts/power_activity.py crosscheck \
-	    $(foreach run,peak $(CROSSCHECK_RUNS),--run $(run),$(GRID_LANE)/$(run),$(GRID_TOP)/$(run),$(CROSSCHECK)/$(run)) \
-	    --summary $(GRID_TOP)/summary.json --ratio-run peak \
+	    $(foreach run,peak $(CROSSCHECK_RUNS),--run $(run),$(GRID_LANE)/$(run),$(GRID_TOP)/$(run),$(GRID_LANE)/$(run)/$(OPEN_ENGINE),$(GRID_TOP)/$(run)/$(OPEN_ENGINE)) \
 	    $(if $(wildcard build/signoff/fal_top/report.json),--signoff build/signoff/fal_top/report.json) --report $(CROSSCHECK)/crosscheck.rpt
 
-# one tap bridge removed: the check must fail
-grid-analysis-fails: $(GRID_TOP)/peak/lane_power.txt
-	export ACTIVITY=$(POWER)/peak/fal_top.activity BLOCK_POWER=$(GRID_TOP)/peak/lane_power.txt \
-	    REMOVE_TAP_PATH="VSS south 2 bridge"; \
+# one tap bridge removed from the judged solve: the check must fail
+grid-analysis-fails: $(GRID_TOP)/peak/$(OPEN_ENGINE)/power.rpt $(GRID_TOP)/peak/$(OPEN_ENGINE)/lane_power.txt
+	export INSTANCE_POWER=$(GRID_TOP)/peak/$(OPEN_ENGINE)/instance_power.rpt ACTIVITY= \
+	    BLOCK_POWER=$(GRID_TOP)/peak/$(OPEN_ENGINE)/lane_power.txt REMOVE_TAP_PATH="VSS south 2 bridge"; \
 	$(call layout_stage_fails,fal_top,scripts/grid_analysis.tcl,$(TOP)/6_final.odb,$(TOP_SDC),grid_fails,$(TOP_SRAM),fal_lane,typ,$(GRID_TOP)/no_bridge)
 	@grep -q "^removed VSS south 2 bridge" $(GRID_TOP)/no_bridge/logs/grid_fails.log \
 	    || { echo "the grid run failed before the bridge was removed"; exit 1; }
@@ -381,8 +418,8 @@ grid-summary-fails: $(GRID_TOP)/summary.rpt
 	@mkdir -p $(GRID_TOP)/high_drop
 	python3 -c 'import json, sys; data = json.load(open(sys.argv[1])); \
 	    [net.update(drop_mv=3 * net["drop_mv"]) for net in data["nets"].values()]; \
-	    json.dump(data, open(sys.argv[2], "w"))' $(GRID_TOP)/peak/grid.json $(GRID_TOP)/high_drop/grid.json
-	if python3 scripts/grid_analysis.py summary --required peak --run peak,$(GRID_TOP)/high_drop,$(GRID_LANE)/peak \
+	    json.dump(data, open(sys.argv[2], "w"))' $(GRID_TOP)/peak/$(OPEN_ENGINE)/grid.json $(GRID_TOP)/high_drop/grid.json
+	if python3 scripts/grid_analysis.py summary --required peak --run peak,$(GRID_TOP)/high_drop,$(GRID_LANE)/peak/$(OPEN_ENGINE) \
 	    --report $(GRID_TOP)/high_drop/summary.rpt; then echo "the grid summary passed on tripled drops"; exit 1; fi
 	@echo "the grid summary fails on tripled drops, as it must"
 
@@ -390,7 +427,8 @@ grid-summary-fails: $(GRID_TOP)/summary.rpt
 power-activity-fails: $(POWER)/peak/window.json
 	@mkdir -p $(GRID_TOP)/foreign_net
 	sed '$$a no_such_net 10 0.5' $(POWER)/peak/fal_top.activity > $(GRID_TOP)/foreign_net/fal_top.activity
-	export ACTIVITY=$(GRID_TOP)/foreign_net/fal_top.activity BLOCK_POWER=$(GRID_TOP)/peak/lane_power.txt REMOVE_TAP_PATH=; \
+	export ACTIVITY=$(GRID_TOP)/foreign_net/fal_top.activity INSTANCE_POWER= BLOCK_POWER=$(GRID_TOP)/peak/lane_power.txt \
+	    REMOVE_TAP_PATH=; \
 	$(call layout_stage_fails,fal_top,scripts/grid_analysis.tcl,$(TOP)/6_final.odb,$(TOP_SDC),grid_fails,$(TOP_SRAM),fal_lane,typ,$(GRID_TOP)/foreign_net)
 	@grep -q "not in the design, first no_such_net" $(GRID_TOP)/foreign_net/logs/grid_fails.log \
 	    || { echo "the power run failed for another reason than the foreign net"; exit 1; }
@@ -615,15 +653,16 @@ HANDOFF_MODES := func shift
 HANDOFF_LANES := 0 1 2 3
 HANDOFF_GRID_FILES := grid.rpt grid.json power.rpt VDD.voltage.csv VSS.voltage.csv
 
-# grid results of the required workload runs and the activity that they
-# used, from the grid section's folders
+# grid results of the required workload runs at the open engine's power,
+# which the limits judge, and the activity that they used, from the grid
+# section's folders
 HANDOFF_LANE_GRID = $(foreach run,$(REQUIRED_RUNS),$(foreach k,$(HANDOFF_LANES),$(foreach file,$(HANDOFF_GRID_FILES),\
-    grid/$(run)/u_lane$(k)/$(file)=$(GRID_LANE)/$(run)/u_lane$(k)/$(file))))
+    grid/$(run)/u_lane$(k)/$(file)=$(GRID_LANE)/$(run)/$(OPEN_ENGINE)/u_lane$(k)/$(file))))
 HANDOFF_LANE_ACTIVITY = $(foreach run,$(REQUIRED_RUNS),$(foreach k,$(HANDOFF_LANES),\
     activity/$(run)/fal_lane$(k).activity.gz=$(POWER)/$(run)/fal_lane$(k).activity) \
     activity/$(run)/window.json=$(POWER)/$(run)/window.json)
 HANDOFF_TOP_GRID = $(foreach run,$(REQUIRED_RUNS),$(foreach file,$(HANDOFF_GRID_FILES) taps.csv lane_power.txt,\
-    grid/$(run)/$(file)=$(GRID_TOP)/$(run)/$(file))) grid/summary.rpt=$(GRID_TOP)/summary.rpt
+    grid/$(run)/$(file)=$(GRID_TOP)/$(run)/$(OPEN_ENGINE)/$(file))) grid/summary.rpt=$(GRID_TOP)/summary.rpt
 HANDOFF_TOP_ACTIVITY = $(foreach run,$(REQUIRED_RUNS),activity/$(run)/fal_top.activity.gz=$(POWER)/$(run)/fal_top.activity \
     activity/$(run)/window.json=$(POWER)/$(run)/window.json)
 

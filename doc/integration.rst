@@ -340,8 +340,11 @@ half and five sixths of the die's width on the north edge and at a third and
 two thirds on the south edge, and the current of each tap path at 1.25 times
 the workload's power. The currents and drops in this section are those of
 the required run ``peak`` (``build/fal_top/grid/summary.rpt``), read from
-``build/fal_top/grid/peak/grid.rpt`` and
-``build/fal_lane/grid/peak/u_lane*/grid.rpt`` (``make grid-analysis``).
+``build/fal_top/grid/peak/open_engine/grid.rpt`` and
+``build/fal_lane/grid/peak/open_engine/u_lane*/grid.rpt``
+(``make grid-analysis``). They are solved at the open timing engine's power
+of every instance, the higher of the two power readings, as the power and
+power grid analysis gives in section Sign-off's figure.
 
 .. list-table:: Supply taps at 1.25 times the workload's power
    :header-rows: 1
@@ -353,33 +356,34 @@ the required run ``peak`` (``build/fal_top/grid/summary.rpt``), read from
      - VSS (mA)
    * - north 1
      - 432.16
-     - 7.60
+     - 9.21
      - 472.16
-     - 8.20
+     - 9.97
    * - north 2
      - 1,296.48
-     - 7.99
+     - 9.83
      - 1,336.48
-     - 7.60
+     - 9.38
    * - north 3
      - 2,160.80
-     - 9.46
+     - 12.19
      - 2,200.80
-     - 9.71
+     - 12.46
    * - south 1
      - 864.32
-     - 9.41
+     - 11.45
      - 904.32
-     - 9.91
+     - 12.10
    * - south 2
      - 1,728.64
-     - 12.18
+     - 15.31
      - 1,768.64
-     - 11.21
+     - 14.08
 
-Each rail carries 46.6 mA in all. The peak workload draws 7.18 to 7.19 mW
-in each lane and 16.07 mW in the top's own cells and SRAMs at the typical
-corner, 44.81 mW in all (the same reports). The activity behind these
+Each rail carries 58.0 mA in all. The peak workload draws 8.58 mW in each
+lane and 21.36 mW in the top's own cells and SRAMs at the typical corner,
+55.68 mW in all (the same reports). The layout tool's own reading, solved
+beside it as a cross-check, is 44.81 mW. The activity behind these
 figures is in ``build/handoff/fal_top/activity`` and
 ``build/handoff/fal_lane/activity``, and the grid results, voltage maps
 included, in the ``grid`` folders beside them.
@@ -389,9 +393,9 @@ workload's power. The block shares this between its levels, because their
 drops add: at the workload's power the lane is held to 0.5% and the top to
 1.1%, that is 7.5 mV and 16.5 mV at 1.25 times. The analysis holds each tap
 at the ideal supply. The worst drops at 1.25 times are 2.48 mV (VDD) and
-2.99 mV (VSS) in a lane, from its own TopMetal1 straps, and 10.90 mV (VDD)
-and 8.26 mV (VSS) in the top, from the taps (``grid.rpt`` of each level),
-13.38 mV and 11.25 mV over both levels (``summary.rpt``).
+3.38 mV (VSS) in a lane, from its own TopMetal1 straps, and 12.70 mV (VDD)
+and 9.98 mV (VSS) in the top, from the taps (``grid.rpt`` of each level),
+15.18 mV and 13.36 mV over both levels (``summary.rpt``).
 The chip adds its own drop from its supply to the taps on top of these, and
 the block's 24 mV does not cover it. The chip may model the block by the tap
 currents above, but its own grid will share the current among the taps

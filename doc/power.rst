@@ -10,6 +10,11 @@ workloads are measured the same way, to see whether any of them draws more
 and to test the requirements' claim about the signed-change and sum
 datapaths.
 
+Two timing engines read the same activity and parasitics and disagree on the
+scan flops' internal power (see Sign-off's figure). The grid is judged at the
+higher reading, the open timing engine's power of every instance, and the
+layout tool's own power is solved beside it as a cross-check.
+
 All figures on this page come from the routed databases of commit 0a57c2d,
 analysed with the scripts of this revision, except those of the first
 analysis, which was made on the earlier layout of commit 1a16a7f and is
@@ -103,19 +108,37 @@ gets a run of its own on its own activity. The top's run sets each lane to
 the power of its lane run, because a hardened block's timing view carries no
 power.
 
+The open timing engine then reads the routed DEF, the same activity file,
+the SPEF that the layout session wrote and the same typical libraries
+(``scripts/power_crosscheck.tcl``). It reports the power of the level and of
+every instance into the run's ``open_engine`` folder (``power.rpt``,
+``instance_power.rpt``), for example ``build/fal_lane/grid/peak/open_engine/
+u_lane0``.
+
 Grid
 ~~~~
 
-The same session then solves each rail (VDD and VSS) with
-``analyze_power_grid``, with the current of every wire piece and via. The
-sources are the net's pins on their highest layer. In the lane that is a
+Each run is solved twice with ``analyze_power_grid`` in the layout tool, on
+the same database, sources and checks. The layout session above solves at
+its own power, in the run's folder. A second session reads no activity. It
+sets every instance to the open engine's power from ``instance_power.rpt``
+with ``set_pdnsim_inst_power`` and fails if an instance of the design is
+missing from the report or the report names one that the design lacks. At
+the top each lane is set to the open engine's total for that lane. This
+solve is written to the ``open_engine`` folder.
+
+Each solve gives the drop of each rail (VDD and VSS) and the current of
+every wire piece and via. The sources are the net's pins on their highest
+layer. In the lane that is a
 point every 10 um along the TopMetal1 strap pins, and at the top the ten
 TopMetal2 taps on the north and south edges. At the top each lane draws its
 power spread over the lane's TopMetal1 pins. The script also names each tap
 path, that is the stub from the tap and, where a VSS tap crosses the VDD edge
 strap, its TopMetal1 bridge and the TopVia2 arrays at both ends.
 
-``scripts/grid_analysis.py check`` judges each level. The grid is linear, so
+``scripts/grid_analysis.py check`` judges each level's solve at the open
+engine's power. The layout tool's solve gets the same checks and report, but
+an excess there does not fail the target. The grid is linear, so
 drops and currents scale by exactly 1.25. The drop limit is the level's share
 from its locked limits (lane 0.5%, top 1.1% at the workload's power) times
 1.25, that is 7.5 mV and 16.5 mV, which add up to 24 mV. Current density is
@@ -125,12 +148,13 @@ we put the whole current on a single cut. The check fails on a drop or
 density over its limit, on a tap path without current, on a wire piece that
 lies on no supply shape, and on any missing input.
 
-Every workload's grid is solved. ``scripts/grid_analysis.py summary`` adds
-the worst lane drop to the top's drop for each rail and holds the sum to
-24 mV. The limits bind the required run, which is the larger in power of
-``peak`` and ``peak_2160p``. A workload that draws more is a margin run,
-whose figures are reported next to the required ones without failing the
-target.
+Every workload's grid is solved at both readings.
+``scripts/grid_analysis.py summary`` adds the worst lane drop to the top's
+drop for each rail and holds the sum to 24 mV. The limits bind the required
+run, which is the larger in power of ``peak`` and ``peak_2160p`` at the open
+engine's power. A workload that draws more is a margin run, whose figures
+are reported next to the required ones without failing the target. The
+summary lists the layout tool's solves below the judged ones.
 
 What was run
 ------------
@@ -148,11 +172,13 @@ databases, netlists and the lane's typical timing view are in ``build/``:
      - the six gate-level runs and their activity files
      - 2 min for each short run, 35 min for ``peak_2160p``
    * - ``make grid-analysis``
-     - power and grid of both levels for every workload, the summary
+     - power of both levels in both engines for every workload, the grid
+       solved at each engine's power, the summary
        (``build/fal_top/grid/summary.rpt``)
-     - 30 s for each workload
+     - 7.5 min for the six workloads, with 4 threads
    * - ``make grid-analysis-fails``
-     - the top's run with the bridge of VSS south tap 2 removed
+     - the top's solve at the open engine's power with the bridge of VSS
+       south tap 2 removed
      - fails, as it must
    * - ``make grid-summary-fails``
      - the summary with the top's drops of the required run tripled, so that
@@ -170,10 +196,9 @@ databases, netlists and the lane's typical timing view are in ``build/``:
      - the word sampler on a missing VCD
      - fails, as it must
    * - ``make power-crosscheck``
-     - the power runs of ``peak`` and of the bench's workload run again in
-       the open timing engine (``build/fal_top/power_crosscheck/
-       crosscheck.rpt``)
-     - 6 min
+     - the two engines' power by group for ``peak`` and for the bench's
+       workload run (``build/fal_top/power_crosscheck/crosscheck.rpt``)
+     - 1 min
 
 Everything is at the typical corner and static. No other corner and no
 dynamic drop was analysed.
@@ -234,7 +259,8 @@ adds up the lane runs and the top's run of ``make grid-analysis``:
      - 2.14
 
 The four lanes agree within 0.02 mW in each run. The 2160p run draws 4% less
-than the short frames, so ``peak`` is the required run. All four other
+than the short frames here and 1.5% less in the open timing engine (55.68
+against 54.87 mW), so ``peak`` is the required run. All four other
 workloads draw more than the peak workload, and uncorrelated random frames
 draw the most, 59.08 mW, 32% more. Random codes keep every bit of the
 luminance converters busy (28.03 mW in the four lanes, against 17.33 mW),
@@ -344,29 +370,44 @@ state-dependent internal power (on SCE, and on D, SCD and Q) and a default,
 and the two engines weigh these differently. One register of the lane's
 input stage (``data_l1[3]``) draws 5.51 uW of internal power in the layout
 tool and 7.57 uW in the open engine at the same activity
-(``instance_power.rpt`` of ``u_lane0`` in ``build/fal_lane/grid/peak`` and
-``build/fal_top/power_crosscheck/peak``). We have not found which reading the
+(``instance_power.rpt`` in ``build/fal_lane/grid/peak/u_lane0`` and in its
+``open_engine`` folder). We have not found which reading the
 library intends. The counting window, the frames alone against the whole
 run, makes 0.39 mW (``peak`` against the bench's workload run in the open
 engine).
 
-The grid is solved with the layout tool's power. Drops and currents scale
-with power, and ``make power-crosscheck`` scales the grid's figures by the
-engines' ratio for ``peak`` (lanes 1.194, whole design 1.242). That is an
-estimate, because the extra power sits in the registers only:
+The grid is solved at the open engine's power. It is the higher reading and
+the one that sign-off's figure agrees with, so the limits are held at it
+until the library's intent is settled. We take each instance's power from
+the open engine's report into the layout tool's solve rather than solving in
+the open tool, so that both solves share the solver, the grid model, the
+sources and the checks, and differ only in the power of each instance. A
+trial solve in the open tool itself differed from the layout tool's by more
+than the two powers do (see Not verified).
+
+Until this revision the open engine's figure was applied to the layout
+tool's solve as a scale, the lanes' ratio (1.194) to the lanes' drops and
+the whole design's (1.242) to the top's drops and densities. The solve at
+the open engine's power replaces that estimate:
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - sum of drops VDD / VSS (mV), limit 24
-     - worst density, of the 70% limit
+     - sum of drops VDD / VSS (mV), limit 24, scaled / solved
+     - worst density, of the 70% limit, scaled / solved
    * - ``peak``, required
-     - 16.51 / 13.84
-     - 51.6%
+     - 16.51 / 13.84, 15.18 / 13.36
+     - 51.6%, 52.1%
    * - ``random``, margin
-     - 18.27 / 15.18
-     - 66.7%
+     - 18.27 / 15.18, 16.56 / 14.36
+     - 66.7%, 62.9%
+
+The scale overstated the drops, because the registers' extra power does not
+fall on the worst points in proportion to the rest. The lanes' worst VDD
+drop, at a clock buffer whose power both engines read alike, does not move,
+and the top's worst drops rise by 17% (VDD) and 21% (VSS), while the whole
+design's power rises by 24%.
 
 2160p against the short frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -415,58 +456,78 @@ words are of the current pixels, which are all black in the one 2160p frame,
 so they toggle less there. The lane SRAMs come into use at 2160p and draw
 3.09 mW, and the lanes draw 2.59 mW more in all. The top draws less, because
 its ring and sums work once a cell row of 36 lines rather than on every line.
-The short frames draw 1.94 mW more in all, so the grid is judged at their
-power.
+The short frames draw 1.94 mW more in all, and 0.81 mW more in the open
+engine, so the grid is judged at their power.
 
 Static drop at 1.25 times
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From ``make grid-analysis`` (``build/fal_top/grid/summary.rpt`` and the
-level reports beside it), each run at 1.25 times its own power:
+level reports in each run's ``open_engine`` folder), each run at 1.25 times
+its own power. The drops are those of the solve at the open engine's power,
+and the last column gives the layout tool's solve for comparison:
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - power (mW)
+     - power, open engine / layout tool (mW)
      - lane, worst of four, VDD / VSS (mV, limit 7.5)
      - top VDD / VSS (mV, limit 16.5)
      - sum VDD / VSS (mV, limit 24)
+     - worst density, of the 70% limit
+     - sum VDD / VSS at the layout tool's power (mV)
    * - ``random``, margin
-     - 59.08
-     - 2.58 / 3.07
-     - 12.22 / 9.27
+     - 68.86 / 59.08
+     - 2.84 / 3.50
+     - 13.72 / 10.85
+     - 16.56 / 14.36
+     - 62.9%
      - 14.80 / 12.34
    * - ``fade``, margin
-     - 49.51
-     - 2.51 / 3.04
-     - 11.70 / 8.67
+     - 59.47 / 49.51
+     - 2.57 / 3.49
+     - 13.25 / 10.29
+     - 15.82 / 13.77
+     - 55.4%
      - 14.22 / 11.71
    * - ``still``, margin
-     - 49.39
-     - 2.51 / 3.03
-     - 11.71 / 8.63
+     - 59.33 / 49.39
+     - 2.56 / 3.47
+     - 13.24 / 10.25
+     - 15.80 / 13.72
+     - 55.2%
      - 14.22 / 11.66
    * - ``flash``, margin
-     - 47.51
-     - 2.49 / 3.02
-     - 11.40 / 8.49
+     - 57.63 / 47.51
+     - 2.50 / 3.42
+     - 13.03 / 10.13
+     - 15.53 / 13.55
+     - 53.8%
      - 13.89 / 11.51
    * - ``peak``, required
-     - 44.81
-     - 2.48 / 2.99
-     - 10.90 / 8.26
+     - 55.68 / 44.81
+     - 2.48 / 3.38
+     - 12.70 / 9.98
+     - 15.18 / 13.36
+     - 52.1%
      - 13.38 / 11.25
    * - ``peak_2160p``
-     - 42.87
-     - 2.48 / 3.00
-     - 9.94 / 7.10
+     - 54.87 / 42.87
+     - 2.48 / 3.38
+     - 11.98 / 8.92
+     - 14.47 / 12.30
+     - 49.8%
      - 12.42 / 10.10
+
+Every run passes at both readings. In ``peak`` the open engine's power is
+8.58 mW in each lane and 21.36 mW in the top's own cells and SRAMs, against
+7.18 mW and 16.07 mW in the layout tool.
 
 The lanes agree within 0.01 mV. In each lane the worst drop is at a clock
 buffer (in ``peak`` VDD at (552.2, 227.3) um and VSS at (1341.4, 147.0) um),
 whose current does not depend on the workload, so the lane's worst drop
-hardly moves between workloads. The top's worst drop is in the logic column
+moves little between workloads. The top's worst drop is in the logic column
 near the east edge (VDD at a buffer at (2580.6, 812.4) um, VSS at
 (2376.9, 899.9) um).
 
@@ -479,10 +540,10 @@ that join.
 Current density at 1.25 times
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the top's and the lanes' reports of the required run ``peak``
-(``build/fal_top/grid/peak/grid.rpt`` and ``build/fal_lane/grid/peak``).
-Figures are mA/um of width for wires and mA a cut for vias, with the share of
-the limit.
+From the top's and the lanes' reports of the required run ``peak`` at the
+open engine's power (``build/fal_top/grid/peak/open_engine/grid.rpt`` and
+``build/fal_lane/grid/peak/open_engine``). Figures are mA/um of width for
+wires and mA a cut for vias, with the share of the limit.
 
 .. list-table::
    :header-rows: 1
@@ -494,55 +555,62 @@ the limit.
      - where (top)
    * - TopMetal2
      - 11.2 mA/um
-     - 1.22 (10.9%)
+     - 1.53 (13.7%)
      -
      - VDD south 2 stub
    * - TopVia2
      - 7 mA a via
-     - 2.91 (41.5%)
+     - 3.65 (52.1%)
      -
      - VSS south 2, vias at the stub
    * - TopMetal1
      - 10.5 mA/um
-     - 1.12 (10.7%)
-     - 0.026 (0.3%)
+     - 1.41 (13.4%)
+     - 0.033 (0.3%)
      - VSS south 2 bridge
    * - TopVia1
      - 0.98 mA a via
-     - 0.057 (5.8%)
-     - 0.031 (3.2%)
+     - 0.053 (5.4%)
+     - 0.039 (4.0%)
      - VSS at (1557.5, 1149.1) um, in the channel east of the lanes
    * - Metal5
      - 1.4 mA/um
-     - 0.145 (10.3%)
+     - 0.135 (9.6%)
      - 0.000
      - VSS at the same via stack
    * - Metal2 to Metal4
      - 1.4 mA/um
-     - 0.076 (5.4%)
+     - 0.072 (5.2%)
      - 0.000
      -
    * - Via1 to Via4
      - 0.28 mA a via
-     - 0.015 (5.3%)
-     - 0.012 (4.4%)
+     - 0.014 (5.0%)
+     - 0.016 (5.6%)
      -
    * - Metal1
      - 0.7 mA/um
-     - 0.079 (11.2%)
+     - 0.075 (10.7%)
      - 0.002 (0.2%)
      - VDD at (1552.8, 1152.9) um, beside that via stack
 
+Against the layout tool's solve the tap paths carry a quarter more current
+(TopVia2 41.5% there), while the top's figures at the via stack in the
+channel fall by 5 to 7% (Metal1 11.2%, TopVia1 5.8%, Metal5 10.3% there).
+None of the 159 cells within 30 um of that stack is a register, and they
+draw 0.099 mW in both engines, so the current there does not rise with the
+rest. A uniform scale could not show that.
+
 The lane has no supply metal on Metal2, Metal3, TopVia2 or TopMetal2. Under
 the margin run ``random`` the worst figure is again a TopVia2 cut of VSS
-south 2, at 53.7% of its limit.
+south 2, at 62.9% of its limit.
 
 Tap paths at 1.25 times
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-From the top's report of the required run. The VSS taps are the inner rail,
-so each has a bridge, and its bridge, stub and both via arrays carry the same
-current.
+From the top's report of the required run at the open engine's power. The
+VSS taps are the inner rail, so each has a bridge, and its bridge, stub and
+both via arrays carry the same current.
 
 .. list-table::
    :header-rows: 1
@@ -552,29 +620,30 @@ current.
      - VSS bridge and stub (mA)
      - VSS vias at the stub, worst cut (of the 7 mA limit)
    * - north 1 (432 / 472 um)
-     - 7.60
-     - 8.20
-     - 30.3%
+     - 9.21
+     - 9.97
+     - 36.9%
    * - north 2 (1,296 / 1,336 um)
-     - 7.99
-     - 7.60
-     - 28.1%
+     - 9.83
+     - 9.38
+     - 34.7%
    * - north 3 (2,161 / 2,201 um)
-     - 9.46
-     - 9.71
-     - 35.9%
+     - 12.19
+     - 12.46
+     - 46.1%
    * - south 1 (864 / 904 um)
-     - 9.41
-     - 9.91
-     - 36.7%
+     - 11.45
+     - 12.10
+     - 44.8%
    * - south 2 (1,729 / 1,769 um)
-     - 12.18
-     - 11.21
-     - 41.5%
+     - 15.31
+     - 14.08
+     - 52.1%
 
-Each rail carries 46.6 mA through its five taps, and no tap more than 26.1%
-of it, within the 30% that each path is sized for. South tap 2 carries the
-most on both rails, as in the first analysis.
+Each rail carries 58.0 mA through its five taps (46.6 mA at the layout
+tool's power), and no tap more than 26.4% of it, within the 30% that each
+path is sized for. South tap 2 carries the most on both rails, as in the
+first analysis.
 
 Between the first analysis and this one, the top's grid was analysed with
 the gate-level activity on a 1.44:1 outline (2,592.96 x 1,803.06 um) with die
@@ -584,8 +653,9 @@ current. Die margins of four rows (15.12 um) set every array beyond its pin.
 That run's figures are left out, and every figure on this page that is not
 marked as the first analysis is from the four-row outline.
 
-With the bridge of VSS south tap 2 removed from the top's database
-(``make grid-analysis-fails``), the connectivity check finds the stub and its
+With the bridge of VSS south tap 2 removed from the top's database in the
+solve at the open engine's power (``make grid-analysis-fails``), the
+connectivity check finds the stub and its
 via landings cut off from VSS and the run fails, as it must.
 
 Switching of the datapaths
@@ -679,8 +749,14 @@ Not verified
 ------------
 
 * The two engines disagree by a quarter on the registers' internal power
-  (see Sign-off's figure). The grid is solved with the lower figure, and the
-  higher one is applied as a scale only.
+  (see Sign-off's figure), and we have not found which reading the library
+  intends. The grid is judged at the higher one.
+* The open tool's own grid solver is not used. A trial solve of the top's
+  ``peak`` run in it, on the routed DEF with the same sources, activity and
+  SPEF and each lane at 8.6 mW, gave worst drops of 2.85 mV (VDD) and
+  5.90 mV (VSS) at the workload's power, where the layout tool gives
+  10.16 mV and 7.98 mV at the same power. We have not traced that
+  difference.
 * Activity comes from zero-delay runs, so glitches are not counted.
 * The 2160p run covers one frame, whose current pixels are black and whose
   previous pixels are white. A second frame, with the two swapped, has not

@@ -324,18 +324,21 @@ def analyse(arguments):
     lines.append("")
     summary["faults"] = faults
     summary["margin"] = arguments.margin
+    summary["cross_check"] = arguments.cross_check
     # A margin run reports its excesses but does not fail: it is not the
-    # workload that the limits are set for.
+    # workload that the limits are set for. Nor does a cross-check, which is
+    # solved at the other engine's power.
+    role = "cross-check" if arguments.cross_check else ("margin" if arguments.margin else "")
     if faults:
-        lines.extend(f"{'OVER' if arguments.margin else 'FAULT'} {fault}" for fault in faults)
-        lines.append("grid analysis (margin): over the limits" if arguments.margin else "grid analysis: FAIL")
+        lines.extend(f"{'OVER' if role else 'FAULT'} {fault}" for fault in faults)
+        lines.append(f"grid analysis ({role}): over the limits" if role else "grid analysis: FAIL")
     else:
-        lines.append("grid analysis" + (" (margin)" if arguments.margin else "") + ": PASS")
+        lines.append("grid analysis" + (f" ({role})" if role else "") + ": PASS")
     report = "\n".join(lines) + "\n"
     Path(arguments.report).write_text(report)
     Path(arguments.report).with_suffix(".json").write_text(json.dumps(summary, indent=1) + "\n")
     print(report, end="")
-    return 1 if faults and not arguments.margin else 0
+    return 1 if faults and not role else 0
 
 
 def power_of(path):
@@ -348,22 +351,20 @@ def power_of(path):
     raise Failure(f"{path} has no total power")
 
 
-def summarize(arguments):
-    """Both levels of every workload, the required run and the margin runs."""
+def read_runs(items):
     runs = {}
-    for item in arguments.run:
+    for item in items:
         name, top_folder, lane_folder = item.split(",")
         top = read_json(Path(top_folder) / "grid.json")
         lanes = [read_json(Path(lane_folder) / f"u_lane{lane}" / "grid.json") for lane in range(4)]
-        runs[name] = {"top": top, "lanes": lanes, "power_mw": top["power_mw"]}
-    missing = [name for name in arguments.required if name not in runs]
-    if missing:
-        raise Failure(f"required runs without results: {', '.join(missing)}")
-    required = max(arguments.required, key=lambda name: runs[name]["power_mw"])
+        runs[name] = {"top": top, "lanes": lanes, "power_mw": top["power_mw"], "folders": [top_folder, lane_folder]}
+    return runs
+
+
+def drop_table(runs, required, judged):
+    """One line a run, largest power first, and the faults of the required run if judged."""
     limit_mv = TOTAL_DROP_PCT / 100.0 * SUPPLY_V * 1e3
-    lines = [f"Grid analysis of both levels, each workload at {runs[required]['top']['scale']:g} times its power",
-             f"required run: {required}, the larger power of {', '.join(arguments.required)}", "",
-             "  run           power mW  lane worst VDD/VSS mV  top VDD/VSS mV  sum VDD/VSS mV  worst density  result"]
+    lines = ["  run           power mW  lane worst VDD/VSS mV  top VDD/VSS mV  sum VDD/VSS mV  worst density  result"]
     faults = []
     for name, run in sorted(runs.items(), key=lambda item: -item[1]["power_mw"]):
         lane_drop = {net: max(lane["nets"][net]["drop_mv"] for lane in run["lanes"]) for net in NETS}
@@ -376,15 +377,43 @@ def summarize(arguments):
                  for net in NETS if total[net] > limit_mv]
         role = "required" if name == required else (
             "margin" if run["power_mw"] > runs[required]["power_mw"] else "")
-        result = "pass" if not over else ("FAIL" if name == required else "over")
+        result = "pass" if not over else ("FAIL" if judged and name == required else "over")
         lines.append(f"  {name:13s} {run['power_mw']:8.2f}  {lane_drop['VDD']:9.2f} / {lane_drop['VSS']:5.2f}  "
                      f"{top_drop['VDD']:7.2f} / {top_drop['VSS']:5.2f}  {total['VDD']:6.2f} / {total['VSS']:5.2f}  "
                      f"{density:12.1%}  {result} {role}".rstrip())
         run.update({"lane_drop_mv": lane_drop, "top_drop_mv": top_drop, "total_drop_mv": total,
                     "worst_density": density, "over": over, "role": role})
-        if name == required:
+        if judged and name == required:
             faults.extend(over)
+    return lines, faults
+
+
+def figures(runs):
+    return {name: {key: value for key, value in run.items() if key not in ("top", "lanes")}
+            for name, run in runs.items()}
+
+
+def summarize(arguments):
+    """Both levels of every workload, the required run and the margin runs."""
+    runs = read_runs(arguments.run)
+    missing = [name for name in arguments.required if name not in runs]
+    if missing:
+        raise Failure(f"required runs without results: {', '.join(missing)}")
+    required = max(arguments.required, key=lambda name: runs[name]["power_mw"])
+    limit_mv = TOTAL_DROP_PCT / 100.0 * SUPPLY_V * 1e3
+    lines = [f"Grid analysis of both levels, each workload at {runs[required]['top']['scale']:g} times its power",
+             f"required run: {required}, the larger power of {', '.join(arguments.required)}", ""]
+    table, faults = drop_table(runs, required, judged=True)
+    lines.append(f"judged, {required} from {' and '.join(runs[required]['folders'])}")
+    lines.extend(table)
     margins = [name for name, run in runs.items() if run["role"] == "margin"]
+    checks = read_runs(arguments.cross_check)
+    if checks:
+        if required not in checks:
+            raise Failure(f"no cross-check of the required run {required}")
+        lines.append("")
+        lines.append(f"cross-check, not judged, {required} from {' and '.join(checks[required]['folders'])}")
+        lines.extend(drop_table(checks, required, judged=False)[0])
     lines.append("")
     lines.append(f"drop limit {limit_mv:.1f} mV a rail over both levels; density against 70% of the LEF limits")
     lines.append("margin runs (more power than the required run): " + (", ".join(margins) if margins else "none"))
@@ -393,9 +422,8 @@ def summarize(arguments):
     report = "\n".join(lines) + "\n"
     Path(arguments.report).write_text(report)
     Path(arguments.report).with_suffix(".json").write_text(json.dumps(
-        {"required": required, "margins": margins, "runs": {name: {key: value for key, value in run.items()
-                                                                    if key not in ("top", "lanes")}
-                                                             for name, run in runs.items()}}, indent=1) + "\n")
+        {"required": required, "margins": margins, "runs": figures(runs), "cross_check": figures(checks)},
+        indent=1) + "\n")
     print(report, end="")
     return 1 if faults else 0
 
@@ -431,9 +459,13 @@ def main():
     step.add_argument("--taps", action="store_true", help="the level is fed at taps on its edges")
     step.add_argument("--block-power")
     step.add_argument("--margin", action="store_true", help="report excesses without failing")
+    step.add_argument("--cross-check", action="store_true",
+                      help="a solve beside the judged one: report excesses without failing")
     step = commands.add_parser("summary", help="required and margin runs of both levels")
     step.add_argument("--required", nargs="+", required=True)
     step.add_argument("--run", action="append", required=True, metavar="NAME,TOP_FOLDER,LANE_FOLDER")
+    step.add_argument("--cross-check", action="append", default=[], metavar="NAME,TOP_FOLDER,LANE_FOLDER",
+                      help="the same runs at the other engine's power, reported beside them and not judged")
     step.add_argument("--report", required=True)
     step = commands.add_parser("block-power", help="lane powers for the top's analysis")
     step.add_argument("runs", nargs="+", metavar="INSTANCE=FOLDER")

@@ -15,35 +15,81 @@ proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
 
-# workload activity
-if {![info exists ::env(ACTIVITY)]} {
-  error "activity input ACTIVITY is missing"
-}
-source scripts/power_activity.tcl
-read_net_activity $::env(ACTIVITY)
-report_activity_annotation > $grid_results/activity_annotation.rpt
-
-# The clocks run through their routed trees, whose slews set the registers'
-# internal power.
-set_propagated_clock [all_clocks]
 # A hardened block's timing view carries no power. Its power comes from its
 # own run and is set on it below.
 if {[info exists ::env(BLOCK_POWER)] && $::env(BLOCK_POWER) ne ""} {
   allow_message STA-9720
 }
 
-# The power before the wires are read counts pin loads only, and is kept
-# for comparison.
-report_power -digits 4 > $grid_results/power_pin_loads.rpt
+# Power of every instance. With INSTANCE_POWER the grid is solved at the
+# power that the open timing engine reports for each instance from the
+# activity and SPEF of this level's own run. Without it, this session reads
+# the activity, extracts the wires and solves at its own engine's power.
+set instance_power [expr {[info exists ::env(INSTANCE_POWER)] ? $::env(INSTANCE_POWER) : ""}]
+if {$instance_power eq ""} {
+  # workload activity
+  if {![info exists ::env(ACTIVITY)]} {
+    error "activity input ACTIVITY is missing"
+  }
+  source scripts/power_activity.tcl
+  read_net_activity $::env(ACTIVITY)
+  report_activity_annotation > $grid_results/activity_annotation.rpt
 
-# routed wires
-# The parasitics are extracted from this database with the platform's rules
-# and read back, since power sees extracted wires only through a SPEF.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $grid_results/$level.spef
-read_spef $grid_results/$level.spef
-report_power -digits 4 > $grid_results/power.rpt
-report_power -instances [get_cells *] -digits 4 > $grid_results/instance_power.rpt
+  # The clocks run through their routed trees, whose slews set the
+  # registers' internal power.
+  set_propagated_clock [all_clocks]
+
+  # The power before the wires are read counts pin loads only, and is kept
+  # for comparison.
+  report_power -digits 4 > $grid_results/power_pin_loads.rpt
+
+  # routed wires
+  # The parasitics are extracted from this database with the platform's
+  # rules and read back, since power sees extracted wires only through a SPEF.
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $grid_results/$level.spef
+  read_spef $grid_results/$level.spef
+  report_power -digits 4 > $grid_results/power.rpt
+  report_power -instances [get_cells *] -digits 4 > $grid_results/instance_power.rpt
+} else {
+  if {![file isfile $instance_power]} {
+    error "instance power file $instance_power is missing"
+  }
+  # An instance name can hold escaped brackets, so the report's lines are
+  # split by pattern rather than read as Tcl lists.
+  set powers {}
+  set handle [open $instance_power]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*\S+\s+\S+\s+\S+\s+(\S+)\s+(\S+)\s*$} $line -> watts inst_name]
+        && [string is double -strict $watts]} {
+      dict set powers $inst_name $watts
+    }
+  }
+  close $handle
+
+  # An instance left out would fall back to this session's engine, which
+  # has no activity here, so every instance must be in the report.
+  set missing {}
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[dict exists $powers $inst_name]} {
+      set_pdnsim_inst_power -inst $inst_name -power [dict get $powers $inst_name]
+    } else {
+      lappend missing $inst_name
+    }
+  }
+  if {$missing ne ""} {
+    error "[llength $missing] instances have no power in $instance_power, first [lindex $missing 0]"
+  }
+  if {[dict size $powers] != [llength [$block getInsts]]} {
+    error "$instance_power names [dict size $powers] instances, the design holds [llength [$block getInsts]]"
+  }
+  set total 0.0
+  foreach watts [dict values $powers] {
+    set total [expr {$total + $watts}]
+  }
+  puts [format "power of %d instances from %s, %.4f mW" [dict size $powers] $instance_power [expr {$total * 1e3}]]
+}
 
 # hardened blocks, at the power of their own runs
 if {[info exists ::env(BLOCK_POWER)] && $::env(BLOCK_POWER) ne ""} {

@@ -159,9 +159,9 @@ def crosscheck(arguments):
              "the open timing engine, from the same activity files, SPEFs and typical libraries", ""]
     result = {}
     for item in arguments.run:
-        name, lane_folder, top_folder, open_folder = item.split(",")
+        name, lane_folder, top_folder, open_lane_folder, open_top_folder = item.split(",")
         own, own_lanes = design_groups(lane_folder, top_folder)
-        other, other_lanes = design_groups(Path(open_folder), Path(open_folder))
+        other, other_lanes = design_groups(open_lane_folder, open_top_folder)
         result[name] = {"layout_tool": own, "open_engine": other,
                         "lane_ratio": other_lanes / own_lanes, "design_ratio": other["Total"][3] / own["Total"][3]}
         lines.append(f"{name}: total {own['Total'][3]:.2f} mW (layout tool), {other['Total'][3]:.2f} mW "
@@ -170,31 +170,6 @@ def crosscheck(arguments):
         for group in GROUPS:
             lines.append(f"  {group:15s} {own[group][0]:10.3f} / {other[group][0]:8.3f}    "
                          f"{own[group][1]:10.3f} / {other[group][1]:8.3f}")
-        lines.append("")
-    # The grid is solved with the layout tool's power. Drops and currents
-    # scale with power, so the open engine's figure is applied as a ratio: the
-    # lanes' ratio to the lanes' drops, the whole design's to the top's drops
-    # and densities. The extra power lies in the registers, which spread over
-    # both levels much as the rest does, so this is an estimate.
-    if arguments.summary:
-        summary = json.loads(Path(arguments.summary).read_text()) if Path(arguments.summary).is_file() else None
-        if summary is None:
-            raise Failure(f"grid summary {arguments.summary} is missing")
-        basis = result.get(arguments.ratio_run)
-        if basis is None:
-            raise Failure(f"no run {arguments.ratio_run} for the engines' ratio")
-        lane_ratio, design_ratio = basis["lane_ratio"], basis["design_ratio"]
-        lines.append(f"grid figures at the open engine's power, scaled by the ratios of {arguments.ratio_run} "
-                     f"(lanes {lane_ratio:.3f}, whole design {design_ratio:.3f}), an estimate:")
-        lines.append("  run           role      sum VDD/VSS mV (limit 24)  worst density (of the 70% limit)")
-        for name, run in summary["runs"].items():
-            if run["role"] not in ("required", "margin"):
-                continue
-            drops = [run["lane_drop_mv"][net] * lane_ratio + run["top_drop_mv"][net] * design_ratio
-                     for net in ("VDD", "VSS")]
-            lines.append(f"  {name:13s} {run['role']:8s}  {drops[0]:8.2f} / {drops[1]:5.2f}            "
-                         f"{run['worst_density'] * design_ratio:8.1%}")
-            result.setdefault("scaled", {})[name] = {"drop_mv": drops, "density": run["worst_density"] * design_ratio}
         lines.append("")
     if arguments.signoff:
         path = Path(arguments.signoff)
@@ -216,10 +191,9 @@ def main():
     step.add_argument("saif")
     step.add_argument("--out", required=True)
     step = commands.add_parser("crosscheck", help="the same power runs in two engines")
-    step.add_argument("--run", action="append", required=True, metavar="NAME,LANE_RUNS,TOP_RUN,OPEN_RUNS")
+    step.add_argument("--run", action="append", required=True,
+                      metavar="NAME,LANE_RUNS,TOP_RUN,OPEN_LANE_RUNS,OPEN_TOP_RUN")
     step.add_argument("--signoff", help="the sign-off report of the top, for its power figure")
-    step.add_argument("--summary", help="the grid summary, whose figures are scaled to the open engine's power")
-    step.add_argument("--ratio-run", default="peak", help="the run whose ratio of the engines scales the grid")
     step.add_argument("--report", required=True)
     arguments = parser.parse_args()
     try:
