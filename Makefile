@@ -6,6 +6,9 @@ include tools/flow.mk
 
 LANE := build/fal_lane
 TOP := build/fal_top
+ECO_TOP := build/fal_top_eco
+ECO_FINAL_VIEWS := $(ECO_TOP)/final/fal_top.lef $(ECO_TOP)/final/fal_top_slow.lib \
+                   $(ECO_TOP)/final/fal_top_typ.lib $(ECO_TOP)/final/fal_top_fast.lib
 
 # sources, in the order of each level's design description
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -192,18 +195,21 @@ four-state-fails: $(LANE_NETLIST) $(TOP_NETLIST) tests/cases/four_state_unreset.
 FIGURES_LANE ?= $(LANE)/6_final.v
 FIGURES_TOP ?= $(TOP)/6_final.v
 FIGURES ?= build/netlist_figures
+FIGURES_DESIGN ?= designs/fal_top.json
 FIGURES_LIMITS := signoff/fal_top.limits.toml
 
 .PHONY: netlist-figures netlist-figures-fails
 
 netlist-figures: $(FIGURES_LANE) $(FIGURES_TOP)
-	python3 scripts/netlist_figures.py prepare --lane $(FIGURES_LANE) --top $(FIGURES_TOP) --work $(FIGURES)/workload
+	python3 scripts/netlist_figures.py prepare --lane $(FIGURES_LANE) --top $(FIGURES_TOP) --design $(FIGURES_DESIGN) \
+	    --work $(FIGURES)/workload
 	$(call simulate_gates,$(FIGURES)/workload,fal_tb)
 	python3 scripts/netlist_figures.py judge --work $(FIGURES)/workload --report $(FIGURES)/figures.rpt $(FIGURES_LIMITS)
 
 netlist-figures-fails: $(FIGURES_LANE) $(FIGURES_TOP) tests/cases/netlist_figures_stuck.txt tests/cases/netlist_figures_late.log
 	python3 scripts/netlist_figures.py stick $(FIGURES_LANE) tests/cases/netlist_figures_stuck.txt $(FIGURES)/bad/fal_lane_stuck.v
-	python3 scripts/netlist_figures.py prepare --lane $(FIGURES)/bad/fal_lane_stuck.v --top $(FIGURES_TOP) --work $(FIGURES)/stuck
+	python3 scripts/netlist_figures.py prepare --lane $(FIGURES)/bad/fal_lane_stuck.v --top $(FIGURES_TOP) --design $(FIGURES_DESIGN) \
+	    --work $(FIGURES)/stuck
 	$(call simulate_gates,$(FIGURES)/stuck,fal_tb)
 	if python3 scripts/netlist_figures.py judge --work $(FIGURES)/stuck $(FIGURES_LIMITS) > $(FIGURES)/stuck/judge.log; then \
 	    cat $(FIGURES)/stuck/judge.log; echo "netlist figures passed on a stuck luminance bit, where they must fail"; exit 1; fi
@@ -626,7 +632,7 @@ $(TOP)/final/fal_top.lef $(TOP)/final/fal_top_slow.lib &: $(TOP)/6_final.odb flo
 $(TOP)/final/fal_top_%.lib: $(TOP)/6_final.odb flow/common/write_final_views.tcl $(TOP_STAGE)
 	$(call layout_stage,fal_top,flow/common/write_final_views.tcl,$<,$(TOP_SDC),final_views_$*,$(TOP_SRAM),fal_lane,$*)
 
-signoff: signoff-top signoff-checks
+signoff: signoff-top signoff-checks signoff-eco eco-checks
 
 signoff-lane: lane-routed
 	signoff run signoff/fal_lane.toml --out build/signoff/fal_lane
@@ -674,12 +680,15 @@ handoff_views = $(1).gds=$(2)/6_final.gds $(1).def=$(2)/6_final.def $(1).v=$(2)/
 
 .PHONY: handoff-check handoff-check-fails
 
-handoff: $(foreach mode,$(HANDOFF_MODES),$(LANE)/handoff/fal_lane_$(mode).sdc $(TOP)/handoff/fal_top_$(mode).sdc) \
-         $(LANE)/6_final.gds $(LANE_FINAL_VIEWS) $(TOP)/6_final.gds $(TOP_FINAL_VIEWS) $(GRID_TOP)/summary.rpt
+# From release 1.1 the top is the ECO's (build/fal_top_eco), with its own
+# grid and activity; the lane is release 1.0's.
+handoff: $(foreach mode,$(HANDOFF_MODES),$(LANE)/handoff/fal_lane_$(mode).sdc $(ECO_TOP)/handoff/fal_top_$(mode).sdc) \
+         $(LANE)/6_final.gds $(LANE_FINAL_VIEWS) $(ECO_TOP)/6_final.gds $(ECO_FINAL_VIEWS) $(GRID_TOP)/summary.rpt \
+         $(ECO_TOP)/grid/summary.rpt
 	python3 scripts/handoff.py gather --level fal_lane --out $(HANDOFF)/fal_lane \
 	    $(call handoff_views,fal_lane,$(LANE)) $(HANDOFF_LANE_GRID) $(HANDOFF_LANE_ACTIVITY)
 	python3 scripts/handoff.py gather --level fal_top --out $(HANDOFF)/fal_top --lane-netlist $(HANDOFF)/fal_lane/fal_lane.v \
-	    $(call handoff_views,fal_top,$(TOP)) $(HANDOFF_TOP_GRID) $(HANDOFF_TOP_ACTIVITY)
+	    $(call handoff_views,fal_top,$(ECO_TOP)) $(ECO_HANDOFF_TOP_GRID) $(ECO_HANDOFF_TOP_ACTIVITY)
 	$(MAKE) handoff-check
 
 handoff-check:
@@ -745,7 +754,7 @@ $(FLAT_RC_SPEF): export SPEF_OUT = $@
 $(LANE)/extraction/fal_lane_%.spef: $(LANE_ROUTED_DB) scripts/extract_rc.tcl
 	$(call layout_stage,fal_lane,scripts/extract_rc.tcl,$<,$(LANE_SDC),extract_rc_$*,$(LANE_SRAM))
 $(TOP)/extraction/fal_top_%.spef: $(TOP_ROUTED_DB) scripts/extract_rc.tcl
-	$(call layout_stage,fal_top,scripts/extract_rc.tcl,$<,$(TOP_SDC),extract_rc_$*,$(TOP_SRAM),fal_lane)
+	$(call layout_stage,fal_top,scripts/extract_rc.tcl,$<,$(TOP_SDC),extract_rc_$*,$(TOP_SRAM),fal_lane,,$(TOP))
 
 FLAT_FINAL_IN := $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) $(FLAT_RC_SPEF) $(TOP_SDC) constraints/fal_top_shift.sdc \
                  scripts/flat_timing.tcl flow/lane/settings.tcl
@@ -802,8 +811,7 @@ $(ECO_RTL) $(ECO_SRC)/tb/fal_tb.sv: $(ECO_SRC)/applied
 # with the release's script, the registers whose next state changed, their
 # cones, the patch on the routed 1.0 top with the touched nets routed again,
 # then the release's post-route repair, final and GDS stages on the result.
-ECO_TOP := build/fal_top_eco
-.PHONY: eco-synth eco-patch eco-top eco-routed
+.PHONY: eco-synth eco-patch eco-top eco-routed eco-final-views signoff-eco eco-checks
 eco-synth: $(ECO_TOP)/1_synth.v
 $(ECO_TOP)/1_synth.v: $(ECO_RTL) $(TOP_SDC) tools/synth.tcl $(LANE)/final/fal_lane.lef $(LANE)/final/fal_lane_slow.lib
 	$(call synthesize,fal_top,$(TOP_SDC),$(ECO_RTL),$(TOP_SRAM),fal_lane,rst_n presetn,$(ECO_TOP))
@@ -845,3 +853,42 @@ $(ECO_TOP)/6_final.png: $(ECO_TOP)/6_final.def flow/common/picture.tcl
 
 eco-top: $(ECO_TOP)/6_final.gds
 eco-routed: $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.png
+
+# abstract and timing views of the ECO'd top, one session a corner, and its
+# stand-alone constraints, for the hand-off
+eco-final-views: $(ECO_FINAL_VIEWS)
+$(ECO_TOP)/final/fal_top.lef $(ECO_TOP)/final/fal_top_slow.lib &: $(ECO_TOP)/6_final.odb flow/common/write_final_views.tcl $(TOP_STAGE)
+	$(call layout_stage,fal_top,flow/common/write_final_views.tcl,$<,$(TOP_SDC),final_views_slow,$(TOP_SRAM),fal_lane,slow,$(ECO_TOP))
+$(ECO_TOP)/final/fal_top_%.lib: $(ECO_TOP)/6_final.odb flow/common/write_final_views.tcl $(TOP_STAGE)
+	$(call layout_stage,fal_top,flow/common/write_final_views.tcl,$<,$(TOP_SDC),final_views_$*,$(TOP_SRAM),fal_lane,$*,$(ECO_TOP))
+$(ECO_TOP)/handoff/fal_top_%.sdc: export HANDOFF_SDC = $@
+$(ECO_TOP)/handoff/fal_top_%.sdc: $(ECO_TOP)/6_final.odb constraints/fal_top_%.sdc scripts/handoff.tcl $(TOP_STAGE) \
+                                  $(LANE)/final/fal_lane.lef $(LANE)/final/fal_lane_slow.lib
+	$(call layout_stage,fal_top,scripts/handoff.tcl,$<,constraints/fal_top_$*.sdc,handoff_$*,$(TOP_SRAM),fal_lane,slow,$(ECO_TOP)/handoff)
+	$(call layout_stage,fal_top,scripts/handoff.tcl,$<,$@,handoff_$*_check,$(TOP_SRAM),fal_lane,slow,$(ECO_TOP)/handoff)
+ECO_HANDOFF_TOP_GRID = $(foreach run,$(REQUIRED_RUNS),$(foreach file,$(HANDOFF_GRID_FILES) taps.csv lane_power.txt,\
+    grid/$(run)/$(file)=$(ECO_TOP)/grid/$(run)/$(OPEN_ENGINE)/$(file))) grid/summary.rpt=$(ECO_TOP)/grid/summary.rpt
+ECO_HANDOFF_TOP_ACTIVITY = $(foreach run,$(REQUIRED_RUNS),activity/$(run)/fal_top.activity.gz=$(ECO_TOP)/power/$(run)/fal_top.activity \
+    activity/$(run)/window.json=$(ECO_TOP)/power/$(run)/window.json)
+
+# sign-off of the ECO'd top under its own configuration, after the lane's
+signoff-eco: signoff-lane eco-routed eco-sources
+	signoff run signoff/fal_top_eco.toml --out build/signoff/fal_top_eco
+
+# The project's own checks on the ECO'd top: scan shift through every chain
+# with chain 18 at its new length, the four-state check, flat timing with the
+# lane at both RC corners in both modes, the netlist figures with the
+# patched bench, and the grid at 1.25 times the peak workload. They are the
+# release's targets, run again with the ECO's folders; the ECO's final
+# database is taken as made, so that these runs never rebuild it.
+ECO_BENCH := model/fal_model.sv $(ECO_SRC)/tb/fal_tb.sv
+ECO_AS_TOP := -o $(ECO_TOP)/6_final.odb -o $(ECO_TOP)/6_final.def -o $(ECO_TOP)/6_final.v \
+    TOP=$(ECO_TOP) POWER=$(ECO_TOP)/power GRID_TOP=$(ECO_TOP)/grid GRID_LANE=$(ECO_TOP)/grid_lane \
+    WORKLOAD=$(ECO_TOP)/workload CROSSCHECK=$(ECO_TOP)/power_crosscheck BENCH_FILES="$(ECO_BENCH)"
+eco-checks: eco-routed eco-sources lane-routed
+	$(MAKE) gate-checks LANE_NETLIST=$(LANE)/6_final.v TOP_NETLIST=$(ECO_TOP)/6_final.v GATE_CHECKS=build/gate_checks_eco \
+	    SCAN_TOP_REPORT=$(ECO_TOP)/reports/scan_chains.txt
+	$(MAKE) $(ECO_AS_TOP) flat-timing-final
+	$(MAKE) netlist-figures netlist-figures-fails FIGURES_TOP=$(ECO_TOP)/6_final.v FIGURES=build/netlist_figures_eco \
+	    FIGURES_DESIGN=designs/fal_top_eco.json
+	$(MAKE) $(ECO_AS_TOP) grid-analysis grid-analysis-fails grid-summary-fails

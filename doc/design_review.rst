@@ -347,3 +347,116 @@ sections, and worked each case with the kit's LEF and Liberty figures.
 The reviewer's checks of the heights, the areas, the SRAM pins and ties, the
 tap positions, the tap paths' current density (at most 19% of the limit at
 30% of a rail's current) and the pin counts per edge found no fault.
+
+Review of the release 1.1 change
+--------------------------------
+
+A fifth round reviewed the violation status of release 1.1. The reviewer read
+only the requirements, the interface specification and the specification's
+Release 1.1 change section, and worked the cases cycle by cycle: a CLEAR
+against a record in its own cycle and one either side, reads through the
+APB crossing while the count moves, each reset alone and in mid-transfer,
+saturation, and the change's meeting with CTRL, ABORT, error records and
+the record port. Run ``violations`` is the release 1.1 bench run
+(``+test=violations``), and the other runs are the release's, patched to
+track the status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1.1-R1
+     - Frame A is cut by ``in_sof`` at beat t, and an ABORT applied at t+8
+       ends frame B, which started at t. Records then come at t+15 and
+       t+16, where the interface said that records come in consecutive
+       cycles only from cuts in consecutive beats.
+     - document
+     - The interface (Registers, last paragraphs) names this case too, and
+       says that two records never come in one cycle: ABORT meets the
+       tokens of beat e-7, so A's end and B's abort reach T1 one cycle
+       apart.
+     - not driven by a bench run (listed in the README)
+   * - V1.1-R2
+     - A ``presetn`` in the 8-cycle wait of a CTRL write: could the old
+       write's acknowledge end the next transfer?
+     - document
+     - The interface (Resets) gives the request's low time after a
+       ``presetn`` (at least 80 ns, 6 clk cycles at the synchronizer), so
+       the core drops the write in SETTLE.
+     - run ``resets`` (``presetn`` of 40 to 300 ns inside a CTRL write)
+   * - V1.1-R3
+     - A clk edge 0.43 ns after P: with real delays the transfer is served
+       one cycle later than the count says, so a read aimed at a record
+       differs between RTL and silicon. The change section also said that
+       the bench aims by an internal signal.
+     - minor
+     - The interface says that the count holds only with no clk edge in
+       the setup and hold window of P. The bench keeps P at least 1 ns from
+       every clk edge and aims from the ports alone; the change section
+       says so.
+     - run ``violations`` (checks at the ports that each aimed record came
+       in the intended cycle)
+   * - V1.1-R4
+     - The count needs an idle handshake, but the ports don't show when it
+       is idle after a transfer.
+     - document
+     - The interface gives 6 pclk cycles after ``pready``, from the
+       synchronizer delays. The bench waits 14.
+     - run ``violations``
+   * - V1.1-R5
+     - "A read takes 6 to 7 pclk cycles and a write 9 to 11" can't both
+       hold: one fixed acknowledge timing allows two lengths at most.
+     - document
+     - Open. The ranges are release 1.0 text and are not restated here.
+     - none
+   * - V1.1-R6
+     - Software reads VIOL_COUNT and then writes CLEAR; records counted in
+       between are cleared unseen, against "no violating record is lost to
+       a CLEAR".
+     - minor
+     - The interface now limits the claim to the CLEAR's own cycle and says
+       that CLEAR is not a read-and-clear.
+     - run ``violations`` (CLEAR with a record one cycle before, in the
+       same cycle and one after)
+   * - V1.1-R7
+     - The patch rules would let a new flop take a gated clock leaf, the
+       APB reset or lose a clock-gate enable.
+     - minor
+     - The patch takes clock, reset and scan enable only from nets of
+       registers that share them in the new netlist, and the new netlist
+       has no inferred clock gate. The specification says so.
+     - sign-off of the ECO (equivalence, crossings, clocks)
+   * - V1.1-R8
+     - The record port's registers gain a load, where the change section
+       said that the record path is not loaded.
+     - document
+     - The change section now says that each gains one load, and the
+       port budget of ``rec_*`` is timed at the ECO's sign-off.
+     - sign-off of the ECO (slack)
+   * - V1.1-R9
+     - "Within 3 clk and 6 pclk cycles after ``rst_n`` rises" can be read
+       more than one way, so its boundary can't be tested.
+     - document
+     - Open; release 1.0 text, not restated here.
+     - run ``violations`` checks only that the first access after the
+       window is served
+   * - V1.1-R10
+     - The change section did not name the ECO's own targets.
+     - document
+     - The section lists them, as goals of the ECO's configuration.
+     - sign-off of the ECO (goals)
+
+The reviewer's cases that work: a CLEAR against a record one cycle before
+(0 after), in the same cycle (1 and 1) and one after (0, then 1); reads
+with a record one cycle before the serving cycle (new value), in it and one
+after (old value), with no torn value since the response register is loaded
+once and held; the core reset clearing both and the APB reset keeping
+both, also in mid-read and mid-CLEAR; the 255th and 256th violating records
+and a CLEAR at 255 with and without a record; a CLEAR with ABORT; PSLVERR
+for writes to 0x020 and for 0x021 to 0x023; error records counted by their
+VIOLATION bit; and consecutive records counted one each.

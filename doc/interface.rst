@@ -351,9 +351,11 @@ rises one cycle later and stays 1 until that frame's
 record has been sent, or later if the next measured frame has started by
 then. Clearing ENABLE therefore lets the current frame finish with a record,
 and ACTIVE falls 15 cycles after its last beat, in the cycle after
-``rec_valid``. Records can come in consecutive cycles only when frames are
-cut short by ``in_sof`` in consecutive beats. A frame cut short by ``in_sof``
-gets its record 15 cycles after that beat.
+``rec_valid``. Records come in consecutive cycles only when frames are
+cut short by ``in_sof`` in consecutive beats, or when an ABORT ends a frame
+that started in the beat after the previous frame ended (an ABORT applied 8
+cycles after the cutting beat). A frame cut short by ``in_sof`` gets its
+record 15 cycles after that beat. Two records never come in one cycle.
 
 Violation status (from release 1.1)
 -----------------------------------
@@ -373,7 +375,10 @@ without listening to the record stream. Both live in the core clock domain.
   ABORT, the flash history or a record on its way.
 * A CLEAR and a record with VIOLATION set in the same core cycle: the CLEAR
   is taken first, then the record, so VIOLATED reads 1 and VIOL_COUNT 1
-  afterwards. No violating record is lost to a CLEAR.
+  afterwards, so the record in the CLEAR's own cycle is not lost. CLEAR is
+  not a read-and-clear, so records counted between a read and a later
+  CLEAR are cleared unseen; software that must count every violation keeps
+  its own total from the records or from reads without CLEAR.
 * A read returns the value that the register holds in the core cycle in
   which the core serves the read: the cycle after the first one in which
   the output of the core's two-flop request synchronizer is 1. A violating
@@ -392,6 +397,13 @@ serves it in the cycle that ends at the fourth. A read therefore returns the
 value held just before that fourth edge, and a CTRL write applies CLEAR at
 that edge. A record with VIOLATION set that is on ``rec_valid`` in the cycle
 that ends at the fourth edge meets the read or the CLEAR in the same cycle.
+The handshake is idle once ``pready`` has ended the previous transfer and
+6 more pclk cycles have passed: the request's fall takes at most 3 clk
+cycles to reach the core, the acknowledge falls one clk cycle later, and its
+synchronizer shows that within 3 pclk edges. The count assumes that no clk edge falls within
+the flops' setup and hold window around P. Where one does, as it can in
+silicon, the transfer may be served one clk cycle later, so a testbench
+that aims at a cycle keeps P at least 1 ns from every clk edge.
 
 APB transfers
 -------------
@@ -453,7 +465,11 @@ The core never acknowledges a request that has already fallen, but its
 request synchronizer lags by up to 3 clk cycles (26 ns). The 40 ns of
 ``presetn``, with the two-edge release after it, let the pclk side see any
 acknowledge raised in that window before it starts the next transfer, so a
-stale acknowledge can never end a new one. An APB access that starts within 3 clk and 6 pclk cycles after ``rst_n``
+stale acknowledge can never end a new one. A ``presetn`` also holds the
+request low for at least 80 ns (its own 40 ns, the two-edge release and the
+edge that starts the next transfer), which the core's synchronizer shows as
+low for at least 6 clk cycles. A write whose request falls there is dropped
+in SETTLE, so its acknowledge can't end the next transfer. An APB access that starts within 3 clk and 6 pclk cycles after ``rst_n``
 rises may still see the core in reset and end with PSLVERR. One that starts
 later is served.
 

@@ -1196,8 +1196,8 @@ Function
 The status sits in ``fal_regs`` beside the other core registers. It takes
 the record port's own registers, ``rec_valid`` and bit 58 (VIOLATION) of
 ``rec_data`` in ``u_measure.u_flash``, so a record is counted in the cycle
-in which it leaves the block and the record path itself is not loaded with
-new logic. The new state is nine flops (``violated`` and ``viol_count``
+in which it leaves the block. Each of the two registers gains one load in
+the logic column; their port budget is timed again at sign-off of the ECO. The new state is nine flops (``violated`` and ``viol_count``
 [7:0]) with the core reset. A clear is ``apply`` of a CTRL write with bit 2
 set, in the same cycle as ENABLE and ABORT. In that cycle the next state is
 the record's contribution alone (``violated`` = counted,
@@ -1217,46 +1217,88 @@ register's value. A record counted in that cycle lands at the edge that ends
 it, so the read returns the count before it, and the value then stays in the
 response register until the pclk side has taken it. DECODE is the cycle
 after the first one in which the request synchronizer's output is 1 (that
-one is IDLE, where the transfer is copied), which is how the testbench aims
-a read at the cycle of a record.
+one is IDLE, where the transfer is copied). The testbench aims reads and
+clears at a record's cycle from the ports alone, by the count in the
+interface specification, section Violation status, and checks at the ports
+that the record came in the intended cycle.
 
 How the ECO is built
 ~~~~~~~~~~~~~~~~~~~~
 
 No tool computes a functional patch, so the flow builds it from the two
-netlists. Each step is a make stage after the 1.0 top's final database, and
-nothing is edited by hand.
+netlists. Each step is a make stage after the 1.0 top's final database
+(``make eco-routed``, in ``build/fal_top_eco``), and nothing is edited by
+hand.
 
 #. The patched RTL is synthesized with the release's synthesis script and
-   settings into ``build/fal_top_eco/1_synth.v``, the ECO's reference netlist.
+   settings into ``1_synth.v``, the ECO's reference netlist (11,539 cells
+   against 11,475).
 #. The equivalence checker compares that netlist with the 1.0 netlist
-   register by register. The registers that differ, with the registers whose
-   data cone reads a new register (the checker can't pair those), are the
-   changed registers.
+   register by register (``changed_registers.txt``). It finds
+   ``response_error`` changed and the nine new registers unpaired. The
+   registers whose data cone reads a new register, which the checker can't
+   pair, are added: ``response_value`` [7:0]. The list is only a start. The
+   sign-off's equivalence of the final netlist with the reference netlist
+   proves that nothing else changed.
 #. ``scripts/eco_cones.py`` takes each changed register's data cone from the
    new netlist, back to registers, ports, macro and lane pins. A leaf is
    named by its instance and pin, which the routed database keeps, so the
-   copy joins the existing nets (on the 1.0 netlist, 207 cells for 18
-   registers).
-#. The patch stage reads the routed 1.0 database, creates the new flops as
-   scan flops under their RTL names, copies the cones, moves each changed
-   register's data pin to its new cone, and sweeps what is left without a
-   load. The new cells start at the centroid of the pins that they join and
-   are legalized with every old cell locked.
-#. Each new flop is clocked from the nearest existing leaf of the ``clk``
-   tree with fewer than 8 sinks, and takes its reset and scan enable from the
-   nearest existing nets of its kind with fewer than 8 loads. The tree gets
-   no new level.
+   copy joins the existing nets: 207 cells for 18 registers.
+#. The patch stage (``flow/top/eco_patch.tcl``) reads the routed 1.0
+   database, creates the new flops as scan flops under their RTL names,
+   copies the cones, moves each changed register's data pin to its new
+   cone, and sweeps what is left without a load (55 cells of the old read
+   multiplexer and decode). The new cells start at the centroid of the pins
+   that they join and are legalized with every old cell held.
+#. A new flop takes its clock, reset and scan enable from nets of registers
+   that share them in the new netlist, so it can't land on a gated clock or
+   on the APB reset. Of those it takes the clock leaf with a pin nearest to
+   it and fewer than 7 sinks, and moves beside that pin before
+   legalization. The leaves over the register block are near the clock
+   slew limit at the typical corner (150 ps). A new flop at its data
+   centroid put up to 45 um of branch on them and took them to 158 to
+   166 ps, so each receiving leaf buffer of the smallest size
+   (``sg13g2_buf_1``) goes one size up. The tree keeps its levels. Reset and
+   scan enable come from the nearest nets with fewer than 8 loads.
 #. The new flops join scan chain 18, the ``clk`` chain that holds most of
-   the register block, ahead of the ``u_regs`` flop of that chain that lies
-   nearest to them. The chain grows from 920 to 929 flops.
-#. The touched nets lose their wires and are routed incrementally, then the
-   post-route repair stage of the release runs on the result, followed by
-   fill, the final reports and the GDS.
+   the changed registers, ahead of that chain's changed register nearest to
+   them, in a nearest-neighbour order. The chain grows from 920 to 929 flops
+   (``reports/scan_chains.txt`` of the ECO build, which the scan check
+   reads).
+#. The touched nets lose their wires and are routed incrementally, with the
+   global route stage's layer adjustments (without them the router lifted
+   the touched clock leaves to TopMetal1). The post-route repair stage of the
+   release then runs on the result, followed by fill, the final reports and
+   the GDS.
 
-The ECO is signed off on its own configuration, a variant of ``fal_top``
-under the same locked limits, whose [frozen] table holds the 1.0 database's
-ports, pins, pin order, outline, placement and clock tree.
+The ECO is signed off on its own configuration (``signoff/fal_top_eco.toml``),
+a variant of ``fal_top`` under the same locked limits. Its [frozen] table
+holds the 1.0 database's ports, pins, pin order, outline, placement and
+clock tree. The exceptions are the swept cells, the new flops on the clock
+tree and the resized leaf buffers, four of which moved by up to 8 um to fit.
+The ECO's own targets are goals of that configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - reason
+   * - ``cells_added``
+     - at most 250
+     - 207 cone cells, 9 flops and the repair's buffers
+   * - ``cells_removed``
+     - at most 80
+     - the old cones' cells that nothing else reads
+   * - ``cells_resized``
+     - at most 20
+     - 9 leaf buffers and the repair's resizing
+   * - ``cells_moved``
+     - at most 9
+     - only resized leaf buffers may move
+   * - ``nets_rerouted``
+     - at most 700
+     - the touched nets and the neighbours that the router moves
 
 Status
 ------
