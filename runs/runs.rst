@@ -214,3 +214,15 @@ before the clock tree. Areas are standard-cell area after the stage.
      - 39
      - 0
      - 344,297
+   * - 020
+     - 22a59a1
+     - top, release 1.1 ECO on the routed 1.0 top, sign-off and own checks
+     - SIGNOFF PASS for ``fal_top-eco`` with its [frozen] table; scan,
+       four-state, flat timing and netlist figures pass (`014 ECO
+       <014-eco.rst>`_)
+     - +0.611
+     - 0
+     - +0.098
+     - 
+     - 0
+     - 346,149
