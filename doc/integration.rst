@@ -9,8 +9,13 @@ edges. Inside, four copies of the lane partition ``fal_lane`` are placed as
 blocks, so the lane's views are handed over too, for reference and for flat
 timing.
 
-Every figure below was read from the layout of commit 0a57c2d, and each
-names the report that gave it. The targets that refresh them are
+From release 1.1 the top that ``make handoff`` gathers is the ECO'd top
+(``build/fal_top_eco``), which adds the violation status to the registers
+and leaves the ports, pins, outline and taps of release 1.0 as they were
+(the ECO's sign-off holds them frozen). Every figure below was read from the
+layout of commit 0a57c2d, and each names the report that gave it. They are
+release 1.0's; the ECO'd top's own sign-off report
+(``build/signoff/fal_top_eco``) gives its timing and power. The targets that refresh them are
 ``make handoff`` (``build/handoff``), ``make signoff`` (``build/signoff``),
 ``make grid-analysis`` (``build/fal_*/grid``) and ``make flat-timing-final``.
 What each port does is given in the interface specification (*Changwon-FAL
