@@ -226,3 +226,15 @@ before the clock tree. Areas are standard-cell area after the stage.
      - 
      - 0
      - 346,149
+   * - 021
+     - 604e21c
+     - both, grid of the 1.0 layout solved at the open engine's power
+     - pass: peak 15.18 / 13.36 mV of 24 at 1.25 times, 52.1% of the
+       density limit; the layout tool's solve as the cross-check
+       (``doc/power.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
