@@ -753,7 +753,7 @@ $(FLAT_RC_SPEF): export RC_SCALE = $(RC_SCALE_$*)
 $(FLAT_RC_SPEF): export SPEF_OUT = $@
 $(LANE)/extraction/fal_lane_%.spef: $(LANE_ROUTED_DB) scripts/extract_rc.tcl
 	$(call layout_stage,fal_lane,scripts/extract_rc.tcl,$<,$(LANE_SDC),extract_rc_$*,$(LANE_SRAM))
-$(TOP)/extraction/fal_top_%.spef: $(TOP_ROUTED_DB) scripts/extract_rc.tcl
+$(TOP)/extraction/$(notdir $(TOP))_%.spef: $(TOP_ROUTED_DB) scripts/extract_rc.tcl
 	$(call layout_stage,fal_top,scripts/extract_rc.tcl,$<,$(TOP_SDC),extract_rc_$*,$(TOP_SRAM),fal_lane,,$(TOP))
 
 FLAT_FINAL_IN := $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) $(FLAT_RC_SPEF) $(TOP_SDC) constraints/fal_top_shift.sdc \
