@@ -658,6 +658,20 @@ solve at the open engine's power (``make grid-analysis-fails``), the
 connectivity check finds the stub and its
 via landings cut off from VSS and the run fails, as it must.
 
+The ECO'd top of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-checks`` runs the same analysis on the ECO'd top
+(``build/fal_top_eco/grid``, lanes in ``build/fal_top_eco/grid_lane``), with
+the activity of the patched bench's power test on the ECO'd netlist. In the
+release rebuild of commit f0db429 (run 022) the required run ``peak`` drew
+55.75 mW in the open engine (1.0 top: 55.68) and 44.86 mW in the layout
+tool (44.81). At 1.25 times that power the drops add to 15.19 mV (VDD) and
+13.37 mV (VSS) of 24, the top's share 12.71 / 9.99 mV of 16.5, and the worst
+density is 52.1% of the 70% limit, as on the 1.0 top. The four margin runs
+pass too (``random`` 16.57 / 14.36 mV, 63.0%). The nine new flops and the
+copied cones change the grid's figures by at most 0.01 mV.
+
 Switching of the datapaths
 --------------------------
 

@@ -238,3 +238,16 @@ before the clock tree. Areas are standard-cell area after the stage.
      - 
      - 
      - 
+   * - 022
+     - f0db429
+     - both and the ECO'd top, release 1.1: clean rebuild with ``make
+       signoff``
+     - SIGNOFF PASS for ``fal_lane``, ``fal_top`` and ``fal_top-eco``, 1.0
+       GDS byte for byte, own checks pass on the ECO'd top but the power
+       claim (`015 release <015-release.rst>`_)
+     - +0.611 (top)
+     - 0
+     - +0.098 (top)
+     - 39 (1.0 top)
+     - 0
+     - 346,149
