@@ -6,9 +6,6 @@ include tools/flow.mk
 
 LANE := build/fal_lane
 TOP := build/fal_top
-ECO_TOP := build/fal_top_eco
-ECO_FINAL_VIEWS := $(ECO_TOP)/final/fal_top.lef $(ECO_TOP)/final/fal_top_slow.lib \
-                   $(ECO_TOP)/final/fal_top_typ.lib $(ECO_TOP)/final/fal_top_fast.lib
 
 # sources, in the order of each level's design description
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -632,7 +629,7 @@ $(TOP)/final/fal_top.lef $(TOP)/final/fal_top_slow.lib &: $(TOP)/6_final.odb flo
 $(TOP)/final/fal_top_%.lib: $(TOP)/6_final.odb flow/common/write_final_views.tcl $(TOP_STAGE)
 	$(call layout_stage,fal_top,flow/common/write_final_views.tcl,$<,$(TOP_SDC),final_views_$*,$(TOP_SRAM),fal_lane,$*)
 
-signoff: signoff-top signoff-checks signoff-eco eco-checks
+signoff: signoff-top signoff-checks
 
 signoff-lane: lane-routed
 	signoff run signoff/fal_lane.toml --out build/signoff/fal_lane
@@ -680,15 +677,12 @@ handoff_views = $(1).gds=$(2)/6_final.gds $(1).def=$(2)/6_final.def $(1).v=$(2)/
 
 .PHONY: handoff-check handoff-check-fails
 
-# From release 1.1 the top is the ECO's (build/fal_top_eco), with its own
-# grid and activity; the lane is release 1.0's.
-handoff: $(foreach mode,$(HANDOFF_MODES),$(LANE)/handoff/fal_lane_$(mode).sdc $(ECO_TOP)/handoff/fal_top_$(mode).sdc) \
-         $(LANE)/6_final.gds $(LANE_FINAL_VIEWS) $(ECO_TOP)/6_final.gds $(ECO_FINAL_VIEWS) $(GRID_TOP)/summary.rpt \
-         $(ECO_TOP)/grid/summary.rpt
+handoff: $(foreach mode,$(HANDOFF_MODES),$(LANE)/handoff/fal_lane_$(mode).sdc $(TOP)/handoff/fal_top_$(mode).sdc) \
+         $(LANE)/6_final.gds $(LANE_FINAL_VIEWS) $(TOP)/6_final.gds $(TOP_FINAL_VIEWS) $(GRID_TOP)/summary.rpt
 	python3 scripts/handoff.py gather --level fal_lane --out $(HANDOFF)/fal_lane \
 	    $(call handoff_views,fal_lane,$(LANE)) $(HANDOFF_LANE_GRID) $(HANDOFF_LANE_ACTIVITY)
 	python3 scripts/handoff.py gather --level fal_top --out $(HANDOFF)/fal_top --lane-netlist $(HANDOFF)/fal_lane/fal_lane.v \
-	    $(call handoff_views,fal_top,$(ECO_TOP)) $(ECO_HANDOFF_TOP_GRID) $(ECO_HANDOFF_TOP_ACTIVITY)
+	    $(call handoff_views,fal_top,$(TOP)) $(HANDOFF_TOP_GRID) $(HANDOFF_TOP_ACTIVITY)
 	$(MAKE) handoff-check
 
 handoff-check:
@@ -786,109 +780,3 @@ flat-timing-final-guards: $(FLAT_FINAL_IN)
 	$(call flat_timing_fails,slow,func,$(FLAT_FINAL_GUARDS)/hold_uncertainty.sdc,$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),$(call rc_spef,$(TOP),max),$(call rc_spef,$(LANE),max),$(FLAT_SRAM),$(FLAT_FINAL_GUARDS)/hold_uncertainty,0.5 ns of hold uncertainty)
 	sed 's/^set_max_fanout 8 /set_max_fanout 2 /' $(TOP_SDC) > $(FLAT_FINAL_GUARDS)/fanout_limit.sdc
 	$(call flat_timing_fails,slow,func,$(FLAT_FINAL_GUARDS)/fanout_limit.sdc,$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),$(call rc_spef,$(TOP),max),$(call rc_spef,$(LANE),max),$(FLAT_SRAM),$(FLAT_FINAL_GUARDS)/fanout_limit,a fanout limit of 2)
-
-# ---------------------------------------------------------------------------
-# Release 1.1: violation status over APB, as an engineering change on the
-# routed top of release 1.0 (specification, Release 1.1 change). rtl/, tb/,
-# constraints and the 1.0 stages stay as released; the change is a patch of
-# the RTL and one of the bench in eco/, applied here to copies in
-# build/eco/src, which the ECO's design description (designs/fal_top_eco.json)
-# and its sign-off configuration (signoff/fal_top_eco.toml) read.
-ECO_SRC := build/eco/src
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
-.PHONY: eco-sources
-eco-sources: $(ECO_SRC)/applied
-$(ECO_SRC)/applied: eco/rtl.patch eco/tb.patch $(TOP_RTL) tb/fal_tb.sv
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch -i $(CURDIR)/eco/rtl.patch
-	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch -i $(CURDIR)/eco/tb.patch
-	@if find $(ECO_SRC) -name '*.rej' | grep -q .; then echo "eco: a patch left rejects"; exit 1; fi
-	touch $@
-$(ECO_RTL) $(ECO_SRC)/tb/fal_tb.sv: $(ECO_SRC)/applied
-
-# The ECO's layout stages, in build/fal_top_eco. Synthesis of the patched RTL
-# with the release's script, the registers whose next state changed, their
-# cones, the patch on the routed 1.0 top with the touched nets routed again,
-# then the release's post-route repair, final and GDS stages on the result.
-.PHONY: eco-synth eco-patch eco-top eco-routed eco-final-views signoff-eco eco-checks
-eco-synth: $(ECO_TOP)/1_synth.v
-$(ECO_TOP)/1_synth.v: $(ECO_RTL) $(TOP_SDC) tools/synth.tcl $(LANE)/final/fal_lane.lef $(LANE)/final/fal_lane_slow.lib
-	$(call synthesize,fal_top,$(TOP_SDC),$(ECO_RTL),$(TOP_SRAM),fal_lane,rst_n presetn,$(ECO_TOP))
-
-$(ECO_TOP)/changed_registers.txt: $(ECO_TOP)/1_synth.v $(TOP)/1_synth.v tools/changed_registers.sh
-	$(call changed_registers,fal_top,$(TOP)/1_synth.v,$(ECO_TOP)/1_synth.v,clk pclk,$(TOP_SRAM),fal_lane,$@)
-
-$(ECO_TOP)/eco_patch.json $(ECO_TOP)/eco_patch.tcl &: $(ECO_TOP)/1_synth.v $(ECO_TOP)/changed_registers.txt scripts/eco_cones.py
-	python3 scripts/eco_cones.py --netlist $(ECO_TOP)/1_synth.v --changed $(ECO_TOP)/changed_registers.txt \
-	    --baseline $(TOP)/1_synth.v --out $(ECO_TOP)/eco_patch.json
-
-# patch, placement of the new cells with the old ones held, scan chain and
-# incremental route
-eco-patch: $(ECO_TOP)/5_2_route.odb
-$(ECO_TOP)/5_2_route.odb: export ECO_PATCH = $(ECO_TOP)/eco_patch.tcl
-$(ECO_TOP)/5_2_route.odb: export SCAN_REPORT_IN = $(TOP)/reports/scan_chains.txt
-$(ECO_TOP)/5_2_route.odb: $(TOP)/6_final.odb $(ECO_TOP)/eco_patch.tcl flow/top/eco_patch.tcl $(TOP_ROUTE_STAGE)
-	$(call layout_stage,fal_top,flow/top/eco_patch.tcl,$<,$(TOP_SDC),eco_patch,$(TOP_SRAM),fal_lane,,$(ECO_TOP))
-
-$(ECO_TOP)/5_3_eco.odb $(ECO_TOP)/5_3_eco.def &: $(ECO_TOP)/5_2_route.odb flow/top/eco.tcl flow/common/eco.tcl $(TOP_ROUTE_STAGE)
-	$(call layout_stage,fal_top,flow/top/eco.tcl,$<,$(TOP_SDC),eco,$(TOP_SRAM),fal_lane,,$(ECO_TOP))
-
-$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v &: $(ECO_TOP)/5_3_eco.odb flow/top/final.tcl $(TOP_ROUTE_STAGE)
-	$(call layout_stage,fal_top,flow/top/final.tcl,$<,$(TOP_SDC),final,$(TOP_SRAM),fal_lane,,$(ECO_TOP))
-
-$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(LANE)/6_final.gds $(LANE)/final/fal_lane.lef flow/common/gds_merge.py
-	@mkdir -p $(ECO_TOP)/logs
-	klayout -zz -r flow/common/gds_merge.py -rd def_file=$< -rd out_file=$@ \
-	    -rd tech_file=$(gds_platform)/sg13g2.lyt \
-	    -rd lef_list="$(gds_platform)/lef/sg13g2_tech.lef $(gds_platform)/lef/sg13g2_stdcell.lef \
-	        $(gds_kit)/sg13g2_sram/lef/$(TOP_SRAM).lef $(abspath $(LANE)/final/fal_lane.lef)" \
-	    -rd layout_list="$(gds_kit)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-	        $(gds_kit)/sg13g2_sram/gds/$(TOP_SRAM).gds $(abspath $(LANE)/6_final.gds)" \
-	    > $(ECO_TOP)/logs/gds.log 2>&1 || { tail -20 $(ECO_TOP)/logs/gds.log; exit 1; }
-	@tail -1 $(ECO_TOP)/logs/gds.log
-
-$(ECO_TOP)/6_final.png: $(ECO_TOP)/6_final.def flow/common/picture.tcl
-	$(call picture,fal_top,$<,$@,$(TOP_SRAM),fal_lane,4)
-
-eco-top: $(ECO_TOP)/6_final.gds
-eco-routed: $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.png
-
-# abstract and timing views of the ECO'd top, one session a corner, and its
-# stand-alone constraints, for the hand-off
-eco-final-views: $(ECO_FINAL_VIEWS)
-$(ECO_TOP)/final/fal_top.lef $(ECO_TOP)/final/fal_top_slow.lib &: $(ECO_TOP)/6_final.odb flow/common/write_final_views.tcl $(TOP_STAGE)
-	$(call layout_stage,fal_top,flow/common/write_final_views.tcl,$<,$(TOP_SDC),final_views_slow,$(TOP_SRAM),fal_lane,slow,$(ECO_TOP))
-$(ECO_TOP)/final/fal_top_%.lib: $(ECO_TOP)/6_final.odb flow/common/write_final_views.tcl $(TOP_STAGE)
-	$(call layout_stage,fal_top,flow/common/write_final_views.tcl,$<,$(TOP_SDC),final_views_$*,$(TOP_SRAM),fal_lane,$*,$(ECO_TOP))
-$(ECO_TOP)/handoff/fal_top_%.sdc: export HANDOFF_SDC = $@
-$(ECO_TOP)/handoff/fal_top_%.sdc: $(ECO_TOP)/6_final.odb constraints/fal_top_%.sdc scripts/handoff.tcl $(TOP_STAGE) \
-                                  $(LANE)/final/fal_lane.lef $(LANE)/final/fal_lane_slow.lib
-	$(call layout_stage,fal_top,scripts/handoff.tcl,$<,constraints/fal_top_$*.sdc,handoff_$*,$(TOP_SRAM),fal_lane,slow,$(ECO_TOP)/handoff)
-	$(call layout_stage,fal_top,scripts/handoff.tcl,$<,$@,handoff_$*_check,$(TOP_SRAM),fal_lane,slow,$(ECO_TOP)/handoff)
-ECO_HANDOFF_TOP_GRID = $(foreach run,$(REQUIRED_RUNS),$(foreach file,$(HANDOFF_GRID_FILES) taps.csv lane_power.txt,\
-    grid/$(run)/$(file)=$(ECO_TOP)/grid/$(run)/$(OPEN_ENGINE)/$(file))) grid/summary.rpt=$(ECO_TOP)/grid/summary.rpt
-ECO_HANDOFF_TOP_ACTIVITY = $(foreach run,$(REQUIRED_RUNS),activity/$(run)/fal_top.activity.gz=$(ECO_TOP)/power/$(run)/fal_top.activity \
-    activity/$(run)/window.json=$(ECO_TOP)/power/$(run)/window.json)
-
-# sign-off of the ECO'd top under its own configuration, after the lane's
-signoff-eco: signoff-lane eco-routed eco-sources
-	signoff run signoff/fal_top_eco.toml --out build/signoff/fal_top_eco
-
-# The project's own checks on the ECO'd top: scan shift through every chain
-# with chain 18 at its new length, the four-state check, flat timing with the
-# lane at both RC corners in both modes, the netlist figures with the
-# patched bench, and the grid at 1.25 times the peak workload. They are the
-# release's targets, run again with the ECO's folders; the ECO's final
-# database is taken as made, so that these runs never rebuild it.
-ECO_BENCH := model/fal_model.sv $(ECO_SRC)/tb/fal_tb.sv
-ECO_AS_TOP := -o $(ECO_TOP)/6_final.odb -o $(ECO_TOP)/6_final.def -o $(ECO_TOP)/6_final.v \
-    TOP=$(ECO_TOP) POWER=$(ECO_TOP)/power GRID_TOP=$(ECO_TOP)/grid GRID_LANE=$(ECO_TOP)/grid_lane \
-    WORKLOAD=$(ECO_TOP)/workload CROSSCHECK=$(ECO_TOP)/power_crosscheck BENCH_FILES="$(ECO_BENCH)"
-eco-checks: eco-routed eco-sources lane-routed
-	$(MAKE) gate-checks LANE_NETLIST=$(LANE)/6_final.v TOP_NETLIST=$(ECO_TOP)/6_final.v GATE_CHECKS=build/gate_checks_eco \
-	    SCAN_TOP_REPORT=$(ECO_TOP)/reports/scan_chains.txt
-	$(MAKE) $(ECO_AS_TOP) flat-timing-final
-	$(MAKE) netlist-figures netlist-figures-fails FIGURES_TOP=$(ECO_TOP)/6_final.v FIGURES=build/netlist_figures_eco \
-	    FIGURES_DESIGN=designs/fal_top_eco.json
-	$(MAKE) $(ECO_AS_TOP) grid-analysis grid-analysis-fails grid-summary-fails

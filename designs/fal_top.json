@@ -71,7 +71,8 @@
    "+test=geometry +seed=8",
    "+test=resets +seed=9",
    "+test=sweep +seed=10",
-   "+test=registers +seed=11"
+   "+test=registers +seed=11",
+   "+test=violations +seed=12"
   ]
  },
  "spec": "doc/specification.rst",
