@@ -459,6 +459,44 @@ power-model: $(foreach run,$(POWER_RUNS),$(WORKLOAD)/$(run)/power_model.rpt $(GR
 power-model-fails:
 	if python3 scripts/power_model.py activity $(WORKLOAD)/missing.vcd --out $(WORKLOAD)/missing; then exit 1; fi
 
+# The datapaths under the peak workload, ranked by the model's switching
+# times each datapath's switched capacitance (wire from the power runs' SPEF
+# and the typical Liberty's pin loads), and by the power of its cells in
+# both engines' instance reports
+CLAIM_RUN := peak
+CLAIM_SUPPLY_V := 1.2
+CLAIM_PERIOD_NS := 8.51
+TYPICAL_LIBERTY := cells=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(foreach macro,$(LANE_SRAM) $(TOP_SRAM),macro=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+claim_lane = u_lane$(1),$(GRID_LANE)/$(CLAIM_RUN)/u_lane$(1)/fal_lane.spef,$(POWER)/$(CLAIM_RUN)/fal_lane$(1).activity,$(GRID_LANE)/$(CLAIM_RUN)/u_lane$(1)/instance_power.rpt,$(GRID_LANE)/$(CLAIM_RUN)/$(OPEN_ENGINE)/u_lane$(1)/instance_power.rpt
+# $(1) top SPEF, $(2) report
+power_claim = python3 scripts/power_claim.py --run $(CLAIM_RUN) --samples $(WORKLOAD)/$(CLAIM_RUN) \
+    --lane-netlist $(LANE)/6_final.v --top-netlist $(TOP)/6_final.v $(addprefix --liberty ,$(TYPICAL_LIBERTY)) \
+    $(foreach k,0 1 2 3,--lane $(call claim_lane,$(k))) \
+    --top $(1),$(POWER)/$(CLAIM_RUN)/fal_top.activity,$(GRID_TOP)/$(CLAIM_RUN)/instance_power.rpt,$(GRID_TOP)/$(CLAIM_RUN)/$(OPEN_ENGINE)/instance_power.rpt \
+    --supply $(CLAIM_SUPPLY_V) --period-ns $(CLAIM_PERIOD_NS) --report $(2)
+CLAIM_INPUTS := $(WORKLOAD)/$(CLAIM_RUN)/samples.npz $(LANE)/6_final.v $(TOP)/6_final.v \
+    $(foreach k,0 1 2 3,$(GRID_LANE)/$(CLAIM_RUN)/$(OPEN_ENGINE)/u_lane$(k)/power.rpt) $(GRID_TOP)/$(CLAIM_RUN)/$(OPEN_ENGINE)/power.rpt
+
+.PHONY: power-claim power-claim-fails
+power-claim: $(CLAIM_INPUTS) scripts/power_claim.py scripts/power_model.py
+	$(call power_claim,$(GRID_TOP)/$(CLAIM_RUN)/fal_top.spef,$(WORKLOAD)/power_claim.rpt)
+
+# the top's SPEF missing, then with its wire halved: the ranking must fail
+power-claim-fails: $(CLAIM_INPUTS)
+	@mkdir -p $(WORKLOAD)/no_spef $(WORKLOAD)/half_wire
+	if $(call power_claim,$(WORKLOAD)/no_spef/fal_top.spef,$(WORKLOAD)/no_spef/power_claim.rpt) \
+	    > $(WORKLOAD)/no_spef/claim.log 2>&1; then echo "the ranking ran without the top's SPEF"; exit 1; fi
+	@grep "FAIL: SPEF $(WORKLOAD)/no_spef/fal_top.spef is missing" $(WORKLOAD)/no_spef/claim.log \
+	    || { cat $(WORKLOAD)/no_spef/claim.log; echo "the ranking failed for another reason than the missing SPEF"; exit 1; }
+	awk '/^\*D_NET/ { $$3 = $$3 / 2 } { print }' $(GRID_TOP)/$(CLAIM_RUN)/fal_top.spef > $(WORKLOAD)/half_wire/fal_top.spef
+	if $(call power_claim,$(WORKLOAD)/half_wire/fal_top.spef,$(WORKLOAD)/half_wire/power_claim.rpt) \
+	    > $(WORKLOAD)/half_wire/claim.log 2>&1; then echo "the ranking ran on half the top's wire"; exit 1; fi
+	@grep "FAIL: top: the switched capacitance gives" $(WORKLOAD)/half_wire/claim.log \
+	    || { cat $(WORKLOAD)/half_wire/claim.log; echo "the ranking failed for another reason than the halved wire"; exit 1; }
+	@rm $(WORKLOAD)/half_wire/fal_top.spef
+	@echo "the ranking fails without the top's SPEF and on half its wire, as it must"
+
 # ---------------------------------------------------------------------------
 # Lane clock tree, routing and final stages
 #

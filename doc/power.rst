@@ -199,6 +199,15 @@ databases, netlists and the lane's typical timing view are in ``build/``:
      - the two engines' power by group for ``peak`` and for the bench's
        workload run (``build/fal_top/power_crosscheck/crosscheck.rpt``)
      - 1 min
+   * - ``make power-claim``
+     - the datapaths under ``peak`` ranked by the model's switching times
+       their switched capacitance and by both engines' power
+       (``build/fal_top/workload/power_claim.rpt``)
+     - 10 s after the runs above
+   * - ``make power-claim-fails``
+     - the same ranking without the top's SPEF, and with the top's wire
+       halved
+     - fails, as it must
 
 Everything is at the typical corner and static. No other corner and no
 dynamic drop was analysed.
@@ -758,6 +767,201 @@ the integrals and prefixes climb by a constant step.
 
 The whole design also draws more under each of the other four workloads,
 the most under random frames (59.08 mW, see the margin run above).
+
+Third reading: switching weighted by switched capacitance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's power analysis ends by weighting each group's activity
+with its switched capacitance and ranking the groups. We take that ranking
+as a third reading of the claim. Under the peak workload the nine datapaths
+of the design are ranked twice, by the model's switching times the switched
+capacitance of each datapath and by the simulated power of its cells. The
+claim holds if the signed-change datapath and the four sum datapaths (cell
+counts, row prefixes, integral ring, window sums) take the first five places
+in both rankings, the simulated one at the open engine's power, which the
+limits judge.
+
+Each register and SRAM belongs to a datapath by its instance name. The
+model's words of a datapath are sampled at its registers, and D, which is
+not registered, at the subtractors' outputs. The previous codes and
+luminance, the table read and the running maxima are sampled for this
+reading alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - datapath
+     - registers and SRAMs
+     - words of the model
+   * - pixel codes
+     - lane ``data_l1``, the converters' ``code_l2``
+     - current and previous codes
+   * - table read
+     - the converters' ``segment_for_*``, ``base_l3``, ``slope_l3``,
+       ``offset_l3``
+     - segment index, base, slope and offset of each converter
+   * - luminance
+     - the converters' ``luminance``, lane ``lum_data``, top ``out_luma``
+     - current and previous luminance
+   * - signed change and classification
+     - ``u_classify``
+     - D of both pixels
+   * - cell counts
+     - ``u_cells`` with its SRAM, the top's ``in_increase``,
+       ``in_decrease`` and cell sums
+     - lane counts and cell sums
+   * - row prefixes
+     - ``prefix_increase``, ``prefix_decrease``
+     - row prefixes
+   * - integral ring
+     - ``write_data``, ``u_ring`` with its eight SRAMs
+     - integrals
+   * - window sums
+     - ``window_area``
+     - window sums
+   * - max tracking
+     - ``u_max_increase``, ``u_max_decrease``
+     - running maxima, sampled where a window sum is valid
+
+A combinational cell belongs to the datapaths whose registers it feeds
+through logic, that is to the fan-in cones of the registers' data inputs
+(D of a flop, the enable of a clock gate, every pin of an SRAM but its
+clocks), each cone ending at other registers, SRAMs and ports. A cell in
+several cones is shared equally between them. A net belongs to the datapath
+of the cell that drives it, and the net of an input port to the cones that
+reach it. At the top a lane pin counts as the lane's own port net does, so
+the pixel bus from the top's ports to the lanes is pixel codes and the
+lanes' outputs are luminance and cell counts. Logic that feeds output ports
+alone goes with the registers behind it. A register's output net keeps the
+wire and pin of the scan input that it drives.
+
+The switched capacitance of a net is its total in the SPEF of the level's
+power run plus the typical Liberty's capacitance of every input pin on it.
+The lanes' pins count nothing at the top, because each lane's SPEF holds the
+wire behind the pin. At the gate-level activity of the same run these
+capacitances give 3.52 mW of switching in each lane and 4.82 mW at the top,
+where the layout tool's reports have 3.55 mW and 4.93 mW. The ranking fails
+if the two differ by more than 5%, and on any missing input.
+
+A datapath's modelled power is the average switching power of the paper's
+section 1, ``P = 0.5 a C V^2 f`` at 1.2 V and 117.5 MHz. Here ``a`` is the
+model's toggles a bit a cycle, averaged over the bits of the datapath's
+words, and the half is there because we count toggles in either direction.
+``C`` is the datapath's switched capacitance in the four lanes and the top. Its simulated power is the sum of its cells'
+power (registers, SRAMs and their share of the cones) in the instance
+reports of the four lane runs and the top's run. The lane instances at the
+top are left out there, because their power is that of the lane runs.
+
+A part of the design belongs to no datapath and stays unassigned. These are
+the clock trees (cells and nets that reach clock pins alone), the reset,
+scan-enable and scan-chain trees, the conversion table's storage (written
+over APB before the frames), the configuration, frame markers and geometry
+of the lanes, and at the top the APB and registers, the flash rule and
+record, the window position and the measure control. They hold 763.5 of the
+design's 1,934.2 pF and draw 16.00 of its 55.75 mW in the open engine,
+9.16 mW of it in the clock trees.
+
+From ``make power-claim`` (``build/fal_top/workload/power_claim.rpt``) on
+the layout and gate-level runs of release 1.1 (run 022, commit f0db429),
+with the words from an RTL run of the same stimulus. The figures will be
+refreshed on release 2.0's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - datapath
+     - model, toggles a bit a cycle
+     - switched capacitance, four lanes / top (pF)
+     - model (mW)
+     - place
+     - power, layout tool / open engine (mW)
+     - place
+   * - table read
+     - 0.197
+     - 728.5 / 0
+     - 12.14
+     - 1
+     - 12.65 / 14.35
+     - 1
+   * - luminance
+     - 0.255
+     - 128.8 / 20.7
+     - 3.23
+     - 2
+     - 5.15 / 5.37
+     - 3
+   * - integral ring
+     - 0.092
+     - 0 / 192.7
+     - 1.50
+     - 3
+     - 8.28 / 11.93
+     - 2
+   * - pixel codes
+     - 0.336
+     - 25.3 / 1.1
+     - 0.75
+     - 4
+     - 2.14 / 2.70
+     - 5
+   * - signed change and classification
+     - 0.393
+     - 10.4 / 0
+     - 0.347
+     - 5
+     - 0.331 / 0.351
+     - 6
+   * - max tracking
+     - 0.030
+     - 0 / 6.2
+     - 0.016
+     - 6
+     - 0.174 / 0.326
+     - 7
+   * - window sums
+     - 0.024
+     - 0 / 7.6
+     - 0.015
+     - 7
+     - 0.171 / 0.260
+     - 8
+   * - row prefixes
+     - 0.070
+     - 0 / 2.3
+     - 0.014
+     - 8
+     - 0.142 / 0.222
+     - 9
+   * - cell counts
+     - 0.002
+     - 26.7 / 20.2
+     - 0.009
+     - 9
+     - 2.58 / 4.24
+     - 4
+
+The claim does not hold in this reading either. By the model the claimed
+datapaths take places 3, 5, 7, 8 and 9, and by the open engine's power
+places 2, 4, 6, 8 and 9. The layout tool's power gives the same order as the
+open engine, and the RTL toggles in place of the model give the same first
+five as the model.
+
+The signed change switches the most of all datapaths, 0.393 toggles a bit a
+cycle by the model and 0.362 in the RTL run, but it is small. Two 13-bit
+subtractors and their compares make 2.6 pF a lane. The table read of the
+four converters, with its breakpoint compares and 49-entry read multiplexers,
+holds 182 pF a lane, 38% of the design's switched capacitance, and switches
+at half the rate of the signed change. The sum datapaths work once a cell,
+and under the peak workload every cell has the same counts, so in the
+57,615 cycles the lanes' count words toggle 28 times and the cell sums 7.
+The integral ring ranks high by its size (1,809 registers and SRAMs), not
+by its switching.
+The simulated power is led by the registers' internal power, which the clock
+draws whatever the data do. That is why the cell counts draw 4.24 mW in the
+open engine with words that hardly toggle. Note also that the model treats
+the running maxima as a Gaussian word at every valid window sum and gives
+them 0.030 toggles a bit a cycle, where the RTL run gives almost none. That
+does not move the verdict.
 
 Not verified
 ------------

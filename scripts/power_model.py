@@ -26,6 +26,16 @@ LANE_WORDS = [
     ("signed change", "u_lane{k}", "u_classify.g_pixel[1].change", 0, 13, True, ("marker_delay", 14), ("marker_delay", 13)),
     ("lane count", "u_lane{k}", "cnt_inc", 0, 9, False, ("cnt_valid", 0), ("cnt_sof", 0)),
     ("lane count", "u_lane{k}", "cnt_dec", 0, 9, False, ("cnt_valid", 0), ("cnt_sof", 0)),
+    ("previous code", "u_lane{k}", "data_l1", 10, 10, False, ("valid_l1", 0), ("sof_l1", 0)),
+    ("previous code", "u_lane{k}", "data_l1", 30, 10, False, ("valid_l1", 0), ("sof_l1", 0)),
+    ("previous luminance", "u_lane{k}", "u_classify.previous", 0, 12, False, ("marker_delay", 14), ("marker_delay", 13)),
+    ("previous luminance", "u_lane{k}", "u_classify.previous", 12, 12, False, ("marker_delay", 14), ("marker_delay", 13)),
+] + [
+    (name, "u_lane{k}", f"g_pixel[{pixel}].u_{side}.{signal}", 0, width, False, ("marker_delay", valid),
+     ("marker_delay", valid - 1))
+    for pixel in (0, 1) for side in ("current", "previous")
+    for name, signal, width, valid in (("table segment", "segment", 6, 4), ("table base", "base_l3", 12, 9),
+                                       ("table slope", "slope_l3", 12, 9), ("table offset", "offset_l3", 10, 9))
 ]
 WINDOW = "u_measure.u_window"
 TOP_WORDS = [
@@ -37,6 +47,8 @@ TOP_WORDS = [
     ("integral", WINDOW, "write_data", 21, 21, False, ("write_valid", 0), ("start", 0)),
     ("window sum", WINDOW, "window_area", 0, 21, False, ("window_valid", 0), ("start", 0)),
     ("window sum", WINDOW, "window_area", 21, 21, False, ("window_valid", 0), ("start", 0)),
+    ("max tracking", "u_measure", "u_max_increase.max_area", 0, 21, False, ("window_valid", 0), ("in_sof", 0)),
+    ("max tracking", "u_measure", "u_max_decrease.max_area", 0, 21, False, ("window_valid", 0), ("in_sof", 0)),
 ]
 DATAPATHS = ["code", "luminance", "signed change", "lane count", "cell sum", "row prefix", "integral", "window sum"]
 
@@ -289,7 +301,7 @@ def bit_toggles(values, width):
     return np.array([((changes >> i) & 1).sum() for i in range(width)], dtype=float)
 
 
-def statistics(folder):
+def statistics(folder, names=DATAPATHS):
     """Model and simulated toggles of every datapath in one workload's samples."""
     folder = Path(folder)
     for name in ("samples.npz", "words.json", "window.json"):
@@ -346,7 +358,7 @@ def statistics(folder):
     lines.append("Toggle probability of each bit, within frames, per valid sample (model / simulated),")
     lines.append("and simulated toggles per clock cycle over the whole window (cycle).")
     summary = {}
-    for name in DATAPATHS:
+    for name in names:
         entry = results.get(name)
         if entry is None:
             raise Failure(f"datapath {name} was not sampled")
