@@ -69,3 +69,9 @@ reason = "CELL_W is 16, 24 or 32, so bits 3 and 4 alone give the beats of a cell
 what = "unread_input"
 names = ["test_mode"]
 reason = "the lane holds no reset synchronizer to bypass; the port stands in the lane's scan interface so that its abstract and the top's scan wiring match"
+
+# release 2.0 power recovery: at least 10% under release 1.1's 8.50 mW at
+# sign-off's workload (specification, Power recovery)
+[[goal]]
+figure = "power_mw"
+max = 7.64

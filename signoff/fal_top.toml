@@ -71,3 +71,10 @@ reason = "held in pclk registers from before the request rises until the acknowl
 scheme = "qualified"
 from = ["u_regs.response_value", "u_regs.response_error"]
 reason = "held in core registers from before the acknowledge rises until the request falls, and loaded by the pclk side under the synchronized acknowledge"
+
+# release 2.0 power recovery: the top with its lanes at least 10% under
+# release 1.1's 55.55 mW at sign-off's workload (specification, Power
+# recovery)
+[[goal]]
+figure = "power_mw"
+max = 49.99

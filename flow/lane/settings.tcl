@@ -2,11 +2,13 @@
 
 # floorplan
 set utilization 0.53
-# The lane's height is set by the top: four lanes and three 26.46 um
-# channels fill the ring column's 1,795.50 um of core less its two 52.92 um
-# edge strips, so a lane is at most 402.6 um tall, or 104 rows and its
-# margins. Its width follows from the utilization.
-set core_rows 104
+# The lane's height is set by the top. Four lanes and three 26.46 um
+# channels must fit in the ring column's 1,795.50 um of core less two edge
+# strips of at least 52.92 um, so a lane is at most 104 rows tall. With the
+# top logic column of release 2.0 (186 um), 104 rows give a 1.39:1 die, so
+# the lanes take 98 rows and grow wider, for 1.44:1 within the die-area
+# goals (specification, Floorplan). Its width follows from the utilization.
+set core_rows 98
 # The core starts one row above the die edge, because rows are counted from
 # the die origin, and five sites in from its sides.
 set core_margin_x 2.40
