@@ -152,6 +152,62 @@ clean-lane:
 	rm -rf $(LANE)
 
 # ---------------------------------------------------------------------------
+# Release 2.0 RTL against release 1.1's, register by register
+#
+# The golden is release 1.1's RTL, the release 1.0 sources with the release's
+# RTL patch, both taken from git objects at the release commit. The candidate
+# is rtl/ unless RTL_CANDIDATE names another folder with the same files. Every
+# register must pair with its namesake and every kit clock gate stands for
+# the enable of its flip-flops, with scan_en at 0. The top is proved with the
+# lanes compared at their pins; with RTL_TOP_BLACKBOXES empty the lanes are
+# taken in whole. Registers that release 2.0 adds or removes for power are
+# declared in signoff/power_registers.txt.
+GOLDEN_COMMIT := f0db429
+GOLDEN_RTL := build/rtl_golden
+RTL_CANDIDATE ?= rtl
+RTL_TOP_BLACKBOXES ?= fal_lane
+golden_rtl = $(addprefix $(GOLDEN_RTL)/,$(call design_files,$(GOLDEN_RTL)/designs/$(1).json))
+candidate_rtl = $(patsubst rtl/%,$(1)/%,$(2))
+
+.PHONY: rtl-golden rtl-equivalence rtl-equivalence-lane rtl-equivalence-top rtl-equivalence-fails
+
+rtl-golden: $(GOLDEN_RTL)/applied
+$(GOLDEN_RTL)/applied:
+	@git merge-base --is-ancestor $(GOLDEN_COMMIT) HEAD 2>/dev/null || { \
+	    echo "rtl golden: commit $(GOLDEN_COMMIT) (release 1.1) is not in the history of HEAD"; exit 1; }
+	rm -rf $(GOLDEN_RTL) && mkdir -p $(GOLDEN_RTL)
+	git archive $(GOLDEN_COMMIT) rtl designs eco/rtl.patch | tar -x -C $(GOLDEN_RTL)
+	patch -d $(GOLDEN_RTL) -p1 --forward --no-backup-if-mismatch -i eco/rtl.patch
+	@if find $(GOLDEN_RTL) -name '*.rej' | grep -q .; then echo "rtl golden: the release patch left rejects"; exit 1; fi
+	touch $@
+
+rtl-equivalence: rtl-equivalence-lane rtl-equivalence-top
+
+rtl-equivalence-lane: $(GOLDEN_RTL)/applied
+	$(call prove_rtl,fal_lane,clk,rst_n,$(LANE_SRAM),$(call golden_rtl,fal_lane),$(call candidate_rtl,$(RTL_CANDIDATE),$(LANE_RTL)))
+
+rtl-equivalence-top: $(GOLDEN_RTL)/applied
+	$(call prove_rtl,fal_top,clk pclk,rst_n presetn,$(if $(RTL_TOP_BLACKBOXES),,$(LANE_SRAM)) $(TOP_SRAM),$(call golden_rtl,fal_top),$(call candidate_rtl,$(RTL_CANDIDATE),$(TOP_RTL)),$(RTL_TOP_BLACKBOXES))
+
+# The proof shown to fail on copies of the candidate: a table entry's clock
+# gate with the write term of its enable inverted and the APB slave's held
+# transfer loaded on psel alone must each give a difference (exit 1), and a
+# renamed register, which the declarations do not name, exit 3.
+RTL_BAD := build/rtl_bad
+rtl-equivalence-fails: $(GOLDEN_RTL)/applied
+	rm -rf $(RTL_BAD) && mkdir -p $(RTL_BAD)
+	for case in gate_enable transfer_enable renamed; do cp -r $(RTL_CANDIDATE) $(RTL_BAD)/$$case; done
+	sed -i '0,/write && index/s//!write \&\& index/' $(RTL_BAD)/gate_enable/fal_lane_table.sv
+	sed -i '0,/(start)/s//(psel)/' $(RTL_BAD)/transfer_enable/fal_apb_slave.sv
+	sed -i 's/\bread_l6\b/read_late/g' $(RTL_BAD)/renamed/fal_lane_cells.sv
+	! cmp -s $(RTL_CANDIDATE)/fal_lane_table.sv $(RTL_BAD)/gate_enable/fal_lane_table.sv
+	! cmp -s $(RTL_CANDIDATE)/fal_apb_slave.sv $(RTL_BAD)/transfer_enable/fal_apb_slave.sv
+	! cmp -s $(RTL_CANDIDATE)/fal_lane_cells.sv $(RTL_BAD)/renamed/fal_lane_cells.sv
+	$(call prove_rtl_fails,fal_lane,clk,rst_n,$(LANE_SRAM),$(call golden_rtl,fal_lane),$(call candidate_rtl,$(RTL_BAD)/gate_enable,$(LANE_RTL)),,$(RTL_BAD)/gate_enable.proof,1)
+	$(call prove_rtl_fails,fal_top,clk pclk,rst_n presetn,$(TOP_SRAM),$(call golden_rtl,fal_top),$(call candidate_rtl,$(RTL_BAD)/transfer_enable,$(TOP_RTL)),fal_lane,$(RTL_BAD)/transfer_enable.proof,1)
+	$(call prove_rtl_fails,fal_lane,clk,rst_n,$(LANE_SRAM),$(call golden_rtl,fal_lane),$(call candidate_rtl,$(RTL_BAD)/renamed,$(LANE_RTL)),,$(RTL_BAD)/renamed.proof,3)
+
+# ---------------------------------------------------------------------------
 # Gate-level checks of the project's own: a pattern flushed through every
 # scan chain of the lane and of the whole design, and no unknown output
 # after both resets. Placed netlists by default; for the routed ones give
@@ -667,7 +723,11 @@ $(TOP)/final/fal_top.lef $(TOP)/final/fal_top_slow.lib &: $(TOP)/6_final.odb flo
 $(TOP)/final/fal_top_%.lib: $(TOP)/6_final.odb flow/common/write_final_views.tcl $(TOP_STAGE)
 	$(call layout_stage,fal_top,flow/common/write_final_views.tcl,$<,$(TOP_SDC),final_views_$*,$(TOP_SRAM),fal_lane,$*)
 
-signoff: signoff-top signoff-checks
+signoff: signoff-rtl signoff-top signoff-checks
+
+# the RTL against release 1.1's, and the same proof on bad copies
+.PHONY: signoff-rtl
+signoff-rtl: rtl-equivalence rtl-equivalence-fails
 
 signoff-lane: lane-routed
 	signoff run signoff/fal_lane.toml --out build/signoff/fal_lane

@@ -65,6 +65,26 @@ define prove_fails
 	@echo "$(2) differs from the RTL, as it must"
 endef
 
+# register-by-register proof of a level's RTL against release 1.1's, with
+# the kit's clock gates as enables
+# $(1) level, $(2) clocks, $(3) reset inputs, $(4) SRAM masters, $(5) golden
+# sources, $(6) candidate sources, $(7) hardened levels, compared at their
+# pins, $(8) working folder (build/LEVEL/rtl_equivalence if empty)
+prove_rtl_command = THREADS=$(THREADS) PROOF_DIR=$(or $(8),build/$(1)/rtl_equivalence) BLACKBOXES="$(7)" \
+    tools/rtl_equivalence.sh $(1) "$(2)" "$(3)" "$(4)" "$(5)" "$(6)"
+
+define prove_rtl
+	$(prove_rtl_command)
+endef
+
+# a proof that must end with exit $(9): 1 for a difference, 3 for a register
+# change that is not declared
+define prove_rtl_fails
+	status=0; $(prove_rtl_command) || status=$$?; \
+	if [ $$status -ne $(9) ]; then echo "rtl equivalence: exit $$status on $(8), where it must be $(9)"; exit 1; fi
+	@echo "rtl equivalence fails on $(8) with exit $(9), as it must"
+endef
+
 # the tools on this machine, which a build needs
 .PHONY: tools-check
 tools-check:
