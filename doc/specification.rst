@@ -1137,6 +1137,122 @@ most, against the other four. The grid analysis uses the larger of the peak
 workload's two powers, scaled by 1.25, and any workload that draws more is
 analysed as a margin. The power analysis gives the results.
 
+Power recovery
+--------------
+
+Release 2.0 keeps the function, ports, pins, clocks, modes and targets of
+release 1.1 and draws at least 10% less at sign-off's workload (the
+testbench's workload run): at most 7.64 mW for a lane and 49.99 mW for the
+top with its lanes, against 8.50 and 55.55 mW. Both are goals of the
+sign-off configurations.
+
+Where the power of release 1.1 went
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's own per-instance report of release 1.1 shows that the
+registers draw most of it, and that almost all of a register's power is
+its clock pin. A flop that holds its value takes about 4.7 uW at 117.5 MHz,
+and one whose data changes every cycle about 6 uW. The run record of the
+breakdown gives the figures by unit and group, at sign-off's workload and at
+the peak workload, in both power engines, with the load rate of every
+register group.
+
+.. list-table:: Release 1.1 at sign-off's workload (sign-off's report)
+   :header-rows: 1
+
+   * - group
+     - lane (mW)
+     - top, own (mW)
+   * - registers
+     - 3.88 (2,326 flops, 1,666 of them behind the table's gates)
+     - 13.44 (2,852 flops)
+   * - clock tree and gates
+     - 1.29
+     - 4.12
+   * - combinational cells and buffers
+     - 3.33
+     - 2.08
+   * - SRAMs
+     - 0.00
+     - 1.92
+   * - total
+     - 8.50
+     - 21.56 (55.55 with four lanes)
+
+Most of the top's registers hold their value for many cycles. The ring
+banks' write buffers and holding registers, the operand queue, the ring's
+operand registers, the flash unit's history and record words, the maximum
+tracking and the register block's settings together are about 1,800 flops
+and 8.5 mW, and each group loads only at its own event: a write to its
+bank, a read result, a queue push, a frame end or a configuration write. In
+the lane, the settings registers load the same value every cycle, the cell
+counter's stored, total and output words load once a cell or less, and
+each converter holds its segment index three times (one copy for each read
+multiplexer). The converters, the pixel registers and the luminance
+register move with the pixels, which fill 95.6% of the workload's cycles,
+so they were left as they are.
+
+Changes
+~~~~~~~
+
+Each change was judged on the routed database by sign-off's power check at
+sign-off's workload (the flow takes two minutes a level), and kept only
+where it saved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - change
+     - saving
+     - cost
+   * - Clock gates on the top's holding register groups (31 gates, about
+       1,800 flops)
+     - top 21.56 to 12.08 mW
+     - one gate a group; the enables are the existing load conditions, so
+       no new logic. Setup at the top is +0.59 ns against +0.61 ns.
+   * - Clock gates on the lane's settings (41 flops), which open only in a
+       cycle where a setting input differs from the stored value
+     - 0.20 mW a lane
+     - a 41-bit compare, static while the settings hold
+   * - Clock gates on the lane cell counter's stored, total and output words
+       (61 flops)
+     - 0.19 mW a lane
+     - three gates
+   * - One segment register a converter in place of three copies (48 flops
+       fewer in a lane)
+     - 0.31 mW a lane
+     - the index drives three read multiplexers; the lane's setup margin
+       went from +0.93 to +0.62 ns at sign-off
+
+The gate is the kit's integrated clock gate with a scan enable, through the
+wrapper ``fal_clock_gate``, and its SCE pin takes ``scan_en``, so every gated
+flop shifts in scan mode and the chains are unchanged. Where the gated
+registers have an asynchronous reset, the gate also opens while that reset
+is asserted, because the RTL models reset on the falling edge of the reset
+and a reset that is low from power-up gives none.
+
+Registers without a reset were gated only on an existing load condition,
+never on a compare with their own value. An unknown value at power-up would
+make such a compare unknown, and in a four-state simulation the gate would
+then hold the register unknown for good. For this reason the lane's
+``table_entry`` and the top's ``in_increase`` and ``in_decrease`` stay
+ungated. The capture registers behind the SRAMs (``capture_data`` in the
+ring banks and ``captured`` in the lane) load every cycle, because the SRAM
+read data arrives late and a gate's enable path would not meet the clock.
+
+Function and test
+~~~~~~~~~~~~~~~~~
+
+The RTL of release 2.0 is proved equal to that of release 1.1 register by
+register, with each clock gate standing for an enable, by the equivalence
+checker in ``make signoff``. The segment copies removed from the
+converters are named in the proof's setup, with their reason. The locked
+testbench passes on the RTL and the netlists, with mutants and coverage. A
+mutant that holds a gate's enable on changes power and not function, so no
+test can kill it; the run record of the recovery lists any such survivor
+with its measured power.
+
 Size and utilization
 --------------------
 
