@@ -21,7 +21,8 @@ LANE_STAGE := $(COMMON) flow/lane/settings.tcl $(LANE_SDC)
 
 .PHONY: all ci ci-flow pictures top-ring-pictures top-floorplan top-grid top-place lane lane-synth lane-floorplan lane-grid lane-place lane-views \
         lane-equivalence lane-check-floorplan lane-check-floorplan-fails lane-guards \
-        top-synth top-equivalence clean-lane top-check-floorplan top-check-floorplan-fails
+        top-synth top-equivalence clean-lane top-check-floorplan top-check-floorplan-fails \
+        lane-check-floorplan-spares-fails top-check-floorplan-spares-fails
 
 all: lane-views top-place pictures
 
@@ -31,9 +32,9 @@ ci: ci-flow
 # floorplan check, the placed netlist proved against the RTL, each guard
 # shown to fail on a bad input, the ECO stage shown to repair and to fail,
 # and the top's netlist on the lane's views
-ci-flow: lane-place lane-check-floorplan lane-check-floorplan-fails lane-equivalence lane-guards \
-         lane-views eco-repairs eco-fails top-synth top-equivalence top-place top-check-floorplan \
-         top-check-floorplan-fails
+ci-flow: lane-place lane-check-floorplan lane-check-floorplan-fails lane-check-floorplan-spares-fails \
+         lane-equivalence lane-guards lane-views eco-repairs eco-fails top-synth top-equivalence top-place \
+         top-check-floorplan top-check-floorplan-fails top-check-floorplan-spares-fails
 
 lane: lane-views
 
@@ -57,6 +58,29 @@ top-check-floorplan-fails: export CHECK_CASE = tests/cases/outline_127.tcl
 top-check-floorplan-fails: $(TOP)/3_place.odb
 	$(call layout_stage_fails,fal_top,scripts/check_floorplan.tcl,$<,$(TOP_SDC),check_floorplan_fails,$(TOP_SRAM),fal_lane)
 
+# The floorplan check on a copy of each placed level whose spares are
+# damaged (tests/cases/spares_damaged.tcl): four groups deleted, and in one
+# more group a cell deleted, an input untied, a gate freed for repair, an
+# output loaded and the flop clocked from clk. The check must fail and name
+# each of these.
+SPARE_FAULTS := "spare groups, planned" "from the nearest spare group" "holds .*, planned" \
+                "is not tied in its group" "is not dont_touch" "drives a load" "is not clocked by spare_clock_gate"
+define spare_faults
+	@for fault in $(SPARE_FAULTS); do \
+	    grep -q "^FAULT .*$$fault" $(1) || { echo "the floorplan check did not report '$$fault'"; exit 1; }; done
+	@echo "the floorplan check names each damage to the spares"
+endef
+
+lane-check-floorplan-spares-fails: export CHECK_CASE = tests/cases/spares_damaged.tcl
+lane-check-floorplan-spares-fails: $(LANE)/3_place.odb tests/cases/spares_damaged.tcl
+	$(call layout_stage_fails,fal_lane,scripts/check_floorplan.tcl,$<,$(LANE_SDC),check_floorplan_spares,$(LANE_SRAM))
+	$(call spare_faults,$(LANE)/logs/check_floorplan_spares.log)
+
+top-check-floorplan-spares-fails: export CHECK_CASE = tests/cases/spares_damaged.tcl
+top-check-floorplan-spares-fails: $(TOP)/3_place.odb tests/cases/spares_damaged.tcl
+	$(call layout_stage_fails,fal_top,scripts/check_floorplan.tcl,$<,$(TOP_SDC),check_floorplan_spares,$(TOP_SRAM),fal_lane)
+	$(call spare_faults,$(TOP)/logs/check_floorplan_spares.log)
+
 # lane power grid
 lane-grid: $(LANE)/2_2_grid.odb
 $(LANE)/2_2_grid.odb: $(LANE)/2_1_floorplan.odb flow/lane/grid.tcl $(LANE_STAGE)
@@ -65,7 +89,7 @@ $(LANE)/2_2_grid.odb: $(LANE)/2_1_floorplan.odb flow/lane/grid.tcl $(LANE_STAGE)
 # lane placement, scan chains and repair
 lane-place: $(LANE)/3_place.odb
 $(LANE)/3_place.odb: $(LANE)/2_2_grid.odb flow/lane/place.tcl $(LANE_STAGE) \
-                   flow/common/scan_stitch.tcl flow/common/report.tcl
+                   flow/common/spares.tcl flow/common/scan_stitch.tcl flow/common/report.tcl scripts/utilization.tcl
 	$(call layout_stage,fal_lane,flow/lane/place.tcl,$<,$(LANE_SDC),place,$(LANE_SRAM))
 
 # the lane's abstract and timing views, from its routed database
@@ -128,7 +152,7 @@ $(TOP)/2_2_grid.odb: $(TOP)/2_1_floorplan.odb flow/top/grid.tcl $(TOP_STAGE)
 # top placement, scan chains and repair
 top-place: $(TOP)/3_place.odb
 $(TOP)/3_place.odb: $(TOP)/2_2_grid.odb flow/top/place.tcl $(TOP_STAGE) \
-                  flow/common/scan_stitch.tcl scripts/utilization.tcl
+                  flow/common/spares.tcl flow/common/scan_stitch.tcl scripts/utilization.tcl
 	$(call layout_stage,fal_top,flow/top/place.tcl,$<,$(TOP_SDC),place,$(TOP_SRAM),fal_lane)
 
 # pictures of the placed levels

@@ -1296,6 +1296,172 @@ row, so the lanes are 104 rows (1,512.00 x
 400.68 um, 605,828 um\ :sup:`2`) and the die is 2,592.96 x 1,825.74 um,
 1.42:1 (see Floorplan).
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a small logic fix after tape-out can
+be made in metal alone. The spares stand in groups spread over the logic,
+each with the cells that such a fix needs. Their inputs are tied to tie
+cells of the same group and their outputs are left open. A fix cuts a
+spare's inputs from its ties and wires it into the logic, and the unused
+spares stay as they are.
+
+Group contents
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - cell
+     - count
+     - inputs
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_2``
+     - 1 each
+     - tied low
+   * - ``sg13g2_nand2_1``
+     - 2
+     - tied high
+   * - ``sg13g2_nor2_1``
+     - 2
+     - tied low
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - tied low
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - tied high
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - tied high
+   * - ``sg13g2_mux2_1``
+     - 1
+     - tied low
+   * - ``sg13g2_xor2_1``
+     - 1
+     - tied low
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - D tied low, RESET_B tied high, scan pins on the chain, clock from
+       the spare clock gate (see below)
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 2 each
+     - 
+
+The twelve gates and the flop have 27 inputs to tie, 12 high and 15 low. A
+tie cell drives at most eight of them, the fan-out limit, so a group needs
+two tie cells of each kind, and these also serve a fix that needs a
+constant. A group is 16 cells, 51.84 um of row or 196 um\ :sup:`2`. The
+gates and ties are dont_touch, so that repair and sizing leave them alone.
+The flop's reset is tied high, because a flop held in reset would stop its
+scan chain.
+
+Count
+~~~~~
+
+The spares take 1.5% of the level's synthesized cells, the middle of the
+1% to 2% that we aim for, in whole groups. The flow counts the groups at
+each run from that run's synthesis, as round(0.015 x cells / 16), so the
+count follows the RTL. Each level also has the four cells of its spare
+clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - groups
+     - spare cells
+     - share
+     - spacing limit
+   * - ``fal_lane``
+     - 16,014
+     - 15
+     - 240 + 4
+     - 1.52%
+     - 270 um
+   * - ``fal_top``
+     - 11,592
+     - 11
+     - 176 + 4
+     - 1.55%
+     - 420 um
+
+The spares go in after global placement, so the floorplans and the
+starting utilization of 53%, which are sized from synthesis, do not count
+them. They add about 1% to each level's cell area.
+
+Placement
+~~~~~~~~~
+
+One group sits among the registers of each unit where fixes are most
+likely, at the unit's register nearest the centroid of its registers. In
+the lane these are the conversion table, the converters, the classifier
+and the cell counters, and in the top the register block, the flash
+counter, the maximum trackers and the ring control (read scheduler and
+read tracking).
+
+The other groups follow the density of the logic. Logic here means the
+placed standard cells less buffers, delay cells, ties and physical cells,
+which repair adds and moves. The rows fall into placement regions between
+the macros, one in the lane and five in the top (the logic column and the
+four bank channels). Every region with logic first gets one group, and
+each further group goes to the region with the most logic area per group.
+A region's logic is then cut into parts of equal area, each time across
+the longer side, and each part's group stands where the farthest logic of
+the part is nearest to a group.
+
+Spacing
+~~~~~~~
+
+The spacing is the largest Manhattan distance from a logic cell to the
+middle of the nearest group. We derive it from the density groups alone,
+since the unit groups only bring logic nearer.
+
+* Lane: 11 density groups share 534,722 um\ :sup:`2` of rows, 48,600
+  um\ :sup:`2` each. The lane's 393 um hold two rows of such parts, each
+  about 197 um tall and 247 um wide, and a group in the middle of its part
+  is 124 + 98 = 222 um from the corners. Because the groups follow the logic
+  rather than a grid, the lane is held to 270 um, about a fifth more.
+* Top: a bank channel holds logic along 784.48 um but is only 37.80 um
+  tall, so its one group, in the middle, leaves the channel's ends 392 + 19
+  = 411 um away. The logic column's three density groups in 220 x 1,682 um
+  come to 110 + 280 = 390 um. The top is held to 420 um.
+
+At these limits a fix runs at most 540 um of wire to a spare and back in
+the lane and 840 um in the top, 93 and 145 fF. A spare NAND2 drives that in
+up to 0.72 and 1.07 ns at the slow corner, and a group's ``inv_2`` in 0.27
+and 0.39 ns, which a fix can put in front where the slack is short.
+
+Clock and scan of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flop clocked in every cycle draws about 5 uW, which for the block's 71
+spare flops (15 in each lane, 11 in the top) would be 0.36 mW. The spare
+flops of a level therefore hang on one clock gate (``spare_clock_gate``,
+``sg13g2_slgcp_1``) on the level's ``clk`` with its SCE on the scan enable.
+In function mode the gate is closed and the spare flops draw no clock
+power. In scan mode SCE opens it, so the spare flops shift like every
+other flop, and they are stitched into the ``clk`` chains by location. The
+lane's chains grow from 581 and 582 flops to 585 and 586, and the top's
+``clk`` chains from 923 to 927.
+
+The gate's enable is not tied low. With a constant enable the timer finds
+the spare flops unclocked in function mode, and the scan paths into and out
+of them unconstrained (15 registers and 30 endpoints in the lane), and the
+flow's constraint check stops. The enable comes instead from one more scan
+flop, ``spare_clock_enable``, on the free ``clk``, with its data tied low
+and its reset tied high. It loads 0 at the first clock edge and holds it,
+so the gate stays closed, while the timer sees a live enable and times the
+spare flops like any others. This costs that flop and the gate's clock
+pin, about 10 uW a level. A fix that takes a spare flop moves its clock
+pin by metal to a leaf of the ``clk`` tree and its data pin off the tie.
+The flop stays in its chain.
+
+The floorplan check holds every placed level to the group contents, the
+ties, the dont_touch settings, the spare clock, the count and the spacing
+limit above, and is shown to fail on a copy with damaged spares.
+
 Release 1.1 change
 ------------------
 

@@ -14,6 +14,7 @@ set targets [dict create fal_lane {
     not_last     {*u_sync*stage1*}
     layers       {Metal1 TopMetal1}
     supply_layer TopMetal1
+    spacing      270.0
 } fal_top {
     settings     flow/top/settings.tcl
     aspect       {1.4 1.6}
@@ -25,6 +26,7 @@ set targets [dict create fal_lane {
     not_last     {*sync*.stage1*}
     layers       {Metal1 TopMetal1}
     supply_layer TopMetal2
+    spacing      420.0
 }]
 if {![dict exists $targets $level]} { error "check_floorplan: no targets for $level" }
 set target [dict get $targets $level]
@@ -269,6 +271,162 @@ for {set next 0} {$next < [llength $tree]} {incr next} {
 }
 if {$widest > 8} { fault "a net of the scan_en tree drives $widest pins" }
 puts "scan_en tree: [llength $tree] nets, at most $widest loads each"
+
+# spare cells
+# Groups are found by their names, spare_K_*, and held to the planned
+# contents, count and spacing. Spare gates and ties are dont_touch, each
+# input sits on a tie cell of its own group and no output has a load. The
+# spare flops hang on spare_clock_gate, whose enable comes from
+# spare_clock_enable.
+set spare_contents {
+    sg13g2_a21oi_1 1 sg13g2_a22oi_1 1 sg13g2_inv_1 1 sg13g2_inv_2 1 sg13g2_mux2_1 1
+    sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_o21ai_1 1 sg13g2_sdfrbpq_1 1 sg13g2_tiehi 2
+    sg13g2_tielo 2 sg13g2_xor2_1 1
+}
+set spare_planned_share 0.015
+set spare_share_range {0.01 0.02}
+set spare_group_cells [tcl::mathop::+ {*}[dict values $spare_contents]]
+if {![info exists spare_share] || abs($spare_share - $spare_planned_share) > 1e-6} {
+    fault "settings: spare share [expr {[info exists spare_share] ? $spare_share : {not set}}], planned $spare_planned_share"
+}
+set synthesized 0
+if {[file exists $results/synth_counts.txt]} {
+    set counts [open $results/synth_counts.txt]
+    regexp -line {^cells (\d+)} [read $counts] -> synthesized
+    close $counts
+}
+if {!$synthesized} { fault "no synthesized cell count in $results/synth_counts.txt" }
+
+set groups [dict create]
+set spare_control [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^spare_(\d+)_} $name -> index]} {
+        dict lappend groups $index $inst
+    } elseif {[string match spare_clock_* $name]} {
+        dict set spare_control $name $inst
+    }
+}
+proc net_driver {net} {
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return ""
+}
+# driver of a clock pin behind the tree's buffers and inverters
+proc clock_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} { return $driver }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+set spare_cells 0
+set centers {}
+dict for {index members} $groups {
+    set found [dict create]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+        set master [[$inst getMaster] getName]
+        dict incr found $master
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        set tie [regexp {^sg13g2_tie} $master]
+        set flop [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
+        if {$flop == [$inst isDoNotTouch]} {
+            fault "[$inst getName] is [expr {$flop ? {dont_touch} : {not dont_touch}}]"
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm getSigType] ne "SIGNAL" || $tie} continue
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                if {$flop} continue
+                if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    fault "[$inst getName]/$pin drives a load"
+                }
+                continue
+            }
+            if {$flop && $pin in {CLK SCD SCE}} continue
+            set driver [net_driver $net]
+            if {$driver eq "" || ![regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]
+                || ![regexp "^spare_${index}_" [[$driver getInst] getName]]} {
+                fault "[$inst getName]/$pin is not tied in its group"
+            }
+        }
+        if {$flop} {
+            set source [clock_source [[$inst findITerm CLK] getNet]]
+            if {$source eq "" || [[$source getInst] getName] ne "spare_clock_gate"} {
+                fault "[$inst getName] is not clocked by spare_clock_gate"
+            }
+        }
+    }
+    if {[lsort -stride 2 $found] ne [lsort -stride 2 $spare_contents]} {
+        fault "spare group $index holds [lsort -stride 2 $found], planned [lsort -stride 2 $spare_contents]"
+    }
+    incr spare_cells [llength $members]
+    lappend centers [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+
+# clock gate and its enable
+if {![dict exists $spare_control spare_clock_gate] || ![dict exists $spare_control spare_clock_enable]} {
+    fault "no spare_clock_gate with its spare_clock_enable"
+} else {
+    set gate [dict get $spare_control spare_clock_gate]
+    set driver [net_driver [[$gate findITerm GATE] getNet]]
+    if {$driver eq "" || [[$driver getInst] getName] ne "spare_clock_enable"} {
+        fault "spare_clock_gate/GATE is not driven by spare_clock_enable"
+    }
+    if {[clock_root [[$gate findITerm CLK] getNet]] ne "clk"} { fault "spare_clock_gate is not on clk" }
+}
+incr spare_cells [dict size $spare_control]
+
+# count
+set group_count [expr {$synthesized ? round($spare_planned_share * $synthesized / $spare_group_cells) : 0}]
+if {[dict size $groups] != $group_count} {
+    fault "[dict size $groups] spare groups, planned $group_count for $synthesized synthesized cells"
+}
+set share [expr {$synthesized ? $spare_cells / double($synthesized) : 0}]
+lassign $spare_share_range share_low share_high
+if {$share < $share_low || $share > $share_high} {
+    fault [format "spare cells %.2f%% of the synthesized cells, outside %.0f%% to %.0f%%" \
+        [expr {100 * $share}] [expr {100 * $share_low}] [expr {100 * $share_high}]]
+}
+
+# spacing
+# Manhattan distance from each logic cell to the middle of the nearest group
+set farthest 0.0
+set farthest_cell ""
+if {[llength $centers]} {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match spare_* [$inst getName]]} continue
+        if {[regexp {^sg13g2_(buf|dlygate|tie|fill|decap|antenna)} [$master getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set nearest Inf
+        foreach center $centers {
+            lassign $center center_x center_y
+            set nearest [expr {min($nearest, abs($x - $center_x) + abs($y - $center_y))}]
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_cell [$inst getName]
+        }
+    }
+}
+set farthest [expr {$farthest / $dbu}]
+set spacing [dict get $target spacing]
+if {![llength $centers] || $farthest > $spacing} {
+    fault [format "logic %.1f um from the nearest spare group (%s), limit %.1f um" $farthest $farthest_cell $spacing]
+}
+puts [format "spares: %d groups, %d cells, %.2f%% of %d synthesized cells, farthest logic %.1f um (%s)" \
+    [dict size $groups] $spare_cells [expr {100 * $share}] $synthesized $farthest $farthest_cell]
 
 # verdict
 # Every miss is listed, and any miss fails the run.

@@ -14,6 +14,9 @@ buffer_ports
 # global placement
 global_placement -density 0.65
 
+# spare cells
+source flow/common/spares.tcl
+
 # scan chains
 source flow/common/scan_stitch.tcl
 

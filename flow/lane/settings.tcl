@@ -27,3 +27,12 @@ set signal_layers Metal1-TopMetal1
 
 # scan
 set scan_chains {0 clk 1 clk 2 clk 3 clk}
+
+# spare cells, by the registers of the units where fixes are likely
+set spare_share 0.015
+set spare_units {
+    table      {u_table.*}
+    converters {g_pixel*}
+    classifier {u_classify.*}
+    cells      {u_cells.*}
+}

@@ -34,6 +34,9 @@ unset_dont_touch $crossing
 utilization::report -names [top_region_names] -cells $synthesized -file $results/reports/place.utilization.rpt
 utilization::report -names [top_region_names] -file $results/reports/place_global.utilization.rpt
 
+# spare cells
+source flow/common/spares.tcl
+
 # scan chains
 source flow/common/scan_stitch.tcl
 write_db $results/3_1_place_global.odb

@@ -53,6 +53,15 @@ set signal_layers Metal1-TopMetal1
 set place_density 0.60
 set crossing_repeater sg13g2_buf_8
 
+# spare cells, by the registers of the units where fixes are likely
+set spare_share 0.015
+set spare_units {
+    registers {u_regs.*}
+    flash     {u_measure.u_flash.*}
+    maxima    {u_measure.u_max_*}
+    ring      {u_measure.u_ring.u_fetch.* u_measure.u_ring.track_*}
+}
+
 # scan: the top's own chains, after the sixteen lane chains
 set scan_chains {16 clk 17 clk 18 clk 19 pclk}
 set scan_not_last {*sync*.stage1*}
