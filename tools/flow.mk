@@ -49,6 +49,13 @@ define layout_stage_fails
 	@echo "$(2) fails on $(3), as it must"
 endef
 
+# a stage's log shows that one of its end checks failed
+# $(1) log, $(2) check
+define end_check_failed
+	@grep "^Check $(2): fail" $(1) \
+	    || { echo "$(1): the stage failed for another reason than its $(2) check"; exit 1; }
+endef
+
 # equivalence of a netlist with the RTL
 # $(1) level, $(2) netlist, $(3) clocks, $(4) SRAM masters, $(5) sources,
 # $(6) working folder (build/LEVEL/equivalence if empty), $(7) hardened
