@@ -590,7 +590,7 @@ LANE_ROUTE_STAGE := $(LANE_STAGE) $(LANE_SHIFT_SDC) flow/common/scenes.tcl flow/
                     flow/common/report.tcl
 
 .PHONY: lane-cts lane-global-route lane-route lane-eco lane-final lane-gds lane-final-views lane-final-picture lane-routed \
-        lane-final-equivalence eco-repairs eco-fails
+        lane-final-equivalence eco-repairs eco-fails eco-route-fails
 
 lane-routed: lane-gds lane-final-views lane-final-picture
 
@@ -661,6 +661,19 @@ eco-fails: $(LANE)/5_2_route.odb tests/cases/eco_unrepairable.sdc flow/lane/eco.
 	cat $(LANE_SDC) tests/cases/eco_unrepairable.sdc > $(ECO_FAILS)/fal_lane_func.sdc
 	cp $(LANE_SHIFT_SDC) $(ECO_FAILS)/fal_lane_shift.sdc
 	$(call layout_stage_fails,fal_lane,flow/lane/eco.tcl,$<,$(ECO_FAILS)/fal_lane_func.sdc,eco,$(LANE_SRAM),,,$(ECO_FAILS))
+
+# The ECO stage with the router's search cut to its first pass, on the
+# constraints of the repair test: the router leaves violations at the
+# repair's new cells, and the stage must fail on them.
+ECO_ROUTE_FAILS := $(LANE)/eco_route_fails
+eco-route-fails: export ECO_CASE = tests/cases/eco_route_cut.tcl
+eco-route-fails: $(LANE)/5_2_route.odb tests/cases/eco_violations.sdc tests/cases/eco_route_cut.tcl flow/lane/eco.tcl \
+                 flow/common/eco.tcl $(LANE_ROUTE_STAGE)
+	@mkdir -p $(ECO_ROUTE_FAILS)
+	cat $(LANE_SDC) tests/cases/eco_violations.sdc > $(ECO_ROUTE_FAILS)/fal_lane_func.sdc
+	cp $(LANE_SHIFT_SDC) $(ECO_ROUTE_FAILS)/fal_lane_shift.sdc
+	$(call layout_stage_fails,fal_lane,flow/lane/eco.tcl,$<,$(ECO_ROUTE_FAILS)/fal_lane_func.sdc,eco,$(LANE_SRAM),,,$(ECO_ROUTE_FAILS))
+	$(call end_check_failed,$(ECO_ROUTE_FAILS)/logs/eco.log,route_violations)
 
 # the routed netlist against the RTL
 lane-final-equivalence: $(LANE)/6_final.odb

@@ -172,9 +172,14 @@ check_placement
 
 # detailed route of the touched nets
 # As in the route stage, the router names the LEF rules that no routing step
-# holds.
+# holds. A test case may shorten the router's search, to show that the stage
+# fails on what the router leaves.
+set eco_route_iterations 64
+if {[info exists ::env(ECO_CASE)] && $::env(ECO_CASE) ne ""} {
+    source $::env(ECO_CASE)
+}
 allow_message DRT-9890
-detailed_route -output_drc $results/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $results/reports/eco.drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
 check_antennas -report_file $results/reports/eco.antenna.rpt
 end_checks_now placement routed route_violations antennas
 
