@@ -412,8 +412,18 @@ track the status.
      - "A read takes 6 to 7 pclk cycles and a write 9 to 11" can't both
        hold: one fixed acknowledge timing allows two lengths at most.
      - document
-     - Open. The ranges are release 1.0 text and are not restated here.
-     - none
+     - The interface (APB transfers) counts from P with the handshake idle:
+       a read takes exactly 6 pclk cycles, and a write 9 when the 12th clk
+       edge after P comes before P + 100 ns and 10 otherwise. A transfer
+       that finds the handshake busy waits 1 or 2 cycles, by the rule
+       given there, so back-to-back reads take 7 or 8 and writes 10 to 12.
+     - waves of runs ``registers`` (seeds 11 to 50), ``resets`` (9 to 12)
+       and ``sweep`` (10 to 15) on the RTL, read at the ports: 18,304
+       transfers, each of the length that the rule gives; an RTL phase
+       sweep over all 851 clk phases of the 10 ps grid, 6,808 idle and
+       back-to-back transfers, the same, and the only one with a 12-cycle
+       write. Run ``registers`` also checks the first read after
+       ``presetn`` (pready on the 8th edge in all 360 cases)
    * - V1.1-R6
      - Software reads VIOL_COUNT and then writes CLEAR; records counted in
        between are cleared unseen, against "no violating record is lost to
@@ -442,9 +452,17 @@ track the status.
      - "Within 3 clk and 6 pclk cycles after ``rst_n`` rises" can be read
        more than one way, so its boundary can't be tested.
      - document
-     - Open; release 1.0 text, not restated here.
-     - run ``violations`` checks only that the first access after the
-       window is served
+     - The interface (Resets) gives the boundary in edges: an access whose
+       P comes at or before the second pclk edge after the third clk edge
+       after ``rst_n`` rises ends with PSLVERR, and one whose P comes later
+       is served. In time the two overlap (last refused 37.0 to 65.5 ns,
+       first served 57.0 to 85.5 ns), which is why the rule counts edges.
+     - waves of the 40 runs ``registers`` on the RTL: 120 releases, with P
+       at that second pclk edge refused 113 times and P at the next edge
+       served 7 times; an RTL sweep of 2,400 releases with P at each of
+       the first six pclk edges after the rise, every access refused up to
+       that edge and served after it. Runs ``registers`` and ``violations`` check only
+       that accesses after the old, longer window are served
    * - V1.1-R10
      - The change section did not name the ECO's own targets.
      - document

@@ -278,14 +278,15 @@ Resets
 ------
 
 ``rst_n`` resets the core and ``presetn`` the APB slave. Each is asserted
-asynchronously, released on the second rising edge of its own clock, and
-may be applied alone, in either order or together. The minimum lengths are
-80 ns (four ``pclk`` periods) for ``rst_n`` and 40 ns (two) for
-``presetn``, as the interface specification gives in section Resets, where
-the reasons are. An APB transfer that starts within 3 ``clk`` and 6
-``pclk`` cycles after ``rst_n`` rises may still end with PSLVERR. The
-lengths assume that both clocks run during the reset, since each side sees
-the other's reset through a synchronizer.
+asynchronously, released on the second rising edge of its own clock, and may
+be applied alone, in either order or together. The minimum lengths are 80 ns
+(four ``pclk`` periods) for ``rst_n`` and 40 ns (two) for ``presetn``, as
+the interface specification gives in section Resets, where the reasons are.
+An APB transfer whose ``psel`` is first sampled up to 65.5 ns after
+``rst_n`` rises may still end with PSLVERR, and one sampled from 85.5 ns on
+is served. The interface specification gives the exact edge count in section
+Resets. The lengths assume that both clocks run during the reset, since each
+side sees the other's reset through a synchronizer.
 
 Test
 ----

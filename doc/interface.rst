@@ -414,15 +414,56 @@ pclk side holds address, data and direction in registers without reset,
 loaded only when a transfer starts and the handshake is idle, and the core
 holds read data and error in registers without reset, loaded only when it
 serves a request. ``pready`` stays low until the acknowledge returns, and
-then rises for one cycle. At 50 MHz a read takes 6 to 7 pclk cycles and a
-write 9 to 11, the setup phase included. The core raises the acknowledge of a write 8 cycles after it
-applies it, so that a table or geometry write has reached the lanes before
-the next transfer can be served.
+then rises for one cycle. The core raises the acknowledge of a write 8
+cycles after it applies it, so that a table or geometry write has reached
+the lanes before the next transfer can be served.
 
 The slave starts a transfer on ``psel`` whether it finds the setup or the
 access phase, so a master that enters the access phase in the first cycle
 after ``presetn`` rises is served. A transfer that finds the handshake still
-busy with an aborted one waits, with ``pready`` low, until it is idle.
+busy, with the previous transfer or with an aborted one, waits with
+``pready`` low until it is idle.
+
+A transfer's length is counted in pclk cycles from the first cycle with
+``psel`` high (the setup phase) to the cycle in which ``pready`` is 1, both
+included. We count from P as in Violation status, with the same assumption
+about clk edges near P. The core raises the acknowledge at the 4th clk edge
+after P for a read and at the 12th for a write. The slave's synchronizer
+takes it at the first pclk edge after that, and the master samples
+``pready`` at the third pclk edge after that one. With the handshake idle at
+P this gives the following lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - transfer
+     - pclk cycles
+     - when
+   * - read
+     - 6
+     - always, since the 4th clk edge comes 25.5 to 34.0 ns after P and so
+       never near a pclk edge
+   * - write
+     - 9
+     - the 12th clk edge after P comes before P + 100 ns, which is the case
+       when the first clk edge after P comes less than 6.39 ns after P
+       (about three phases in four)
+   * - write
+     - 10
+     - the 12th clk edge after P comes after P + 100 ns (first clk edge 6.39
+       to 8.51 ns after P)
+
+A 12th clk edge within the setup and hold window of the pclk edge at
+P + 100 ns can give either write length in silicon.
+
+After a transfer that the core has served, the handshake is idle from the
+third pclk edge after the third clk edge after the pclk edge at which
+``pready`` rose. A master that starts its next setup phase right after
+``pready`` therefore waits 1 cycle when that clk edge comes before the edge
+at which it samples ``pready``, and 2 cycles otherwise. A transfer that
+waits is longer by its wait, so back-to-back reads take 7 or 8 cycles and
+back-to-back writes 10, 11 or 12.
 
 Resets
 ------
@@ -469,9 +510,20 @@ stale acknowledge can never end a new one. A ``presetn`` also holds the
 request low for at least 80 ns (its own 40 ns, the two-edge release and the
 edge that starts the next transfer), which the core's synchronizer shows as
 low for at least 6 clk cycles. A write whose request falls there is dropped
-in SETTLE, so its acknowledge can't end the next transfer. An APB access that starts within 3 clk and 6 pclk cycles after ``rst_n``
-rises may still see the core in reset and end with PSLVERR. One that starts
-later is served.
+in SETTLE, so its acknowledge can't end the next transfer.
+
+The pclk side learns that the core has left reset through a two-flop
+synchronizer as well. The core's reset synchronizer releases the core at
+the second clk edge after ``rst_n`` rises, the core reports itself ready at
+the third, and the pclk side sees that from the second pclk edge after this
+third clk edge. Counted from P as in Violation status, an access whose P
+comes at or before that second pclk edge ends with PSLVERR, with ``pready``
+in the cycle after P. One whose P comes later is served. At the two clock
+rates the last refused P lies 37.0 to 65.5 ns after ``rst_n`` rises and the
+first served P 57.0 to 85.5 ns after it, depending on the phases, so a test
+of the boundary counts edges rather than time. The count assumes that no
+clk edge falls in the recovery window of the rising ``rst_n`` and no pclk
+edge in the setup and hold window around that third clk edge.
 
 Ports of fal_lane
 -----------------
