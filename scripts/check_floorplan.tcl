@@ -15,6 +15,7 @@ set targets [dict create fal_lane {
     layers       {Metal1 TopMetal1}
     supply_layer TopMetal1
     spacing      270.0
+    spare_share  0.015
 } fal_top {
     settings     flow/top/settings.tcl
     aspect       {1.4 1.6}
@@ -26,7 +27,8 @@ set targets [dict create fal_lane {
     not_last     {*sync*.stage1*}
     layers       {Metal1 TopMetal1}
     supply_layer TopMetal2
-    spacing      420.0
+    spacing      540.0
+    spare_share  0.02
 }]
 if {![dict exists $targets $level]} { error "check_floorplan: no targets for $level" }
 set target [dict get $targets $level]
@@ -283,7 +285,7 @@ set spare_contents {
     sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_o21ai_1 1 sg13g2_sdfrbpq_1 1 sg13g2_tiehi 2
     sg13g2_tielo 2 sg13g2_xor2_1 1
 }
-set spare_planned_share 0.015
+set spare_planned_share [dict get $target spare_share]
 set spare_share_range {0.01 0.02}
 set spare_group_cells [tcl::mathop::+ {*}[dict values $spare_contents]]
 if {![info exists spare_share] || abs($spare_share - $spare_planned_share) > 1e-6} {

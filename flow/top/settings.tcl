@@ -54,7 +54,7 @@ set place_density 0.60
 set crossing_repeater sg13g2_buf_8
 
 # spare cells, by the registers of the units where fixes are likely
-set spare_share 0.015
+set spare_share 0.02
 set spare_units {
     registers {u_regs.*}
     flash     {u_measure.u_flash.*}
