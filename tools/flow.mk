@@ -243,3 +243,22 @@ define workload_window_vcd
 	    > $(dir $(1))/rtl.log 2>&1 || { tail -20 $(dir $(1))/rtl.log; exit 1; }
 	@grep -q "^BENCH PASS" $(dir $(1))/rtl.log || { echo "$(1): the run did not pass"; exit 1; }
 endef
+
+# Power of one level in the layout tool's engine, by the script that the
+# open timing engine's runs use
+# $(1) level, $(2) DEF, $(3) constraints, $(4) SPEF, $(5) activity, $(6) result
+# folder, $(7) SRAM masters, $(8) hardened levels
+layout_power = mkdir -p $(6)/logs && RESULTS=$(6) DESIGN_IN=$(2) SDC=$(3) SPEF=$(4) ACTIVITY=$(5) MACROS="$(7)" HARDENED="$(8)" \
+    laypnr -threads $(THREADS) -exit scripts/power_crosscheck.tcl > $(6)/logs/power.log 2>&1 \
+    || { tail -20 $(6)/logs/power.log; exit 1; }
+
+# An RTL run with plusargs and a VCD of the whole design, unpacked arrays
+# included, for the registers' load counts
+# $(1) VCD, $(2) file list, $(3) plusargs
+define register_vcd
+	@mkdir -p $(dir $(1))
+	poppy sim -f $(2) -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v --top fal_tb --seed 1 \
+	    --threads $(THREADS) -nospecify -DFUNCTIONAL -vcd $(1) +vcd_arrays +period_ns=8.51 $(3) \
+	    > $(dir $(1))/rtl.log 2>&1 || { tail -20 $(dir $(1))/rtl.log; exit 1; }
+	@grep -q "^BENCH PASS" $(dir $(1))/rtl.log || { echo "$(1): the run did not pass"; exit 1; }
+endef
