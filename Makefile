@@ -578,6 +578,95 @@ power-claim-fails: $(CLAIM_INPUTS)
 	@echo "the ranking fails without the top's SPEF and on half its wire, as it must"
 
 # ---------------------------------------------------------------------------
+# Power breakdown of both levels by unit and group, at sign-off's workload
+# and at the peak workload (short frames and 2160p), in both engines, with
+# the sign-off command's own power of each instance beside them and the
+# register loads of RTL runs of the same stimulus (scripts/power_breakdown.py,
+# report in $(BREAKDOWN)/power_breakdown.rpt).
+#
+# The registers' internal power is split by a second run of each level in
+# each engine, on the same activity and SPEF, in which every register pin but
+# the clock stands still at its duty. What the registers draw there is their
+# clock pins' share.
+BREAKDOWN_RUNS := bench_workload peak peak_2160p
+BREAKDOWN ?= $(TOP)/power_breakdown
+SIGNOFF_LANE ?= build/signoff/fal_lane
+SIGNOFF_TOP ?= build/signoff/fal_top
+REGISTER_CLOCK := register_clock
+LAYOUT_TOOL := layout_tool
+TYP_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(LANE_SRAM)_typ_1p20V_25C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(TOP_SRAM)_typ_1p20V_25C.lib
+# RTL stimulus of each run, counted from time 0 (the 2160p run dumps only
+# cell rows 40 and 41)
+loads_plusargs = $(call plusargs_of,$(1)) $(if $(filter bench_workload,$(1)),,+start_ns=$(POWER_START_NS)) $(call rtl_window,$(1))
+loads_from = $(if $(filter $(SHORT_RUNS),$(1)),$(POWER_START_NS),0)
+loads_note = $(if $(filter %_2160p,$(1)),lines 1440 to 1511 of the frame (cell rows 40 and 41) only)
+
+.PHONY: power-breakdown power-breakdown-fails
+
+# $(1) workload
+define breakdown_runs
+$(GRID_LANE)/$(1)/$(REGISTER_CLOCK)/$(OPEN_ENGINE)/u_lane%/instance_power.rpt: export HOLD_REGISTER_DATA = 1
+$(GRID_LANE)/$(1)/$(REGISTER_CLOCK)/$(OPEN_ENGINE)/u_lane%/instance_power.rpt: $(GRID_LANE)/$(1)/u_lane%/power.rpt \
+        $(LANE)/6_final.def scripts/power_crosscheck.tcl scripts/power_activity.tcl
+	$$(call open_power,fal_lane,$(LANE)/6_final.def,$(LANE_SDC),$(GRID_LANE)/$(1)/u_lane$$*/fal_lane.spef,$(POWER)/$(1)/fal_lane$$*.activity,$(GRID_LANE)/$(1)/$(REGISTER_CLOCK)/$(OPEN_ENGINE)/u_lane$$*,$(LANE_SRAM),)
+$(GRID_LANE)/$(1)/$(REGISTER_CLOCK)/$(LAYOUT_TOOL)/u_lane%/instance_power.rpt: export HOLD_REGISTER_DATA = 1
+$(GRID_LANE)/$(1)/$(REGISTER_CLOCK)/$(LAYOUT_TOOL)/u_lane%/instance_power.rpt: $(GRID_LANE)/$(1)/u_lane%/power.rpt \
+        $(LANE)/6_final.def scripts/power_crosscheck.tcl scripts/power_activity.tcl
+	$$(call layout_power,fal_lane,$(LANE)/6_final.def,$(LANE_SDC),$(GRID_LANE)/$(1)/u_lane$$*/fal_lane.spef,$(POWER)/$(1)/fal_lane$$*.activity,$(GRID_LANE)/$(1)/$(REGISTER_CLOCK)/$(LAYOUT_TOOL)/u_lane$$*,$(LANE_SRAM),)
+$(GRID_TOP)/$(1)/$(REGISTER_CLOCK)/$(OPEN_ENGINE)/instance_power.rpt: export HOLD_REGISTER_DATA = 1
+$(GRID_TOP)/$(1)/$(REGISTER_CLOCK)/$(OPEN_ENGINE)/instance_power.rpt: $(GRID_TOP)/$(1)/power.rpt $(TOP)/6_final.def \
+        $(LANE)/final/fal_lane_typ.lib scripts/power_crosscheck.tcl scripts/power_activity.tcl
+	$$(call open_power,fal_top,$(TOP)/6_final.def,$(TOP_SDC),$(GRID_TOP)/$(1)/fal_top.spef,$(POWER)/$(1)/fal_top.activity,$(GRID_TOP)/$(1)/$(REGISTER_CLOCK)/$(OPEN_ENGINE),$(TOP_SRAM),fal_lane)
+$(GRID_TOP)/$(1)/$(REGISTER_CLOCK)/$(LAYOUT_TOOL)/instance_power.rpt: export HOLD_REGISTER_DATA = 1
+$(GRID_TOP)/$(1)/$(REGISTER_CLOCK)/$(LAYOUT_TOOL)/instance_power.rpt: $(GRID_TOP)/$(1)/power.rpt $(TOP)/6_final.def \
+        $(LANE)/final/fal_lane_typ.lib scripts/power_crosscheck.tcl scripts/power_activity.tcl
+	$$(call layout_power,fal_top,$(TOP)/6_final.def,$(TOP_SDC),$(GRID_TOP)/$(1)/fal_top.spef,$(POWER)/$(1)/fal_top.activity,$(GRID_TOP)/$(1)/$(REGISTER_CLOCK)/$(LAYOUT_TOOL),$(TOP_SRAM),fal_lane)
+
+# The whole design's VCD is large, so it goes once its loads are counted.
+$(BREAKDOWN)/loads/$(1).json: $(WORKLOAD)/files.f $(TOP_RTL) $(BENCH_FILES) $(LANE)/6_final.v $(TOP)/6_final.v \
+        scripts/power_breakdown.py
+	$$(call register_vcd,$(BREAKDOWN)/loads/$(1)/rtl.vcd,$(WORKLOAD)/files.f,$(call loads_plusargs,$(1)))
+	python3 scripts/power_breakdown.py loads $(BREAKDOWN)/loads/$(1)/rtl.vcd --lane-netlist $(LANE)/6_final.v \
+	    --top-netlist $(TOP)/6_final.v --liberty $(TYP_LIBS) --from-ns $(call loads_from,$(1)) \
+	    --note "$(call loads_note,$(1))" --out $$@
+	rm $(BREAKDOWN)/loads/$(1)/rtl.vcd
+endef
+$(foreach run,$(BREAKDOWN_RUNS),$(eval $(call breakdown_runs,$(run))))
+
+lane_reports = $(foreach k,0 1 2 3,$(GRID_LANE)/$(1)/u_lane$(k)/power.rpt $(GRID_LANE)/$(1)/$(OPEN_ENGINE)/u_lane$(k)/power.rpt \
+    $(foreach engine,$(OPEN_ENGINE) $(LAYOUT_TOOL),$(GRID_LANE)/$(1)/$(REGISTER_CLOCK)/$(engine)/u_lane$(k)/instance_power.rpt))
+top_reports = $(GRID_TOP)/$(1)/power.rpt $(GRID_TOP)/$(1)/$(OPEN_ENGINE)/power.rpt \
+    $(foreach engine,$(OPEN_ENGINE) $(LAYOUT_TOOL),$(GRID_TOP)/$(1)/$(REGISTER_CLOCK)/$(engine)/instance_power.rpt)
+
+power-breakdown: $(BREAKDOWN)/power_breakdown.rpt
+$(BREAKDOWN)/power_breakdown.rpt: $(foreach run,$(BREAKDOWN_RUNS),$(call lane_reports,$(run)) $(call top_reports,$(run)) \
+                                  $(BREAKDOWN)/loads/$(run).json) $(LANE)/final/fal_lane_typ.lib scripts/power_breakdown.py \
+                                  $(SIGNOFF_LANE)/power/instances.tsv $(SIGNOFF_TOP)/power/instances.tsv
+	python3 scripts/power_breakdown.py breakdown --lane-netlist $(LANE)/6_final.v --top-netlist $(TOP)/6_final.v \
+	    --liberty $(TYP_LIBS) --block-liberty $(LANE)/final/fal_lane_typ.lib \
+	    $(foreach run,$(BREAKDOWN_RUNS),--run $(run),$(GRID_LANE)/$(run),$(GRID_TOP)/$(run) \
+	        --loads $(run)=$(BREAKDOWN)/loads/$(run).json) \
+	    --signoff bench_workload,$(SIGNOFF_LANE)/power/instances.tsv,$(SIGNOFF_TOP)/power/instances.tsv,$(SIGNOFF_LANE)/report.json,$(SIGNOFF_TOP)/report.json \
+	    --report $@
+
+# the top's power report of the peak run short of its last instance: the
+# breakdown must fail
+BREAKDOWN_SHORT := $(BREAKDOWN)/short_report
+power-breakdown-fails: $(BREAKDOWN)/power_breakdown.rpt
+	rm -rf $(BREAKDOWN_SHORT) && mkdir -p $(BREAKDOWN_SHORT)/$(OPEN_ENGINE)
+	cp -r $(GRID_TOP)/peak/$(REGISTER_CLOCK) $(BREAKDOWN_SHORT)/
+	cp $(GRID_TOP)/peak/$(OPEN_ENGINE)/instance_power.rpt $(BREAKDOWN_SHORT)/$(OPEN_ENGINE)/
+	sed '$$d' $(GRID_TOP)/peak/instance_power.rpt > $(BREAKDOWN_SHORT)/instance_power.rpt
+	if python3 scripts/power_breakdown.py breakdown --lane-netlist $(LANE)/6_final.v --top-netlist $(TOP)/6_final.v \
+	    --liberty $(TYP_LIBS) --block-liberty $(LANE)/final/fal_lane_typ.lib --run peak,$(GRID_LANE)/peak,$(BREAKDOWN_SHORT) \
+	    --report $(BREAKDOWN_SHORT)/power_breakdown.rpt > $(BREAKDOWN_SHORT)/breakdown.log 2>&1; then \
+	    echo "the breakdown passed on a report short of one instance, where it must fail"; exit 1; fi
+	@grep FAIL $(BREAKDOWN_SHORT)/breakdown.log
+	@echo "the breakdown fails on a report short of one instance, as it must"
+
+# ---------------------------------------------------------------------------
 # Lane clock tree, routing and final stages
 #
 # Each stage reads the one before and writes its own database. Repair runs

@@ -208,6 +208,13 @@ databases, netlists and the lane's typical timing view are in ``build/``:
      - the same ranking without the top's SPEF, and with the top's wire
        halved
      - fails, as it must
+   * - ``make power-breakdown``
+     - both levels' power by unit and group at the bench's workload run,
+       ``peak`` and ``peak_2160p`` in both engines and at sign-off, with
+       the registers' clock pins apart and the register loads of RTL runs
+       of the same stimulus (``build/fal_top/power_breakdown/
+       power_breakdown.rpt``, record 016)
+     - 4 min, with 3 jobs
 
 Everything is at the typical corner and static. No other corner and no
 dynamic drop was analysed.

@@ -65,3 +65,45 @@ proc read_net_activity {path} {
   }
   puts "activity of $matched of [dict size $design_nets] nets over $duration_ns ns"
 }
+
+# Every register pin but the clock held still at its duty from the activity
+# file, so that the registers' internal power is what their clock pins draw
+# with the data standing. SRAMs and clock gates are left as they are.
+proc hold_register_data {path} {
+  set duties {}
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {$line ne "" && [string index $line 0] ne "#"} {
+      lassign $line name toggles duty
+      dict set duties $name $duty
+    }
+  }
+  close $handle
+
+  set registers {}
+  foreach cell [all_registers -cells] {
+    if {![get_property $cell is_memory]} {
+      lappend registers $cell
+    }
+  }
+  if {$registers eq ""} {
+    error "the design has no registers to hold"
+  }
+  set held 0
+  foreach pin [get_pins -of_objects $registers] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set name [string map {\\ {}} [get_full_name $net]]
+    if {![dict exists $duties $name]} {
+      error "register pin [get_full_name $pin] is on net $name, which $path lacks"
+    }
+    set_power_activity -pins $pin -density 0 -duty [dict get $duties $name]
+    incr held
+  }
+  puts "held $held pins of [llength $registers] registers"
+}

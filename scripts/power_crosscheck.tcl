@@ -32,5 +32,8 @@ read_spef $::env(SPEF)
 
 source scripts/power_activity.tcl
 read_net_activity $::env(ACTIVITY)
+if {[info exists ::env(HOLD_REGISTER_DATA)] && $::env(HOLD_REGISTER_DATA) ne ""} {
+  hold_register_data $::env(ACTIVITY)
+}
 report_power -digits 4 > $out/power.rpt
 report_power -instances [get_cells *] -digits 4 > $out/instance_power.rpt
