@@ -478,3 +478,124 @@ both, also in mid-read and mid-CLEAR; the 255th and 256th violating records
 and a CLEAR at 255 with and without a record; a CLEAR with ABORT; PSLVERR
 for writes to 0x020 and for 0x021 to 0x023; error records counted by their
 VIOLATION bit; and consecutive records counted one each.
+
+Review of the release 2.0 power recovery and spare cells
+--------------------------------------------------------
+
+A sixth round reviewed release 2.0. The reviewer read only the
+requirements, the interface specification and the specification's Power
+recovery and Spare cells sections, and worked these cases through them: a
+gated register group across a configuration write and an ABORT, each reset
+alone in mid-frame, scan shift and capture through gated flops and the
+spare flops, each kind of gate enable at the slow corner against the
+clock-gating check, blanking between lines and frames, and a metal fix that
+takes a spare flop. The sections were then corrected as below. The
+reviewer's figures came from a draft whose sums were of the changed
+registers alone; the figures in the fix column are those of record 019.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P2-R1
+     - The draft's savings of the lane (0.20, 0.19 and 0.31 mW) leave it at
+       7.80 mW, above its 7.64 mW goal.
+     - serious
+     - Those are the changed registers' own savings. The routed lane
+       measures 7.13 mW at sign-off's workload, and the section now gives
+       the levels' totals as the figures that the goals judge.
+     - sign-off's power check and the goal ``power_mw`` of each level
+   * - P2-R2
+     - The lane SRAM shows 0.00 mW although the lane writes it about once a
+       cell, some 0.8 mW by the kit's energy a write.
+     - document
+     - At sign-off's workload the cells are one line tall, so a cell's
+       count goes east without a read or a write (Lane SRAM). The section
+       says so and gives the 2160p figure, 0.77 mW a lane SRAM.
+     - record 016 (peak_2160p), sign-off's per-instance report
+   * - P2-R3
+     - The removed segment flops shorten the lane's chains, so the draft's
+       585 and 586 flops and "the chains are unchanged" are wrong.
+     - minor
+     - The lane's chains are 573, 574, 573 and 574 flops, and the section
+       gives the count and its causes.
+     - scan shift through every chain (make signoff)
+   * - P2-R4
+     - The capture registers behind the SRAMs could be gated on the
+       registered read strobe, which is early, so the draft's reason (late
+       SRAM data) does not hold.
+     - minor
+     - The reason is the proof. Gated on the strobe they would hold other
+       values between reads, which release 1.1 loads, and could not be
+       paired one to one. They stay ungated, and the section says why.
+     - the RTL proof against release 1.1
+   * - P2-R5
+     - At 2160p60 with blanking the pixels fill about 53% of the cycles, so
+       the ungated pixel path clocks idle for the rest; the 95.6% holds
+       only for the testbench's workload.
+     - minor
+     - Not changed in release 2.0, for the reason of P2-R4. The section
+       states the limit and names it as the next step.
+     - none (open)
+   * - P2-R6
+     - "No test can kill a mutant that holds an enable on" is true only for
+       the gates that open on a change; a held-open load-condition gate
+       changes the function.
+     - document
+     - The section limits the claim to gates that open on a change and to
+       the reset terms.
+     - sign-off's mutant run
+   * - P2-R7
+     - A fix that takes a spare flop leaves RESET_B tied high, so the new
+       bit survives a core reset and is unknown after power-up.
+     - minor
+     - The section asks a fix that needs the reset to move RESET_B to the
+       reset net of the flop's neighbours, with recovery and removal timed.
+     - the ECO's own sign-off, when one is made
+   * - P2-R8
+     - The top's ``pclk`` logic has no spare flop, and one moved to a
+       ``pclk`` leaf would sit in a ``clk`` chain without a lockup latch.
+     - minor
+     - Not changed. The section states that a fix on ``pclk`` is
+       combinational.
+     - none (open)
+   * - P2-R9
+     - The count rule and the spacing limit are not tied: below a threshold
+       the top gets fewer groups and its spacing exceeds the limit.
+     - minor
+     - Release 2.0's top (8,313 cells) showed it: at 1.5% its 8 groups left
+       logic 531 um away. The top now takes 2% (10 groups), and its limit
+       is derived from that count (540 um, 489 um placed).
+     - the floorplan check (spacing and share)
+   * - P2-R10
+     - The lane's spacing derivation did not follow its own cut rule.
+     - document
+     - The derivation follows the rule on the 2.0 lane: parts of about 143
+       x 370 um give 257 um, held to 270 um.
+     - the floorplan check (213 um placed)
+   * - P2-R11
+     - The bound on a fix's wire holds only where driver and load share
+       their nearest group.
+     - document
+     - The section states the condition and what a fix does otherwise.
+     - none (a future ECO's timing)
+   * - P2-R12
+     - A group holds eleven gates, not twelve.
+     - document
+     - Corrected.
+     - the floorplan check (group contents)
+
+The reviewer's cases that work: a settings change during a measured frame
+(refused while ENABLE or ACTIVE, and the compare gate loads one cycle after
+its input changes, as before); ABORT and its error record as frame-end
+events; each reset alone, since registers with an asynchronous reset clear
+without a clock and gated registers without one hold behind their load
+conditions as before; scan shift through every gate, the spare gate
+included, with the enable flop in a chain; the enables' depth at the slow
+corner against the gate's setup; the groups that stay closed in blanking;
+the group's area, tie fan-out, share and the top's channel spacing.

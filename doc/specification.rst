@@ -106,7 +106,7 @@ Lane pipeline
    * - L2
      - compares each of the four codes (two current, two previous) with the
        SEGMENTS breakpoints and registers the index of the largest matching
-       entry, three copies for each converter. Checks the frame geometry
+       entry. Checks the frame geometry
        and registers the beat's cell position.
    * - L3
      - reads breakpoint B, base and slope of that segment and registers the
@@ -143,15 +143,20 @@ frames.
 The L2 compare is the widest logic in the lane. Each code is compared with
 SEGMENTS breakpoints (196 comparators of 10 bits in a lane at 49 segments),
 and a balanced tree picks the largest matching index. The index drives the
-selects of three SEGMENTS:1 multiplexers (breakpoint, base and slope), so it
-is registered three times per converter, once for each multiplexer.
+selects of three SEGMENTS:1 multiplexers (breakpoint, base and slope) from
+one register. Release 1.1 registered it three times per converter, once for
+each multiplexer; release 2.0 keeps one copy to save power (see Power
+recovery), and the lane still meets its clock with 1.07 ns to spare.
 
 The lane registers all ``cfg_*`` inputs at its east edge before use,
 because the converters and the geometry check sit at the far end of the
 strip. A table write therefore reaches its entry 2 cycles after
 ``cfg_tab_we``. Each table entry has its own clock gate, opened only by a
 write to that entry, and the top drives the same ``cfg_tab_*`` into all four
-lanes.
+lanes. The settings registers (all but ``table_entry``) share one clock
+gate, which opens in a cycle where a setting input differs from its
+register, so they load exactly as before but are clocked only on a
+change.
 
 Lane SRAM
 ~~~~~~~~~
@@ -729,14 +734,16 @@ Lane
 A lane is a strip with pixels entering at the west edge and luminance and
 counts leaving at the east edge.
 
-* Cells: the first synthesis gave 16,013 cells taking 284,224
-  um\ :sup:`2` with scan flops (run 001). At 53% they need 536,272
-  um\ :sup:`2` of rows.
+* Cells: the synthesis of release 2.0 gives 15,687 cells taking 278,977
+  um\ :sup:`2` with scan flops (the first synthesis, run 001, gave 16,013
+  and 284,224 um\ :sup:`2`). At 53% they need 526,372 um\ :sup:`2` of
+  rows.
 * SRAM: 416.64 x 118.78 um on the south edge, with a 10 um halo on its other
   three sides, takes 436.64 x 128.78 = 56,230 um\ :sup:`2`.
-* The sum, 592,502 um\ :sup:`2`, over 104 rows (393.12 um) gives a core of
-  1,507.20 um and a die of 1,512.00 x 400.68 um (605,828 um\ :sup:`2`,
-  within the goal of 620,000 um\ :sup:`2`).
+* The sum, 582,602 um\ :sup:`2`, over 98 rows (370.44 um) gives a core of
+  1,572.96 um and a die of 1,577.76 x 378.00 um (596,393 um\ :sup:`2`,
+  within the goal of 620,000 um\ :sup:`2`). Why the lane has 98 rows and
+  not the 104 that fit is explained under Ring column.
 
 The plan's lane was a strip of 1,700 x 425 um for an estimated 350,000
 um\ :sup:`2` of cells. A lane stays a strip about 3.8 times as long as it is
@@ -768,7 +775,7 @@ pins face north into the logic. Signals use Metal1 to TopMetal1.
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 10
 
-The east edge is the busiest, at one pin per 3.1 um of its 400.68 um.
+The east edge is the busiest, at one pin per 2.9 um of its 378.00 um.
 
 Top
 ~~~
@@ -792,7 +799,8 @@ and of the top logic column follow from the 53% utilization.
    +----+------------------+---+-------------------+--+-------+
    south: test ports
 
-The sizes below are those of the signed-off layout (run record 009).
+The sizes below are those of release 2.0 (run record 019; release 1.0 and
+1.1 are in record 009).
 
 .. list-table::
    :header-rows: 1
@@ -805,8 +813,8 @@ The sizes below are those of the signed-off layout (run record 009).
      - 15.36 wide
      - buffers of the west ports
    * - lane stack
-     - 1,512.00 x 1,682.10
-     - four lanes of 400.68 um and three 26.46 um channels
+     - 1,577.76 x 1,591.38
+     - four lanes of 378.00 um and three 26.46 um channels
    * - lane to ring channel
      - 29.76 wide
      - clock trunk, repeaters of the lanes' outputs, lane antenna diodes
@@ -814,18 +822,18 @@ The sizes below are those of the signed-off layout (run record 009).
      - 784.48 x 1,794.06
      - eight banks in four pairs with their channels
    * - top logic column
-     - 218.88 wide, 10.40 east of the banks
+     - 200.64 wide, 10.40 east of the banks
      - cell sum, integral, crossbar, window sums, maximum tracker, flash
        rule, registers, APB slave, east output registers
    * - north and south edge strips
-     - 52.92 tall
+     - 102.06 tall (52.92 at least)
      - TopMetal2 edge straps, tap bridges, pin buffers
    * - core
-     - 2,570.88 x 1,795.50
+     - 2,618.40 x 1,795.50
      -
    * - die
-     - 2,592.96 x 1,825.74
-     - 4,734,071 um\ :sup:`2`, 1.42:1
+     - 2,640.48 x 1,825.74
+     - 4,820,824 um\ :sup:`2`, 1.45:1
 
 The outline is held to about 3:2, between 1.4:1 and 1.6:1 width to height,
 and to the die-area goal of the specification's limits (at most 4,900,000
@@ -881,12 +889,22 @@ The ring column is 4 x 191.34 x 2 + 4 x 61.92 + 3 x 5.22 = 1,794.06 um, the
 core 1,795.50 um (475 rows) and the die 1,825.74 um tall. The lanes take
 the core less the two strips and three 26.46 um lane channels, (1,795.50 -
 105.84 - 79.38) / 4 = 402.57 um at most, which is 104 rows and their
-margins, 400.68 um. At 53% a lane is then 1,512.00 um wide.
+margins, 400.68 um. Releases 1.0 and 1.1 used that height, for lanes of
+1,512.00 um and a die of 2,592.96 um (1.42:1).
 
-Widths, west to east: 11.04 + 15.36 + 1,512.00 + 29.76 + 784.48 + 10.40 +
-218.88 + 11.04 = 2,592.96 um. The logic column is sized so that the top's
-cells, 257,828 um\ :sup:`2` with scan flops, take 53% of it and the bank
-channels together (486,791 um\ :sup:`2`). The port column, the lane to
+Release 2.0's top needs less logic column (clock gates took the place of
+about 1,700 enable multiplexers), and with 104-row lanes the die came to
+2,532.96 um, 1.39:1, below the 1.4:1 that we hold. The lanes therefore take
+98 rows (378.00 um with margins), which at 53% makes them 1,577.76 um wide.
+The lane stack is 1,591.38 um, and the edge strips grow to 102.06 um each,
+so no lane channel exceeds its 26.46 um. A lane of 96 rows would give
+1.46:1 but 4.85 mm\ :sup:`2`, near the 4.9 mm\ :sup:`2` goal, and 98 rows
+keep that margin.
+
+Widths, west to east: 11.04 + 15.36 + 1,577.76 + 29.76 + 784.48 + 10.40 +
+200.64 + 11.04 = 2,640.48 um. The logic column is sized so that the top's
+cells, 231,851 um\ :sup:`2` with scan flops, take 53% of it and the bank
+channels together (437,455 um\ :sup:`2`). The port column, the lane to
 ring channel and the strips are left out of that sum, as the specification's
 definition of starting utilization has it, though repair and the crossing
 repeaters later place cells there. The lane to ring channel stays within the
@@ -991,7 +1009,7 @@ Power grid
 VDD and VSS each enter at five TopMetal2 taps where the chip's straps land:
 three on the north edge at x = W/6, W/2 and 5W/6 and two on the south edge at
 x = W/3 and 2W/3, where W is the die width. Each VSS tap lies 40 um east of
-its VDD tap. With W = 2,592.96 um the taps are at:
+its VDD tap. With W = 2,640.48 um the taps are at:
 
 .. list-table::
    :header-rows: 1
@@ -1001,24 +1019,24 @@ its VDD tap. With W = 2,592.96 um the taps are at:
      - VSS x (um)
      - over
    * - north
-     - 432.16
-     - 472.16
+     - 440.08
+     - 480.08
      - lane stack
    * - north
-     - 1,296.48
-     - 1,336.48
+     - 1,320.24
+     - 1,360.24
      - lane stack
    * - north
-     - 2,160.80
-     - 2,200.80
+     - 2,200.40
+     - 2,240.40
      - ring column
    * - south
-     - 864.32
-     - 904.32
+     - 880.16
+     - 920.16
      - lane stack
    * - south
-     - 1,728.64
-     - 1,768.64
+     - 1,760.32
+     - 1,800.32
      - ring column
 
 The taps are the sources of the top's IR analysis.
@@ -1173,7 +1191,7 @@ register group.
      - 3.33
      - 2.08
    * - SRAMs
-     - 0.00
+     - 0.00 (see below)
      - 1.92
    * - total
      - 8.50
@@ -1190,14 +1208,20 @@ counter's stored, total and output words load once a cell or less, and
 each converter holds its segment index three times (one copy for each read
 multiplexer). The converters, the pixel registers and the luminance
 register move with the pixels, which fill 95.6% of the workload's cycles,
-so they were left as they are.
+so they were left as they are. The lane SRAM draws nothing at this workload
+because its cells are one line tall, so a cell's count goes east without a
+read or a write (see Lane SRAM). At 2160p, with cells 36 lines tall, the
+four lane SRAMs draw 0.77 mW each (record 016).
 
 Changes
 ~~~~~~~
 
 Each change was judged on the routed database by sign-off's power check at
 sign-off's workload (the flow takes two minutes a level), and kept only
-where it saved.
+where it saved. The savings below are the changed registers' own, from the
+per-instance reports. The layout around them moved too, so the levels'
+totals (7.13 mW for a lane and 40.62 mW for the top with its lanes, record
+019) are the figures that the goals judge.
 
 .. list-table::
    :header-rows: 1
@@ -1227,19 +1251,29 @@ where it saved.
 
 The gate is the kit's integrated clock gate with a scan enable, through the
 wrapper ``fal_clock_gate``, and its SCE pin takes ``scan_en``, so every gated
-flop shifts in scan mode and the chains are unchanged. Where the gated
+flop shifts in scan mode and stays in its chain. Where the gated
 registers have an asynchronous reset, the gate also opens while that reset
 is asserted, because the RTL models reset on the falling edge of the reset
 and a reset that is low from power-up gives none.
 
+Every gate stands for a load condition that release 1.1 already had, or
+for a change of the register's input, so each register loads exactly the
+values it loaded before and the proof below can pair them one to one.
 Registers without a reset were gated only on an existing load condition,
 never on a compare with their own value. An unknown value at power-up would
 make such a compare unknown, and in a four-state simulation the gate would
 then hold the register unknown for good. For this reason the lane's
 ``table_entry`` and the top's ``in_increase`` and ``in_decrease`` stay
 ungated. The capture registers behind the SRAMs (``capture_data`` in the
-ring banks and ``captured`` in the lane) load every cycle, because the SRAM
-read data arrives late and a gate's enable path would not meet the clock.
+ring banks and ``captured`` in the lane), the pixel registers, the
+converters and the luminance registers load in every cycle in release 1.1,
+also in cycles whose value nothing uses. Gating them on the read strobe or
+on the beat's valid would change what they hold in those cycles, so the
+proof could no longer pair them, and release 2.0 leaves them. At sign-off's
+workload the pixels fill 95.6% of the cycles, so little is lost there, but a
+2160p60 stream with blanking fills about 53% of them, and the pixel path
+then clocks idle for the rest. That is the next step for power if the
+function may be proved from reset rather than register by register.
 
 Function and test
 ~~~~~~~~~~~~~~~~~
@@ -1249,9 +1283,12 @@ register, with each clock gate standing for an enable, by the equivalence
 checker in ``make signoff``. The segment copies removed from the
 converters are named in the proof's setup, with their reason. The locked
 testbench passes on the RTL and the netlists, with mutants and coverage. A
-mutant that holds a gate's enable on changes power and not function, so no
-test can kill it; the run record of the recovery lists any such survivor
-with its measured power.
+mutant that holds open a gate that opens on a change (the lane's settings)
+or the reset term of an enable changes power and not function, so no test
+can kill it. Held open, a gate that stands for a load condition makes its
+registers load in other cycles, which the testbench sees. The run record of
+the recovery lists the survivors of sign-off's mutant run with their
+reason.
 
 Size and utilization
 --------------------
@@ -1262,39 +1299,56 @@ cells a segment, so 48 gives 15,706 and 50 gives 16,473. Utilization is
 measured by the project's utilization script over each level's placement
 regions, with flops counted at their scan size (run 003).
 
+Release 2.0's power recovery took cells out of both levels without a change
+of function. The top's clock gates replaced about 1,700 enable multiplexers,
+and the lane lost two of the three segment registers in each converter. We
+keep SEGMENTS at 49, since another value would change the function against
+release 1.1, and add no logic to reach the estimates.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - estimate
-     - measured
+     - releases 1.0 and 1.1
+     - release 2.0
    * - lane cells
      - 16,000
      - 16,014 (14,870 without buffers and ties)
+     - 15,687 (14,705)
    * - top cells, own
      - 12,000
      - 11,464 (10,742 without buffers and ties)
+     - 8,313 (8,002)
    * - total cells (four lanes and top)
      - 76,000
      - 75,520
+     - 71,061
    * - SEGMENTS
      - 64
+     - 49
      - 49
    * - lane starting utilization
      - 53%
      - 53.2%
+     - 53.0%
    * - top starting utilization (logic column and ring channels)
      - 53%
      - 53.0%
+     - 52.9%
 
-The lane's cells take 284,224 um2 with scan flops, well below the plan's
-350,000 um2. The first layout kept the lanes 113 rows tall so that the lane
-stack spanned the ring column, which gave a lane of 1,392 x 434.7 um and a
-die of 2,473.92 x 1,954.26 um (1.27:1). The ring column now runs the core's
-full height with the edge strips over its end banks, the pair gaps are one
-row, so the lanes are 104 rows (1,512.00 x
-400.68 um, 605,828 um\ :sup:`2`) and the die is 2,592.96 x 1,825.74 um,
-1.42:1 (see Floorplan).
+The spare cells of release 2.0 come on top of these counts, after
+placement (see Spare cells).
+
+The lane's cells took 284,224 um2 with scan flops in release 1.0, well below
+the plan's 350,000 um2. The first layout kept the lanes 113 rows tall so
+that the lane stack spanned the ring column, which gave a lane of 1,392 x
+434.7 um and a die of 2,473.92 x 1,954.26 um (1.27:1). The ring column then
+came to run the core's full height with the edge strips over its end banks
+and the pair gaps one row, so the lanes were 104 rows (1,512.00 x 400.68
+um) and the die 2,592.96 x 1,825.74 um, 1.42:1. In release 2.0 the lanes are
+98 rows (1,577.76 x 378.00 um) and the die 2,640.48 x 1,825.74 um, 1.45:1
+(see Floorplan).
 
 Spare cells
 -----------
@@ -1348,7 +1402,7 @@ Group contents
      - 2 each
      - 
 
-The twelve gates and the flop have 27 inputs to tie, 12 high and 15 low. A
+The eleven gates and the flop have 27 inputs to tie, 12 high and 15 low. A
 tie cell drives at most eight of them, the fan-out limit, so a group needs
 two tie cells of each kind, and these also serve a fix that needs a
 constant. A group is 16 cells, 51.84 um of row or 196 um\ :sup:`2`. The
@@ -1359,11 +1413,13 @@ scan chain.
 Count
 ~~~~~
 
-The spares take 1.5% of the level's synthesized cells, the middle of the
-1% to 2% that we aim for, in whole groups. The flow counts the groups at
-each run from that run's synthesis, as round(0.015 x cells / 16), so the
-count follows the RTL. Each level also has the four cells of its spare
-clock gate.
+The lane's spares take 1.5% of its synthesized cells, the middle of the
+1% to 2% that we aim for, and the top's take 2%, in whole groups. The flow
+counts the groups at each run from that run's synthesis, as round(share x
+cells / 16), so the count follows the RTL. The top's logic shrank to 8,313
+cells in release 2.0, and at 1.5% its 8 groups left logic 531 um from a
+group, so the top takes the top of the range. Each level also has the four
+cells of its spare clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -1375,17 +1431,17 @@ clock gate.
      - share
      - spacing limit
    * - ``fal_lane``
-     - 16,014
+     - 15,687
      - 15
      - 240 + 4
-     - 1.52%
-     - 270 um
+     - 1.56%
+     - 270 um (213 um placed)
    * - ``fal_top``
-     - 11,592
-     - 11
-     - 176 + 4
-     - 1.55%
-     - 420 um
+     - 8,313
+     - 10
+     - 160 + 4
+     - 1.97%
+     - 540 um (489 um placed)
 
 The spares go in after global placement, so the floorplans and the
 starting utilization of 53%, which are sized from synthesis, do not count
@@ -1418,33 +1474,39 @@ The spacing is the largest Manhattan distance from a logic cell to the
 middle of the nearest group. We derive it from the density groups alone,
 since the unit groups only bring logic nearer.
 
-* Lane: 11 density groups share 534,722 um\ :sup:`2` of rows, 48,600
-  um\ :sup:`2` each. The lane's 393 um hold two rows of such parts, each
-  about 197 um tall and 247 um wide, and a group in the middle of its part
-  is 124 + 98 = 222 um from the corners. Because the groups follow the logic
-  rather than a grid, the lane is held to 270 um, about a fifth more.
+* Lane: 11 density groups share the lane's 1,573 x 370 um of rows. Cut
+  across the longer side in turn, they give parts of about 143 x 370 um and
+  286 x 185 um, and a group in the middle of the first kind is 72 + 185 =
+  257 um from its corners. The lane is held to 270 um, 5% more, and the
+  placed lane reaches 213 um, since the unit groups bring logic nearer.
 * Top: a bank channel holds logic along 784.48 um but is only 37.80 um
   tall, so its one group, in the middle, leaves the channel's ends 392 + 19
-  = 411 um away. The logic column's three density groups in 220 x 1,682 um
-  come to 110 + 280 = 390 um. The top is held to 420 um.
+  = 411 um away. The logic column's two density groups in 200.64 x 1,591.38
+  um come to 100 + 398 = 498 um. The top is held to 540 um, 8% more.
 
-At these limits a fix runs at most 540 um of wire to a spare and back in
-the lane and 840 um in the top, 93 and 145 fF. A spare NAND2 drives that in
-up to 0.72 and 1.07 ns at the slow corner, and a group's ``inv_2`` in 0.27
-and 0.39 ns, which a fix can put in front where the slack is short.
+Where a fix's driver and load share their nearest group, the wire to a
+spare and back is at most 540 um in the lane and 1,080 um in the top, about
+93 and 186 fF. A spare NAND2 drives that in up to 0.72 and about 1.35 ns at
+the slow corner, and a group's ``inv_2`` in 0.27 and about 0.48 ns, which a
+fix can put in front where the slack is short. Where they don't, the fix
+takes the group nearest the load, or a second group's ``inv_2`` as a
+repeater.
 
 Clock and scan of the spare flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A flop clocked in every cycle draws about 5 uW, which for the block's 71
-spare flops (15 in each lane, 11 in the top) would be 0.36 mW. The spare
+A flop clocked in every cycle draws about 5 uW, which for the block's 70
+spare flops (15 in each lane, 10 in the top) would be 0.35 mW. The spare
 flops of a level therefore hang on one clock gate (``spare_clock_gate``,
 ``sg13g2_slgcp_1``) on the level's ``clk`` with its SCE on the scan enable.
 In function mode the gate is closed and the spare flops draw no clock
 power. In scan mode SCE opens it, so the spare flops shift like every
-other flop, and they are stitched into the ``clk`` chains by location. The
-lane's chains grow from 581 and 582 flops to 585 and 586, and the top's
-``clk`` chains from 923 to 927.
+other flop, and they are stitched into the ``clk`` chains by location. In
+release 2.0 the lane's four chains hold 573, 574, 573 and 574 flops (release
+1.1: 581 and 582; the segment change took 48 flops out, and the spares and
+their enable flop add 16), and the top's ``clk`` chains 926, 927 and 927
+(release 1.1: 2,769 flops in the three, now 2,780 with the ten spare flops
+and their enable flop).
 
 The gate's enable is not tied low. With a constant enable the timer finds
 the spare flops unclocked in function mode, and the scan paths into and out
@@ -1456,7 +1518,12 @@ so the gate stays closed, while the timer sees a live enable and times the
 spare flops like any others. This costs that flop and the gate's clock
 pin, about 10 uW a level. A fix that takes a spare flop moves its clock
 pin by metal to a leaf of the ``clk`` tree and its data pin off the tie.
-The flop stays in its chain.
+The flop stays in its chain. Where the new bit must clear with the core
+reset, the fix also moves RESET_B from its tie to the reset net of the
+flop's neighbours, and the ECO's timing then covers recovery and removal on
+it. The top's ``pclk`` logic (the APB slave, chain 19) has no spare flop,
+so a fix there is combinational. A spare flop moved to a ``pclk`` leaf would
+need a lockup latch in its ``clk`` chain, which the spares don't hold.
 
 The floorplan check holds every placed level to the group contents, the
 ties, the dont_touch settings, the spare clock, the count and the spacing
@@ -1465,12 +1532,10 @@ limit above, and is shown to fail on a copy with damaged spares.
 Release 1.1 change
 ------------------
 
-Release 1.1 adds the violation status of the interface specification,
+Release 1.1 added the violation status of the interface specification,
 section Violation status, to the routed top of release 1.0 as an engineering
-change (ECO). The lanes are not touched, and rtl/, tb/, the constraints and
-the 1.0 stages stay as released, so that make still rebuilds the 1.0 layout
-byte for byte. The change is a patch of the RTL and one of the testbench in
-eco/, which make applies to copies in build/eco/src.
+change (ECO), with the lanes untouched. From release 2.0 the change is part
+of rtl/, and the testbench is release 1.1's.
 
 Function
 ~~~~~~~~
@@ -1504,83 +1569,19 @@ clears at a record's cycle from the ports alone, by the count in the
 interface specification, section Violation status, and checks at the ports
 that the record came in the intended cycle.
 
-How the ECO is built
-~~~~~~~~~~~~~~~~~~~~
+How the ECO was built
+~~~~~~~~~~~~~~~~~~~~~
 
-No tool computes a functional patch, so the flow builds it from the two
-netlists. Each step is a make stage after the 1.0 top's final database
-(``make eco-routed``, in ``build/fal_top_eco``), and nothing is edited by
-hand.
-
-#. The patched RTL is synthesized with the release's synthesis script and
-   settings into ``1_synth.v``, the ECO's reference netlist (11,539 cells
-   against 11,475).
-#. The equivalence checker compares that netlist with the 1.0 netlist
-   register by register (``changed_registers.txt``). It finds
-   ``response_error`` changed and the nine new registers unpaired. The
-   registers whose data cone reads a new register, which the checker can't
-   pair, are added: ``response_value`` [7:0]. The list is only a start. The
-   sign-off's equivalence of the final netlist with the reference netlist
-   proves that nothing else changed.
-#. ``scripts/eco_cones.py`` takes each changed register's data cone from the
-   new netlist, back to registers, ports, macro and lane pins. A leaf is
-   named by its instance and pin, which the routed database keeps, so the
-   copy joins the existing nets: 207 cells for 18 registers.
-#. The patch stage (``flow/top/eco_patch.tcl``) reads the routed 1.0
-   database, creates the new flops as scan flops under their RTL names,
-   copies the cones, moves each changed register's data pin to its new
-   cone, and sweeps what is left without a load (55 cells of the old read
-   multiplexer and decode). The new cells start at the centroid of the pins
-   that they join and are legalized with every old cell held.
-#. A new flop takes its clock, reset and scan enable from nets of registers
-   that share them in the new netlist, so it can't land on a gated clock or
-   on the APB reset. Of those it takes the clock leaf with a pin nearest to
-   it and fewer than 7 sinks, and moves beside that pin before
-   legalization. The leaves over the register block are near the clock
-   slew limit at the typical corner (150 ps). A new flop at its data
-   centroid put up to 45 um of branch on them and took them to 158 to
-   166 ps, so each receiving leaf buffer of the smallest size
-   (``sg13g2_buf_1``) goes one size up. The tree keeps its levels. Reset and
-   scan enable come from the nearest nets with fewer than 8 loads.
-#. The new flops join scan chain 18, the ``clk`` chain that holds most of
-   the changed registers, ahead of that chain's changed register nearest to
-   them, in a nearest-neighbour order. The chain grows from 920 to 929 flops
-   (``reports/scan_chains.txt`` of the ECO build, which the scan check
-   reads).
-#. The touched nets lose their wires and are routed incrementally, with the
-   global route stage's layer adjustments (without them the router lifted
-   the touched clock leaves to TopMetal1). The post-route repair stage of the
-   release then runs on the result, followed by fill, the final reports and
-   the GDS.
-
-The ECO is signed off on its own configuration (``signoff/fal_top_eco.toml``),
-a variant of ``fal_top`` under the same locked limits. Its [frozen] table
-holds the 1.0 database's ports, pins, pin order, outline, placement and
-clock tree. The exceptions are the swept cells, the new flops on the clock
-tree and the resized leaf buffers, four of which moved by up to 8 um to fit.
-The ECO's own targets are goals of that configuration.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - goal
-     - reason
-   * - ``cells_added``
-     - at most 250
-     - 207 cone cells, 9 flops and the repair's buffers
-   * - ``cells_removed``
-     - at most 80
-     - the old cones' cells that nothing else reads
-   * - ``cells_resized``
-     - at most 20
-     - 9 leaf buffers and the repair's resizing
-   * - ``cells_moved``
-     - at most 9
-     - only resized leaf buffers may move
-   * - ``nets_rerouted``
-     - at most 700
-     - the touched nets and the neighbours that the router moves
+Release 1.1 patched the routed 1.0 top by stages that synthesized the
+patched RTL, found the registers whose next state changed by a
+register-by-register comparison of the two netlists, copied their cones into
+the routed database, swept the dead cells and routed the touched nets again,
+with nothing edited by hand. The new flops joined scan chain 18 (920 to 929
+flops), and the ECO was signed off under its own configuration with a
+[frozen] table and goals for the cells added, removed, resized and moved and
+the nets rerouted (run records 014 and 015). Those stages, the patches in
+eco/ and the ECO's configuration left the flow with release 2.0. They stay
+at commit f0db429, which rebuilds release 1.1 as its README says.
 
 Status
 ------
@@ -1592,8 +1593,9 @@ slow-corner Liberty of the standard cells and of both SRAMs, the SRAM LEF
 sizes and the technology LEF's resistances and current limits. The runs
 behind its figures are listed in the project's run table.
 
-The RTL is frozen at commit 4f6fc04, the last RTL change, which followed the
-review of the changed design. After it the testbench reaches 99.7% of the
-RTL's lines and 99.6% of its branches with no exclusion, and the mutant bars
-are met at both levels. Later changes to the RTL go through an ECO, with the
-frozen RTL left as it is.
+The RTL of release 2.0 is frozen at commit 3547741, the last RTL change of the
+power recovery. Against it the testbench of release 1.1 passes at both
+levels with the coverage and mutant bars met, and the equivalence checker
+proves it equal to release 1.1's RTL (see Power recovery). Later changes to
+the RTL go through an ECO, with the frozen RTL left as it is. Releases 1.0
+and 1.1 froze their RTL at commit 4f6fc04, which release 1.1's ECO patched.
