@@ -865,7 +865,7 @@ signoff-checks: lane-routed top-routed
 	$(MAKE) gate-checks LANE_NETLIST=$(LANE)/6_final.v TOP_NETLIST=$(TOP)/6_final.v GATE_CHECKS=build/gate_checks_final
 	$(MAKE) flat-timing-guards flat-timing-final
 	$(MAKE) netlist-figures netlist-figures-fails
-	$(MAKE) grid-analysis grid-analysis-fails grid-summary-fails power-activity-fails power-model power-model-fails \
+	$(MAKE) grid-analysis grid-analysis-fails grid-summary-fails power-activity-fails power-model power-model-fails power-claim power-claim-fails \
 	    power-crosscheck
 
 # Hand-off views for chip integration, one folder a level in build/handoff:

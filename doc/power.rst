@@ -868,88 +868,93 @@ record, the window position and the measure control. They hold 763.5 of the
 design's 1,934.2 pF and draw 16.00 of its 55.75 mW in the open engine,
 9.16 mW of it in the clock trees.
 
-From ``make power-claim`` (``build/fal_top/workload/power_claim.rpt``) on
-the layout and gate-level runs of release 1.1 (run 022, commit f0db429),
-with the words from an RTL run of the same stimulus. The figures will be
-refreshed on release 2.0's layout.
+From ``make power-claim`` (``build/fal_top/workload/power_claim.rpt``),
+part of ``make signoff``, with the words from an RTL run of the same
+stimulus. The table gives both layouts: release 1.1's (run 022, commit
+f0db429) and release 2.0's (run 027, commit 2e74839). The table read's
+registers are the converters' ``segment_for_*`` in release 1.1 and
+``segment`` in release 2.0.
 
 .. list-table::
    :header-rows: 1
 
    * - datapath
      - model, toggles a bit a cycle
-     - switched capacitance, four lanes / top (pF)
-     - model (mW)
-     - place
-     - power, layout tool / open engine (mW)
-     - place
+     - switched capacitance, four lanes / top (pF), 1.1 / 2.0
+     - model (mW), 1.1 / 2.0
+     - place, 1.1 / 2.0
+     - power, open engine (mW), 1.1 / 2.0
+     - place, 1.1 / 2.0
    * - table read
      - 0.197
-     - 728.5 / 0
-     - 12.14
-     - 1
-     - 12.65 / 14.35
-     - 1
+     - 728.5 / 0; 749.0 / 0
+     - 12.14 / 12.48
+     - 1 / 1
+     - 14.35 / 10.92
+     - 1 / 1
    * - luminance
      - 0.255
-     - 128.8 / 20.7
-     - 3.23
-     - 2
-     - 5.15 / 5.37
-     - 3
+     - 128.8 / 20.7; 127.1 / 19.8
+     - 3.23 / 3.17
+     - 2 / 2
+     - 5.37 / 5.36
+     - 3 / 3
    * - integral ring
      - 0.092
-     - 0 / 192.7
-     - 1.50
-     - 3
-     - 8.28 / 11.93
-     - 2
+     - 0 / 192.7; 0 / 165.3
+     - 1.50 / 1.28
+     - 3 / 3
+     - 11.93 / 7.01
+     - 2 / 2
    * - pixel codes
      - 0.336
-     - 25.3 / 1.1
-     - 0.75
-     - 4
-     - 2.14 / 2.70
-     - 5
+     - 25.3 / 1.1; 20.5 / 1.3
+     - 0.75 / 0.62
+     - 4 / 4
+     - 2.70 / 2.62
+     - 5 / 5
    * - signed change and classification
      - 0.393
-     - 10.4 / 0
-     - 0.347
-     - 5
-     - 0.331 / 0.351
-     - 6
+     - 10.4 / 0; 10.3 / 0
+     - 0.347 / 0.344
+     - 5 / 5
+     - 0.351 / 0.350
+     - 6 / 6
    * - max tracking
      - 0.030
-     - 0 / 6.2
-     - 0.016
-     - 6
-     - 0.174 / 0.326
-     - 7
+     - 0 / 6.2; 0 / 5.5
+     - 0.016 / 0.014
+     - 6 / 7
+     - 0.326 / 0.014
+     - 7 / 9
    * - window sums
      - 0.024
-     - 0 / 7.6
-     - 0.015
-     - 7
-     - 0.171 / 0.260
-     - 8
+     - 0 / 7.6; 0 / 7.6
+     - 0.015 / 0.015
+     - 7 / 6
+     - 0.260 / 0.266
+     - 8 / 7
    * - row prefixes
      - 0.070
-     - 0 / 2.3
-     - 0.014
-     - 8
-     - 0.142 / 0.222
-     - 9
+     - 0 / 2.3; 0 / 2.2
+     - 0.014 / 0.013
+     - 8 / 8
+     - 0.222 / 0.221
+     - 9 / 8
    * - cell counts
      - 0.002
-     - 26.7 / 20.2
-     - 0.009
-     - 9
-     - 2.58 / 4.24
-     - 4
+     - 26.7 / 20.2; 23.2 / 22.6
+     - 0.009 / 0.008
+     - 9 / 9
+     - 4.24 / 3.44
+     - 4 / 4
 
-The claim does not hold in this reading either. By the model the claimed
-datapaths take places 3, 5, 7, 8 and 9, and by the open engine's power
-places 2, 4, 6, 8 and 9. The layout tool's power gives the same order as the
+The claim does not hold in this reading either, on either layout. On
+release 2.0's, by the model the claimed datapaths take places 3, 5, 6, 8
+and 9, and by the open engine's power places 2, 4, 6, 7 and 8 (release 1.1:
+3, 5, 7, 8, 9 and 2, 4, 6, 8, 9). The clock gates of release 2.0 cut the
+integral ring's power from 11.93 to 7.01 mW and the maxima's to almost
+nothing, but the table read still leads. The layout tool's power gives the same order as the
 open engine, and the RTL toggles in place of the model give the same first
 five as the model.
 

@@ -251,3 +251,61 @@ before the clock tree. Areas are standard-cell area after the stage.
      - 39 (1.0 top)
      - 0
      - 346,149
+   * - 023
+     - 380bbf0
+     - lane, steps 1 and 2 of the power recovery, through routing
+     - sign-off's power check: 8.50 to 7.79 mW (settings and cell counter
+       gates, working tree) and 6.91 mW (one segment register), lanes of
+       104 rows (`017 power recovery <017-power-recovery.rst>`_)
+     - +0.892
+     - 0
+     - +0.091
+     - 
+     - 
+     - 
+   * - 024
+     - 380bbf0
+     - top, step 3, through routing
+     - top's own power 21.56 to 12.08 mW; die 2,532.96 x 1,825.74 um,
+       1.39:1, under the outline's 1.4:1 (017)
+     - +0.594
+     - 0
+     - +0.095
+     - 
+     - 
+     - 
+   * - 025
+     - 2073df9
+     - both, lanes of 98 rows, full sign-off
+     - lane 7.28 mW, top with lanes 41.19 mW; everything else passed but
+       the record, and the top's RTL check read the queue's array as a
+       memory (fixed in 3547741) (017)
+     - +0.620 (lane), +0.863 (top)
+     - 0
+     - +0.078, +0.111
+     - 
+     - 0
+     - 
+   * - 026
+     - 4710ce8
+     - both with spare cells, through routing and sign-off
+     - tie nets named like their cells broke the netlist written from the
+       layout; the top's 8 groups left logic 531 um from a group (`018
+       spare cells <018-spare-cells.rst>`_)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 027
+     - 2e74839
+     - both, pre-release ``make signoff`` of release 2.0
+     - SIGNOFF PASS at both levels, own checks pass, lane 7.13 mW, top
+       with lanes 40.73 mW (`019 closure <019-closure.rst>`_)
+     - +0.814 (top)
+     - 0
+     - +0.080 (top)
+     - 
+     - 0
+     - 318,897

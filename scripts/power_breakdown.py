@@ -21,10 +21,11 @@ UNITS = {
         ("converters, current", r"^g_pixel\[\d+\]\.u_current\."),
         ("converters, previous", r"^g_pixel\[\d+\]\.u_previous\."),
         ("L1 and L5 registers", r"^(data_l1|valid_l1|sof_l1|eof_l1|sol_l1|eol_l1|marker_delay|lum_[a-z]+)\b"),
-        ("configuration registers", r"^(last_beat|last_line|delta_min|dark_max|table_write|table_index|table_entry)\b"),
+        ("configuration registers", r"^(last_beat|last_line|delta_min|dark_max|table_write|table_index|table_entry|u_config_gate)\b"),
         ("classify", r"^u_classify\."),
         ("geometry", r"^u_geometry\."),
         ("cell counts", r"^u_cells\."),
+        ("spare cells", r"^spare_"),
     ],
     "fal_top": [
         ("synchronizers", r"(^|\.)u_sync_"),
@@ -39,6 +40,7 @@ UNITS = {
         ("measure control", r"^u_measure\."),
         ("luminance output", r"^out_"),
         ("lanes", r"^u_lane\d+$"),
+        ("spare cells", r"^spare_"),
     ],
 }
 
@@ -104,8 +106,9 @@ ENABLES = {
         "u_measure.u_ring.left": "track_valid[3] & !track_second[3]",
         "u_measure.u_ring.upper": "track_valid[3] & track_second[3]",
         "u_measure.u_ring.corner": "track_valid[3] & track_second[3]",
-        "u_measure.u_ring.u_queue.above[*]": "push & write_pointer=={index}",
-        "u_measure.u_ring.u_queue.partial[*]": "push & write_pointer=={index}",
+        # four entries in one packed word, one of which loads at a push
+        "u_measure.u_ring.u_queue.above": "push",
+        "u_measure.u_ring.u_queue.partial": "push",
         "u_measure.u_ring.u_fetch.row": "start | phase_b",
         "u_measure.u_ring.u_fetch.column": "start | phase_b",
         "u_measure.u_max_increase.max_area": "clear | valid",
@@ -858,8 +861,9 @@ class Report:
                          + "".join(f"{self.short(column):>15s}" for column in self.columns)
                          + "".join(f"{run:>22s}" for run in self.loads))
             for group in order:
+                # spare flops have no RTL, so no load counts
                 missing = [run for run, counted in self.loads.items() if bits[group]
-                           and group not in counted["groups"][design_level]]
+                           and group not in counted["groups"][design_level] and not group.startswith("spare_")]
                 if missing:
                     raise Failure(f"no load counts of {design_level} {group} in the runs {', '.join(missing)}")
                 entry = {"bits": bits[group], "unit": design.group_unit.get(group),
@@ -886,7 +890,8 @@ class Report:
             lines.append(f"{level:34s}{'bits':>6s}" + "".join(f"{run:>22s}" for run in self.loads))
             entries = self.data["registers"][level]
             for unit, _ in UNITS[level]:
-                groups = [group for group, entry in entries.items() if entry["unit"] == unit and entry["bits"]]
+                groups = [group for group, entry in entries.items()
+                          if entry["unit"] == unit and entry["bits"] and None not in entry["loads"].values()]
                 bits = sum(entries[group]["bits"] for group in groups)
                 if not bits:
                     continue
@@ -1066,6 +1071,9 @@ def loads(arguments):
         _, _, instances = read_netlist(netlist)
         for name, (master, _) in instances.items():
             if master not in liberty or liberty[master]["kind"] != "register":
+                continue
+            # spare flops come with the layout and have no RTL variable
+            if name.startswith("spare_"):
                 continue
             group = register_group(name)
             base = name.split("$")[0]
