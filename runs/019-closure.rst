@@ -65,13 +65,13 @@ power, at ``clkbuf_3_0__f_clk`` on the logic column's west edge at
 mid-height. It passes its 16.5 mV and the sum its 24 mV, and the cause is
 not traced.
 
-Survivors of the sign-off's mutant runs: in the lane ``eol_l1``,
-``u_geometry.frame_error``, ``u_cells.send`` and ``u_cells.cnt_valid``
-without their reset (each is cleared by the pipeline before it is read);
-at the top a lane's conversion table gate with its clock inverted, which
-release 1.0 already had (the entry register holds still around a write, so
-a half-cycle shift is not seen), ``u_cells.end_delay`` without its reset,
-and ``u_geometry.row_end`` stuck at 1 in the frame-done term. No survivor
+Survivors of the sign-off's mutant runs, as its reports list them: in the
+lane ``eol_l1``, ``u_geometry.frame_error``, ``u_cells.send`` and
+``u_cells.cnt_valid`` with their reset taken away; at the top a lane's
+conversion table gate with its clock inverted (a gate that release 1.0
+already had), ``u_cells.end_delay`` with its reset taken away, and
+``u_geometry.row_end`` stuck at 1 in the frame-done term. Why the bench
+misses each of them has not been worked out here. No survivor
 holds a new gate's enable open, so none has a power effect to measure.
 
 The post-route ECO stage was shown to fail on a router violation: with
