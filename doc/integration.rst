@@ -9,15 +9,16 @@ edges. Inside, four copies of the lane partition ``fal_lane`` are placed as
 blocks, so the lane's views are handed over too, for reference and for flat
 timing.
 
-From release 1.1 the top that ``make handoff`` gathers is the ECO'd top
-(``build/fal_top_eco``), which adds the violation status to the registers
-and leaves the ports, pins, outline and taps of release 1.0 as they were
-(the ECO's sign-off holds them frozen). Every figure below was read from the
-layout of commit 0a57c2d, and each names the report that gave it. They are
-release 1.0's; the ECO'd top's own sign-off report
-(``build/signoff/fal_top_eco``) gives its timing and power. The targets that refresh them are
-``make handoff`` (``build/handoff``), ``make signoff`` (``build/signoff``),
-``make grid-analysis`` (``build/fal_*/grid``) and ``make flat-timing-final``.
+From release 2.0 the top that ``make handoff`` gathers is the top of
+``build/fal_top`` again, with the violation status of release 1.1 in its
+RTL. Its ports and their sides are those of releases 1.0 and 1.1; its
+outline, the taps' positions and the pins' positions along each edge follow
+the 2.0 outline. The figures below were read from the layout of commit
+0a57c2d (release 1.0) where they do not say otherwise, and each names the
+report that gave it; ``make handoff`` on the release commit writes the same
+reports for release 2.0. The targets that refresh them are ``make handoff``
+(``build/handoff``), ``make signoff`` (``build/signoff``), ``make
+grid-analysis`` (``build/fal_*/grid``) and ``make flat-timing-final``.
 What each port does is given in the interface specification (*Changwon-FAL
 interface*), and the budgets and the grid are derived in the specification
 (*Changwon-FAL specification*).
@@ -83,8 +84,9 @@ Outline and pins
 ----------------
 
 From ``build/handoff/fal_top/pins.rpt`` and
-``build/handoff/fal_lane/pins.rpt`` (``make handoff``), the top is
-2,592.96 x 1,825.74 um and the lane 1,512 x 400.68 um. The top's abstract
+``build/handoff/fal_lane/pins.rpt`` (``make handoff``), the top of release
+2.0 is 2,640.48 x 1,825.74 um and the lane 1,577.76 x 378.00 um (releases
+1.0 and 1.1: 2,592.96 x 1,825.74 um and 1,512 x 400.68 um). The top's abstract
 obstructs Metal1 to TopMetal2 over the whole outline, and the lane's Metal1
 to TopMetal1, so nothing of the chip may be routed across the block.
 

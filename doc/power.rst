@@ -688,6 +688,27 @@ density is 52.1% of the 70% limit, as on the 1.0 top. The four margin runs
 pass too (``random`` 16.57 / 14.36 mV, 63.0%). The nine new flops and the
 copied cones change the grid's figures by at most 0.01 mV.
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0's power recovery and outline (2,640.48 x 1,825.74 um, lanes of
+98 rows) were analysed the same way in ``make signoff`` (run 027, commit
+2e74839). The required run ``peak`` draws 40.91 mW in the open engine and
+34.58 mW in the layout tool (release 1.1: 55.75 and 44.86). At 1.25 times
+that power the drops add to 10.78 mV (VDD) and 18.51 mV (VSS) of 24, the
+top's share 7.98 / 15.24 mV of 16.5 and a lane's 2.81 / 3.27 mV of 7.5, and
+the worst density is 36.2% of the 70% limit (a TopVia2 cut of a ground
+tap). The margin runs draw more than ``peak`` now, because the gated
+registers save most where nothing changes: ``random`` 52.63 mW (19.51 mV,
+46.0%), ``fade`` 45.01, ``still`` 44.91 and ``flash`` 43.21 mW, all of
+which pass. The 2160p run draws 38.72 mW.
+
+The top's VSS drop rose from 9.99 to 15.24 mV with less power. Its worst
+node is ``clkbuf_3_0__f_clk`` at mid-height on the logic column's west edge.
+The edge strips of the 2.0 outline are 102 um tall instead of 53 um, and the
+logic column is 200.64 um wide instead of 218.88 um, which changes the
+paths from the taps to the logic column, but we have not traced the rise.
+
 Switching of the datapaths
 --------------------------
 
