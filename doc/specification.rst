@@ -1220,7 +1220,7 @@ Each change was judged on the routed database by sign-off's power check at
 sign-off's workload (the flow takes two minutes a level), and kept only
 where it saved. The savings below are the changed registers' own, from the
 per-instance reports. The layout around them moved too, so the levels'
-totals (7.13 mW for a lane and 40.62 mW for the top with its lanes, record
+totals (7.13 mW for a lane and 40.73 mW for the top with its lanes, record
 019) are the figures that the goals judge.
 
 .. list-table::
@@ -1233,8 +1233,9 @@ totals (7.13 mW for a lane and 40.62 mW for the top with its lanes, record
    * - Clock gates on the top's holding register groups (31 gates, about
        1,800 flops)
      - top 21.56 to 12.08 mW
-     - one gate a group; the enables are the existing load conditions, so
-       no new logic. Setup at the top is +0.59 ns against +0.61 ns.
+     - one gate a group; the enables are the existing load conditions,
+       with a 64-bit compare with zero for the record port word. Setup at
+       the top is +0.81 ns at sign-off against +0.61 ns in release 1.1.
    * - Clock gates on the lane's settings (41 flops), which open only in a
        cycle where a setting input differs from the stored value
      - 0.20 mW a lane
@@ -1247,7 +1248,7 @@ totals (7.13 mW for a lane and 40.62 mW for the top with its lanes, record
        fewer in a lane)
      - 0.31 mW a lane
      - the index drives three read multiplexers; the lane's setup margin
-       went from +0.93 to +0.62 ns at sign-off
+       is +1.07 ns at sign-off against +0.93 ns in release 1.1
 
 The gate is the kit's integrated clock gate with a scan enable, through the
 wrapper ``fal_clock_gate``, and its SCE pin takes ``scan_en``, so every gated
