@@ -309,3 +309,15 @@ before the clock tree. Areas are standard-cell area after the stage.
      - 
      - 0
      - 318,897
+   * - 028
+     - 0e55630
+     - both, release 2.0: ``make signoff`` from a clean clone with
+       ``build/`` empty, then ``make handoff``
+     - SIGNOFF PASS at both levels, own checks pass, GDS byte for byte run
+       027's, hand-off check passed (`020 release <020-release.rst>`_)
+     - +0.814 (top)
+     - 0
+     - +0.080 (top)
+     - 
+     - 0
+     - 318,897
