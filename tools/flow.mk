@@ -262,3 +262,15 @@ define register_vcd
 	    > $(dir $(1))/rtl.log 2>&1 || { tail -20 $(dir $(1))/rtl.log; exit 1; }
 	@grep -q "^BENCH PASS" $(dir $(1))/rtl.log || { echo "$(1): the run did not pass"; exit 1; }
 endef
+
+# One run of the locked bench on the RTL, for the gate mutants. The folder
+# holds the file list, the run's plusargs and its seed, and the run leaves
+# its log and exit code there (124 for a time-out), which the mutant script
+# judges.
+# $(1) run folder
+BENCH_TIMEOUT ?= 300
+define bench_run
+	cd $(1) && { timeout $(BENCH_TIMEOUT) poppy sim -f files.f -f plusargs.f \
+	    -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v --top fal_tb --seed $$(cat seed) \
+	    --threads 1 --build-threads 1 -nospecify -DFUNCTIONAL > sim.log 2>&1; echo $$? > sim.rc; }
+endef
