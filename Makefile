@@ -1004,3 +1004,119 @@ flat-timing-final-guards: $(FLAT_FINAL_IN)
 	$(call flat_timing_fails,slow,func,$(FLAT_FINAL_GUARDS)/hold_uncertainty.sdc,$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),$(call rc_spef,$(TOP),max),$(call rc_spef,$(LANE),max),$(FLAT_SRAM),$(FLAT_FINAL_GUARDS)/hold_uncertainty,0.5 ns of hold uncertainty)
 	sed 's/^set_max_fanout 8 /set_max_fanout 2 /' $(TOP_SDC) > $(FLAT_FINAL_GUARDS)/fanout_limit.sdc
 	$(call flat_timing_fails,slow,func,$(FLAT_FINAL_GUARDS)/fanout_limit.sdc,$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),$(call rc_spef,$(TOP),max),$(call rc_spef,$(LANE),max),$(FLAT_SRAM),$(FLAT_FINAL_GUARDS)/fanout_limit,a fanout limit of 2)
+
+# ---------------------------------------------------------------------------
+# Mutants of the release 2.0 clock gates (tests/gating_mutants.txt): each
+# new gate held open, and each reset term of an enable taken away, one
+# mutant a line, with a control that holds the ring banks' write buffers
+# shut and must be killed. Every run of both levels' bench lists runs on a
+# copy of the RTL with one mutant (scripts/gating_mutants.py). The unmutated
+# RTL must pass every run before any mutant runs. Results in
+# $(GATING)/report.txt, the survivors in $(GATING)/survivors.txt.
+GATING := build/gating_mutants
+GATING_LIST := tests/gating_mutants.txt
+GATING_MUTANTS := $(shell awk -F'\t' '!/^\#/ && NF { print $$1 }' $(GATING_LIST))
+GATING_MODELS := $(SRAM_MODELS)/$(LANE_SRAM).v $(SRAM_MODELS)/$(TOP_SRAM).v \
+    $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(CELL_MODELS)/sg13g2_stdcell.v
+bench_runs = $(shell python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+    designs/$(1).json)
+GATING_INDICES_fal_lane := $(shell seq -w 1 $(call bench_runs,fal_lane))
+GATING_INDICES_fal_top := $(shell seq -w 1 $(call bench_runs,fal_top))
+gating_runs = $(foreach design,fal_lane fal_top,$(foreach k,$(GATING_INDICES_$(design)),$(GATING)/$(1)/$(design)/run$(k)/sim.rc))
+
+.PHONY: gating-mutants gating-mutants-power
+
+$(GATING)/prepared: $(GATING_LIST) $(TOP_RTL) $(BENCH_FILES) designs/fal_lane.json designs/fal_top.json
+	@mkdir -p $(GATING)
+	python3 scripts/gating_mutants.py prepare --list $(GATING_LIST) --out $(GATING) --models $(GATING_MODELS)
+	@touch $@
+
+$(call gating_runs,unmutated): $(GATING)/%/sim.rc: $(GATING)/prepared
+	$(call bench_run,$(GATING)/$*)
+$(GATING)/unmutated/passed: $(call gating_runs,unmutated)
+	python3 scripts/gating_mutants.py baseline --out $(GATING)
+$(foreach mutant,$(GATING_MUTANTS),$(call gating_runs,$(mutant))): $(GATING)/%/sim.rc: $(GATING)/unmutated/passed
+	$(call bench_run,$(GATING)/$*)
+
+gating-mutants: $(foreach mutant,$(GATING_MUTANTS),$(call gating_runs,$(mutant)))
+	python3 scripts/gating_mutants.py judge --list $(GATING_LIST) --out $(GATING)
+
+# Power of each survivor at sign-off's workload, on the routed layout of
+# both levels: the bench's workload run from time 0 at gate level, with the
+# survivor's gate cells held open in a copy of the routed netlist, and the
+# open engine's power of every lane and the top on the SPEFs of the layout
+# tool's bench_workload runs (the layout is the same, so are its wires). The
+# unmutated netlists run through the same steps. A reset term cannot be
+# taken out of a routed netlist, so for those survivors the extra gated
+# clock edges of an RTL workload run are priced at the registers' clock-pin
+# energy of the unmutated layout (open engine, register data held).
+# Run after make gating-mutants, with the routed build and its
+# bench_workload grid runs in build/.
+GATING_POWER := $(GATING)/power
+GATING_SURVIVORS = $(shell cat $(GATING)/survivors.txt 2>/dev/null)
+gating_kind = $(shell awk -F'\t' -v name=$(1) '$$1 == name { print $$2 }' $(GATING_LIST))
+gating_level = $(shell awk -F'\t' -v name=$(1) '$$1 == name { print $$3 }' $(GATING_LIST))
+GATING_SIMULATED = $(foreach mutant,$(GATING_SURVIVORS),$(if $(filter open,$(call gating_kind,$(mutant))),$(mutant)))
+GATING_DERIVED = $(foreach mutant,$(GATING_SURVIVORS),$(if $(filter reset,$(call gating_kind,$(mutant))),$(mutant)))
+GATING_WORKLOAD_SPEF_LANE := $(GRID_LANE)/bench_workload
+GATING_WORKLOAD_SPEF_TOP := $(GRID_TOP)/bench_workload
+
+# routed netlists of one variant: $(1) variant, $(2) level (lane or top)
+gating_netlist = $(if $(filter $(2),$(call gating_level,$(1))),$(GATING_POWER)/$(1)/fal_$(2).v,$(if $(filter lane,$(2)),$(LANE),$(TOP))/6_final.v)
+
+# $(1) variant (unmutated or a survivor held open)
+define gating_power_runs
+$(GATING_POWER)/$(1)/fal_lane.v $(GATING_POWER)/$(1)/fal_top.v: $(GATING_LIST)
+	python3 scripts/gating_mutants.py tie --list $(GATING_LIST) --mutant $(1) \
+	    --netlist $$(if $$(filter %fal_lane.v,$$@),$(LANE),$(TOP))/6_final.v --out $$@
+$(GATING_POWER)/$(1)/files.f: $(filter $(GATING_POWER)/%,$(call gating_netlist,$(1),lane) $(call gating_netlist,$(1),top))
+	@mkdir -p $$(dir $$@)
+	printf '%s\n' $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
+	    $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/$(LANE_SRAM).v \
+	    $(SRAM_MODELS)/$(TOP_SRAM).v $(call gating_netlist,$(1),lane) $(call gating_netlist,$(1),top) $(BENCH_FILES) > $$@
+$(GATING_POWER)/$(1)/activity.saif: $(GATING_POWER)/$(1)/files.f $(BENCH_FILES)
+	$$(call workload_activity,$$@,$(GATING_POWER)/$(1)/files.f,+test=workload,0)
+$(GATING_POWER)/$(1)/window.json: $(GATING_POWER)/$(1)/activity.saif scripts/power_activity.py
+	python3 scripts/power_activity.py levels $$< --out $(GATING_POWER)/$(1)
+$(GATING_POWER)/$(1)/lane/u_lane%/power.rpt: $(GATING_POWER)/$(1)/window.json scripts/power_crosscheck.tcl scripts/power_activity.tcl
+	$$(call open_power,fal_lane,$(LANE)/6_final.def,$(LANE_SDC),$(GATING_WORKLOAD_SPEF_LANE)/u_lane$$*/fal_lane.spef,$(GATING_POWER)/$(1)/fal_lane$$*.activity,$(GATING_POWER)/$(1)/lane/u_lane$$*,$(LANE_SRAM),)
+$(GATING_POWER)/$(1)/top/power.rpt: $(GATING_POWER)/$(1)/window.json scripts/power_crosscheck.tcl scripts/power_activity.tcl
+	$$(call open_power,fal_top,$(TOP)/6_final.def,$(TOP_SDC),$(GATING_WORKLOAD_SPEF_TOP)/fal_top.spef,$(GATING_POWER)/$(1)/fal_top.activity,$(GATING_POWER)/$(1)/top,$(TOP_SRAM),fal_lane)
+endef
+$(foreach variant,unmutated $(GATING_SIMULATED),$(eval $(call gating_power_runs,$(variant))))
+gating_power_reports = $(foreach k,0 1 2 3,$(GATING_POWER)/$(1)/lane/u_lane$(k)/power.rpt) $(GATING_POWER)/$(1)/top/power.rpt
+
+# the unmutated layout with register data held, for the clock-pin energy
+$(GATING_POWER)/unmutated/register_clock/lane/instance_power.rpt: export HOLD_REGISTER_DATA = 1
+$(GATING_POWER)/unmutated/register_clock/lane/instance_power.rpt: $(GATING_POWER)/unmutated/window.json
+	$(call open_power,fal_lane,$(LANE)/6_final.def,$(LANE_SDC),$(GATING_WORKLOAD_SPEF_LANE)/u_lane0/fal_lane.spef,$(GATING_POWER)/unmutated/fal_lane0.activity,$(dir $@),$(LANE_SRAM),)
+$(GATING_POWER)/unmutated/register_clock/top/instance_power.rpt: export HOLD_REGISTER_DATA = 1
+$(GATING_POWER)/unmutated/register_clock/top/instance_power.rpt: $(GATING_POWER)/unmutated/window.json
+	$(call open_power,fal_top,$(TOP)/6_final.def,$(TOP_SDC),$(GATING_WORKLOAD_SPEF_TOP)/fal_top.spef,$(GATING_POWER)/unmutated/fal_top.activity,$(dir $@),$(TOP_SRAM),fal_lane)
+
+# gated clock edges of the RTL workload run, unmutated (for each reset-term
+# survivor's gate) and with a reset term taken away; the whole design's VCD
+# goes once they are counted
+$(GATING)/edges/%.json: $(GATING)/prepared
+	$(call workload_vcd,$(GATING)/edges/$*/workload.vcd,$(GATING)/$*/fal_top/run01/files.f)
+	python3 scripts/gating_mutants.py edges $(GATING)/edges/$*/workload.vcd --list $(GATING_LIST) \
+	    --mutant $(if $(filter unmutated,$*),$(GATING_DERIVED),$*) --out $@
+	rm $(GATING)/edges/$*/workload.vcd
+
+$(GATING_POWER)/registers.json: $(GATING_LIST) scripts/gating_mutants.py
+	@mkdir -p $(dir $@)
+	python3 scripts/gating_mutants.py registers --list $(GATING_LIST) --lane-netlist $(LANE)/6_final.v \
+	    --top-netlist $(TOP)/6_final.v --out $@
+
+gating-mutants-power: $(GATING_POWER)/registers.json $(foreach variant,unmutated $(GATING_SIMULATED),$(call gating_power_reports,$(variant))) \
+                      $(if $(GATING_DERIVED),$(foreach variant,unmutated $(GATING_DERIVED),$(GATING)/edges/$(variant).json) \
+                          $(GATING_POWER)/unmutated/register_clock/lane/instance_power.rpt \
+                          $(GATING_POWER)/unmutated/register_clock/top/instance_power.rpt)
+	python3 scripts/gating_mutants.py power --list $(GATING_LIST) --out $(GATING_POWER) --registers $< \
+	    --simulated $(GATING_SIMULATED) --derived $(foreach mutant,$(GATING_DERIVED),$(mutant),$(GATING)/edges/unmutated.json,$(GATING)/edges/$(mutant).json) \
+	    --lane-netlist $(LANE)/6_final.v --top-netlist $(TOP)/6_final.v \
+	    --lane-held $(GATING_POWER)/unmutated/register_clock/lane/instance_power.rpt \
+	    --top-held $(GATING_POWER)/unmutated/register_clock/top/instance_power.rpt \
+	    --lane-activity $(GATING_POWER)/unmutated/fal_lane0.activity --top-activity $(GATING_POWER)/unmutated/fal_top.activity \
+	    $(if $(wildcard $(GRID_TOP)/bench_workload/$(OPEN_ENGINE)/power.rpt),--build-reference $(GRID_LANE)/bench_workload/$(OPEN_ENGINE) \
+	        $(GRID_TOP)/bench_workload/$(OPEN_ENGINE))

@@ -548,8 +548,10 @@ registers alone; the figures in the fix column are those of record 019.
        changes the function.
      - document
      - The section limits the claim to gates that open on a change and to
-       the reset terms.
-     - sign-off's mutant run
+       the reset terms. The gating mutant runs then showed that 11 of the
+       16 load-condition gates survive too, so the section now gives the
+       four groups of survivors and the power of each (record 022).
+     - ``make gating-mutants`` and ``make gating-mutants-power``
    * - P2-R7
      - A fix that takes a spare flop leaves RESET_B tied high, so the new
        bit survives a core reset and is unknown after power-up.

@@ -1279,17 +1279,38 @@ function may be proved from reset rather than register by register.
 Function and test
 ~~~~~~~~~~~~~~~~~
 
-The RTL of release 2.0 is proved equal to that of release 1.1 register by
-register, with each clock gate standing for an enable, by the equivalence
-checker in ``make signoff``. The segment copies removed from the
-converters are named in the proof's setup, with their reason. The locked
-testbench passes on the RTL and the netlists, with mutants and coverage. A
-mutant that holds open a gate that opens on a change (the lane's settings)
-or the reset term of an enable changes power and not function, so no test
-can kill it. Held open, a gate that stands for a load condition makes its
-registers load in other cycles, which the testbench sees. The run record of
-the recovery lists the survivors of sign-off's mutant run with their
-reason.
+The RTL of release 2.0 is proved equal to that of release 1.1 by the
+equivalence checker in ``make signoff``, with each clock gate standing for
+an enable: the top register by register, and the lane from reset, since the
+segment copies removed from its converters have no partner. Those registers
+are named in the proof's setup, with their reason. The locked testbench
+passes on the RTL and the netlists, with mutants and coverage.
+
+A gate held open changes which cycles its registers load in, and the
+testbench sees that only where a load in another cycle changes a value that
+is read later. Of the 17 gates that release 2.0 adds, 12 survive being held
+open, and every reset term survives being taken away (record 022). The
+reasons fall into four groups:
+
+* The gate opens on a change (the lane's settings), or its load condition is
+  also written inside the registers' process (the flash history and port,
+  the maximum trackers, the register block's settings, the lane's count
+  output). Holding the gate open then changes power alone.
+* The registers are read only in the cycle after their proper load (the
+  second ring operands, the flash record and count fields), so a value
+  loaded in another cycle is never used.
+* The source holds still between loads (the APB transfer copy), or holds
+  still in the SRAM model (the lane's stored word, the ring banks' holding
+  registers). The real macros do not keep their output over a later write,
+  so these two are gaps of the testbench's memory model, not harmless
+  mutants.
+* A reset term only matters for a reset that is low from power-up without a
+  falling edge, which the testbench cannot apply.
+
+Held open, the twelve survivors would cost between 0.06 mW a lane (the
+count output) and 2.02 mW at the top (the ring banks' holding registers),
+6.01 mW in all at the top and 0.44 mW a lane, at sign-off's workload. The
+survivors of sign-off's own mutant run are explained in record 023.
 
 Size and utilization
 --------------------
