@@ -849,6 +849,41 @@ $(TOP)/final/fal_top.lef $(TOP)/final/fal_top_slow.lib &: $(TOP)/6_final.odb flo
 $(TOP)/final/fal_top_%.lib: $(TOP)/6_final.odb flow/common/write_final_views.tcl $(TOP_STAGE)
 	$(call layout_stage,fal_top,flow/common/write_final_views.tcl,$<,$(TOP_SDC),final_views_$*,$(TOP_SRAM),fal_lane,$*)
 
+# Antenna check of each level's GDS with a stricter copy of the kit's deck,
+# which counts no diode that only a higher metal joins
+# (scripts/antenna_strict.py), and the same check on a one-inverter GDS
+# with a bare Metal1 plate on its input, which must fail
+ANTENNA := build/antenna
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+.PHONY: antenna-strict antenna-strict-fails
+
+$(ANTENNA)/strict.drc: scripts/antenna_strict.py
+	@mkdir -p $(ANTENNA)
+	python3 scripts/antenna_strict.py deck --kit $(KIT_DECKS) --out $@
+
+# $(1) name, $(2) GDS, $(3) top cell
+# The deck reads paths from the GDS's folder, so they are given whole.
+antenna_run = mkdir -p $(ANTENNA)/$(1) && { klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $(2)) -rd topcell=$(3) \
+    -rd report=$(abspath $(ANTENNA)/$(1)/antenna.lyrdb) > $(ANTENNA)/$(1)/antenna.log 2>&1; echo "rc $$?" >> $(ANTENNA)/$(1)/antenna.log; }
+
+$(ANTENNA)/%/summary.txt: build/%/6_final.gds $(ANTENNA)/strict.drc
+	$(call antenna_run,$*,$<,$*)
+	python3 scripts/antenna_strict.py judge --name $* --report $(ANTENNA)/$*/antenna.lyrdb \
+	    --log $(ANTENNA)/$*/antenna.log --summary $@.new
+	mv $@.new $@
+
+antenna-strict: $(ANTENNA)/fal_lane/summary.txt $(ANTENNA)/fal_top/summary.txt
+
+antenna-strict-fails: $(ANTENNA)/strict.drc
+	@mkdir -p $(ANTENNA)/case
+	python3 scripts/antenna_strict.py bad-gds --cells $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    --out $(ANTENNA)/case/case.gds
+	$(call antenna_run,case,$(ANTENNA)/case/case.gds,antenna_case)
+	status=0; python3 scripts/antenna_strict.py judge --name case --report $(ANTENNA)/case/antenna.lyrdb \
+	    --log $(ANTENNA)/case/antenna.log || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "antenna check: exit $$status on the bad case, where it must be 1"; exit 1; fi
+	@echo "antenna check fails on the bad case, as it must"
+
 signoff: signoff-rtl signoff-top signoff-checks
 
 # the RTL against release 1.1's, and the same proof on bad copies
@@ -861,7 +896,7 @@ signoff-lane: lane-routed
 signoff-top: signoff-lane top-routed
 	signoff run signoff/fal_top.toml --out build/signoff/fal_top
 
-signoff-checks: lane-routed top-routed
+signoff-checks: lane-routed top-routed antenna-strict antenna-strict-fails
 	$(MAKE) gate-checks LANE_NETLIST=$(LANE)/6_final.v TOP_NETLIST=$(TOP)/6_final.v GATE_CHECKS=build/gate_checks_final
 	$(MAKE) flat-timing-guards flat-timing-final
 	$(MAKE) netlist-figures netlist-figures-fails
