@@ -704,10 +704,45 @@ registers save most where nothing changes: ``random`` 52.63 mW (19.51 mV,
 which pass. The 2160p run draws 38.72 mW.
 
 The top's VSS drop rose from 9.99 to 15.24 mV with less power. Its worst
-node is ``clkbuf_3_0__f_clk`` at mid-height on the logic column's west edge.
-The edge strips of the 2.0 outline are 102 um tall instead of 53 um, and the
-logic column is 200.64 um wide instead of 218.88 um, which changes the
-paths from the taps to the logic column, but we have not traced the rise.
+node is ``clkbuf_3_0__f_clk`` at mid-height on the logic column's west edge,
+and the cause is where the TopMetal1 straps fall on the 2.0 outline. The
+core grid runs its TopMetal1 straps from the ring column's west edge,
+supply and ground in turn every 50 um, so their place over the logic column
+follows from the widths west of it. In
+the 2.0 outline the logic rows start at x = 2,420.64 um, and the nearest
+ground strap (2,405.92 to 2,411.92 um) ends 8.7 um short of them, over the
+channel, where it has no vias down to the rails. The ground rails of the
+west 85 um of every logic row are then fed from the strap at 2,508.92 um
+alone, from one end, where everywhere else a cell lies at most 50 um from a
+ground strap on either side. The supply strap at 2,458.92 um is inside the
+rows, so VDD has no such strip. The drop map of the ``peak`` run at the open
+engine's power shows it (figures at the workload's power, before the 1.25
+factor):
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic column
+     - worst VSS drop (mV)
+     - worst VDD drop (mV)
+     - cells
+   * - west strip, x from 2,420 to 2,506 um
+     - 12.19
+     - 4.54
+     - 9,713
+   * - the rest, x from 2,512 um
+     - 4.45
+     - 6.23
+     - 15,592
+
+A rail fed from one end over 85 um drops about (85/50) squared, or three
+times, what a rail fed from both sides over 100 um does, which is the ratio
+seen. The fix for the next layout is to start a strap set at the logic
+column's own west edge, ground first, so that its rows have a ground strap
+within their first few microns. Release 2.0 keeps the drop, since it passes
+its 16.5 mV and a change to the grid is a new layout. This map was read from
+the ``peak`` run of a rebuild of commit cd5ca7d, whose GDS is byte for byte
+release 2.0's (record 021).
 
 Switching of the datapaths
 --------------------------

@@ -321,3 +321,29 @@ before the clock tree. Areas are standard-cell area after the stage.
      - 
      - 0
      - 318,897
+   * - 029
+     - cd5ca7d
+     - both, ``make signoff`` on the replaced build machine from an empty
+       ``build/``
+     - SIGNOFF PASS at both levels, own checks pass, GDS and sign-off figures
+       those of run 028; the stricter antenna check passes; the top's VSS
+       strip traced (`021 replaced machine <021-replaced-machine.rst>`_)
+     - +0.814 (top)
+     - 0
+     - +0.080 (top)
+     - 
+     - 0
+     - 318,897
+   * - 030
+     - 6b81441
+     - both, RTL and the run 029 layout: mutants of the 2.0 clock gates
+     - 12 of 17 held-open gates and all reset terms survive the bench, up
+       to 2.02 mW each at sign-off's workload (`022 gating mutants
+       <022-gating-mutants.rst>`_); the survivors of sign-off's mutant runs
+       explained (`023 mutant survivors <023-mutant-survivors.rst>`_)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
