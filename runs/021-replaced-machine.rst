@@ -40,7 +40,10 @@ ratio is taken, runs it on both GDS files and fails on any marker, on a
 deck that does not end cleanly or on a report without antenna rules.
 ``make antenna-strict-fails`` runs it on a one-inverter GDS with a bare
 400 um2 Metal1 plate on the input, which must fail. It is part of ``make
-signoff`` from this record on.
+signoff`` from commit ce197e9 on, and ``make -j2 signoff THREADS=4`` at
+commit 2cdee41, on run 029's build, ended with exit code 0 in 42 minutes:
+the RTL proof, SIGNOFF PASS at both levels with the figures above, and
+every own check with its failing cases, the antenna check's among them.
 
 .. list-table::
    :header-rows: 1
