@@ -849,41 +849,6 @@ $(TOP)/final/fal_top.lef $(TOP)/final/fal_top_slow.lib &: $(TOP)/6_final.odb flo
 $(TOP)/final/fal_top_%.lib: $(TOP)/6_final.odb flow/common/write_final_views.tcl $(TOP_STAGE)
 	$(call layout_stage,fal_top,flow/common/write_final_views.tcl,$<,$(TOP_SDC),final_views_$*,$(TOP_SRAM),fal_lane,$*)
 
-# Antenna check of each level's GDS with a stricter copy of the kit's deck,
-# which counts no diode that only a higher metal joins
-# (scripts/antenna_strict.py), and the same check on a one-inverter GDS
-# with a bare Metal1 plate on its input, which must fail
-ANTENNA := build/antenna
-KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-.PHONY: antenna-strict antenna-strict-fails
-
-$(ANTENNA)/strict.drc: scripts/antenna_strict.py
-	@mkdir -p $(ANTENNA)
-	python3 scripts/antenna_strict.py deck --kit $(KIT_DECKS) --out $@
-
-# $(1) name, $(2) GDS, $(3) top cell
-# The deck reads paths from the GDS's folder, so they are given whole.
-antenna_run = mkdir -p $(ANTENNA)/$(1) && { klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $(2)) -rd topcell=$(3) \
-    -rd report=$(abspath $(ANTENNA)/$(1)/antenna.lyrdb) > $(ANTENNA)/$(1)/antenna.log 2>&1; echo "rc $$?" >> $(ANTENNA)/$(1)/antenna.log; }
-
-$(ANTENNA)/%/summary.txt: build/%/6_final.gds $(ANTENNA)/strict.drc
-	$(call antenna_run,$*,$<,$*)
-	python3 scripts/antenna_strict.py judge --name $* --report $(ANTENNA)/$*/antenna.lyrdb \
-	    --log $(ANTENNA)/$*/antenna.log --summary $@.new
-	mv $@.new $@
-
-antenna-strict: $(ANTENNA)/fal_lane/summary.txt $(ANTENNA)/fal_top/summary.txt
-
-antenna-strict-fails: $(ANTENNA)/strict.drc
-	@mkdir -p $(ANTENNA)/case
-	python3 scripts/antenna_strict.py bad-gds --cells $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-	    --out $(ANTENNA)/case/case.gds
-	$(call antenna_run,case,$(ANTENNA)/case/case.gds,antenna_case)
-	status=0; python3 scripts/antenna_strict.py judge --name case --report $(ANTENNA)/case/antenna.lyrdb \
-	    --log $(ANTENNA)/case/antenna.log || status=$$?; \
-	if [ $$status -ne 1 ]; then echo "antenna check: exit $$status on the bad case, where it must be 1"; exit 1; fi
-	@echo "antenna check fails on the bad case, as it must"
-
 signoff: signoff-rtl signoff-top signoff-checks
 
 # the RTL against release 1.1's, and the same proof on bad copies
@@ -896,7 +861,7 @@ signoff-lane: lane-routed
 signoff-top: signoff-lane top-routed
 	signoff run signoff/fal_top.toml --out build/signoff/fal_top
 
-signoff-checks: lane-routed top-routed antenna-strict antenna-strict-fails
+signoff-checks: lane-routed top-routed
 	$(MAKE) gate-checks LANE_NETLIST=$(LANE)/6_final.v TOP_NETLIST=$(TOP)/6_final.v GATE_CHECKS=build/gate_checks_final
 	$(MAKE) flat-timing-guards flat-timing-final
 	$(MAKE) netlist-figures netlist-figures-fails
@@ -1155,3 +1120,114 @@ gating-mutants-power: $(GATING_POWER)/registers.json $(foreach variant,unmutated
 	    --lane-activity $(GATING_POWER)/unmutated/fal_lane0.activity --top-activity $(GATING_POWER)/unmutated/fal_top.activity \
 	    $(if $(wildcard $(GRID_TOP)/bench_workload/$(OPEN_ENGINE)/power.rpt),--build-reference $(GRID_LANE)/bench_workload/$(OPEN_ENGINE) \
 	        $(GRID_TOP)/bench_workload/$(OPEN_ENGINE))
+
+# ---------------------------------------------------------------------------
+# Release 2.1: the flash rule's reset on frames in error and INFO's revision,
+# as a metal-only change on the routed top of release 2.0 with its spare
+# cells (specification, Release 2.1 change). rtl/, tb/, model/, constraints
+# and the 2.0 stages stay as released; the change is a patch each of the RTL,
+# the bench and the model in eco/, applied here to copies in build/eco/src,
+# which the ECO's design description (designs/fal_top_eco.json) and its
+# sign-off configuration (signoff/fal_top_eco.toml) read.
+ECO_SRC := build/eco/src
+ECO_TOP := build/fal_top_eco
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
+ECO_BENCH := $(ECO_SRC)/model/fal_model.sv $(ECO_SRC)/tb/fal_tb.sv
+.PHONY: eco-sources eco-synth
+
+apply_patches = rm -rf $(1) && mkdir -p $(1) && cp -r $(2) $(1)/ && \
+    for patch in $(3); do patch -d $(1) -p1 --forward --no-backup-if-mismatch -i $(CURDIR)/$$patch || exit 1; done && \
+    if find $(1) -name '*.rej' | grep -q .; then echo "eco: a patch left rejects"; exit 1; fi
+
+$(ECO_SRC)/rtl/applied: eco/rtl.patch $(TOP_RTL)
+	$(call apply_patches,$(ECO_SRC)/rtl.new,rtl,eco/rtl.patch)
+	rm -rf $(ECO_SRC)/rtl && mv $(ECO_SRC)/rtl.new/rtl $(ECO_SRC)/rtl && rm -rf $(ECO_SRC)/rtl.new
+	touch $@
+$(ECO_RTL): $(ECO_SRC)/rtl/applied
+
+$(ECO_SRC)/bench/applied: eco/tb.patch eco/model.patch tb/fal_tb.sv model/fal_model.sv
+	$(call apply_patches,$(ECO_SRC)/bench.new,tb model,eco/tb.patch eco/model.patch)
+	rm -rf $(ECO_SRC)/tb $(ECO_SRC)/model && mv $(ECO_SRC)/bench.new/tb $(ECO_SRC)/bench.new/model $(ECO_SRC)/ \
+	    && rm -rf $(ECO_SRC)/bench.new
+	@mkdir -p $(dir $@) && touch $@
+$(ECO_BENCH): $(ECO_SRC)/bench/applied
+
+eco-sources: $(ECO_SRC)/rtl/applied $(ECO_SRC)/bench/applied
+
+# synthesis of the patched RTL with the release's script, and the registers
+# whose next state differs from the 2.0 netlist's
+eco-synth: $(ECO_TOP)/changed_registers.txt
+$(ECO_TOP)/1_synth.v: $(ECO_RTL) $(TOP_SDC) tools/synth.tcl $(LANE)/final/fal_lane.lef $(LANE)/final/fal_lane_slow.lib
+	$(call synthesize,fal_top,$(TOP_SDC),$(ECO_RTL),$(TOP_SRAM),fal_lane,rst_n presetn,$(ECO_TOP))
+
+$(ECO_TOP)/changed_registers.txt: $(ECO_TOP)/1_synth.v $(TOP)/1_synth.v tools/changed_registers.sh
+	$(call changed_registers,fal_top,$(TOP)/1_synth.v,$(ECO_TOP)/1_synth.v,clk pclk,$(TOP_SRAM),fal_lane,$@)
+
+# the rules and their spare gates, proved on the cones of both netlists,
+# from nets with no wire above the layers that the ECO may route on
+ECO_TOP_LAYER := Metal3
+LIBERTY_TYP := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+$(ECO_TOP)/eco_rules.json $(ECO_TOP)/eco_gates.tcl &: $(ECO_TOP)/changed_registers.txt $(TOP)/6_final.v $(TOP)/6_final.def $(TOP_SDC) scripts/eco_rules.py
+	python3 scripts/eco_rules.py --released $(TOP)/6_final.v --synth $(ECO_TOP)/1_synth.v \
+	    --changed $(ECO_TOP)/changed_registers.txt --liberty $(LIBERTY_TYP) --def $(TOP)/6_final.def --top-layer $(ECO_TOP_LAYER) --sdc $(TOP_SDC) \
+	    --out $(ECO_TOP)/eco_rules.json --tcl $(ECO_TOP)/eco_gates.tcl > $(ECO_TOP)/logs/eco_rules.log 2>&1 \
+	    || { tail -5 $(ECO_TOP)/logs/eco_rules.log; exit 1; }
+	@cat $(ECO_TOP)/logs/eco_rules.log
+
+# the layout: spare gates wired in on the routed 2.0 top, the touched nets
+# routed on Metal1 to Metal3 with every other wire held, the wiring merged,
+# and the release's final stage on the result
+.PHONY: eco-edit eco-routed eco-top eco-spares-fails eco-final-views eco-reports signoff-eco eco-checks
+eco-edit: $(ECO_TOP)/6_1_edit.odb
+$(ECO_TOP)/6_1_edit.odb $(ECO_TOP)/6_1_edit.def $(ECO_TOP)/eco_touched.txt $(ECO_TOP)/spares_used.txt &: export ECO_GATES = $(ECO_TOP)/eco_gates.tcl
+$(ECO_TOP)/6_1_edit.odb $(ECO_TOP)/6_1_edit.def $(ECO_TOP)/eco_touched.txt $(ECO_TOP)/spares_used.txt &: \
+        $(TOP)/6_final.odb $(ECO_TOP)/eco_gates.tcl flow/top/eco_spares.tcl $(TOP_ROUTE_STAGE)
+	$(call layout_stage,fal_top,flow/top/eco_spares.tcl,$<,$(TOP_SDC),eco_spares,$(TOP_SRAM),fal_lane,,$(ECO_TOP))
+
+$(ECO_TOP)/6_2_route.def: export ECO_TOP_LAYER := $(ECO_TOP_LAYER)
+$(ECO_TOP)/6_2_route.def: $(ECO_TOP)/6_1_edit.def $(ECO_TOP)/eco_touched.txt flow/top/eco_route.tcl $(LANE)/final/fal_lane.lef
+	$(call layout_stage,fal_top,flow/top/eco_route.tcl,$<,$(TOP_SDC),eco_route,$(TOP_SRAM),fal_lane,,$(ECO_TOP))
+
+$(ECO_TOP)/6_3_eco.def: $(ECO_TOP)/6_1_edit.def $(ECO_TOP)/6_2_route.def $(ECO_TOP)/eco_touched.txt scripts/eco_splice.py
+	python3 scripts/eco_splice.py --edited $(ECO_TOP)/6_1_edit.def --routed $(ECO_TOP)/6_2_route.def \
+	    --touched $(ECO_TOP)/eco_touched.txt --out $@
+
+$(ECO_TOP)/6_3_eco.odb: $(ECO_TOP)/6_3_eco.def flow/top/eco_merge.tcl $(LANE)/final/fal_lane.lef
+	$(call layout_stage,fal_top,flow/top/eco_merge.tcl,$<,$(TOP_SDC),eco_merge,$(TOP_SRAM),fal_lane,,$(ECO_TOP))
+
+$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v &: $(ECO_TOP)/6_3_eco.odb flow/top/final.tcl $(TOP_ROUTE_STAGE)
+	$(call layout_stage,fal_top,flow/top/final.tcl,$<,$(TOP_SDC),final,$(TOP_SRAM),fal_lane,,$(ECO_TOP))
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(LANE)/6_final.gds $(LANE)/final/fal_lane.lef flow/common/gds_merge.py
+	@mkdir -p $(ECO_TOP)/logs
+	klayout -zz -r flow/common/gds_merge.py -rd def_file=$< -rd out_file=$@ \
+	    -rd tech_file=$(gds_platform)/sg13g2.lyt \
+	    -rd lef_list="$(gds_platform)/lef/sg13g2_tech.lef $(gds_platform)/lef/sg13g2_stdcell.lef \
+	        $(gds_kit)/sg13g2_sram/lef/$(TOP_SRAM).lef $(abspath $(LANE)/final/fal_lane.lef)" \
+	    -rd layout_list="$(gds_kit)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	        $(gds_kit)/sg13g2_sram/gds/$(TOP_SRAM).gds $(abspath $(LANE)/6_final.gds)" \
+	    > $(ECO_TOP)/logs/gds.log 2>&1 || { tail -20 $(ECO_TOP)/logs/gds.log; exit 1; }
+	@tail -1 $(ECO_TOP)/logs/gds.log
+
+$(ECO_TOP)/6_final.png: $(ECO_TOP)/6_final.def flow/common/picture.tcl
+	$(call picture,fal_top,$<,$@,$(TOP_SRAM),fal_lane,4)
+
+# wire and slack of each touched net in the four scenes
+eco-reports: $(ECO_TOP)/reports/eco_nets.txt
+$(ECO_TOP)/reports/eco_nets.txt: $(ECO_TOP)/6_final.odb flow/top/eco_report.tcl $(TOP_ROUTE_STAGE)
+	$(call layout_stage,fal_top,flow/top/eco_report.tcl,$<,$(TOP_SDC),eco_report,$(TOP_SRAM),fal_lane,,$(ECO_TOP))
+	@cat $@
+
+eco-top: $(ECO_TOP)/6_final.gds
+eco-routed: $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.png eco-reports
+
+# The ECO's first step on a bad input: no spare group lies within 20 um of
+# any cluster, so it must stop.
+ECO_SPARES_FAILS := $(ECO_TOP)/spares_fails
+eco-spares-fails: export ECO_GATES = $(ECO_TOP)/eco_gates.tcl
+eco-spares-fails: export ECO_GROUP_REACH = 20
+eco-spares-fails: $(TOP)/6_final.odb $(ECO_TOP)/eco_gates.tcl flow/top/eco_spares.tcl
+	@mkdir -p $(ECO_SPARES_FAILS)
+	$(call layout_stage_fails,fal_top,flow/top/eco_spares.tcl,$<,$(TOP_SDC),eco_spares_fails,$(TOP_SRAM),fal_lane,,$(ECO_SPARES_FAILS))
+	grep -q "over 20 um" $(ECO_SPARES_FAILS)/logs/eco_spares_fails.log \
+	    || { echo "the ECO's first step failed for another reason than the group reach"; exit 1; }

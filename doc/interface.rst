@@ -167,7 +167,9 @@ in error:
 
 A frame in error is measured no further. Its record has the error flag set,
 and areas, position, sign and flash bit at zero. Its slot in the flash
-history gets a 0, and the stored transition is left as it was. FLASH_COUNT
+history gets a 0. From release 2.1 the stored transition and the open bit
+are cleared (see Flash rule); up to release 2.0 they were left as they
+were. FLASH_COUNT
 and VIOLATION of an error record are counted from the history as usual, the
 new 0 included. Beats outside
 a frame are converted and sent east, and are not measured, and ``in_eof``
@@ -229,14 +231,15 @@ flashes even with AREA_MIN at 0. The rule keeps a stored sign
 
 * When a frame is a transition of both signs, it counts as the sign opposite
   to the stored sign, or as an increase when none is stored.
-* A frame that is no transition, or a transition of the stored sign, changes
-  nothing. The second step of a fall that takes two frames is therefore not
-  a new transition.
-* A transition of the other sign, or the first transition after reset,
-  stores its sign. If the open bit was set, it completes a flash and clears
+* A measured frame without error that is no transition, or a transition of
+  the stored sign, changes nothing. The second step of a fall that takes
+  two frames is therefore not a new transition.
+* A transition of the other sign, or the first transition after a reset or
+  (from release 2.1) after a frame in error, stores its sign. If the open bit was set, it completes a flash and clears
   the open bit. Otherwise it sets the open bit.
 
-So every second change of sign completes a flash, and a 3 Hz flicker at 60
+So every second change of sign between two frames in error completes a
+flash, and a 3 Hz flicker at 60
 frames a second gives three flashes in any 60 frames. The history is a
 120-bit shift register that takes one bit for every frame that ends: the
 FLASH bit of a measured frame, and 0 for a frame in error, a frame ended by
@@ -245,8 +248,31 @@ was 0 when it started) sends no record and leaves the stored sign and the
 open bit as they were, so the history keeps counting frames while
 measurement is off, as if they had no transition. FLASH_COUNT counts the ones among the newest
 FRAME_RATE bits, the new one included, and VIOLATION is set when that count
-is above three. The history and the flash state are cleared only by a core
-reset, and a change of FRAME_RATE applies to the next record.
+is above three. The history is cleared only by a core reset, and a change of FRAME_RATE
+applies to the next record.
+
+From release 2.1, a measured frame that ends in error clears the stored
+sign and the open bit, as a core reset does. Such a frame is one with the
+ERROR bit set in its record: a geometry fault, a frame cut short by
+``in_sof`` or a frame ended by ABORT. Its FLASH bit and its history bit
+are 0, and FLASH_COUNT and VIOLATION are counted as for any record. A frame
+in error means that the stream broke, so a transition before the break and
+one after it are not a flicker of one picture, and a flash must not
+complete across it. After the error, the next transition of either sign
+stores its sign and sets the open bit, as the first transition after a
+reset does. Only this pairing state is cleared. The history keeps its
+bits, so flashes before and after a break still count together in
+FLASH_COUNT and VIOLATION, and an error record can carry VIOLATION and
+raise VIOL_COUNT. A frame that is not measured still leaves the stored sign
+and the open bit as they were. Up to release 2.0, a frame in error left
+them as they were too.
+
+The change can remove a flash and can add one. With I and D for increase
+and decrease transitions and E for a frame in error, the sequence I, E, D
+gives no flash from release 2.1, where release 2.0 completed one at D. The
+sequence I, D, E, D, I completes a flash at the first D in both releases,
+and a second one at the last I from release 2.1 only, since the E makes the
+next D a first transition.
 
 Registers
 ---------
@@ -306,8 +332,9 @@ fields not listed read as 0 and are ignored on write.
    * - 0x01C
      - INFO
      - RO
-     - [6:0] SEGMENTS
-     - SEGMENTS
+     - [6:0] SEGMENTS; [15:8] REVISION, the release with the major number
+       in [15:12] and the minor in [11:8]: 0x21 from release 2.1, 0 before
+     - SEGMENTS, REVISION
    * - 0x020
      - VIOL_COUNT
      - RO

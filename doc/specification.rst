@@ -182,8 +182,12 @@ at L4 of the cell's first beat and reaches the macro at the next edge. The
 macro gives its data 5.13 ns after that edge at the slow corner, and a
 capture flop with nothing else on its input and no reset takes them one
 cycle later. In the cycle after that a held copy is loaded from the capture
-flop, because the macro's data output is undefined after a write, and a
-write can come between the read and the cell's last beat. Take a cell of two
+flop. The copy was planned on the assumption that the macro's data output
+is undefined after a write, since a write can come between the read and the
+cell's last beat. The kit's model and datasheet show instead that the output
+holds over a write with the read enable low (record 022), so the copy
+guards only against a later read, which has not been studied; the RTL
+comment that repeats the assumption is listed for the next base layout. Take a cell of two
 beats, the shortest, whose first beat enters L1 at edge s. The read leaves
 L4 at s+3, the macro is clocked at s+4, the capture flop takes the data at
 s+5 and the held copy at s+6. The last beat's L7 takes the held copy at s+7,
@@ -344,8 +348,9 @@ macro at k+1. The macro gives its data 6.42 ns later at the slow corner,
 which leaves little of the period (see Clocks and timing). A capture flop at
 the macro's pin edge, with nothing on its input but the scan flop's own
 multiplexer, therefore takes the macro output at k+2, in each cycle. A
-holding register keeps the data of a read from k+3, because the macro's
-output is undefined after a write. A registered crossbar loads the phase A
+holding register keeps the data of a read from k+3. It was planned on the
+assumption that the macro's output is undefined after a write, which the
+kit does not bear out (record 022). A registered crossbar loads the phase A
 operands at k+4 and the phase B operands at k+5, and the cell's entry
 (I(r-1,c) and P) enters a 4-entry queue at k+6.
 
@@ -402,7 +407,8 @@ maxima at T4. A frame in error, a frame ended by ABORT among them, shifts a
 0 into the history, so the history stays one bit per frame and the
 one-second window keeps its length, and it leaves the stored sign and the
 open bit as they were, so a broken frame neither starts nor completes a
-flash. T6 counts the history after the shift, so FLASH_COUNT includes the
+flash. From release 2.1 it clears them instead (see Release 2.1 change).
+T6 counts the history after the shift, so FLASH_COUNT includes the
 new bit.
 
 A frame that is not measured shifts a 0 as well, by its silent end token.
@@ -1299,11 +1305,17 @@ reasons fall into four groups:
 * The registers are read only in the cycle after their proper load (the
   second ring operands, the flash record and count fields), so a value
   loaded in another cycle is never used.
-* The source holds still between loads (the APB transfer copy), or holds
-  still in the SRAM model (the lane's stored word, the ring banks' holding
-  registers). The real macros do not keep their output over a later write,
-  so these two are gaps of the testbench's memory model, not harmless
-  mutants.
+* The source holds still between loads. The APB slave holds its transfer
+  until the core has seen the request drop, and the SRAM macros change
+  their data output only when they are clocked for a read or a
+  write-through, which the design does not issue (the kit's behavioral
+  model, its clocked process, and the macros' datasheet, sections Operation
+  Tables and Timing Diagrams). The capture registers behind the lane's SRAM
+  and the ring banks' SRAMs therefore hold each read's word until the next
+  read, and the lane's stored word and the ring banks' holding registers
+  reload that same word when held open. Holding these gates open changes
+  power alone. Release 2.0's text had called these two gaps of the
+  testbench's memory model; that was corrected in release 2.1.
 * A reset term only matters for a reset that is low from power-up without a
   falling edge, which the testbench cannot apply.
 
@@ -1550,6 +1562,81 @@ need a lockup latch in its ``clk`` chain, which the spares don't hold.
 The floorplan check holds every placed level to the group contents, the
 ties, the dont_touch settings, the spare clock, the count and the spacing
 limit above, and is shown to fail on a copy with damaged spares.
+
+Release 2.1 change
+------------------
+
+Release 2.1 changes the flash rule and INFO as the interface specification
+gives them, sections Flash rule and Registers, on the routed top of release
+2.0. The change is made in metal alone, with the top's spare cells, so that
+only the masks of the lower metal and via layers change. The lanes are not
+touched.
+
+Function
+~~~~~~~~
+
+A measured frame in error now clears the flash state. Its end token reaches
+T5 with ``error`` set, and in that cycle ``stored``, ``stored_decrease`` and
+``open`` in ``u_measure.u_flash`` load 0 in place of their old next state.
+Their clock gate already opens for every end token, so each of the three
+next-state functions becomes the old one AND NOT (``done`` AND ``error``).
+``change`` is already 0 in an error frame, because both transition terms
+carry ``!error``, so the history, FRAME, the record and its counts are
+unchanged. A silent end token has ``done`` low and keeps the state.
+
+INFO gains REVISION (0x21) in bits 15:8, so bits 8 and 13 of the read
+value are 1 for a read of INFO. The read value reaches ``response_value``
+in the register block, which is loaded in the cycle that serves a transfer
+and is 0 for a write or a refused transfer. A read of INFO is never
+refused, so the next state of ``response_value`` [8] and [13] becomes the
+old one OR (INFO decoded AND NOT ``write``). INFO stays read-only, and a
+write to it still ends with PSLVERR.
+
+So five registers change their next state, all in the core clock domain:
+three flash flops and two response bits. No register is added, and no
+clock gate, reset or scan path changes.
+
+How the ECO is built
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO starts from the routed top of release 2.0, which ``make signoff``
+rebuilds byte for byte. Only spare cells are used, and no cell is added,
+removed, moved or resized.
+
+#. The patched RTL is synthesized with the release's script, and a
+   register-by-register comparison with the 2.0 netlist lists the registers
+   whose next state changed.
+#. For each of them, the old and the new next-state function are read from
+   the routed 2.0 netlist and the new netlist, over the registers, ports and
+   macro outputs that both share. The difference is matched against a short
+   list of rules, each one a gate pattern on the old data net and on nets
+   that already exist in the routed design: clear when a condition holds
+   (``D' = D AND NOT c``) or set when it holds (``D' = D OR c``), with the
+   condition one existing net or the AND of two. A solver proves each rule
+   on the cone before it is used, and a register that no rule fits stops
+   the ECO.
+#. Each rule becomes spare gates: a two-input condition is one NAND2 shared
+   by every register that uses it, and each register gets a NAND2 and an
+   inverter for a clear, or an inverter and a NAND2 for a set. The gates are
+   taken from the spare group nearest to the pins that they join, by a
+   query of the placed groups for free spares of the kinds needed, within
+   the spacing limit of the spare cells. A gate output that drives more than
+   150 um of wire uses the group's ``inv_2`` as its last stage.
+#. The chosen spares' inputs are cut from their tie cells and joined to the
+   nets, and each changed register's data pin is moved to its new driver.
+   The old data net keeps its driver and now feeds the spare gate alone.
+#. Only the touched nets are routed again, on Metal1 to Metal3, with every
+   other wire held as it is. Via3 and above therefore keep the masks of
+   release 2.0. The routed wires are merged into the final DEF, from which
+   the GDS is written as for the released top.
+
+The ECO's configuration holds ports, pins, pin order, outline, placement,
+clock tree and base layers to the routed 2.0 top, and lists every metal
+and via layer from Metal4 and Via3 upward as unchanged. Its goals are the
+nets rerouted (at most 40) and the 2.0 power goal of 49.99 mW. The ECO
+report lists each spare used, its group, each new connection's length and
+the slack on the ECO's nets, and the own checks of release 2.0 run on the
+ECO'd top, the floorplan check counting only the spares left.
 
 Release 1.1 change
 ------------------

@@ -196,11 +196,25 @@ load condition survive, in three groups:
 the gate's condition is also written inside the register's process (five
 gates), the registers are read only in the cycle after their load (three),
 or their source holds still between loads (three, one of them the APB
-transfer). Two of the last group rest on the kit's SRAM model, which keeps
-its read data over a write with the read enable low. The lane's RTL says
-that the macro does not keep its output over a later write, so
-``cells_stored_open`` and ``bank_hold_open`` may not be harmless in silicon,
-and this testbench cannot show it.
+transfer). Two of the last group rest on the SRAM holding its read data over
+a write with the read enable low, and the kit's macros do that. In the kit's
+behavioral model (module ``SRAM_1P_behavioral_bm_bist``, its clocked
+process, which both macros instantiate) the output register loads only on a
+read or a write-through. Each macro's datasheet (Operation Tables, Timing
+Diagrams) keeps a write apart from a write-through, and its diagram changes
+the output on a read and a write-through only. In each macro's netlist the
+control block gates the read clock with the registered read enable, and only
+that clock reaches the sense amplifier flop that drives ``A_DOUT``. The
+Liberty of both cells (bus ``A_DOUT``) has one unconditional rising-edge arc
+from ``A_CLK`` and says nothing either way. The lane and the banks never
+write with the read enable high, so ``captured`` and ``capture_data`` change
+only at the edge after the macro is clocked for a read. Held open, either
+gate reloads the same word until the edge at which the gated register takes
+the next read's word, so ``cells_stored_open`` and ``bank_hold_open`` are
+equivalent on the kit's macros and cost power alone. The comment in the
+lane's RTL that says the macro does not keep its output over a later write
+is wrong. Corrected in release 2.1: this paragraph had left open, on that
+comment, whether the two survivors are harmless.
 
 Power of the survivors
 ----------------------
@@ -343,8 +357,9 @@ registers' clock pins take 0.7 to 5.3 pJ an edge (1.76 pJ for the lane's 41
 settings flops, 43 fJ a flop), so each such mutant saves 0.05 to 0.14 uW. Its
 reason to exist is function, not power.
 
-Not checked: whether the real SRAM macros keep their output over a write,
-which decides whether two survivors are harmless. The reasons in the table
+Not checked: the macros' output over a write was read from the kit's model,
+datasheets and netlists, not simulated at transistor level, and no kit text
+states it in words for a write that follows a read. The reasons in the table
 come from the RTL and the runs' error lines, and none was traced in a
 waveform. The derived rows leave out the gate cell and the clock buffers
 behind it, and the simulated rows keep the enable logic of a held-open

@@ -299,11 +299,30 @@ if {[file exists $results/synth_counts.txt]} {
 }
 if {!$synthesized} { fault "no synthesized cell count in $results/synth_counts.txt" }
 
+# After a metal-only ECO the spares that it used are named in SPARES_USED,
+# one a line. They are wired into the logic, so they leave the count, the
+# group contents and the group middles, and the spares left are held to the
+# spacing limit.
+set spares_used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set list [open $::env(SPARES_USED)]
+    set spares_used [split [string trim [read $list]] \n]
+    close $list
+    if {![llength $spares_used]} { fault "no spare named in $::env(SPARES_USED)" }
+    foreach name $spares_used {
+        if {[$block findInst $name] eq "NULL"} { fault "used spare $name is not in the design" }
+    }
+}
 set groups [dict create]
 set spare_control [dict create]
+set used_by_group [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^spare_(\d+)_} $name -> index]} {
+        if {$name in $spares_used} {
+            dict lappend used_by_group $index [[$inst getMaster] getName]
+            continue
+        }
         dict lappend groups $index $inst
     } elseif {[string match spare_clock_* $name]} {
         dict set spare_control $name $inst
@@ -367,8 +386,15 @@ dict for {index members} $groups {
             }
         }
     }
-    if {[lsort -stride 2 $found] ne [lsort -stride 2 $spare_contents]} {
-        fault "spare group $index holds [lsort -stride 2 $found], planned [lsort -stride 2 $spare_contents]"
+    set planned $spare_contents
+    if {[dict exists $used_by_group $index]} {
+        foreach master [dict get $used_by_group $index] {
+            dict incr planned $master -1
+            if {[dict get $planned $master] == 0} { dict unset planned $master }
+        }
+    }
+    if {[lsort -stride 2 $found] ne [lsort -stride 2 $planned]} {
+        fault "spare group $index holds [lsort -stride 2 $found], planned [lsort -stride 2 $planned]"
     }
     incr spare_cells [llength $members]
     lappend centers [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
@@ -389,8 +415,9 @@ incr spare_cells [dict size $spare_control]
 
 # count
 set group_count [expr {$synthesized ? round($spare_planned_share * $synthesized / $spare_group_cells) : 0}]
-if {[dict size $groups] != $group_count} {
-    fault "[dict size $groups] spare groups, planned $group_count for $synthesized synthesized cells"
+set group_total [llength [lsort -unique [concat [dict keys $groups] [dict keys $used_by_group]]]]
+if {$group_total != $group_count} {
+    fault "$group_total spare groups, planned $group_count for $synthesized synthesized cells"
 }
 set share [expr {$synthesized ? $spare_cells / double($synthesized) : 0}]
 lassign $spare_share_range share_low share_high
@@ -429,6 +456,7 @@ if {![llength $centers] || $farthest > $spacing} {
 }
 puts [format "spares: %d groups, %d cells, %.2f%% of %d synthesized cells, farthest logic %.1f um (%s)" \
     [dict size $groups] $spare_cells [expr {100 * $share}] $synthesized $farthest $farthest_cell]
+if {[llength $spares_used]} { puts "spares: [llength $spares_used] used by the ECO left out" }
 
 # verdict
 # Every miss is listed, and any miss fails the run.
