@@ -6,6 +6,9 @@ include tools/flow.mk
 
 LANE := build/fal_lane
 TOP := build/fal_top
+ECO_TOP := build/fal_top_eco
+ECO_FINAL_VIEWS := $(ECO_TOP)/final/fal_top.lef $(ECO_TOP)/final/fal_top_slow.lib \
+                   $(ECO_TOP)/final/fal_top_typ.lib $(ECO_TOP)/final/fal_top_fast.lib
 
 # sources, in the order of each level's design description
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -849,7 +852,7 @@ $(TOP)/final/fal_top.lef $(TOP)/final/fal_top_slow.lib &: $(TOP)/6_final.odb flo
 $(TOP)/final/fal_top_%.lib: $(TOP)/6_final.odb flow/common/write_final_views.tcl $(TOP_STAGE)
 	$(call layout_stage,fal_top,flow/common/write_final_views.tcl,$<,$(TOP_SDC),final_views_$*,$(TOP_SRAM),fal_lane,$*)
 
-signoff: signoff-rtl signoff-top signoff-checks
+signoff: signoff-rtl signoff-top signoff-checks signoff-eco eco-checks
 
 # the RTL against release 1.1's, and the same proof on bad copies
 .PHONY: signoff-rtl
@@ -901,12 +904,15 @@ handoff_views = $(1).gds=$(2)/6_final.gds $(1).def=$(2)/6_final.def $(1).v=$(2)/
 
 .PHONY: handoff-check handoff-check-fails
 
-handoff: $(foreach mode,$(HANDOFF_MODES),$(LANE)/handoff/fal_lane_$(mode).sdc $(TOP)/handoff/fal_top_$(mode).sdc) \
-         $(LANE)/6_final.gds $(LANE_FINAL_VIEWS) $(TOP)/6_final.gds $(TOP_FINAL_VIEWS) $(GRID_TOP)/summary.rpt
+# From release 2.1 the top is the ECO's (build/fal_top_eco), with its own
+# grid and activity from eco-checks.
+handoff: $(foreach mode,$(HANDOFF_MODES),$(LANE)/handoff/fal_lane_$(mode).sdc $(ECO_TOP)/handoff/fal_top_$(mode).sdc) \
+         $(LANE)/6_final.gds $(LANE_FINAL_VIEWS) $(ECO_TOP)/6_final.gds $(ECO_FINAL_VIEWS) $(GRID_TOP)/summary.rpt \
+         $(ECO_TOP)/grid/summary.rpt
 	python3 scripts/handoff.py gather --level fal_lane --out $(HANDOFF)/fal_lane \
 	    $(call handoff_views,fal_lane,$(LANE)) $(HANDOFF_LANE_GRID) $(HANDOFF_LANE_ACTIVITY)
 	python3 scripts/handoff.py gather --level fal_top --out $(HANDOFF)/fal_top --lane-netlist $(HANDOFF)/fal_lane/fal_lane.v \
-	    $(call handoff_views,fal_top,$(TOP)) $(HANDOFF_TOP_GRID) $(HANDOFF_TOP_ACTIVITY)
+	    $(call handoff_views,fal_top,$(ECO_TOP)) $(ECO_HANDOFF_TOP_GRID) $(ECO_HANDOFF_TOP_ACTIVITY)
 	$(MAKE) handoff-check
 
 handoff-check:
@@ -1130,7 +1136,6 @@ gating-mutants-power: $(GATING_POWER)/registers.json $(foreach variant,unmutated
 # which the ECO's design description (designs/fal_top_eco.json) and its
 # sign-off configuration (signoff/fal_top_eco.toml) read.
 ECO_SRC := build/eco/src
-ECO_TOP := build/fal_top_eco
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
 ECO_BENCH := $(ECO_SRC)/model/fal_model.sv $(ECO_SRC)/tb/fal_tb.sv
 .PHONY: eco-sources eco-synth
@@ -1231,3 +1236,60 @@ eco-spares-fails: $(TOP)/6_final.odb $(ECO_TOP)/eco_gates.tcl flow/top/eco_spare
 	$(call layout_stage_fails,fal_top,flow/top/eco_spares.tcl,$<,$(TOP_SDC),eco_spares_fails,$(TOP_SRAM),fal_lane,,$(ECO_SPARES_FAILS))
 	grep -q "over 20 um" $(ECO_SPARES_FAILS)/logs/eco_spares_fails.log \
 	    || { echo "the ECO's first step failed for another reason than the group reach"; exit 1; }
+
+# The floorplan check for the ECO'd top, with the spares that the ECO used
+# left out of the count and the remaining ones held to the spacing limit.
+# The check is made for a placed database, as on release 2.0, and the ECO
+# moves no cell, so it reads the placed 2.0 top with the used spares named.
+.PHONY: eco-check-floorplan
+eco-check-floorplan: export SPARES_USED = $(ECO_TOP)/spares_used.txt
+eco-check-floorplan: $(TOP)/3_place.odb $(ECO_TOP)/spares_used.txt scripts/check_floorplan.tcl
+	@mkdir -p $(ECO_TOP)/check_floorplan && cp $(TOP)/synth_counts.txt $(ECO_TOP)/check_floorplan/
+	$(call layout_stage,fal_top,scripts/check_floorplan.tcl,$<,$(TOP_SDC),check_floorplan,$(TOP_SRAM),fal_lane,,$(ECO_TOP)/check_floorplan)
+	@grep -h "^spares:" $(ECO_TOP)/check_floorplan/logs/check_floorplan.log
+
+# the same check with a used spare that the design does not hold
+.PHONY: eco-check-floorplan-fails
+eco-check-floorplan-fails: export SPARES_USED = $(ECO_TOP)/check_floorplan_fails/spares_used.txt
+eco-check-floorplan-fails: $(TOP)/3_place.odb $(ECO_TOP)/spares_used.txt scripts/check_floorplan.tcl
+	@mkdir -p $(ECO_TOP)/check_floorplan_fails && cp $(TOP)/synth_counts.txt $(ECO_TOP)/check_floorplan_fails/
+	{ cat $(ECO_TOP)/spares_used.txt; echo spare_99_nand2_1_0; } > $(SPARES_USED)
+	$(call layout_stage_fails,fal_top,scripts/check_floorplan.tcl,$<,$(TOP_SDC),check_floorplan_fails,$(TOP_SRAM),fal_lane,,$(ECO_TOP)/check_floorplan_fails)
+	grep -q "FAULT used spare spare_99_nand2_1_0 is not in the design" $(ECO_TOP)/check_floorplan_fails/logs/check_floorplan_fails.log
+
+# sign-off of the ECO'd top under its own configuration, after the lane's
+signoff-eco: signoff-lane eco-routed eco-sources
+	signoff run signoff/fal_top_eco.toml --out build/signoff/fal_top_eco
+
+# The project's own checks on the ECO'd top: scan shift through every
+# chain, the four-state check, flat timing with the lane at both RC corners
+# in both modes, the netlist figures with the patched bench, the grid at
+# 1.25 times the peak workload and the floorplan check. They are the
+# release's checks, run again with the ECO's folders; the ECO's final
+# database is taken as made, so that these runs never rebuild it.
+ECO_AS_TOP := -o $(ECO_TOP)/6_final.odb -o $(ECO_TOP)/6_final.def -o $(ECO_TOP)/6_final.v \
+    TOP=$(ECO_TOP) POWER=$(ECO_TOP)/power GRID_TOP=$(ECO_TOP)/grid GRID_LANE=$(ECO_TOP)/grid_lane \
+    WORKLOAD=$(ECO_TOP)/workload CROSSCHECK=$(ECO_TOP)/power_crosscheck BENCH_FILES="$(ECO_BENCH)"
+eco-checks: eco-routed eco-sources lane-routed eco-spares-fails eco-check-floorplan eco-check-floorplan-fails
+	$(MAKE) gate-checks LANE_NETLIST=$(LANE)/6_final.v TOP_NETLIST=$(ECO_TOP)/6_final.v GATE_CHECKS=build/gate_checks_eco
+	$(MAKE) $(ECO_AS_TOP) flat-timing-final
+	$(MAKE) netlist-figures netlist-figures-fails FIGURES_TOP=$(ECO_TOP)/6_final.v FIGURES=build/netlist_figures_eco \
+	    FIGURES_DESIGN=designs/fal_top_eco.json
+	$(MAKE) $(ECO_AS_TOP) grid-analysis grid-analysis-fails grid-summary-fails
+
+# abstract and timing views of the ECO'd top, one session a corner, and its
+# stand-alone constraints, for the hand-off
+eco-final-views: $(ECO_FINAL_VIEWS)
+$(ECO_TOP)/final/fal_top.lef $(ECO_TOP)/final/fal_top_slow.lib &: $(ECO_TOP)/6_final.odb flow/common/write_final_views.tcl $(TOP_STAGE)
+	$(call layout_stage,fal_top,flow/common/write_final_views.tcl,$<,$(TOP_SDC),final_views_slow,$(TOP_SRAM),fal_lane,slow,$(ECO_TOP))
+$(ECO_TOP)/final/fal_top_%.lib: $(ECO_TOP)/6_final.odb flow/common/write_final_views.tcl $(TOP_STAGE)
+	$(call layout_stage,fal_top,flow/common/write_final_views.tcl,$<,$(TOP_SDC),final_views_$*,$(TOP_SRAM),fal_lane,$*,$(ECO_TOP))
+$(ECO_TOP)/handoff/fal_top_%.sdc: export HANDOFF_SDC = $@
+$(ECO_TOP)/handoff/fal_top_%.sdc: $(ECO_TOP)/6_final.odb constraints/fal_top_%.sdc scripts/handoff.tcl $(TOP_STAGE) \
+                                  $(LANE)/final/fal_lane.lef $(LANE)/final/fal_lane_slow.lib
+	$(call layout_stage,fal_top,scripts/handoff.tcl,$<,constraints/fal_top_$*.sdc,handoff_$*,$(TOP_SRAM),fal_lane,slow,$(ECO_TOP)/handoff)
+	$(call layout_stage,fal_top,scripts/handoff.tcl,$<,$@,handoff_$*_check,$(TOP_SRAM),fal_lane,slow,$(ECO_TOP)/handoff)
+ECO_HANDOFF_TOP_GRID = $(foreach run,$(REQUIRED_RUNS),$(foreach file,$(HANDOFF_GRID_FILES) taps.csv lane_power.txt,\
+    grid/$(run)/$(file)=$(ECO_TOP)/grid/$(run)/$(OPEN_ENGINE)/$(file))) grid/summary.rpt=$(ECO_TOP)/grid/summary.rpt
+ECO_HANDOFF_TOP_ACTIVITY = $(foreach run,$(REQUIRED_RUNS),activity/$(run)/fal_top.activity.gz=$(ECO_TOP)/power/$(run)/fal_top.activity \
+    activity/$(run)/window.json=$(ECO_TOP)/power/$(run)/window.json)
