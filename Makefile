@@ -1270,7 +1270,7 @@ signoff-eco: signoff-lane eco-routed eco-sources
 ECO_AS_TOP := -o $(ECO_TOP)/6_final.odb -o $(ECO_TOP)/6_final.def -o $(ECO_TOP)/6_final.v \
     TOP=$(ECO_TOP) POWER=$(ECO_TOP)/power GRID_TOP=$(ECO_TOP)/grid GRID_LANE=$(ECO_TOP)/grid_lane \
     WORKLOAD=$(ECO_TOP)/workload CROSSCHECK=$(ECO_TOP)/power_crosscheck BENCH_FILES="$(ECO_BENCH)"
-eco-checks: eco-routed eco-sources lane-routed eco-spares-fails eco-check-floorplan eco-check-floorplan-fails
+eco-checks: eco-routed eco-sources lane-routed eco-spares-fails eco-check-floorplan eco-check-floorplan-fails eco-masks eco-masks-fails
 	$(MAKE) gate-checks LANE_NETLIST=$(LANE)/6_final.v TOP_NETLIST=$(ECO_TOP)/6_final.v GATE_CHECKS=build/gate_checks_eco
 	$(MAKE) $(ECO_AS_TOP) flat-timing-final
 	$(MAKE) netlist-figures netlist-figures-fails FIGURES_TOP=$(ECO_TOP)/6_final.v FIGURES=build/netlist_figures_eco \
@@ -1293,3 +1293,27 @@ ECO_HANDOFF_TOP_GRID = $(foreach run,$(REQUIRED_RUNS),$(foreach file,$(HANDOFF_G
     grid/$(run)/$(file)=$(ECO_TOP)/grid/$(run)/$(OPEN_ENGINE)/$(file))) grid/summary.rpt=$(ECO_TOP)/grid/summary.rpt
 ECO_HANDOFF_TOP_ACTIVITY = $(foreach run,$(REQUIRED_RUNS),activity/$(run)/fal_top.activity.gz=$(ECO_TOP)/power/$(run)/fal_top.activity \
     activity/$(run)/window.json=$(ECO_TOP)/power/$(run)/window.json)
+
+# Layers of the top cell that the ECO changed against release 2.0's GDS:
+# only Metal1 to Metal3, Via1 and Via2 may differ, and no cell instance but
+# vias. The same comparison fails on a copy with one Metal4 box added.
+ECO_HELD_LAYERS := Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+gds_layers = klayout -b -r scripts/gds_layers.py -rd base=$(abspath $(1)) -rd changed=$(abspath $(2)) -rd top=fal_top \
+    -rd layer_map=$(gds_platform)/sg13g2.map -rd held="$(ECO_HELD_LAYERS)" -rd report=$(abspath $(3))
+.PHONY: eco-masks eco-masks-fails
+eco-masks: $(ECO_TOP)/reports/masks.txt
+$(ECO_TOP)/reports/masks.txt: $(TOP)/6_final.gds $(ECO_TOP)/6_final.gds scripts/gds_layers.py
+	$(call gds_layers,$(TOP)/6_final.gds,$(ECO_TOP)/6_final.gds,$@.new) > $(ECO_TOP)/logs/masks.log 2>&1 \
+	    || { cat $(ECO_TOP)/logs/masks.log; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+eco-masks-fails: $(ECO_TOP)/6_final.gds scripts/gds_layers.py tests/cases/gds_metal4.py
+	@mkdir -p $(ECO_TOP)/masks_fails
+	klayout -b -r tests/cases/gds_metal4.py -rd input=$(abspath $(ECO_TOP)/6_final.gds) \
+	    -rd output=$(abspath $(ECO_TOP)/masks_fails/metal4.gds) -rd top=fal_top
+	status=0; $(call gds_layers,$(TOP)/6_final.gds,$(ECO_TOP)/masks_fails/metal4.gds,$(ECO_TOP)/masks_fails/masks.txt) \
+	    > $(ECO_TOP)/masks_fails/masks.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(ECO_TOP)/masks_fails/masks.log; echo "mask comparison: exit $$status on a Metal4 change, where it must be 1"; exit 1; fi
+	grep "Metal4 (50/0).*held" $(ECO_TOP)/masks_fails/masks.txt
+	@echo "the mask comparison fails on a Metal4 change, as it must"

@@ -61,17 +61,17 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload +seed=1",
-   "+test=gaps +cell_w=16 +seed=2",
+   "+test=workload +seed=1 +also=short_row",
+   "+test=gaps +cell_w=16 +seed=2 +also=flicker_valid",
    "+test=gaps +cell_w=24 +seed=3",
    "+test=recovery +seed=4",
    "+test=reload +seed=5",
    "+test=flicker +seed=6",
    "+test=flash +seed=7",
    "+test=geometry +seed=8",
-   "+test=resets +seed=9",
-   "+test=sweep +seed=10",
-   "+test=registers +seed=11",
+   "+test=resets +seed=9 +also=table_race",
+   "+test=sweep +seed=10 +also=flash_rule",
+   "+test=registers +seed=11 +also=info,abort_cut",
    "+test=violations +seed=12"
   ]
  },

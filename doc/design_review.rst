@@ -601,3 +601,153 @@ conditions as before; scan shift through every gate, the spare gate
 included, with the enable flop in a chain; the enables' depth at the slow
 corner against the gate's setup; the groups that stay closed in blanking;
 the group's area, tie fan-out, share and the top's channel spacing.
+
+Review of the release 2.1 change
+--------------------------------
+
+A seventh round reviewed the release 2.1 change and the plan of its ECO.
+The reviewer read only the requirements, the interface specification and
+the specification's Release 2.1 change section, with the kit's Liberty and
+technology LEF for figures, and worked these cases: an error record at each
+step of the flash rule, an ABORT at a frame's last beat, an INFO read in the
+cycle after each reset ends, a spare gate driving a long wire at the slow
+corner, hold at the fast corner on a rerouted net, and scan shift with the
+spares wired in. The documents and the ECO were then corrected as below.
+The bench's new tests run appended to old runs (``+also``, see record 024).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2.1-R1
+     - Frame geometry and two bullets of Flash rule still said that a frame
+       in error leaves the flash state, against the new paragraph.
+     - document
+     - Both places now name release 2.1, and the bullets cover a
+       transition after a frame in error.
+     - the bench's flash_rule test against the 2.1 model
+   * - R2.1-R2
+     - The change can add a flash as well as remove one (I, D, E, D, I),
+       which software that compares releases would misread.
+     - document
+     - Flash rule gives both sequences.
+     - flash_rule and flicker_valid (letters at both revisions)
+   * - R2.1-R3
+     - The history is not cleared by an error, so flashes on both sides of
+       a break still count, and an error record can carry VIOLATION.
+     - document
+     - Flash rule says so.
+     - the violations run (error frames after the fourth flash)
+   * - R2.1-R4
+     - Nothing showed that every cause of an error (geometry fault, cut by
+       ``in_sof``, a beat with both ``in_sof`` and ``in_eof``, ABORT)
+       reaches the flash unit as an error end token.
+     - serious
+     - The rule is proved on the synthesized cones of the patched RTL,
+       which hold every cause, and the whole netlist is proved equal to
+       that RTL.
+     - sign-off's equiv and rtl checks; flash_rule (all three kinds),
+       geometry against the 2.1 model
+   * - R2.1-R5
+     - "Sent 7 cycles after the write is applied" did not fit the
+       Latencies convention, under which it would put two records in one
+       cycle.
+     - document
+     - The record is driven after edge e+7 and taken at e+8, as measured;
+       the consecutive-records case is restated with its edges.
+     - abort_cut (V1.1-R1, exact cycles)
+   * - R2.1-R6
+     - A refused INFO read returns 0, as every release before 2.1 reads,
+       and a driver that compares the whole INFO word with SEGMENTS breaks.
+     - document
+     - The integration notes tell software to check PSLVERR and mask the
+       fields.
+     - the info test (reads right after each reset)
+   * - R2.1-R7
+     - The OR rule for the response bits holds only if the response
+       register is gated, and only with the exact INFO decode.
+     - serious
+     - ``response_value`` loads under the serve clock gate, and the rule
+       is proved on the cones of both netlists with the decode as
+       synthesized.
+     - the ECO's rule proofs (``eco_rules.json``); sign-off's equiv; the
+       registers run (unaligned addresses of every register, INFO's
+       included)
+   * - R2.1-R8
+     - A net for NOT ``write`` may not exist, and then no rule fits.
+     - minor
+     - The rules take either polarity of a net, with an inverter where
+       needed. The condition found uses an existing net for a read
+       (``_01241_``).
+     - the ECO's rule search (record 024)
+   * - R2.1-R9
+     - Data-pin functions alone miss a change of the clock-gate enables,
+       and nothing proved the ECO'd netlist as a whole.
+     - serious
+     - The changed registers come from a register-by-register comparison
+       of both netlists, gates included, and the final netlist is proved
+       equal to the patched RTL's netlist and to the RTL.
+     - sign-off's equiv and rtl checks
+   * - R2.1-R10
+     - The 150 um inverter rule misses non-inverting last stages, shared
+       condition nets and the slack that the new gates cost.
+     - serious
+     - Every register's chain now ends in an inverter, which takes the
+       group's inv_2 when long. The slack of every path through a touched
+       net is reported in all four scenes; the worst setup through the ECO
+       is 2.27 ns at the slow corner.
+     - ``reports/eco_nets.txt``; sign-off's slack check
+   * - R2.1-R11
+     - The slack to report was not named.
+     - minor
+     - Setup and hold in both modes at both corners, on extracted wires.
+     - ``reports/eco_nets.txt``
+   * - R2.1-R12
+     - Rerouting a touched net whole on Metal1 to Metal3 changes its old
+       wire on Metal4 and above.
+     - serious
+     - A net with wire above Metal3 is never taken as a rule's input. The
+       top cell's GDS layers are compared with release 2.0's.
+     - sign-off's frozen check (layers); ``make eco-masks`` and its
+       failing case
+   * - R2.1-R13
+     - The plan named neither the antenna check nor metal fill.
+     - minor
+     - Sign-off's antenna check runs on the ECO'd top. The design carries
+       no metal fill, which is left to the chip as in release 2.0.
+     - sign-off's antenna check
+   * - R2.1-R14
+     - The spare budget and the spacing limit were not worked out.
+     - minor
+     - Record 024 lists the 14 spares by group; the spacing limit is
+       540 um, and the groups left still hold it.
+     - ``make eco-check-floorplan``
+   * - R2.1-R15
+     - Scan: the data pin, never the scan input, must move, and the chains
+       must be traced again.
+     - minor
+     - The ECO moves pin D only. Scan shift runs through all 20 chains of
+       the ECO'd top. The project has no test pattern generation, so
+       patterns are not regenerated here.
+     - scan shift (make eco-checks); sign-off's shift mode
+   * - R2.1-R16
+     - The model and the bench were not mentioned.
+     - document
+     - ``eco/model.patch`` and ``eco/tb.patch``, with a revision switch in
+       the model.
+     - the bench on both RTLs and revisions (record 024)
+   * - R2.1-R17
+     - The length of a refused write was not given.
+     - document
+     - APB transfers gives it for both sides.
+     - the info test (INFO writes)
+   * - R2.1-R18
+     - The hand-off named only the GDS.
+     - document
+     - The integration notes list the views that change.
+     - ``make handoff`` and its check

@@ -23,6 +23,37 @@ What each port does is given in the interface specification (*Changwon-FAL
 interface*), and the budgets and the grid are derived in the specification
 (*Changwon-FAL specification*).
 
+Release 2.1
+-----------
+
+From release 2.1 the top that ``make handoff`` gathers is the ECO'd top of
+``build/fal_top_eco``: release 2.0's routed top with 14 spare gates wired in
+by metal. The lanes, the ports, the pins, the outline, the taps and every
+cell's place are those of release 2.0. The chip sees two changes of
+function, both in the interface specification:
+
+* A measured frame that ends in error (a geometry fault, a frame cut short
+  by ``in_sof`` or one ended by ABORT) clears the flash rule's stored sign
+  and open bit. A flash no longer completes across a break in the stream,
+  and the next transition after the break opens a new pair. The history,
+  FLASH_COUNT, VIOLATION and VIOL_COUNT count as before.
+* INFO[15:8] reads REVISION, 0x21 for release 2.1. It read 0 before, and so
+  does a refused read. Software checks PSLVERR first and masks the fields:
+  INFO[6:0] for SEGMENTS and INFO[15:8] for REVISION. A REVISION of 0 does
+  not tell the earlier releases apart.
+
+Only the top's own Metal1, Metal2 and Metal3 and the Via1 and Via2 between
+them change, against release 2.0's GDS (``make eco-masks``,
+``build/fal_top_eco/reports/masks.txt``). Every base layer, Via3 and every
+layer above it, and the lanes' layouts stay as released, so a chip that has
+release 2.0's base masks takes release 2.1 with five new metal and via
+masks.
+
+The hand-off reissues the top's GDS, DEF, netlist, SPEF and timing models
+and its stand-alone constraints, which are written anew from the ECO'd
+database. The top's LEF describes the same pins and obstructions as in
+release 2.0. The lane's views are release 2.0's.
+
 Views
 -----
 

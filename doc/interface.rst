@@ -133,6 +133,15 @@ d = 0 otherwise, the luminance is
 
     L = min(4095, A[s] + floor(S[s] * d / 16))
 
+A table write changes the table over between two beats. With the write
+applied at clk edge e (see Violation status for how that edge follows from
+the APB transfer), a beat taken at edge e or earlier is converted with the
+old table. The beat taken at e+1 finds its segment with the old
+breakpoints and is converted with the new entry's breakpoint, base and
+slope where the write hit its segment. Beats taken from e+2 on use the new
+table. Software normally writes the table only while no frame is measured,
+so the change-over beat matters only for tests.
+
 The table resets to zeros, so every code gives 0 until software loads it.
 Breakpoints need not rise, since the rule above picks an entry for any
 contents; tables that software loads (PQ, HLG, SDR) keep them rising.
@@ -364,9 +373,10 @@ which ``pready`` is 1. A read of TAB[i] ends normally and returns 0.
 Software changes the set-up by clearing ENABLE, waiting for ACTIVE to read 0,
 writing the config registers and setting ENABLE again. If the stream stops
 inside a measured frame, ACTIVE stays 1 until the next ``in_sof``. Writing
-CTRL with ABORT set ends such a frame at once as a frame in error: its error
-record is sent 7 cycles after the write is applied and ACTIVE falls after
-it. ABORT has no effect when no measured frame is open, and does not touch a
+CTRL with ABORT set ends such a frame at once as a frame in error. With the
+write applied at clk edge e, its error record is driven after edge e+7 and
+taken by the east neighbour at edge e+8, a latency of 8 cycles counted as in
+Latencies, and ACTIVE falls after it. ABORT has no effect when no measured frame is open, and does not touch a
 record that is already on its way. An ABORT applied at clock edge e meets
 the frame tokens of the beats taken at edge e-7: a frame end there is taken
 first, then the ABORT, then a frame start. The rest of the aborted frame, its
@@ -379,9 +389,10 @@ record has been sent, or later if the next measured frame has started by
 then. Clearing ENABLE therefore lets the current frame finish with a record,
 and ACTIVE falls 15 cycles after its last beat, in the cycle after
 ``rec_valid``. Records come in consecutive cycles only when frames are
-cut short by ``in_sof`` in consecutive beats, or when an ABORT ends a frame
-that started in the beat after the previous frame ended (an ABORT applied 8
-cycles after the cutting beat). A frame cut short by ``in_sof`` gets its
+cut short by ``in_sof`` in consecutive beats, or when an ABORT applied at
+edge t+8 ends the frame that an ``in_sof`` at edge t started by cutting the
+previous one: the cut frame's record is taken at edge t+15 and the aborted
+frame's at t+16. A frame cut short by ``in_sof`` gets its
 record 15 cycles after that beat. Two records never come in one cycle.
 
 Violation status (from release 1.1)
@@ -483,6 +494,12 @@ P this gives the following lengths.
 
 A 12th clk edge within the setup and hold window of the pclk edge at
 P + 100 ns can give either write length in silicon.
+
+A write that the core refuses, such as a write to INFO or STATUS, is as
+long as any write, since the core waits the same 8 cycles before it
+acknowledges. A transfer that the pclk side refuses because it sees the
+core in reset has ``pready`` and ``pslverr`` in the cycle after P, so it
+takes 2 cycles.
 
 After a transfer that the core has served, the handshake is idle from the
 third pclk edge after the third clk edge after the pclk edge at which
