@@ -690,8 +690,8 @@ The bench's new tests run appended to old runs (``+also``, see record 024).
        and nothing proved the ECO'd netlist as a whole.
      - serious
      - The changed registers come from a register-by-register comparison
-       of both netlists, gates included, and the final netlist is proved
-       equal to the patched RTL's netlist and to the RTL.
+       of both netlists, and the final netlist is proved equal to the
+       patched RTL's netlist and to the RTL, clock gates as enables.
      - sign-off's equiv and rtl checks
    * - R2.1-R10
      - The 150 um inverter rule misses non-inverting last stages, shared
@@ -724,7 +724,7 @@ The bench's new tests run appended to old runs (``+also``, see record 024).
    * - R2.1-R14
      - The spare budget and the spacing limit were not worked out.
      - minor
-     - Record 024 lists the 14 spares by group; the spacing limit is
+     - Record 024 lists the 13 spares by group; the spacing limit is
        540 um, and the groups left still hold it.
      - ``make eco-check-floorplan``
    * - R2.1-R15

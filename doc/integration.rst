@@ -27,7 +27,7 @@ Release 2.1
 -----------
 
 From release 2.1 the top that ``make handoff`` gathers is the ECO'd top of
-``build/fal_top_eco``: release 2.0's routed top with 14 spare gates wired in
+``build/fal_top_eco``: release 2.0's routed top with 13 spare gates wired in
 by metal. The lanes, the ports, the pins, the outline, the taps and every
 cell's place are those of release 2.0. The chip sees two changes of
 function, both in the interface specification:

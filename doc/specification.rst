@@ -1605,38 +1605,53 @@ removed, moved or resized.
 
 #. The patched RTL is synthesized with the release's script, and a
    register-by-register comparison with the 2.0 netlist lists the registers
-   whose next state changed.
+   whose next state changed. The finished netlist is proved equal to the
+   patched RTL's netlist and to the RTL by sign-off, which covers what this
+   list might miss.
 #. For each of them, the old and the new next-state function are read from
    the routed 2.0 netlist and the new netlist, over the registers, ports and
    macro outputs that both share. The difference is matched against a short
    list of rules, each one a gate pattern on the old data net and on nets
    that already exist in the routed design: clear when a condition holds
    (``D' = D AND NOT c``) or set when it holds (``D' = D OR c``), with the
-   condition one existing net or the AND of two. A solver proves each rule
-   on the cone before it is used, and a register that no rule fits stops
-   the ECO.
-#. Each rule becomes spare gates: a two-input condition is one NAND2 shared
-   by every register that uses it, and each register gets a NAND2 and an
-   inverter for a clear, or an inverter and a NAND2 for a set. The gates are
-   taken from the spare group nearest to the pins that they join, by a
-   query of the placed groups for free spares of the kinds needed, within
-   the spacing limit of the spare cells. A gate output that drives more than
-   150 um of wire uses the group's ``inv_2`` as its last stage.
+   condition one existing net or the AND of two, either polarity. A net with
+   wire above Metal3, or one already at the fanout limit of 8, is never
+   taken, since the ECO routes every net that it touches anew below
+   Metal4. Candidates are tried in order of gate count and logic depth, and
+   a solver proves each rule on the cones before it is used. A register
+   that no rule fits stops the ECO.
+#. Each rule becomes spare gates. A two-input condition is one NAND2
+   shared by every register that uses it, with an inverter where a set rule
+   needs it true or a literal is inverted. Each register gets NAND2 and an
+   inverter for a clear (``D' = NOT(NAND2(D, NOT c))``), or NOR2 and an
+   inverter for a set (``D' = NOT(NOR2(D, c))``), so that every chain ends
+   in an inverter at the register.
+#. The gates of one condition, and those of one register, are taken from
+   one spare group: the nearest group, by a query of the placed groups for
+   free spares of the kinds needed, within the spacing limit of 540 um. An
+   inverter that drives more than 150 um takes the group's ``inv_2``, from
+   the free spares or by trading with an ECO inverter of the group that
+   drives less.
 #. The chosen spares' inputs are cut from their tie cells and joined to the
-   nets, and each changed register's data pin is moved to its new driver.
-   The old data net keeps its driver and now feeds the spare gate alone.
-#. Only the touched nets are routed again, on Metal1 to Metal3, with every
-   other wire held as it is. Via3 and above therefore keep the masks of
-   release 2.0. The routed wires are merged into the final DEF, from which
-   the GDS is written as for the released top.
+   nets, and each changed register's data pin (D, never its scan input) is
+   moved to its new driver. The old data net keeps its driver and now feeds
+   the spare gate alone.
+#. The touched nets lose their wires and are routed again on Metal1 to
+   Metal3, in a session of their own that reads the edited DEF with every
+   other net turned into fixed special wiring, so that the router can
+   neither move nor reroute it. Their wiring is merged into the edited DEF,
+   which the release's final stage and GDS merge then finish. Via3 and
+   above therefore keep the masks of release 2.0.
 
 The ECO's configuration holds ports, pins, pin order, outline, placement,
 clock tree and base layers to the routed 2.0 top, and lists every metal
-and via layer from Metal4 and Via3 upward as unchanged. Its goals are the
-nets rerouted (at most 40) and the 2.0 power goal of 49.99 mW. The ECO
-report lists each spare used, its group, each new connection's length and
-the slack on the ECO's nets, and the own checks of release 2.0 run on the
-ECO'd top, the floorplan check counting only the spares left.
+and via layer from Via3 upward as unchanged. Its goals are no cell added,
+removed, resized or moved, the nets rerouted (at most 40) and the 2.0 power
+goal of 49.99 mW. The ECO's reports list each spare used, its group, each
+new connection's length, and the wire, layers and slack of every touched
+net in both modes at both corners. The own checks of release 2.0 run on the
+ECO'd top, the floorplan check counting only the spares left, and the top
+cell's GDS layers are compared with release 2.0's.
 
 Release 1.1 change
 ------------------

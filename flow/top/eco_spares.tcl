@@ -155,9 +155,10 @@ foreach cluster $clusters {
 }
 
 # inverters that drive far take the group's inv_2
-foreach gate $eco_gates {
-    lassign $gate name cluster kind
-    if {$kind ne "inv"} continue
+# A far inverter takes a free inv_2 of its group, or trades with an ECO
+# inverter of the group that drives no farther than inverter_reach.
+proc inverter_reach_of {name} {
+    global eco_gates eco_connections spare
     set loads {}
     foreach other $eco_gates {
         if {$name in [dict values [lindex $other 3]]} { lappend loads [center $spare([lindex $other 0])] }
@@ -167,21 +168,35 @@ foreach gate $eco_gates {
     }
     set far 0.0
     foreach load $loads { set far [expr {max($far, [distance [center $spare($name)] $load])}] }
-    set master [[$spare($name) getMaster] getName]
-    if {$far > $inverter_reach && $master ne "sg13g2_inv_2"} {
-        set group $cluster_group($cluster)
-        set strong ""
-        foreach inst $free($group,inv) {
-            if {[[$inst getMaster] getName] eq "sg13g2_inv_2"} { set strong $inst; break }
-        }
-        if {$strong ne ""} {
-            set index [lsearch -exact $free($group,inv) $strong]
-            set free($group,inv) [lreplace $free($group,inv) $index $index $spare($name)]
-            set spare($name) $strong
-        } else {
-            puts "eco: $name drives [format %.1f $far] um with no free inv_2 in group $group"
-        }
+    return $far
+}
+set inverters {}
+foreach gate $eco_gates {
+    if {[lindex $gate 2] eq "inv"} { lappend inverters [lindex $gate 0] [lindex $gate 1] }
+}
+foreach {name cluster} $inverters {
+    set far [inverter_reach_of $name]
+    if {$far <= $inverter_reach || [[$spare($name) getMaster] getName] eq "sg13g2_inv_2"} continue
+    set group $cluster_group($cluster)
+    set strong ""
+    foreach inst $free($group,inv) {
+        if {[[$inst getMaster] getName] eq "sg13g2_inv_2"} { set strong $inst; break }
     }
+    if {$strong ne ""} {
+        set index [lsearch -exact $free($group,inv) $strong]
+        set free($group,inv) [lreplace $free($group,inv) $index $index $spare($name)]
+        set spare($name) $strong
+        continue
+    }
+    set traded 0
+    foreach {other other_cluster} $inverters {
+        if {$other eq $name || $cluster_group($other_cluster) ne $group} continue
+        if {[[$spare($other) getMaster] getName] ne "sg13g2_inv_2" || [inverter_reach_of $other] > $inverter_reach} continue
+        lassign [list $spare($other) $spare($name)] spare($name) spare($other)
+        set traded 1
+        break
+    }
+    if {!$traded} { puts "eco: $name drives [format %.1f $far] um with no inv_2 left in group $group" }
 }
 
 # wiring
