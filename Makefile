@@ -1270,7 +1270,8 @@ signoff-eco: signoff-lane eco-routed eco-sources
 ECO_AS_TOP := -o $(ECO_TOP)/6_final.odb -o $(ECO_TOP)/6_final.def -o $(ECO_TOP)/6_final.v \
     TOP=$(ECO_TOP) POWER=$(ECO_TOP)/power GRID_TOP=$(ECO_TOP)/grid GRID_LANE=$(ECO_TOP)/grid_lane \
     WORKLOAD=$(ECO_TOP)/workload CROSSCHECK=$(ECO_TOP)/power_crosscheck BENCH_FILES="$(ECO_BENCH)"
-eco-checks: eco-routed eco-sources lane-routed eco-spares-fails eco-check-floorplan eco-check-floorplan-fails eco-masks eco-masks-fails
+eco-checks: eco-routed eco-sources lane-routed eco-spares-fails eco-check-floorplan eco-check-floorplan-fails eco-masks eco-masks-fails \
+            eco-reset-from-start eco-reset-from-start-fails
 	$(MAKE) gate-checks LANE_NETLIST=$(LANE)/6_final.v TOP_NETLIST=$(ECO_TOP)/6_final.v GATE_CHECKS=build/gate_checks_eco
 	$(MAKE) $(ECO_AS_TOP) flat-timing-final
 	$(MAKE) netlist-figures netlist-figures-fails FIGURES_TOP=$(ECO_TOP)/6_final.v FIGURES=build/netlist_figures_eco \
@@ -1317,3 +1318,64 @@ eco-masks-fails: $(ECO_TOP)/6_final.gds scripts/gds_layers.py tests/cases/gds_me
 	if [ $$status -ne 1 ]; then cat $(ECO_TOP)/masks_fails/masks.log; echo "mask comparison: exit $$status on a Metal4 change, where it must be 1"; exit 1; fi
 	grep "Metal4 (50/0).*held" $(ECO_TOP)/masks_fails/masks.txt
 	@echo "the mask comparison fails on a Metal4 change, as it must"
+
+# Release 2.1: gating mutants and the reset held from time 0
+# The mutants of tests/gating_mutants.txt on copies of the 2.1 RTL, run
+# against the 2.1 bench list (designs/fal_top_eco.json, appended tests
+# included) as gating-mutants does for release 2.0. Results in
+# $(GATING_ECO)/report.txt, the survivors in $(GATING_ECO)/survivors.txt.
+GATING_ECO := build/gating_mutants_eco
+GATING_ECO_INDICES := $(shell seq -w 1 $(call bench_runs,fal_top_eco))
+gating_eco_runs = $(foreach k,$(GATING_ECO_INDICES),$(GATING_ECO)/$(1)/fal_top_eco/run$(k)/sim.rc)
+.PHONY: gating-mutants-eco eco-reset-from-start eco-reset-from-start-fails
+
+$(GATING_ECO)/prepared: $(GATING_LIST) $(ECO_SRC)/rtl/applied $(ECO_SRC)/bench/applied designs/fal_top_eco.json
+	@mkdir -p $(GATING_ECO)
+	python3 scripts/gating_mutants.py prepare --list $(GATING_LIST) --out $(GATING_ECO) --models $(GATING_MODELS) \
+	    --rtl $(ECO_SRC)/rtl --designs fal_top_eco
+	@touch $@
+
+$(call gating_eco_runs,unmutated): $(GATING_ECO)/%/sim.rc: $(GATING_ECO)/prepared
+	$(call bench_run,$(GATING_ECO)/$*)
+$(GATING_ECO)/unmutated/passed: $(call gating_eco_runs,unmutated)
+	python3 scripts/gating_mutants.py baseline --out $(GATING_ECO)
+$(foreach mutant,$(GATING_MUTANTS),$(call gating_eco_runs,$(mutant))): $(GATING_ECO)/%/sim.rc: $(GATING_ECO)/unmutated/passed
+	$(call bench_run,$(GATING_ECO)/$*)
+
+gating-mutants-eco: eco-sources $(foreach mutant,$(GATING_MUTANTS),$(call gating_eco_runs,$(mutant)))
+	python3 scripts/gating_mutants.py judge --list $(GATING_LIST) --out $(GATING_ECO) \
+	    --title "Mutants of the release 2.0 clock gates on the release 2.1 RTL and bench"
+
+# reset_from_start holds the core reset low from time 0 with no falling
+# edge. It runs in the sign-off's simulator at its default start values (all
+# zero). From random start values the lane table keeps its contents, because
+# its gates have no reset term, so the same run must fail there on the
+# table's luminance after release. The random seed is fixed at 1, because
+# from many other start states the run stops at the first clk edge, on an
+# RTL assertion or a port check, before the table is read.
+ECO_RESET_START := build/eco/reset_from_start
+ECO_RESET_START_FILES = $(GATING_MODELS) $(call design_files,designs/fal_top_eco.json) \
+    $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/fal_top_eco.json)
+ECO_RESET_START_RUN := +test=reset_from_start +seed=26
+VERILATOR_JOBS ?= 4
+
+$(ECO_RESET_START)/obj/sim: $(ECO_SRC)/rtl/applied $(ECO_SRC)/bench/applied designs/fal_top_eco.json
+	@mkdir -p $(ECO_RESET_START)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module fal_tb -j $(VERILATOR_JOBS) \
+	    --Mdir $(ECO_RESET_START)/obj -o sim $(ECO_RESET_START_FILES) -v $(CELL_MODELS)/sg13g2_udp.v \
+	    > $(ECO_RESET_START)/build.log 2>&1 || { tail -30 $(ECO_RESET_START)/build.log; exit 1; }
+
+eco-reset-from-start: eco-sources $(ECO_RESET_START)/obj/sim
+	cd $(ECO_RESET_START) || exit 1; status=0; obj/sim $(ECO_RESET_START_RUN) > zero.log 2>&1 || status=$$?; \
+	grep -E "^(ERROR|BENCH)" zero.log | head -20; \
+	if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" zero.log; then \
+	    echo "reset_from_start: exit $$status without BENCH PASS from zero start values"; exit 1; fi
+
+eco-reset-from-start-fails: eco-sources $(ECO_RESET_START)/obj/sim
+	cd $(ECO_RESET_START) || exit 1; status=0; obj/sim $(ECO_RESET_START_RUN) +verilator+rand+reset+2 +verilator+seed+1 \
+	    > random.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || grep -q "^BENCH PASS" random.log; then \
+	    echo "reset_from_start: passed from random start values, where the table is not cleared"; exit 1; fi; \
+	grep -m 3 -E "out_luma [0-9a-f]+, expected 0{24} \(beat taken" random.log \
+	    || { tail -20 random.log; echo "reset_from_start: failed, but not on the table's luminance"; exit 1; }
+	@echo "reset_from_start fails from random start values on the uncleared table, as it must"

@@ -58,6 +58,14 @@ def bench_of(design):
     return description["files"], description["bench"]
 
 
+def designs_of(out):
+    """The designs whose bench lists were prepared in out, both levels' if not recorded."""
+    chosen = Path(out) / "designs.json"
+    if chosen.is_file():
+        return tuple(json.loads(chosen.read_text())["designs"])
+    return DESIGNS
+
+
 def prepare(arguments):
     out = Path(arguments.out)
     variants = [{"name": UNMUTATED}] + read_list(arguments.list)
@@ -65,20 +73,23 @@ def prepare(arguments):
     for model in models:
         if not Path(model).is_file():
             raise Failure(f"simulation model {model} is missing")
+    source_folder = arguments.rtl.rstrip("/") + "/"
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "designs.json").write_text(json.dumps({"rtl": arguments.rtl, "designs": list(arguments.designs)}) + "\n")
     runs = 0
     for variant in variants:
         folder = out / variant["name"]
         rtl = folder / "rtl"
         if rtl.exists():
             shutil.rmtree(rtl)
-        shutil.copytree("rtl", rtl)
+        shutil.copytree(arguments.rtl, rtl)
         if variant["name"] != UNMUTATED:
             apply(variant, rtl)
-        for design in DESIGNS:
+        for design in arguments.designs:
             files, bench = bench_of(design)
             sources = []
             for name in files + bench["files"]:
-                source = rtl / Path(name).name if name.startswith("rtl/") else Path(name)
+                source = rtl / Path(name).name if name.startswith(source_folder) else Path(name)
                 sources.append(str(source.resolve()))
             for index, plusargs in enumerate(bench["plusargs"], 1):
                 run = folder / design / f"run{index:02d}"
@@ -124,7 +135,7 @@ def run_verdict(run):
 
 def variant_runs(out, name):
     runs = []
-    for design in DESIGNS:
+    for design in designs_of(out):
         _, bench = bench_of(design)
         for index, plusargs in enumerate(bench["plusargs"], 1):
             folder = Path(out) / name / design / f"run{index:02d}"
@@ -161,12 +172,14 @@ def short_run(plusargs):
     return f"{words.get('test')}/{words.get('seed')}"
 
 
-def killing_runs(failed):
+def killing_runs(failed, designs=DESIGNS):
     """The failing runs by test and seed, once if both levels' lists fail alike."""
     by_design = {design: [short_run(run["plusargs"]) for run in failed if run["design"] == design]
-                 for design in DESIGNS}
-    if by_design["fal_lane"] == by_design["fal_top"]:
-        return " ".join(by_design["fal_lane"]) + " (both lists)"
+                 for design in designs}
+    if len(designs) == 1:
+        return " ".join(by_design[designs[0]])
+    if all(runs == by_design[designs[0]] for runs in by_design.values()):
+        return " ".join(by_design[designs[0]]) + (" (both lists)" if len(designs) == 2 else " (all lists)")
     return "; ".join(f"{design} {' '.join(runs) or 'none'}" for design, runs in by_design.items())
 
 
@@ -175,9 +188,11 @@ def judge(arguments):
     if not (out / UNMUTATED / "passed").is_file():
         raise Failure("the unmutated RTL has not passed every run")
     mutants = read_list(arguments.list)
+    designs = designs_of(out)
     result = {}
-    lines = ["Mutants of the release 2.0 clock gates on the locked bench at RTL (both levels' bench lists, "
-             f"{len(variant_runs(out, UNMUTATED))} runs a mutant)", ""]
+    lists = "both levels' bench lists" if designs == DESIGNS else \
+        ", ".join(designs) + (" bench list" if len(designs) == 1 else " bench lists")
+    lines = [f"{arguments.title} ({lists}, {len(variant_runs(out, UNMUTATED))} runs a mutant)", ""]
     header = f"{'mutant':26s} {'kind':8s} {'level':6s} {'copies':24s} {'verdict':9s} {'failed':>6s}  failing runs (test/seed)"
     lines += [header, "-" * len(header)]
     problems = []
@@ -187,7 +202,7 @@ def judge(arguments):
         first = ""
         if failed:
             run = failed[0]
-            first = f"{killing_runs(failed)}; first: {run['design']} {run['plusargs']}: {run['reason']}"
+            first = f"{killing_runs(failed, designs)}; first: {run['design']} {run['plusargs']}: {run['reason']}"
         elif broken:
             run = broken[0]
             first = f"{run['design']} {run['plusargs']}: {run['verdict']} {run['reason']}"
@@ -510,11 +525,16 @@ def main():
     step.add_argument("--list", required=True)
     step.add_argument("--out", required=True)
     step.add_argument("--models", nargs="+", required=True, help="cell and SRAM models, read first")
+    step.add_argument("--rtl", default="rtl", help="RTL folder copied for each mutant")
+    step.add_argument("--designs", nargs="+", default=list(DESIGNS),
+                      help="design descriptions whose bench lists run, and whose sources under --rtl are mutated")
     step = commands.add_parser("baseline", help="every run of the unmutated RTL must pass")
     step.add_argument("--out", required=True)
     step = commands.add_parser("judge", help="killed or survived, from the runs' logs and exit codes")
     step.add_argument("--list", required=True)
     step.add_argument("--out", required=True)
+    step.add_argument("--title", default="Mutants of the release 2.0 clock gates on the locked bench at RTL",
+                      help="first words of the report's header")
     step = commands.add_parser("tie", help="a routed netlist with the mutant's gate cells held open")
     step.add_argument("--list", required=True)
     step.add_argument("--mutant", required=True)
