@@ -1347,8 +1347,9 @@ gating-mutants-eco: eco-sources $(foreach mutant,$(GATING_MUTANTS),$(call gating
 	    --title "Mutants of the release 2.0 clock gates on the release 2.1 RTL and bench"
 
 # reset_from_start holds the core reset low from time 0 with no falling
-# edge. It runs in the sign-off's simulator at its default start values (all
-# zero). From random start values the lane table keeps its contents, because
+# edge. The other bench runs start four-state, where a reset going from
+# unknown to low is a falling edge, so this one runs in the sign-off's
+# two-state simulator at its default start values (all zero). From random start values the lane table keeps its contents, because
 # its gates have no reset term, so the same run must fail there on the
 # table's luminance after release. The random seed is fixed at 1, because
 # from many other start states the run stops at the first clk edge, on an
