@@ -1271,7 +1271,7 @@ ECO_AS_TOP := -o $(ECO_TOP)/6_final.odb -o $(ECO_TOP)/6_final.def -o $(ECO_TOP)/
     TOP=$(ECO_TOP) POWER=$(ECO_TOP)/power GRID_TOP=$(ECO_TOP)/grid GRID_LANE=$(ECO_TOP)/grid_lane \
     WORKLOAD=$(ECO_TOP)/workload CROSSCHECK=$(ECO_TOP)/power_crosscheck BENCH_FILES="$(ECO_BENCH)"
 eco-checks: eco-routed eco-sources lane-routed eco-spares-fails eco-check-floorplan eco-check-floorplan-fails eco-masks eco-masks-fails \
-            eco-reset-from-start eco-reset-from-start-fails
+            eco-reset-from-start eco-reset-from-start-fails eco-picture
 	$(MAKE) gate-checks LANE_NETLIST=$(LANE)/6_final.v TOP_NETLIST=$(ECO_TOP)/6_final.v GATE_CHECKS=build/gate_checks_eco
 	$(MAKE) $(ECO_AS_TOP) flat-timing-final
 	$(MAKE) netlist-figures netlist-figures-fails FIGURES_TOP=$(ECO_TOP)/6_final.v FIGURES=build/netlist_figures_eco \
@@ -1380,3 +1380,10 @@ eco-reset-from-start-fails: eco-sources $(ECO_RESET_START)/obj/sim
 	grep -m 3 -E "out_luma [0-9a-f]+, expected 0{24} \(beat taken" random.log \
 	    || { tail -20 random.log; echo "reset_from_start: failed, but not on the table's luminance"; exit 1; }
 	@echo "reset_from_start fails from random start values on the uncleared table, as it must"
+
+# picture of the metal that the ECO changed, over the top's cell outlines
+.PHONY: eco-picture
+eco-picture: $(ECO_TOP)/eco_metal.png
+$(ECO_TOP)/eco_metal.png: $(TOP)/6_final.gds $(ECO_TOP)/6_final.gds scripts/eco_picture.py
+	klayout -b -r scripts/eco_picture.py -rd base=$(abspath $(TOP)/6_final.gds) -rd changed=$(abspath $(ECO_TOP)/6_final.gds) \
+	    -rd top=fal_top -rd out=$(abspath $@) > $(ECO_TOP)/logs/eco_picture.log 2>&1 || { cat $(ECO_TOP)/logs/eco_picture.log; exit 1; }
