@@ -347,3 +347,16 @@ before the clock tree. Areas are standard-cell area after the stage.
      - 
      - 
      - 
+   * - 031
+     - eb56cc4
+     - top, release 2.1 ECO on the run 029 layout: rules, spares, route of
+       the touched nets, final stage, sign-off of ``fal_top-eco``
+     - SIGNOFF PASS, 13 spare gates, 29 nets rerouted on Metal1 to Metal3,
+       nothing above Metal3 changed (`024 ECO with spares
+       <024-eco-spares.rst>`_)
+     - +0.814
+     - 0
+     - +0.080
+     - 
+     - 0
+     - 318,897
