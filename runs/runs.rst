@@ -360,3 +360,17 @@ before the clock tree. Areas are standard-cell area after the stage.
      - 
      - 0
      - 318,897
+   * - 032
+     - e73b5dc
+     - both and the ECO, ``make signoff`` of release 2.1 from an empty
+       ``build/``
+     - SIGNOFF PASS for ``fal_lane``, ``fal_top`` and ``fal_top-eco``; GDS of
+       lane and 2.0 top byte for byte release 2.0's, ECO's run 031's; own
+       checks pass; the ECO'd top's 2160p grid run, grid summary and hand-off
+       not finished (`025 release <025-release.rst>`_)
+     - +0.814
+     - 0
+     - +0.080
+     - 
+     - 0
+     - 318,897
