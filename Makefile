@@ -1387,3 +1387,13 @@ eco-picture: $(ECO_TOP)/eco_metal.png
 $(ECO_TOP)/eco_metal.png: $(TOP)/6_final.gds $(ECO_TOP)/6_final.gds scripts/eco_picture.py
 	klayout -b -r scripts/eco_picture.py -rd base=$(abspath $(TOP)/6_final.gds) -rd changed=$(abspath $(ECO_TOP)/6_final.gds) \
 	    -rd top=fal_top -rd out=$(abspath $@) > $(ECO_TOP)/logs/eco_picture.log 2>&1 || { cat $(ECO_TOP)/logs/eco_picture.log; exit 1; }
+
+# Excerpts of the three sign-off reports for runs/signoff/, after a
+# release's make signoff: make signoff-excerpts RUN='release rebuild, run 033'
+.PHONY: signoff-excerpts
+signoff-excerpts:
+	@test -n "$(RUN)" || { echo "signoff-excerpts: give RUN, the run that made the reports"; exit 1; }
+	for level in fal_lane fal_top fal_top_eco; do \
+	    python3 scripts/signoff_excerpt.py build/signoff/$$level/report.json --name $$(echo $$level | sed 's/_eco$$/-eco/') \
+	        --run "$(RUN)" --out runs/signoff/$$level.txt || exit 1; \
+	done

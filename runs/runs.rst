@@ -374,3 +374,17 @@ before the clock tree. Areas are standard-cell area after the stage.
      - 
      - 0
      - 318,897
+   * - 033
+     - e73b5dc
+     - both and the ECO, ``make signoff`` and ``make handoff`` of release
+       2.1 from an empty ``build/``, run again to completion
+     - exit code 0 for both; SIGNOFF PASS for ``fal_lane``, ``fal_top`` and
+       ``fal_top-eco``; GDS as run 032; own checks and the ECO'd top's grid
+       summary pass (2160p: 10.62 / 17.82 mV); hand-off check passes with the
+       ECO'd top (`025 release <025-release.rst>`_)
+     - +0.814
+     - 0
+     - +0.080
+     - 
+     - 0
+     - 318,897
