@@ -198,11 +198,11 @@ endef
 # ---------------------------------------------------------------------------
 # Workload activity for power and the grid: the bench's workload run on the
 # RTL, with a VCD of the whole design
-# $(1) VCD, $(2) file list
+# $(1) VCD, $(2) file list, $(3) plusargs
 define workload_vcd
 	@mkdir -p $(dir $(1))
 	poppy sim -f $(2) -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v --top fal_tb --seed 1 \
-	    --threads $(THREADS) -nospecify -DFUNCTIONAL -vcd $(1) +test=workload +period_ns=8.51 \
+	    --threads $(THREADS) -nospecify -DFUNCTIONAL -vcd $(1) $(3) +period_ns=8.51 \
 	    > $(dir $(1))/workload.log 2>&1 || { tail -20 $(dir $(1))/workload.log; exit 1; }
 	@grep -q "^BENCH PASS" $(dir $(1))/workload.log || { echo "workload run did not pass"; exit 1; }
 endef
