@@ -365,6 +365,10 @@ TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fal_top.json"))["bench"]["files"]))')
+# the release whose function the bench checks: 2.0 here, 2.1 in the ECO'd
+# top's runs
+BENCH_REVISION ?= 20
+REVISION_PLUSARG = +revision=$(BENCH_REVISION)
 
 # workloads: the peak workload (alternating black and white frames with
 # per-pixel noise) at the short geometry (cells of 16 x 1, four frames of
@@ -374,12 +378,12 @@ POWER_START_NS := 40000
 SHORT_RUNS := peak still random fade flash
 POWER_RUNS := $(SHORT_RUNS) peak_2160p
 REQUIRED_RUNS := peak peak_2160p
-power_plusargs = +test=power +pattern=$(patsubst %_2160p,%,$(1)) \
+power_plusargs = +test=power +pattern=$(patsubst %_2160p,%,$(1)) $(REVISION_PLUSARG) \
     $(if $(filter %_2160p,$(1)),+cell_w=32 +cell_h=36 +frames=1,+cell_w=16 +cell_h=1 +frames=4)
 # The bench's workload run, counted from time 0 as the sign-off power check
 # counts it, is kept for the comparison of power engines below.
 CROSSCHECK_RUNS := bench_workload
-plusargs_of = $(if $(filter bench_workload,$(1)),+test=workload,$(call power_plusargs,$(1)))
+plusargs_of = $(if $(filter bench_workload,$(1)),+test=workload $(REVISION_PLUSARG),$(call power_plusargs,$(1)))
 start_of = $(if $(filter bench_workload,$(1)),0,$(POWER_START_NS))
 # The RTL dump of the 2160p run covers cell rows 40 and 41, where the window
 # sums run.
@@ -1081,7 +1085,7 @@ $(GATING_POWER)/$(1)/files.f: $(filter $(GATING_POWER)/%,$(call gating_netlist,$
 	    $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/$(LANE_SRAM).v \
 	    $(SRAM_MODELS)/$(TOP_SRAM).v $(call gating_netlist,$(1),lane) $(call gating_netlist,$(1),top) $(BENCH_FILES) > $$@
 $(GATING_POWER)/$(1)/activity.saif: $(GATING_POWER)/$(1)/files.f $(BENCH_FILES)
-	$$(call workload_activity,$$@,$(GATING_POWER)/$(1)/files.f,+test=workload,0)
+	$$(call workload_activity,$$@,$(GATING_POWER)/$(1)/files.f,+test=workload $(REVISION_PLUSARG),0)
 $(GATING_POWER)/$(1)/window.json: $(GATING_POWER)/$(1)/activity.saif scripts/power_activity.py
 	python3 scripts/power_activity.py levels $$< --out $(GATING_POWER)/$(1)
 $(GATING_POWER)/$(1)/lane/u_lane%/power.rpt: $(GATING_POWER)/$(1)/window.json scripts/power_crosscheck.tcl scripts/power_activity.tcl
@@ -1104,7 +1108,7 @@ $(GATING_POWER)/unmutated/register_clock/top/instance_power.rpt: $(GATING_POWER)
 # survivor's gate) and with a reset term taken away; the whole design's VCD
 # goes once they are counted
 $(GATING)/edges/%.json: $(GATING)/prepared
-	$(call workload_vcd,$(GATING)/edges/$*/workload.vcd,$(GATING)/$*/fal_top/run01/files.f)
+	$(call workload_vcd,$(GATING)/edges/$*/workload.vcd,$(GATING)/$*/fal_top/run01/files.f,+test=workload $(REVISION_PLUSARG))
 	python3 scripts/gating_mutants.py edges $(GATING)/edges/$*/workload.vcd --list $(GATING_LIST) \
 	    --mutant $(if $(filter unmutated,$*),$(GATING_DERIVED),$*) --out $@
 	rm $(GATING)/edges/$*/workload.vcd
@@ -1130,14 +1134,15 @@ gating-mutants-power: $(GATING_POWER)/registers.json $(foreach variant,unmutated
 # ---------------------------------------------------------------------------
 # Release 2.1: the flash rule's reset on frames in error and INFO's revision,
 # as a metal-only change on the routed top of release 2.0 with its spare
-# cells (specification, Release 2.1 change). rtl/, tb/, model/, constraints
-# and the 2.0 stages stay as released; the change is a patch each of the RTL,
-# the bench and the model in eco/, applied here to copies in build/eco/src,
-# which the ECO's design description (designs/fal_top_eco.json) and its
-# sign-off configuration (signoff/fal_top_eco.toml) read.
+# cells (specification, Release 2.1 change). rtl/, constraints and the 2.0
+# stages stay as released; the change to the RTL is a patch in eco/, applied
+# here to a copy in build/eco/src, which the ECO's design description
+# (designs/fal_top_eco.json) and its sign-off configuration
+# (signoff/fal_top_eco.toml) read. The bench and the model serve every
+# release, chosen by +revision.
 ECO_SRC := build/eco/src
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
-ECO_BENCH := $(ECO_SRC)/model/fal_model.sv $(ECO_SRC)/tb/fal_tb.sv
+ECO_BENCH := model/fal_model.sv tb/fal_tb.sv
 .PHONY: eco-sources eco-synth
 
 apply_patches = rm -rf $(1) && mkdir -p $(1) && cp -r $(2) $(1)/ && \
@@ -1150,14 +1155,7 @@ $(ECO_SRC)/rtl/applied: eco/rtl.patch $(TOP_RTL)
 	touch $@
 $(ECO_RTL): $(ECO_SRC)/rtl/applied
 
-$(ECO_SRC)/bench/applied: eco/tb.patch eco/model.patch tb/fal_tb.sv model/fal_model.sv
-	$(call apply_patches,$(ECO_SRC)/bench.new,tb model,eco/tb.patch eco/model.patch)
-	rm -rf $(ECO_SRC)/tb $(ECO_SRC)/model && mv $(ECO_SRC)/bench.new/tb $(ECO_SRC)/bench.new/model $(ECO_SRC)/ \
-	    && rm -rf $(ECO_SRC)/bench.new
-	@mkdir -p $(dir $@) && touch $@
-$(ECO_BENCH): $(ECO_SRC)/bench/applied
-
-eco-sources: $(ECO_SRC)/rtl/applied $(ECO_SRC)/bench/applied
+eco-sources: $(ECO_SRC)/rtl/applied
 
 # synthesis of the patched RTL with the release's script, and the registers
 # whose next state differs from the 2.0 netlist's
@@ -1269,9 +1267,9 @@ signoff-eco: signoff-lane eco-routed eco-sources
 # database is taken as made, so that these runs never rebuild it.
 ECO_AS_TOP := -o $(ECO_TOP)/6_final.odb -o $(ECO_TOP)/6_final.def -o $(ECO_TOP)/6_final.v \
     TOP=$(ECO_TOP) POWER=$(ECO_TOP)/power GRID_TOP=$(ECO_TOP)/grid GRID_LANE=$(ECO_TOP)/grid_lane \
-    WORKLOAD=$(ECO_TOP)/workload CROSSCHECK=$(ECO_TOP)/power_crosscheck BENCH_FILES="$(ECO_BENCH)"
+    WORKLOAD=$(ECO_TOP)/workload CROSSCHECK=$(ECO_TOP)/power_crosscheck BENCH_FILES="$(ECO_BENCH)" BENCH_REVISION=21
 eco-checks: eco-routed eco-sources lane-routed eco-spares-fails eco-check-floorplan eco-check-floorplan-fails eco-masks eco-masks-fails \
-            eco-reset-from-start eco-reset-from-start-fails eco-picture
+            eco-reset-from-start eco-reset-from-start-fails bench-revision-fails eco-picture
 	$(MAKE) gate-checks LANE_NETLIST=$(LANE)/6_final.v TOP_NETLIST=$(ECO_TOP)/6_final.v GATE_CHECKS=build/gate_checks_eco
 	$(MAKE) $(ECO_AS_TOP) flat-timing-final
 	$(MAKE) netlist-figures netlist-figures-fails FIGURES_TOP=$(ECO_TOP)/6_final.v FIGURES=build/netlist_figures_eco \
@@ -1329,7 +1327,7 @@ GATING_ECO_INDICES := $(shell seq -w 1 $(call bench_runs,fal_top_eco))
 gating_eco_runs = $(foreach k,$(GATING_ECO_INDICES),$(GATING_ECO)/$(1)/fal_top_eco/run$(k)/sim.rc)
 .PHONY: gating-mutants-eco eco-reset-from-start eco-reset-from-start-fails
 
-$(GATING_ECO)/prepared: $(GATING_LIST) $(ECO_SRC)/rtl/applied $(ECO_SRC)/bench/applied designs/fal_top_eco.json
+$(GATING_ECO)/prepared: $(GATING_LIST) $(ECO_SRC)/rtl/applied $(ECO_BENCH) designs/fal_top_eco.json
 	@mkdir -p $(GATING_ECO)
 	python3 scripts/gating_mutants.py prepare --list $(GATING_LIST) --out $(GATING_ECO) --models $(GATING_MODELS) \
 	    --rtl $(ECO_SRC)/rtl --designs fal_top_eco
@@ -1357,10 +1355,10 @@ gating-mutants-eco: eco-sources $(foreach mutant,$(GATING_MUTANTS),$(call gating
 ECO_RESET_START := build/eco/reset_from_start
 ECO_RESET_START_FILES = $(GATING_MODELS) $(call design_files,designs/fal_top_eco.json) \
     $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/fal_top_eco.json)
-ECO_RESET_START_RUN := +test=reset_from_start +seed=26
+ECO_RESET_START_RUN := +test=reset_from_start +seed=26 +revision=21
 VERILATOR_JOBS ?= 4
 
-$(ECO_RESET_START)/obj/sim: $(ECO_SRC)/rtl/applied $(ECO_SRC)/bench/applied designs/fal_top_eco.json
+$(ECO_RESET_START)/obj/sim: $(ECO_SRC)/rtl/applied $(ECO_BENCH) designs/fal_top_eco.json
 	@mkdir -p $(ECO_RESET_START)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module fal_tb -j $(VERILATOR_JOBS) \
 	    --Mdir $(ECO_RESET_START)/obj -o sim $(ECO_RESET_START_FILES) -v $(CELL_MODELS)/sg13g2_udp.v \
@@ -1380,6 +1378,19 @@ eco-reset-from-start-fails: eco-sources $(ECO_RESET_START)/obj/sim
 	grep -m 3 -E "out_luma [0-9a-f]+, expected 0{24} \(beat taken" random.log \
 	    || { tail -20 random.log; echo "reset_from_start: failed, but not on the table's luminance"; exit 1; }
 	@echo "reset_from_start fails from random start values on the uncleared table, as it must"
+
+# The bench stops at time 0 when a run names no release or one that it does
+# not know, so that no run can check a release by default.
+.PHONY: bench-revision-fails
+bench-revision-fails: eco-sources $(ECO_RESET_START)/obj/sim
+	cd $(ECO_RESET_START) || exit 1; status=0; obj/sim +test=workload +seed=1 > no_revision.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "+revision= is missing" no_revision.log; then \
+	    tail -5 no_revision.log; echo "the bench ran without +revision, where it must stop"; exit 1; fi; \
+	status=0; obj/sim +test=workload +seed=1 +revision=22 > unknown_revision.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "+revision=22: the model knows releases 20, 21 and 30" unknown_revision.log; then \
+	    tail -5 unknown_revision.log; echo "the bench ran with +revision=22, where it must stop"; exit 1; fi; \
+	grep -h "revision" no_revision.log unknown_revision.log
+	@echo "the bench stops without +revision and on an unknown release, as it must"
 
 # picture of the metal that the ECO changed, over the top's cell outlines
 .PHONY: eco-picture

@@ -61,18 +61,18 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload +seed=1",
-   "+test=gaps +cell_w=16 +seed=2",
-   "+test=gaps +cell_w=24 +seed=3",
-   "+test=recovery +seed=4",
-   "+test=reload +seed=5",
-   "+test=flicker +seed=6",
-   "+test=flash +seed=7",
-   "+test=geometry +seed=8",
-   "+test=resets +seed=9",
-   "+test=sweep +seed=10",
-   "+test=registers +seed=11",
-   "+test=violations +seed=12"
+   "+test=workload +seed=1 +revision=20",
+   "+test=gaps +cell_w=16 +seed=2 +revision=20",
+   "+test=gaps +cell_w=24 +seed=3 +revision=20",
+   "+test=recovery +seed=4 +revision=20",
+   "+test=reload +seed=5 +revision=20",
+   "+test=flicker +seed=6 +revision=20",
+   "+test=flash +seed=7 +revision=20",
+   "+test=geometry +seed=8 +revision=20",
+   "+test=resets +seed=9 +revision=20",
+   "+test=sweep +seed=10 +revision=20",
+   "+test=registers +seed=11 +revision=20",
+   "+test=violations +seed=12 +revision=20"
   ]
  },
  "spec": "doc/specification.rst",

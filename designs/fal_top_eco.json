@@ -54,29 +54,29 @@
  "bench": {
   "top": "fal_tb",
   "files": [
-   "build/eco/src/model/fal_model.sv",
-   "build/eco/src/tb/fal_tb.sv"
+   "model/fal_model.sv",
+   "tb/fal_tb.sv"
   ],
   "inc": [],
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload +seed=1 +also=short_row",
-   "+test=gaps +cell_w=16 +seed=2 +also=flicker_valid",
-   "+test=gaps +cell_w=24 +seed=3",
-   "+test=recovery +seed=4",
-   "+test=reload +seed=5",
-   "+test=flicker +seed=6",
-   "+test=flash +seed=7",
-   "+test=geometry +seed=8",
-   "+test=resets +seed=9 +also=table_race",
-   "+test=sweep +seed=10 +also=flash_rule",
-   "+test=registers +seed=11 +also=info,abort_cut",
-   "+test=violations +seed=12"
+   "+test=workload +seed=1 +also=short_row +revision=21",
+   "+test=gaps +cell_w=16 +seed=2 +also=flicker_valid +revision=21",
+   "+test=gaps +cell_w=24 +seed=3 +revision=21",
+   "+test=recovery +seed=4 +revision=21",
+   "+test=reload +seed=5 +revision=21",
+   "+test=flicker +seed=6 +revision=21",
+   "+test=flash +seed=7 +revision=21",
+   "+test=geometry +seed=8 +revision=21",
+   "+test=resets +seed=9 +also=table_race +revision=21",
+   "+test=sweep +seed=10 +also=flash_rule +revision=21",
+   "+test=registers +seed=11 +also=info,abort_cut +revision=21",
+   "+test=violations +seed=12 +revision=21"
   ]
  },
  "spec": "doc/specification.rst",
- "model": "build/eco/src/model/fal_model.sv",
+ "model": "model/fal_model.sv",
  "macros": [
   "RM_IHPSG13_1P_256x32_c2_bm_bist",
   "RM_IHPSG13_1P_512x64_c2_bm_bist",

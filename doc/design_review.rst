@@ -739,8 +739,9 @@ The bench's new tests run appended to old runs (``+also``, see record 024).
      - The model and the bench were not mentioned.
      - document
      - ``eco/model.patch`` and ``eco/tb.patch``, with a revision switch in
-       the model.
-     - the bench on both RTLs and revisions (record 024)
+       the model. The patched files have since replaced ``tb/`` and
+       ``model/``, which serve releases 2.0, 2.1 and 3.0 by ``+revision``.
+     - the bench on both RTLs and revisions (records 024 and 027)
    * - R2.1-R17
      - The length of a refused write was not given.
      - document
