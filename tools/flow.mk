@@ -195,6 +195,22 @@ define flat_timing_fails
 	@echo "flat timing fails on $(10), as it must"
 endef
 
+# timing by path class and pipeline stage, of one level alone or of the top
+# with its lanes linked in (level flat), one corner and mode a run
+# $(1) level, $(2) corner, $(3) mode, $(4) constraints, $(5) capacitance
+# scale of the SPEFs, $(6) lane netlist, $(7) lane SPEF, $(8) top netlist,
+# $(9) top SPEF, $(10) lane timing view (top alone), $(11) result folder.
+# Negative slack passes; a fault of the script's own checks fails the run.
+timing_classes_command = mkdir -p $(11)/logs $(11)/reports && \
+    RESULTS=$(11) LEVEL=$(1) CORNER=$(2) MODE=$(3) SDC=$(4) RC_SCALE=$(5) LANE_NETLIST=$(6) LANE_SPEF=$(7) \
+    TOP_NETLIST=$(8) TOP_SPEF=$(9) LANE_VIEW=$(10) \
+    timeout $(FLAT_TIMEOUT) laypnr -threads $(THREADS) -exit scripts/timing_classes.tcl > $(11)/logs/$(1).$(2).$(3).log 2>&1
+
+define timing_classes
+	$(timing_classes_command) || { grep -hE "FAULT|ERROR|Error" $(11)/logs/$(1).$(2).$(3).log | tail -20; exit 1; }
+	@grep -hE "^(setup|hold)_(wns_ns|tns_ns|failing_endpoints)|^result" $(11)/reports/$(1).$(2).$(3).txt | paste -sd ' '
+endef
+
 # ---------------------------------------------------------------------------
 # Workload activity for power and the grid: the bench's workload run on the
 # RTL, with a VCD of the whole design
