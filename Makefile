@@ -1397,3 +1397,53 @@ signoff-excerpts:
 	    python3 scripts/signoff_excerpt.py build/signoff/$$level/report.json --name $$(echo $$level | sed 's/_eco$$/-eco/') \
 	        --run "$(RUN)" --out runs/signoff/$$level.txt || exit 1; \
 	done
+
+# ---------------------------------------------------------------------------
+# The routed release 2.0 lane and top timed at a core clock of 6.73 ns
+# (148.5 MHz), on copies of the locked constraints that scripts/retime_sdc.py
+# writes. Each level alone and the top with its lanes linked in, setup at the
+# slow corner with maximum RC and hold at the fast corner with minimum RC, in
+# both modes (timing-148-LEVEL.CORNER.MODE), by path class and pipeline stage
+# (scripts/timing_classes.tcl), and the flat runs once more by
+# scripts/flat_timing.tcl for its crossing and limit checks. Negative slack is
+# the expected result here and passes. Tables in $(T148)/reports, totals in
+# $(T148)/reports/summary.txt. Not part of make signoff.
+T148 := build/timing_148
+T148_SDC := $(addprefix $(T148)/constraints/,fal_lane_func.sdc fal_lane_shift.sdc fal_top_func.sdc fal_top_shift.sdc)
+T148_RUNS := $(foreach level,fal_lane fal_top flat,$(addprefix $(level).,$(FLAT_RUNS)))
+T148_IN := $(T148_SDC) $(LANE)/6_final.v $(TOP)/6_final.v $(FLAT_RC_SPEF) $(LANE)/final/fal_lane_slow.lib \
+           $(LANE)/final/fal_lane_fast.lib scripts/timing_classes.tcl
+t148_word = $(word $(1),$(subst ., ,$*))
+t148_rc = $(FLAT_RC_$(call t148_word,2))
+t148_sdc = $(T148)/constraints/$(if $(filter flat,$(call t148_word,1)),fal_top,$(call t148_word,1))_$(call t148_word,3).sdc
+
+.PHONY: timing-148 timing-148-sdc-fails $(addprefix timing-148-,$(T148_RUNS)) $(addprefix timing-148-flat-timing-,$(FLAT_RUNS))
+timing-148: timing-148-sdc-fails $(addprefix timing-148-,$(T148_RUNS)) $(addprefix timing-148-flat-timing-,$(FLAT_RUNS))
+	python3 scripts/timing_summary.py $(T148)/reports $(T148_RUNS)
+
+$(T148_SDC) &: constraints/fal_lane_func.sdc constraints/fal_lane_shift.sdc constraints/fal_top_func.sdc \
+               constraints/fal_top_shift.sdc scripts/retime_sdc.py
+	python3 scripts/retime_sdc.py --out $(T148)/constraints
+
+# The script must stop on a locked file that it does not know, here a copy
+# of the top's functional constraints with a period of 8.5 ns.
+timing-148-sdc-fails: scripts/retime_sdc.py
+	rm -rf $(T148)/bad && mkdir -p $(T148)/bad/locked
+	cp constraints/*.sdc $(T148)/bad/locked/
+	sed -i 's/-period 8.51 \[get_ports clk\]/-period 8.5 [get_ports clk]/' $(T148)/bad/locked/fal_top_func.sdc
+	if python3 scripts/retime_sdc.py --locked $(T148)/bad/locked --out $(T148)/bad/copies; then \
+	    echo "retime_sdc.py wrote copies of a changed period line, where it must fail"; exit 1; fi
+	@echo "retime_sdc.py fails on a changed period line, as it must"
+
+$(addprefix timing-148-,$(T148_RUNS)): timing-148-%: $(T148_IN)
+	$(call timing_classes,$(call t148_word,1),$(call t148_word,2),$(call t148_word,3),$(t148_sdc),$(RC_SCALE_$(t148_rc)),$(LANE)/6_final.v,$(call rc_spef,$(LANE),$(t148_rc)),$(TOP)/6_final.v,$(call rc_spef,$(TOP),$(t148_rc)),$(LANE)/final/fal_lane_$(call t148_word,2).lib,$(T148))
+
+# The flat runs of scripts/flat_timing.tcl once more, for their crossing and
+# limit figures at the new clock. Any setup slack passes here and hold is
+# not judged, since the class runs above give both.
+$(addprefix timing-148-flat-timing-,$(FLAT_RUNS)): export CLOCKS = propagated
+$(addprefix timing-148-flat-timing-,$(FLAT_RUNS)): export RC_SCALE = $(RC_SCALE_$(flat_rc))
+$(addprefix timing-148-flat-timing-,$(FLAT_RUNS)): export CHECK_LIMITS = 1
+$(addprefix timing-148-flat-timing-,$(FLAT_RUNS)): FLAT_SETUP_WNS_FLOOR = -100
+$(addprefix timing-148-flat-timing-,$(FLAT_RUNS)): timing-148-flat-timing-%: $(FLAT_FINAL_IN) $(T148_SDC)
+	$(call flat_timing,$(flat_corner),$(flat_mode),$(T148)/constraints/fal_top_$(flat_mode).sdc,$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),$(call rc_spef,$(TOP),$(flat_rc)),$(call rc_spef,$(LANE),$(flat_rc)),$(FLAT_SRAM),$(T148)/flat_timing)
