@@ -388,3 +388,18 @@ before the clock tree. Areas are standard-cell area after the stage.
      - 
      - 0
      - 318,897
+   * - 034
+     - 99045b2
+     - both, the routed release 2.0 lane and top timed at 6.73 ns (148.5
+       MHz) on copies of the locked constraints, each level alone and flat,
+       both modes (``make timing-148``)
+     - measured only: setup misses in the lane converter (L2 to L4), the
+       ring's read chain (the bank's data 6.80 ns after its clock), T2, T3 and the lane
+       settings crossing; shift, hold and the running maximum pass (`026
+       timing at 148.5 MHz <026-timing-148.rst>`_)
+     - -0.966 (flat)
+     - -459.262
+     - +0.080 (flat)
+     - 
+     - 
+     - 
