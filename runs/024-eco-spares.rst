@@ -196,6 +196,11 @@ after ``resets``, ``flash_rule`` after ``sweep``, and ``info`` and
    * - the locked bench on the 2.1 RTL
      - every run fails at start-up (INFO reads 0x2131)
 
+Correction (record 027): the row for the 2.0 RTL at ``+revision=21`` does not
+hold for the bench as committed. Run 033's patched bench fails all 12 runs
+there at start-up, on INFO (REVISION 00, expected 21), before any flash
+record is compared.
+
 The old ``flicker`` and ``flash`` runs use one-line error frames as
 fillers, so from 2.1 each filler clears the pairing, and their expected
 counts now follow the revision (2 Hz: 2 flashes at 2.0, none at 2.1). Their

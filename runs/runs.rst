@@ -403,3 +403,31 @@ before the clock tree. Areas are standard-cell area after the stage.
      - 
      - 
      - 
+   * - 035
+     - ed5c023
+     - both and the ECO, sign-off's function checks and the bench on each
+       RTL and revision, development build
+     - release 2.1's bench as ``tb/`` and ``model/`` with ``+revision``:
+       all bench lists pass at their revision, mutants as run 033 but the
+       2.0 top's 27/30; wrong revisions fail at start-up on INFO, no
+       revision stops at time 0 (`027 bench revisions <027-bench-revisions.rst>`_)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 036
+     - 25cacfc
+     - both and the ECO, ``make signoff`` from an empty ``build/`` with
+       the common bench, then ``make handoff`` and ``make timing-148``
+     - SIGNOFF PASS for ``fal_lane``, ``fal_top`` and ``fal_top-eco``; all
+       three GDS byte for byte run 033's; sign-off figures as run 033's but
+       the 2.0 top's mutants (27/30); own checks pass; the 2160p grid runs not yet ended (`027 bench
+       revisions <027-bench-revisions.rst>`_)
+     - +0.814
+     - 0
+     - +0.080
+     - 
+     - 0
+     - 318,897
