@@ -19,7 +19,10 @@ marks the stages before them, and on the ``5_3_eco.def`` and
 of a grouped rule untouched and make then judges the group out of date.
 ``make -t`` changes only the files' times, and the checksums of the files
 read were the same before and after. All figures below are from run 034 at
-commit 99045b2 unless a line says otherwise.
+commit 99045b2 unless a line says otherwise. Run 036 ran ``make
+timing-148`` again after ``make signoff`` from an empty ``build/`` at
+commit 25cacfc, and every report it wrote was byte for byte run 034's
+(record 027).
 
 Constraints at 6.73 ns
 ----------------------

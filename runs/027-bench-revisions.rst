@@ -144,8 +144,8 @@ It started at 17:04 and ran beside the development runs and a CI run
      - byte for byte run 033's (SHA-256 69f50135..., 2d86e969...,
        5af5852c...)
    * - ``fal_lane``, ``fal_top``, ``fal_top-eco``
-     - SIGNOFF PASS, 30, 31 and 32 checks, the record check passing at both
-       tops
+     - SIGNOFF PASS, 30, 31 and 32 checks, the record check passing at all
+       three
    * - sign-off figures
      - every figure of the three reports equals run 033's but the bench's
        simulation time and the 2.0 top's mutants, 27 of 30 (mutant 12,
@@ -159,17 +159,24 @@ It started at 17:04 and ran beside the development runs and a CI run
        netlist figures 8.000, 6 and 15; scan shift, four-state, floorplan,
        masks, reset from time 0 and ``bench-revision-fails`` pass, each
        failing case failing
+   * - grid at 1.25 times each workload, both tops
+     - both summaries PASS and equal to run 033's; the ECO'd top's peak
+       10.78 / 18.51 mV and 2160p 10.62 / 17.82 mV (VDD / VSS)
+   * - ``make handoff``
+     - 65 views of the lane and 34 of the ECO'd top, check passes
+   * - ``make timing-148``
+     - every report byte for byte run 034's (record 026)
 
-The two tops' 2160p gate-level runs for the grid analysis were still
-running at 20:40, 2 h 40 min after the ECO'd top's began, where run 033
-took 1 h 45 min and 1 h 51 min. Their first hour ran beside a CI run and
-the development runs. Until they end, the grid summaries, ``make handoff``
-and the run of ``make timing-148`` from this build are not done.
+``make signoff`` ended with exit code 0 at 21:07, after 4 h 03 min, ``make
+handoff`` at 21:08 and ``make timing-148`` at 21:09, both with exit code 0.
+The two 2160p gate-level runs took about 3 h each, against 1 h 45 min and
+1 h 51 min in run 033. Their first hour ran beside a CI run and the
+development runs, but the rest ran on an otherwise idle machine, so the
+cause of the slowdown is not known.
 
 Not run or checked
 ------------------
 
-* The grid summaries, the hand-off and ``make timing-148`` of run 036
-  (above).
+* Why the gate-level 2160p runs took about 3 h in run 036 (above).
 * No release 3.0 RTL exists. Revision 30 was run on a copy of the 2.1 RTL
   with REVISION set to 0x30 and on the 2.1 RTL, nothing more.

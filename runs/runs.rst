@@ -423,7 +423,8 @@ before the clock tree. Areas are standard-cell area after the stage.
        the common bench, then ``make handoff`` and ``make timing-148``
      - SIGNOFF PASS for ``fal_lane``, ``fal_top`` and ``fal_top-eco``; all
        three GDS byte for byte run 033's; sign-off figures as run 033's but
-       the 2.0 top's mutants (27/30); own checks pass; the 2160p grid runs not yet ended (`027 bench
+       the 2.0 top's mutants (27/30); own checks, grid summaries and
+       hand-off pass; ``make timing-148`` equal to run 034 (`027 bench
        revisions <027-bench-revisions.rst>`_)
      - +0.814
      - 0
