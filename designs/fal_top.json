@@ -30,8 +30,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 8.51,
-   "target_ns": 8.51
+   "period_ns": 6.73,
+   "target_ns": 6.73
   },
   {
    "port": "pclk",
@@ -61,18 +61,18 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload +seed=1 +revision=20",
-   "+test=gaps +cell_w=16 +seed=2 +revision=20",
-   "+test=gaps +cell_w=24 +seed=3 +revision=20",
-   "+test=recovery +seed=4 +revision=20",
-   "+test=reload +seed=5 +revision=20",
-   "+test=flicker +seed=6 +revision=20",
-   "+test=flash +seed=7 +revision=20",
-   "+test=geometry +seed=8 +revision=20",
-   "+test=resets +seed=9 +revision=20",
-   "+test=sweep +seed=10 +revision=20",
-   "+test=registers +seed=11 +revision=20",
-   "+test=violations +seed=12 +revision=20"
+   "+test=workload +seed=1 +also=short_row +revision=30 +period_ns=6.73",
+   "+test=gaps +cell_w=16 +seed=2 +also=flicker_valid +revision=30 +period_ns=6.73",
+   "+test=gaps +cell_w=24 +seed=3 +revision=30 +period_ns=6.73",
+   "+test=recovery +seed=4 +revision=30 +period_ns=6.73",
+   "+test=reload +seed=5 +revision=30 +period_ns=6.73",
+   "+test=flicker +seed=6 +revision=30 +period_ns=6.73",
+   "+test=flash +seed=7 +revision=30 +period_ns=6.73",
+   "+test=geometry +seed=8 +revision=30 +period_ns=6.73",
+   "+test=resets +seed=9 +also=table_race +revision=30 +period_ns=6.73",
+   "+test=sweep +seed=10 +also=flash_rule +revision=30 +period_ns=6.73",
+   "+test=registers +seed=11 +also=info,abort_cut +revision=30 +period_ns=6.73",
+   "+test=violations +seed=12 +revision=30 +period_ns=6.73"
   ]
  },
  "spec": "doc/specification.rst",

@@ -25,17 +25,17 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[timing.port]]
 name = ["pix_*"]
 modes = ["func"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 3.29]
 
 [[timing.port]]
 name = ["lum_*", "cnt_*"]
 modes = ["func"]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 4.25]
 
 [[timing.port]]
 name = ["cfg_*", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 4.25]
 
 [[timing.port]]
 name = ["scan_*"]
@@ -70,8 +70,9 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the lane holds no reset synchronizer to bypass; the port stands in the lane's scan interface so that its abstract and the top's scan wiring match"
 
-# release 2.0 power recovery: at least 10% under release 1.1's 8.50 mW at
-# sign-off's workload (specification, Power recovery)
+# release 3.0: sign-off's workload power at 148.5 MHz, release 2.0's energy
+# per cycle plus 20% for the new cuts' registers and the sizing
+# (specification, Release 3.0)
 [[goal]]
 figure = "power_mw"
-max = 7.64
+max = 10.8

@@ -72,9 +72,9 @@ scheme = "qualified"
 from = ["u_regs.response_value", "u_regs.response_error"]
 reason = "held in core registers from before the acknowledge rises until the request falls, and loaded by the pclk side under the synchronized acknowledge"
 
-# release 2.0 power recovery: the top with its lanes at least 10% under
-# release 1.1's 55.55 mW at sign-off's workload (specification, Power
-# recovery)
+# release 3.0: sign-off's workload power at 148.5 MHz of the top with its
+# lanes, release 2.1's energy per cycle plus 20% for the new cuts'
+# registers and the sizing (specification, Release 3.0)
 [[goal]]
 figure = "power_mw"
-max = 49.99
+max = 59.3
