@@ -6,9 +6,9 @@ include tools/flow.mk
 
 LANE := build/fal_lane
 TOP := build/fal_top
-ECO_TOP := build/fal_top_eco
-ECO_FINAL_VIEWS := $(ECO_TOP)/final/fal_top.lef $(ECO_TOP)/final/fal_top_slow.lib \
-                   $(ECO_TOP)/final/fal_top_typ.lib $(ECO_TOP)/final/fal_top_fast.lib
+
+# core clock of release 3.0, 148.5 MHz, for every simulation
+CORE_PERIOD_NS := 6.73
 
 # sources, in the order of each level's design description
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -179,17 +179,19 @@ clean-lane:
 	rm -rf $(LANE)
 
 # ---------------------------------------------------------------------------
-# Release 2.0 RTL against release 1.1's, register by register
+# Release 3.0 RTL against release 2.1's, register by register
 #
-# The golden is release 1.1's RTL, the release 1.0 sources with the release's
-# RTL patch, both taken from git objects at the release commit. The candidate
-# is rtl/ unless RTL_CANDIDATE names another folder with the same files. Every
-# register must pair with its namesake and every kit clock gate stands for
-# the enable of its flip-flops, with scan_en at 0. The top is proved with the
-# lanes compared at their pins; with RTL_TOP_BLACKBOXES empty the lanes are
-# taken in whole. Registers that release 2.0 adds or removes for power are
-# declared in signoff/power_registers.txt.
-GOLDEN_COMMIT := f0db429
+# The golden is release 2.1's RTL, the release 2.0 sources with the release's
+# RTL patch, both taken from git objects at the release commit, with INFO's
+# revision set to release 3.0's 0x30 in the copy. That revision is the only
+# declared difference of function. The candidate is rtl/ unless
+# RTL_CANDIDATE names another folder with the same files. Every register must
+# pair with its namesake and every kit clock gate stands for the enable of its
+# flip-flops, with scan_en at 0. The top is proved with the lanes compared at
+# their pins; with RTL_TOP_BLACKBOXES empty the lanes are taken in whole.
+# Registers that release 3.0 adds or removes are declared in
+# signoff/declared_registers.txt.
+GOLDEN_COMMIT := e73b5dc
 GOLDEN_RTL := build/rtl_golden
 RTL_CANDIDATE ?= rtl
 RTL_TOP_BLACKBOXES ?= fal_lane
@@ -199,13 +201,15 @@ candidate_rtl = $(patsubst rtl/%,$(1)/%,$(2))
 .PHONY: rtl-golden rtl-equivalence rtl-equivalence-lane rtl-equivalence-top rtl-equivalence-fails
 
 rtl-golden: $(GOLDEN_RTL)/applied
-$(GOLDEN_RTL)/applied:
+$(GOLDEN_RTL)/applied: Makefile
 	@git merge-base --is-ancestor $(GOLDEN_COMMIT) HEAD 2>/dev/null || { \
-	    echo "rtl golden: commit $(GOLDEN_COMMIT) (release 1.1) is not in the history of HEAD"; exit 1; }
+	    echo "rtl golden: commit $(GOLDEN_COMMIT) (release 2.1) is not in the history of HEAD"; exit 1; }
 	rm -rf $(GOLDEN_RTL) && mkdir -p $(GOLDEN_RTL)
 	git archive $(GOLDEN_COMMIT) rtl designs eco/rtl.patch | tar -x -C $(GOLDEN_RTL)
 	patch -d $(GOLDEN_RTL) -p1 --forward --no-backup-if-mismatch -i eco/rtl.patch
 	@if find $(GOLDEN_RTL) -name '*.rej' | grep -q .; then echo "rtl golden: the release patch left rejects"; exit 1; fi
+	sed -i "s/localparam logic \[7:0\] REVISION = 8'h21;/localparam logic [7:0] REVISION = 8'h30;/" $(GOLDEN_RTL)/rtl/fal_regs.sv
+	@grep -q "REVISION = 8'h30;" $(GOLDEN_RTL)/rtl/fal_regs.sv || { echo "rtl golden: no revision line to set"; exit 1; }
 	touch $@
 
 rtl-equivalence: rtl-equivalence-lane rtl-equivalence-top
@@ -343,7 +347,8 @@ flat-timing-guards: $(FLAT_IN)
 	awk '/^\*D_NET/ && !cut { skip = 1 } skip && /^\*END/ { skip = 0; cut = 1; next } !skip' \
 	    $(LANE)/3_place.func.spef > $(FLAT_GUARDS)/net_cut.spef
 	$(call flat_timing_fails,slow,func,$(TOP_SDC),$(TOP)/3_place.v,$(LANE)/3_place.v,$(TOP)/3_place.func.spef,$(FLAT_GUARDS)/net_cut.spef,$(FLAT_SRAM),$(FLAT_GUARDS)/net_cut,a lane SPEF short of one net)
-	sed 's/-period 8.51/-period 4.0/' $(TOP_SDC) > $(FLAT_GUARDS)/fast_clock.sdc
+	sed 's/-period 6.73 /-period 3.37 /' $(TOP_SDC) > $(FLAT_GUARDS)/fast_clock.sdc
+	grep -q -- '-period 3.37 ' $(FLAT_GUARDS)/fast_clock.sdc
 	$(call flat_timing_fails,slow,func,$(FLAT_GUARDS)/fast_clock.sdc,$(TOP)/3_place.v,$(LANE)/3_place.v,$(TOP)/3_place.func.spef,$(LANE)/3_place.func.spef,$(FLAT_SRAM),$(FLAT_GUARDS)/fast_clock,a clock at half its period)
 
 # ---------------------------------------------------------------------------
@@ -365,9 +370,8 @@ TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fal_top.json"))["bench"]["files"]))')
-# the release whose function the bench checks: 2.0 here, 2.1 in the ECO'd
-# top's runs
-BENCH_REVISION ?= 20
+# the release whose function the bench checks
+BENCH_REVISION ?= 30
 REVISION_PLUSARG = +revision=$(BENCH_REVISION)
 
 # workloads: the peak workload (alternating black and white frames with
@@ -552,7 +556,7 @@ power-model-fails:
 # both engines' instance reports
 CLAIM_RUN := peak
 CLAIM_SUPPLY_V := 1.2
-CLAIM_PERIOD_NS := 8.51
+CLAIM_PERIOD_NS := $(CORE_PERIOD_NS)
 TYPICAL_LIBERTY := cells=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $(foreach macro,$(LANE_SRAM) $(TOP_SRAM),macro=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 claim_lane = u_lane$(1),$(GRID_LANE)/$(CLAIM_RUN)/u_lane$(1)/fal_lane.spef,$(POWER)/$(CLAIM_RUN)/fal_lane$(1).activity,$(GRID_LANE)/$(CLAIM_RUN)/u_lane$(1)/instance_power.rpt,$(GRID_LANE)/$(CLAIM_RUN)/$(OPEN_ENGINE)/u_lane$(1)/instance_power.rpt
@@ -856,7 +860,7 @@ $(TOP)/final/fal_top.lef $(TOP)/final/fal_top_slow.lib &: $(TOP)/6_final.odb flo
 $(TOP)/final/fal_top_%.lib: $(TOP)/6_final.odb flow/common/write_final_views.tcl $(TOP_STAGE)
 	$(call layout_stage,fal_top,flow/common/write_final_views.tcl,$<,$(TOP_SDC),final_views_$*,$(TOP_SRAM),fal_lane,$*)
 
-signoff: signoff-rtl signoff-top signoff-checks signoff-eco eco-checks
+signoff: signoff-rtl signoff-top signoff-checks
 
 # the RTL against release 1.1's, and the same proof on bad copies
 .PHONY: signoff-rtl
@@ -874,6 +878,7 @@ signoff-checks: lane-routed top-routed
 	$(MAKE) netlist-figures netlist-figures-fails
 	$(MAKE) grid-analysis grid-analysis-fails grid-summary-fails power-activity-fails power-model power-model-fails power-claim power-claim-fails \
 	    power-crosscheck
+	$(MAKE) lane-check-floorplan top-check-floorplan reset-from-start reset-from-start-fails bench-revision-fails
 
 # Hand-off views for chip integration, one folder a level in build/handoff:
 # GDS, DEF, LEF, netlist, Liberty and SPEF at each corner, stand-alone
@@ -908,15 +913,12 @@ handoff_views = $(1).gds=$(2)/6_final.gds $(1).def=$(2)/6_final.def $(1).v=$(2)/
 
 .PHONY: handoff-check handoff-check-fails
 
-# From release 2.1 the top is the ECO's (build/fal_top_eco), with its own
-# grid and activity from eco-checks.
-handoff: $(foreach mode,$(HANDOFF_MODES),$(LANE)/handoff/fal_lane_$(mode).sdc $(ECO_TOP)/handoff/fal_top_$(mode).sdc) \
-         $(LANE)/6_final.gds $(LANE_FINAL_VIEWS) $(ECO_TOP)/6_final.gds $(ECO_FINAL_VIEWS) $(GRID_TOP)/summary.rpt \
-         $(ECO_TOP)/grid/summary.rpt
+handoff: $(foreach mode,$(HANDOFF_MODES),$(LANE)/handoff/fal_lane_$(mode).sdc $(TOP)/handoff/fal_top_$(mode).sdc) \
+         $(LANE)/6_final.gds $(LANE_FINAL_VIEWS) $(TOP)/6_final.gds $(TOP_FINAL_VIEWS) $(GRID_TOP)/summary.rpt
 	python3 scripts/handoff.py gather --level fal_lane --out $(HANDOFF)/fal_lane \
 	    $(call handoff_views,fal_lane,$(LANE)) $(HANDOFF_LANE_GRID) $(HANDOFF_LANE_ACTIVITY)
 	python3 scripts/handoff.py gather --level fal_top --out $(HANDOFF)/fal_top --lane-netlist $(HANDOFF)/fal_lane/fal_lane.v \
-	    $(call handoff_views,fal_top,$(ECO_TOP)) $(ECO_HANDOFF_TOP_GRID) $(ECO_HANDOFF_TOP_ACTIVITY)
+	    $(call handoff_views,fal_top,$(TOP)) $(HANDOFF_TOP_GRID) $(HANDOFF_TOP_ACTIVITY)
 	$(MAKE) handoff-check
 
 handoff-check:
@@ -933,8 +935,8 @@ handoff-check-fails:
 	rm $(HANDOFF_BAD)/fal_lane/fal_lane_typ.lib
 	if python3 scripts/handoff.py check --level fal_lane $(HANDOFF_BAD)/fal_lane; then \
 	    echo "the hand-off check passed without a view, where it must fail"; exit 1; fi
-	sed 's/-period 8.5100 /-period 8.0000 /' $(LANE)/handoff/fal_lane_func.sdc > $(HANDOFF_SDC)
-	grep -q -- "-period 8.0000 " $(HANDOFF_SDC)
+	sed 's/-period 6.7300 /-period 6.0000 /' $(LANE)/handoff/fal_lane_func.sdc > $(HANDOFF_SDC)
+	grep -q -- "-period 6.0000 " $(HANDOFF_SDC)
 	cp $(LANE)/handoff/fal_lane_func.sdc.slack $(HANDOFF_SDC).slack
 	$(call layout_stage_fails,fal_lane,scripts/handoff.tcl,$(LANE)/6_final.odb,$(HANDOFF_SDC),handoff_fails,$(LANE_SRAM),,slow,$(HANDOFF_BAD))
 	@echo "the hand-off checks fail on both bad inputs, as they must"
@@ -1131,219 +1133,6 @@ gating-mutants-power: $(GATING_POWER)/registers.json $(foreach variant,unmutated
 	    $(if $(wildcard $(GRID_TOP)/bench_workload/$(OPEN_ENGINE)/power.rpt),--build-reference $(GRID_LANE)/bench_workload/$(OPEN_ENGINE) \
 	        $(GRID_TOP)/bench_workload/$(OPEN_ENGINE))
 
-# ---------------------------------------------------------------------------
-# Release 2.1: the flash rule's reset on frames in error and INFO's revision,
-# as a metal-only change on the routed top of release 2.0 with its spare
-# cells (specification, Release 2.1 change). rtl/, constraints and the 2.0
-# stages stay as released; the change to the RTL is a patch in eco/, applied
-# here to a copy in build/eco/src, which the ECO's design description
-# (designs/fal_top_eco.json) and its sign-off configuration
-# (signoff/fal_top_eco.toml) read. The bench and the model serve every
-# release, chosen by +revision.
-ECO_SRC := build/eco/src
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
-ECO_BENCH := model/fal_model.sv tb/fal_tb.sv
-.PHONY: eco-sources eco-synth
-
-apply_patches = rm -rf $(1) && mkdir -p $(1) && cp -r $(2) $(1)/ && \
-    for patch in $(3); do patch -d $(1) -p1 --forward --no-backup-if-mismatch -i $(CURDIR)/$$patch || exit 1; done && \
-    if find $(1) -name '*.rej' | grep -q .; then echo "eco: a patch left rejects"; exit 1; fi
-
-$(ECO_SRC)/rtl/applied: eco/rtl.patch $(TOP_RTL)
-	$(call apply_patches,$(ECO_SRC)/rtl.new,rtl,eco/rtl.patch)
-	rm -rf $(ECO_SRC)/rtl && mv $(ECO_SRC)/rtl.new/rtl $(ECO_SRC)/rtl && rm -rf $(ECO_SRC)/rtl.new
-	touch $@
-$(ECO_RTL): $(ECO_SRC)/rtl/applied
-
-eco-sources: $(ECO_SRC)/rtl/applied
-
-# synthesis of the patched RTL with the release's script, and the registers
-# whose next state differs from the 2.0 netlist's
-eco-synth: $(ECO_TOP)/changed_registers.txt
-$(ECO_TOP)/1_synth.v: $(ECO_RTL) $(TOP_SDC) tools/synth.tcl $(LANE)/final/fal_lane.lef $(LANE)/final/fal_lane_slow.lib
-	$(call synthesize,fal_top,$(TOP_SDC),$(ECO_RTL),$(TOP_SRAM),fal_lane,rst_n presetn,$(ECO_TOP))
-
-$(ECO_TOP)/changed_registers.txt: $(ECO_TOP)/1_synth.v $(TOP)/1_synth.v tools/changed_registers.sh
-	$(call changed_registers,fal_top,$(TOP)/1_synth.v,$(ECO_TOP)/1_synth.v,clk pclk,$(TOP_SRAM),fal_lane,$@)
-
-# the rules and their spare gates, proved on the cones of both netlists,
-# from nets with no wire above the layers that the ECO may route on
-ECO_TOP_LAYER := Metal3
-LIBERTY_TYP := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-$(ECO_TOP)/eco_rules.json $(ECO_TOP)/eco_gates.tcl &: $(ECO_TOP)/changed_registers.txt $(TOP)/6_final.v $(TOP)/6_final.def $(TOP_SDC) scripts/eco_rules.py
-	python3 scripts/eco_rules.py --released $(TOP)/6_final.v --synth $(ECO_TOP)/1_synth.v \
-	    --changed $(ECO_TOP)/changed_registers.txt --liberty $(LIBERTY_TYP) --def $(TOP)/6_final.def --top-layer $(ECO_TOP_LAYER) --sdc $(TOP_SDC) \
-	    --out $(ECO_TOP)/eco_rules.json --tcl $(ECO_TOP)/eco_gates.tcl > $(ECO_TOP)/logs/eco_rules.log 2>&1 \
-	    || { tail -5 $(ECO_TOP)/logs/eco_rules.log; exit 1; }
-	@cat $(ECO_TOP)/logs/eco_rules.log
-
-# the layout: spare gates wired in on the routed 2.0 top, the touched nets
-# routed on Metal1 to Metal3 with every other wire held, the wiring merged,
-# and the release's final stage on the result
-.PHONY: eco-edit eco-routed eco-top eco-spares-fails eco-final-views eco-reports signoff-eco eco-checks
-eco-edit: $(ECO_TOP)/6_1_edit.odb
-$(ECO_TOP)/6_1_edit.odb $(ECO_TOP)/6_1_edit.def $(ECO_TOP)/eco_touched.txt $(ECO_TOP)/spares_used.txt &: export ECO_GATES = $(ECO_TOP)/eco_gates.tcl
-$(ECO_TOP)/6_1_edit.odb $(ECO_TOP)/6_1_edit.def $(ECO_TOP)/eco_touched.txt $(ECO_TOP)/spares_used.txt &: \
-        $(TOP)/6_final.odb $(ECO_TOP)/eco_gates.tcl flow/top/eco_spares.tcl $(TOP_ROUTE_STAGE)
-	$(call layout_stage,fal_top,flow/top/eco_spares.tcl,$<,$(TOP_SDC),eco_spares,$(TOP_SRAM),fal_lane,,$(ECO_TOP))
-
-$(ECO_TOP)/6_2_route.def: export ECO_TOP_LAYER := $(ECO_TOP_LAYER)
-$(ECO_TOP)/6_2_route.def: $(ECO_TOP)/6_1_edit.def $(ECO_TOP)/eco_touched.txt flow/top/eco_route.tcl $(LANE)/final/fal_lane.lef
-	$(call layout_stage,fal_top,flow/top/eco_route.tcl,$<,$(TOP_SDC),eco_route,$(TOP_SRAM),fal_lane,,$(ECO_TOP))
-
-$(ECO_TOP)/6_3_eco.def: $(ECO_TOP)/6_1_edit.def $(ECO_TOP)/6_2_route.def $(ECO_TOP)/eco_touched.txt scripts/eco_splice.py
-	python3 scripts/eco_splice.py --edited $(ECO_TOP)/6_1_edit.def --routed $(ECO_TOP)/6_2_route.def \
-	    --touched $(ECO_TOP)/eco_touched.txt --out $@
-
-$(ECO_TOP)/6_3_eco.odb: $(ECO_TOP)/6_3_eco.def flow/top/eco_merge.tcl $(LANE)/final/fal_lane.lef
-	$(call layout_stage,fal_top,flow/top/eco_merge.tcl,$<,$(TOP_SDC),eco_merge,$(TOP_SRAM),fal_lane,,$(ECO_TOP))
-
-$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v &: $(ECO_TOP)/6_3_eco.odb flow/top/final.tcl $(TOP_ROUTE_STAGE)
-	$(call layout_stage,fal_top,flow/top/final.tcl,$<,$(TOP_SDC),final,$(TOP_SRAM),fal_lane,,$(ECO_TOP))
-
-$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(LANE)/6_final.gds $(LANE)/final/fal_lane.lef flow/common/gds_merge.py
-	@mkdir -p $(ECO_TOP)/logs
-	klayout -zz -r flow/common/gds_merge.py -rd def_file=$< -rd out_file=$@ \
-	    -rd tech_file=$(gds_platform)/sg13g2.lyt \
-	    -rd lef_list="$(gds_platform)/lef/sg13g2_tech.lef $(gds_platform)/lef/sg13g2_stdcell.lef \
-	        $(gds_kit)/sg13g2_sram/lef/$(TOP_SRAM).lef $(abspath $(LANE)/final/fal_lane.lef)" \
-	    -rd layout_list="$(gds_kit)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-	        $(gds_kit)/sg13g2_sram/gds/$(TOP_SRAM).gds $(abspath $(LANE)/6_final.gds)" \
-	    > $(ECO_TOP)/logs/gds.log 2>&1 || { tail -20 $(ECO_TOP)/logs/gds.log; exit 1; }
-	@tail -1 $(ECO_TOP)/logs/gds.log
-
-$(ECO_TOP)/6_final.png: $(ECO_TOP)/6_final.def flow/common/picture.tcl
-	$(call picture,fal_top,$<,$@,$(TOP_SRAM),fal_lane,4)
-
-# wire and slack of each touched net in the four scenes
-eco-reports: $(ECO_TOP)/reports/eco_nets.txt
-$(ECO_TOP)/reports/eco_nets.txt: $(ECO_TOP)/6_final.odb flow/top/eco_report.tcl $(TOP_ROUTE_STAGE)
-	$(call layout_stage,fal_top,flow/top/eco_report.tcl,$<,$(TOP_SDC),eco_report,$(TOP_SRAM),fal_lane,,$(ECO_TOP))
-	@cat $@
-
-eco-top: $(ECO_TOP)/6_final.gds
-eco-routed: $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.png eco-reports
-
-# The ECO's first step on a bad input: no spare group lies within 20 um of
-# any cluster, so it must stop.
-ECO_SPARES_FAILS := $(ECO_TOP)/spares_fails
-eco-spares-fails: export ECO_GATES = $(ECO_TOP)/eco_gates.tcl
-eco-spares-fails: export ECO_GROUP_REACH = 20
-eco-spares-fails: $(TOP)/6_final.odb $(ECO_TOP)/eco_gates.tcl flow/top/eco_spares.tcl
-	@mkdir -p $(ECO_SPARES_FAILS)
-	$(call layout_stage_fails,fal_top,flow/top/eco_spares.tcl,$<,$(TOP_SDC),eco_spares_fails,$(TOP_SRAM),fal_lane,,$(ECO_SPARES_FAILS))
-	grep -q "over 20 um" $(ECO_SPARES_FAILS)/logs/eco_spares_fails.log \
-	    || { echo "the ECO's first step failed for another reason than the group reach"; exit 1; }
-
-# The floorplan check for the ECO'd top, with the spares that the ECO used
-# left out of the count and the remaining ones held to the spacing limit.
-# The check is made for a placed database, as on release 2.0, and the ECO
-# moves no cell, so it reads the placed 2.0 top with the used spares named.
-.PHONY: eco-check-floorplan
-eco-check-floorplan: export SPARES_USED = $(ECO_TOP)/spares_used.txt
-eco-check-floorplan: $(TOP)/3_place.odb $(ECO_TOP)/spares_used.txt scripts/check_floorplan.tcl
-	@mkdir -p $(ECO_TOP)/check_floorplan && cp $(TOP)/synth_counts.txt $(ECO_TOP)/check_floorplan/
-	$(call layout_stage,fal_top,scripts/check_floorplan.tcl,$<,$(TOP_SDC),check_floorplan,$(TOP_SRAM),fal_lane,,$(ECO_TOP)/check_floorplan)
-	@grep -h "^spares:" $(ECO_TOP)/check_floorplan/logs/check_floorplan.log
-
-# the same check with a used spare that the design does not hold
-.PHONY: eco-check-floorplan-fails
-eco-check-floorplan-fails: export SPARES_USED = $(ECO_TOP)/check_floorplan_fails/spares_used.txt
-eco-check-floorplan-fails: $(TOP)/3_place.odb $(ECO_TOP)/spares_used.txt scripts/check_floorplan.tcl
-	@mkdir -p $(ECO_TOP)/check_floorplan_fails && cp $(TOP)/synth_counts.txt $(ECO_TOP)/check_floorplan_fails/
-	{ cat $(ECO_TOP)/spares_used.txt; echo spare_99_nand2_1_0; } > $(SPARES_USED)
-	$(call layout_stage_fails,fal_top,scripts/check_floorplan.tcl,$<,$(TOP_SDC),check_floorplan_fails,$(TOP_SRAM),fal_lane,,$(ECO_TOP)/check_floorplan_fails)
-	grep -q "FAULT used spare spare_99_nand2_1_0 is not in the design" $(ECO_TOP)/check_floorplan_fails/logs/check_floorplan_fails.log
-
-# sign-off of the ECO'd top under its own configuration, after the lane's
-signoff-eco: signoff-lane eco-routed eco-sources
-	signoff run signoff/fal_top_eco.toml --out build/signoff/fal_top_eco
-
-# The project's own checks on the ECO'd top: scan shift through every
-# chain, the four-state check, flat timing with the lane at both RC corners
-# in both modes, the netlist figures with the patched bench, the grid at
-# 1.25 times the peak workload and the floorplan check. They are the
-# release's checks, run again with the ECO's folders; the ECO's final
-# database is taken as made, so that these runs never rebuild it.
-ECO_AS_TOP := -o $(ECO_TOP)/6_final.odb -o $(ECO_TOP)/6_final.def -o $(ECO_TOP)/6_final.v \
-    TOP=$(ECO_TOP) POWER=$(ECO_TOP)/power GRID_TOP=$(ECO_TOP)/grid GRID_LANE=$(ECO_TOP)/grid_lane \
-    WORKLOAD=$(ECO_TOP)/workload CROSSCHECK=$(ECO_TOP)/power_crosscheck BENCH_FILES="$(ECO_BENCH)" BENCH_REVISION=21
-eco-checks: eco-routed eco-sources lane-routed eco-spares-fails eco-check-floorplan eco-check-floorplan-fails eco-masks eco-masks-fails \
-            eco-reset-from-start eco-reset-from-start-fails bench-revision-fails eco-picture
-	$(MAKE) gate-checks LANE_NETLIST=$(LANE)/6_final.v TOP_NETLIST=$(ECO_TOP)/6_final.v GATE_CHECKS=build/gate_checks_eco
-	$(MAKE) $(ECO_AS_TOP) flat-timing-final
-	$(MAKE) netlist-figures netlist-figures-fails FIGURES_TOP=$(ECO_TOP)/6_final.v FIGURES=build/netlist_figures_eco \
-	    FIGURES_DESIGN=designs/fal_top_eco.json
-	$(MAKE) $(ECO_AS_TOP) grid-analysis grid-analysis-fails grid-summary-fails
-
-# abstract and timing views of the ECO'd top, one session a corner, and its
-# stand-alone constraints, for the hand-off
-eco-final-views: $(ECO_FINAL_VIEWS)
-$(ECO_TOP)/final/fal_top.lef $(ECO_TOP)/final/fal_top_slow.lib &: $(ECO_TOP)/6_final.odb flow/common/write_final_views.tcl $(TOP_STAGE)
-	$(call layout_stage,fal_top,flow/common/write_final_views.tcl,$<,$(TOP_SDC),final_views_slow,$(TOP_SRAM),fal_lane,slow,$(ECO_TOP))
-$(ECO_TOP)/final/fal_top_%.lib: $(ECO_TOP)/6_final.odb flow/common/write_final_views.tcl $(TOP_STAGE)
-	$(call layout_stage,fal_top,flow/common/write_final_views.tcl,$<,$(TOP_SDC),final_views_$*,$(TOP_SRAM),fal_lane,$*,$(ECO_TOP))
-$(ECO_TOP)/handoff/fal_top_%.sdc: export HANDOFF_SDC = $@
-$(ECO_TOP)/handoff/fal_top_%.sdc: $(ECO_TOP)/6_final.odb constraints/fal_top_%.sdc scripts/handoff.tcl $(TOP_STAGE) \
-                                  $(LANE)/final/fal_lane.lef $(LANE)/final/fal_lane_slow.lib
-	$(call layout_stage,fal_top,scripts/handoff.tcl,$<,constraints/fal_top_$*.sdc,handoff_$*,$(TOP_SRAM),fal_lane,slow,$(ECO_TOP)/handoff)
-	$(call layout_stage,fal_top,scripts/handoff.tcl,$<,$@,handoff_$*_check,$(TOP_SRAM),fal_lane,slow,$(ECO_TOP)/handoff)
-ECO_HANDOFF_TOP_GRID = $(foreach run,$(REQUIRED_RUNS),$(foreach file,$(HANDOFF_GRID_FILES) taps.csv lane_power.txt,\
-    grid/$(run)/$(file)=$(ECO_TOP)/grid/$(run)/$(OPEN_ENGINE)/$(file))) grid/summary.rpt=$(ECO_TOP)/grid/summary.rpt
-ECO_HANDOFF_TOP_ACTIVITY = $(foreach run,$(REQUIRED_RUNS),activity/$(run)/fal_top.activity.gz=$(ECO_TOP)/power/$(run)/fal_top.activity \
-    activity/$(run)/window.json=$(ECO_TOP)/power/$(run)/window.json)
-
-# Layers of the top cell that the ECO changed against release 2.0's GDS:
-# only Metal1 to Metal3, Via1 and Via2 may differ, and no cell instance but
-# vias. The same comparison fails on a copy with one Metal4 box added.
-ECO_HELD_LAYERS := Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
-gds_layers = klayout -b -r scripts/gds_layers.py -rd base=$(abspath $(1)) -rd changed=$(abspath $(2)) -rd top=fal_top \
-    -rd layer_map=$(gds_platform)/sg13g2.map -rd held="$(ECO_HELD_LAYERS)" -rd report=$(abspath $(3))
-.PHONY: eco-masks eco-masks-fails
-eco-masks: $(ECO_TOP)/reports/masks.txt
-$(ECO_TOP)/reports/masks.txt: $(TOP)/6_final.gds $(ECO_TOP)/6_final.gds scripts/gds_layers.py
-	$(call gds_layers,$(TOP)/6_final.gds,$(ECO_TOP)/6_final.gds,$@.new) > $(ECO_TOP)/logs/masks.log 2>&1 \
-	    || { cat $(ECO_TOP)/logs/masks.log; exit 1; }
-	mv $@.new $@
-	@cat $@
-
-eco-masks-fails: $(ECO_TOP)/6_final.gds scripts/gds_layers.py tests/cases/gds_metal4.py
-	@mkdir -p $(ECO_TOP)/masks_fails
-	klayout -b -r tests/cases/gds_metal4.py -rd input=$(abspath $(ECO_TOP)/6_final.gds) \
-	    -rd output=$(abspath $(ECO_TOP)/masks_fails/metal4.gds) -rd top=fal_top
-	status=0; $(call gds_layers,$(TOP)/6_final.gds,$(ECO_TOP)/masks_fails/metal4.gds,$(ECO_TOP)/masks_fails/masks.txt) \
-	    > $(ECO_TOP)/masks_fails/masks.log 2>&1 || status=$$?; \
-	if [ $$status -ne 1 ]; then cat $(ECO_TOP)/masks_fails/masks.log; echo "mask comparison: exit $$status on a Metal4 change, where it must be 1"; exit 1; fi
-	grep "Metal4 (50/0).*held" $(ECO_TOP)/masks_fails/masks.txt
-	@echo "the mask comparison fails on a Metal4 change, as it must"
-
-# Release 2.1: gating mutants and the reset held from time 0
-# The mutants of tests/gating_mutants.txt on copies of the 2.1 RTL, run
-# against the 2.1 bench list (designs/fal_top_eco.json, appended tests
-# included) as gating-mutants does for release 2.0. Results in
-# $(GATING_ECO)/report.txt, the survivors in $(GATING_ECO)/survivors.txt.
-GATING_ECO := build/gating_mutants_eco
-GATING_ECO_INDICES := $(shell seq -w 1 $(call bench_runs,fal_top_eco))
-gating_eco_runs = $(foreach k,$(GATING_ECO_INDICES),$(GATING_ECO)/$(1)/fal_top_eco/run$(k)/sim.rc)
-.PHONY: gating-mutants-eco eco-reset-from-start eco-reset-from-start-fails
-
-$(GATING_ECO)/prepared: $(GATING_LIST) $(ECO_SRC)/rtl/applied $(ECO_BENCH) designs/fal_top_eco.json
-	@mkdir -p $(GATING_ECO)
-	python3 scripts/gating_mutants.py prepare --list $(GATING_LIST) --out $(GATING_ECO) --models $(GATING_MODELS) \
-	    --rtl $(ECO_SRC)/rtl --designs fal_top_eco
-	@touch $@
-
-$(call gating_eco_runs,unmutated): $(GATING_ECO)/%/sim.rc: $(GATING_ECO)/prepared
-	$(call bench_run,$(GATING_ECO)/$*)
-$(GATING_ECO)/unmutated/passed: $(call gating_eco_runs,unmutated)
-	python3 scripts/gating_mutants.py baseline --out $(GATING_ECO)
-$(foreach mutant,$(GATING_MUTANTS),$(call gating_eco_runs,$(mutant))): $(GATING_ECO)/%/sim.rc: $(GATING_ECO)/unmutated/passed
-	$(call bench_run,$(GATING_ECO)/$*)
-
-gating-mutants-eco: eco-sources $(foreach mutant,$(GATING_MUTANTS),$(call gating_eco_runs,$(mutant)))
-	python3 scripts/gating_mutants.py judge --list $(GATING_LIST) --out $(GATING_ECO) \
-	    --title "Mutants of the release 2.0 clock gates on the release 2.1 RTL and bench"
-
 # reset_from_start holds the core reset low from time 0 with no falling
 # edge. The other bench runs start four-state, where a reset going from
 # unknown to low is a falling edge, so this one runs in the sign-off's
@@ -1352,26 +1141,26 @@ gating-mutants-eco: eco-sources $(foreach mutant,$(GATING_MUTANTS),$(call gating
 # table's luminance after release. The random seed is fixed at 1, because
 # from many other start states the run stops at the first clk edge, on an
 # RTL assertion or a port check, before the table is read.
-ECO_RESET_START := build/eco/reset_from_start
-ECO_RESET_START_FILES = $(GATING_MODELS) $(call design_files,designs/fal_top_eco.json) \
-    $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/fal_top_eco.json)
-ECO_RESET_START_RUN := +test=reset_from_start +seed=26 +revision=21
+RESET_START := build/reset_from_start
+RESET_START_FILES = $(GATING_MODELS) $(TOP_RTL) $(BENCH_FILES)
+RESET_START_RUN := +test=reset_from_start +seed=26 $(REVISION_PLUSARG) +period_ns=$(CORE_PERIOD_NS)
 VERILATOR_JOBS ?= 4
 
-$(ECO_RESET_START)/obj/sim: $(ECO_SRC)/rtl/applied $(ECO_BENCH) designs/fal_top_eco.json
-	@mkdir -p $(ECO_RESET_START)
+$(RESET_START)/obj/sim: $(TOP_RTL) $(BENCH_FILES)
+	@mkdir -p $(RESET_START)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module fal_tb -j $(VERILATOR_JOBS) \
-	    --Mdir $(ECO_RESET_START)/obj -o sim $(ECO_RESET_START_FILES) -v $(CELL_MODELS)/sg13g2_udp.v \
-	    > $(ECO_RESET_START)/build.log 2>&1 || { tail -30 $(ECO_RESET_START)/build.log; exit 1; }
+	    --Mdir $(RESET_START)/obj -o sim $(RESET_START_FILES) -v $(CELL_MODELS)/sg13g2_udp.v \
+	    > $(RESET_START)/build.log 2>&1 || { tail -30 $(RESET_START)/build.log; exit 1; }
 
-eco-reset-from-start: eco-sources $(ECO_RESET_START)/obj/sim
-	cd $(ECO_RESET_START) || exit 1; status=0; obj/sim $(ECO_RESET_START_RUN) > zero.log 2>&1 || status=$$?; \
+.PHONY: reset-from-start reset-from-start-fails
+reset-from-start: $(RESET_START)/obj/sim
+	cd $(RESET_START) || exit 1; status=0; obj/sim $(RESET_START_RUN) > zero.log 2>&1 || status=$$?; \
 	grep -E "^(ERROR|BENCH)" zero.log | head -20; \
 	if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" zero.log; then \
 	    echo "reset_from_start: exit $$status without BENCH PASS from zero start values"; exit 1; fi
 
-eco-reset-from-start-fails: eco-sources $(ECO_RESET_START)/obj/sim
-	cd $(ECO_RESET_START) || exit 1; status=0; obj/sim $(ECO_RESET_START_RUN) +verilator+rand+reset+2 +verilator+seed+1 \
+reset-from-start-fails: $(RESET_START)/obj/sim
+	cd $(RESET_START) || exit 1; status=0; obj/sim $(RESET_START_RUN) +verilator+rand+reset+2 +verilator+seed+1 \
 	    > random.log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ] || grep -q "^BENCH PASS" random.log; then \
 	    echo "reset_from_start: passed from random start values, where the table is not cleared"; exit 1; fi; \
@@ -1382,8 +1171,8 @@ eco-reset-from-start-fails: eco-sources $(ECO_RESET_START)/obj/sim
 # The bench stops at time 0 when a run names no release or one that it does
 # not know, so that no run can check a release by default.
 .PHONY: bench-revision-fails
-bench-revision-fails: eco-sources $(ECO_RESET_START)/obj/sim
-	cd $(ECO_RESET_START) || exit 1; status=0; obj/sim +test=workload +seed=1 > no_revision.log 2>&1 || status=$$?; \
+bench-revision-fails: $(RESET_START)/obj/sim
+	cd $(RESET_START) || exit 1; status=0; obj/sim +test=workload +seed=1 > no_revision.log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ] || ! grep -q "+revision= is missing" no_revision.log; then \
 	    tail -5 no_revision.log; echo "the bench ran without +revision, where it must stop"; exit 1; fi; \
 	status=0; obj/sim +test=workload +seed=1 +revision=22 > unknown_revision.log 2>&1 || status=$$?; \
@@ -1392,69 +1181,12 @@ bench-revision-fails: eco-sources $(ECO_RESET_START)/obj/sim
 	grep -h "revision" no_revision.log unknown_revision.log
 	@echo "the bench stops without +revision and on an unknown release, as it must"
 
-# picture of the metal that the ECO changed, over the top's cell outlines
-.PHONY: eco-picture
-eco-picture: $(ECO_TOP)/eco_metal.png
-$(ECO_TOP)/eco_metal.png: $(TOP)/6_final.gds $(ECO_TOP)/6_final.gds scripts/eco_picture.py
-	klayout -b -r scripts/eco_picture.py -rd base=$(abspath $(TOP)/6_final.gds) -rd changed=$(abspath $(ECO_TOP)/6_final.gds) \
-	    -rd top=fal_top -rd out=$(abspath $@) > $(ECO_TOP)/logs/eco_picture.log 2>&1 || { cat $(ECO_TOP)/logs/eco_picture.log; exit 1; }
-
-# Excerpts of the three sign-off reports for runs/signoff/, after a
-# release's make signoff: make signoff-excerpts RUN='release rebuild, run 033'
+# Excerpts of both sign-off reports for runs/signoff/, after a release's
+# make signoff: make signoff-excerpts RUN='release rebuild, run 037'
 .PHONY: signoff-excerpts
 signoff-excerpts:
 	@test -n "$(RUN)" || { echo "signoff-excerpts: give RUN, the run that made the reports"; exit 1; }
-	for level in fal_lane fal_top fal_top_eco; do \
-	    python3 scripts/signoff_excerpt.py build/signoff/$$level/report.json --name $$(echo $$level | sed 's/_eco$$/-eco/') \
+	for level in fal_lane fal_top; do \
+	    python3 scripts/signoff_excerpt.py build/signoff/$$level/report.json --name $$level \
 	        --run "$(RUN)" --out runs/signoff/$$level.txt || exit 1; \
 	done
-
-# ---------------------------------------------------------------------------
-# The routed release 2.0 lane and top timed at a core clock of 6.73 ns
-# (148.5 MHz), on copies of the locked constraints that scripts/retime_sdc.py
-# writes. Each level alone and the top with its lanes linked in, setup at the
-# slow corner with maximum RC and hold at the fast corner with minimum RC, in
-# both modes (timing-148-LEVEL.CORNER.MODE), by path class and pipeline stage
-# (scripts/timing_classes.tcl), and the flat runs once more by
-# scripts/flat_timing.tcl for its crossing and limit checks. Negative slack is
-# the expected result here and passes. Tables in $(T148)/reports, totals in
-# $(T148)/reports/summary.txt. Not part of make signoff.
-T148 := build/timing_148
-T148_SDC := $(addprefix $(T148)/constraints/,fal_lane_func.sdc fal_lane_shift.sdc fal_top_func.sdc fal_top_shift.sdc)
-T148_RUNS := $(foreach level,fal_lane fal_top flat,$(addprefix $(level).,$(FLAT_RUNS)))
-T148_IN := $(T148_SDC) $(LANE)/6_final.v $(TOP)/6_final.v $(FLAT_RC_SPEF) $(LANE)/final/fal_lane_slow.lib \
-           $(LANE)/final/fal_lane_fast.lib scripts/timing_classes.tcl
-t148_word = $(word $(1),$(subst ., ,$*))
-t148_rc = $(FLAT_RC_$(call t148_word,2))
-t148_sdc = $(T148)/constraints/$(if $(filter flat,$(call t148_word,1)),fal_top,$(call t148_word,1))_$(call t148_word,3).sdc
-
-.PHONY: timing-148 timing-148-sdc-fails $(addprefix timing-148-,$(T148_RUNS)) $(addprefix timing-148-flat-timing-,$(FLAT_RUNS))
-timing-148: timing-148-sdc-fails $(addprefix timing-148-,$(T148_RUNS)) $(addprefix timing-148-flat-timing-,$(FLAT_RUNS))
-	python3 scripts/timing_summary.py $(T148)/reports $(T148_RUNS)
-
-$(T148_SDC) &: constraints/fal_lane_func.sdc constraints/fal_lane_shift.sdc constraints/fal_top_func.sdc \
-               constraints/fal_top_shift.sdc scripts/retime_sdc.py
-	python3 scripts/retime_sdc.py --out $(T148)/constraints
-
-# The script must stop on a locked file that it does not know, here a copy
-# of the top's functional constraints with a period of 8.5 ns.
-timing-148-sdc-fails: scripts/retime_sdc.py
-	rm -rf $(T148)/bad && mkdir -p $(T148)/bad/locked
-	cp constraints/*.sdc $(T148)/bad/locked/
-	sed -i 's/-period 8.51 \[get_ports clk\]/-period 8.5 [get_ports clk]/' $(T148)/bad/locked/fal_top_func.sdc
-	if python3 scripts/retime_sdc.py --locked $(T148)/bad/locked --out $(T148)/bad/copies; then \
-	    echo "retime_sdc.py wrote copies of a changed period line, where it must fail"; exit 1; fi
-	@echo "retime_sdc.py fails on a changed period line, as it must"
-
-$(addprefix timing-148-,$(T148_RUNS)): timing-148-%: $(T148_IN)
-	$(call timing_classes,$(call t148_word,1),$(call t148_word,2),$(call t148_word,3),$(t148_sdc),$(RC_SCALE_$(t148_rc)),$(LANE)/6_final.v,$(call rc_spef,$(LANE),$(t148_rc)),$(TOP)/6_final.v,$(call rc_spef,$(TOP),$(t148_rc)),$(LANE)/final/fal_lane_$(call t148_word,2).lib,$(T148))
-
-# The flat runs of scripts/flat_timing.tcl once more, for their crossing and
-# limit figures at the new clock. Any setup slack passes here and hold is
-# not judged, since the class runs above give both.
-$(addprefix timing-148-flat-timing-,$(FLAT_RUNS)): export CLOCKS = propagated
-$(addprefix timing-148-flat-timing-,$(FLAT_RUNS)): export RC_SCALE = $(RC_SCALE_$(flat_rc))
-$(addprefix timing-148-flat-timing-,$(FLAT_RUNS)): export CHECK_LIMITS = 1
-$(addprefix timing-148-flat-timing-,$(FLAT_RUNS)): FLAT_SETUP_WNS_FLOOR = -100
-$(addprefix timing-148-flat-timing-,$(FLAT_RUNS)): timing-148-flat-timing-%: $(FLAT_FINAL_IN) $(T148_SDC)
-	$(call flat_timing,$(flat_corner),$(flat_mode),$(T148)/constraints/fal_top_$(flat_mode).sdc,$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),$(call rc_spef,$(TOP),$(flat_rc)),$(call rc_spef,$(LANE),$(flat_rc)),$(FLAT_SRAM),$(T148)/flat_timing)

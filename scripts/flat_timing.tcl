@@ -21,8 +21,8 @@ set top_spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : ""}]
 set lane_spef [expr {[info exists ::env(LANE_SPEF)] ? $::env(LANE_SPEF) : ""}]
 set clocks [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) : "ideal"}]
 set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : {u_lane0 u_lane1 u_lane2 u_lane3}}]
-# 5% of the 8.51 ns period, the placement target
-set setup_wns_floor [expr {[info exists ::env(SETUP_WNS_FLOOR)] ? $::env(SETUP_WNS_FLOOR) : -0.43}]
+# 5% of the 6.73 ns period, the placement target
+set setup_wns_floor [expr {[info exists ::env(SETUP_WNS_FLOOR)] ? $::env(SETUP_WNS_FLOOR) : -0.34}]
 # on the routed design: hold and the electrical limits judged too
 set hold_wns_floor [expr {[info exists ::env(HOLD_WNS_FLOOR)] ? $::env(HOLD_WNS_FLOOR) : ""}]
 set check_limits [expr {[info exists ::env(CHECK_LIMITS)] && $::env(CHECK_LIMITS)}]

@@ -51,7 +51,10 @@ def prepare(args):
     periods = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"]
     if len(periods) != 1:
         raise Fault(f"{args.design}: no period of clk")
-    plusargs = runs[0] + [f"+period_ns={periods[0]}"]
+    given = [word for word in runs[0] if word.startswith("+period_ns=")]
+    if any(float(word.split("=", 1)[1]) != periods[0] for word in given):
+        raise Fault(f"{args.design}: the workload run's {given[0]} differs from the period of clk, {periods[0]} ns")
+    plusargs = runs[0] + ([] if given else [f"+period_ns={periods[0]}"])
 
     # the SRAMs that the netlists instantiate, each from its own model
     masters = set()

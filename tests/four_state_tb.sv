@@ -3,7 +3,7 @@
 
 module four_state_tb;
 
-  localparam real CLK_PERIOD = 8.51;
+  localparam real CLK_PERIOD = 6.73;
   localparam real PCLK_PERIOD = 20.0;
   localparam real CORE_RESET_START = 31.0;
   localparam real APB_RESET_START = 47.0;
