@@ -18,14 +18,6 @@ define synthesize
 	@cat $(or $(7),build/$(1))/synth_counts.txt
 endef
 
-# registers whose next state differs between two netlists of a level
-# $(1) level, $(2) released netlist, $(3) changed netlist, $(4) clocks,
-# $(5) SRAM masters, $(6) hardened levels, $(7) list written, one register
-# a line
-define changed_registers
-	THREADS=$(THREADS) tools/changed_registers.sh $(1) $(2) $(3) "$(4)" "$(5)" "$(6)" $(7)
-endef
-
 # one layout stage
 # $(1) level, $(2) stage script, $(3) design in, $(4) constraints, $(5) log,
 # $(6) SRAM masters, $(7) hardened levels, $(8) corner (slow if empty),
@@ -195,22 +187,6 @@ define flat_timing_fails
 	@echo "flat timing fails on $(10), as it must"
 endef
 
-# timing by path class and pipeline stage, of one level alone or of the top
-# with its lanes linked in (level flat), one corner and mode a run
-# $(1) level, $(2) corner, $(3) mode, $(4) constraints, $(5) capacitance
-# scale of the SPEFs, $(6) lane netlist, $(7) lane SPEF, $(8) top netlist,
-# $(9) top SPEF, $(10) lane timing view (top alone), $(11) result folder.
-# Negative slack passes; a fault of the script's own checks fails the run.
-timing_classes_command = mkdir -p $(11)/logs $(11)/reports && \
-    RESULTS=$(11) LEVEL=$(1) CORNER=$(2) MODE=$(3) SDC=$(4) RC_SCALE=$(5) LANE_NETLIST=$(6) LANE_SPEF=$(7) \
-    TOP_NETLIST=$(8) TOP_SPEF=$(9) LANE_VIEW=$(10) \
-    timeout $(FLAT_TIMEOUT) laypnr -threads $(THREADS) -exit scripts/timing_classes.tcl > $(11)/logs/$(1).$(2).$(3).log 2>&1
-
-define timing_classes
-	$(timing_classes_command) || { grep -hE "FAULT|ERROR|Error" $(11)/logs/$(1).$(2).$(3).log | tail -20; exit 1; }
-	@grep -hE "^(setup|hold)_(wns_ns|tns_ns|failing_endpoints)|^result" $(11)/reports/$(1).$(2).$(3).txt | paste -sd ' '
-endef
-
 # ---------------------------------------------------------------------------
 # Workload activity for power and the grid: the bench's workload run on the
 # RTL, with a VCD of the whole design
@@ -218,7 +194,7 @@ endef
 define workload_vcd
 	@mkdir -p $(dir $(1))
 	poppy sim -f $(2) -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v --top fal_tb --seed 1 \
-	    --threads $(THREADS) -nospecify -DFUNCTIONAL -vcd $(1) $(3) +period_ns=8.51 \
+	    --threads $(THREADS) -nospecify -DFUNCTIONAL -vcd $(1) $(3) +period_ns=$(CORE_PERIOD_NS) \
 	    > $(dir $(1))/workload.log 2>&1 || { tail -20 $(dir $(1))/workload.log; exit 1; }
 	@grep -q "^BENCH PASS" $(dir $(1))/workload.log || { echo "workload run did not pass"; exit 1; }
 endef
@@ -245,7 +221,7 @@ endef
 define workload_activity
 	@mkdir -p $(dir $(1))
 	poppy sim -f $(2) --top fal_tb --seed 1 --threads $(THREADS) -nospecify -DFUNCTIONAL \
-	    --activity $(1) --activity-scope fal_tb.dut --activity-from $(4)000 +period_ns=8.51 +start_ns=$(4) $(3) \
+	    --activity $(1) --activity-scope fal_tb.dut --activity-from $(4)000 +period_ns=$(CORE_PERIOD_NS) +start_ns=$(4) $(3) \
 	    > $(dir $(1))/sim.log 2>&1 || { tail -20 $(dir $(1))/sim.log; exit 1; }
 	@grep -q "^BENCH PASS" $(dir $(1))/sim.log || { echo "$(1): the run did not pass"; exit 1; }
 endef
@@ -255,7 +231,7 @@ endef
 define workload_window_vcd
 	@mkdir -p $(dir $(1))
 	poppy sim -f $(2) -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v --top fal_tb --seed 1 \
-	    --threads $(THREADS) -nospecify -DFUNCTIONAL -vcd $(1) +period_ns=8.51 $(3) \
+	    --threads $(THREADS) -nospecify -DFUNCTIONAL -vcd $(1) +period_ns=$(CORE_PERIOD_NS) $(3) \
 	    > $(dir $(1))/rtl.log 2>&1 || { tail -20 $(dir $(1))/rtl.log; exit 1; }
 	@grep -q "^BENCH PASS" $(dir $(1))/rtl.log || { echo "$(1): the run did not pass"; exit 1; }
 endef
@@ -274,7 +250,7 @@ layout_power = mkdir -p $(6)/logs && RESULTS=$(6) DESIGN_IN=$(2) SDC=$(3) SPEF=$
 define register_vcd
 	@mkdir -p $(dir $(1))
 	poppy sim -f $(2) -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v --top fal_tb --seed 1 \
-	    --threads $(THREADS) -nospecify -DFUNCTIONAL -vcd $(1) +vcd_arrays +period_ns=8.51 $(3) \
+	    --threads $(THREADS) -nospecify -DFUNCTIONAL -vcd $(1) +vcd_arrays +period_ns=$(CORE_PERIOD_NS) $(3) \
 	    > $(dir $(1))/rtl.log 2>&1 || { tail -20 $(dir $(1))/rtl.log; exit 1; }
 	@grep -q "^BENCH PASS" $(dir $(1))/rtl.log || { echo "$(1): the run did not pass"; exit 1; }
 endef

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Register-by-register proof of a level's RTL against release 1.1's:
+# Register-by-register proof of a level's RTL against release 2.1's:
 # LEVEL CLOCKS RESETS MACROS GOLDEN_SOURCES CANDIDATE_SOURCES
 set -euo pipefail
 
@@ -16,10 +16,10 @@ budget=${PROOF_BUDGET_S:-600}
 # 10^8 steps left the top's bit-level form undecided. The steps are set far
 # above both, so that the wall budget is what binds.
 steps=${PROOF_STEPS:-100000000000}
-declared=$(realpath "${POWER_REGISTERS:-signoff/power_registers.txt}")
+declared=$(realpath "${DECLARED_REGISTERS:-signoff/declared_registers.txt}")
 
 # Exit codes: 0 equivalent, 1 a difference, 2 no answer, 3 registers added or
-# removed that signoff/power_registers.txt does not declare, or declared ones
+# removed that signoff/declared_registers.txt does not declare, or declared ones
 # that are not there.
 fail() { echo "rtl equivalence: $level: $2"; exit "$1"; }
 
@@ -95,7 +95,7 @@ if problems:
     print("\n".join(f"rtl equivalence: {level}: {problem}" for problem in problems))
     sys.exit(3)
 print(f"rtl equivalence: {level}: {len(golden)} registers in the golden, {len(candidate)} in the candidate, "
-      f"{len(found)} of them added or removed for power, as declared")
+      f"{len(found)} of them added or removed, as declared")
 PY
 declared_count=$(grep -cE "^$level[[:space:]]" "$declared" || true)
 
@@ -157,7 +157,7 @@ if [ $status -eq 2 ] && [ "$declared_count" -gt 0 ] && \
    python3 -c 'import json, sys; sys.exit([r["code"] for r in json.load(open(sys.argv[1]))["reasons"]] != ["unmatched-registers"])' \
        "$work/paired.json"; then
     # A register without a partner is free in a paired comparison, so what it
-    # drives can't be decided. With declared power registers, the level is
+    # drives can't be decided. With declared registers, the level is
     # proved from reset with the registers free instead.
     status=0
     prove from_reset "$golden_inputs" "$candidate_inputs" "registers: free
@@ -167,7 +167,7 @@ reset_cycles: 2
 clock_gates: as_enables
 fine_cells: both
 constants: {scan_en: 0}" || status=$?
-    claim="from reset with registers free, since the declared power registers have no partner"
+    claim="from reset with registers free, since the declared registers have no partner"
     report=from_reset
 else
     report=paired
@@ -176,12 +176,12 @@ fi
 case $status in
     0) ;;
     1) grep -h "diagnosis" "$work/$report.out" | head -6 | sed 's/^.*diagnosis: /  /'
-       fail 1 "not equivalent to release 1.1 (eqcheck exit 1)" ;;
+       fail 1 "not equivalent to release 2.1 (eqcheck exit 1)" ;;
     *) grep -h "diagnosis" "$work/$report.out" | head -6 | sed 's/^.*diagnosis: /  /'
        fail 2 "no answer (eqcheck exit $status), which never passes" ;;
 esac
 
 gates() { grep -c '^\s*sg13g2_slgcp_1 ' "$work/in/$1.gates.v" || true; }
 echo "rtl equivalence: $level: eqcheck's claim: $(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["claim"])' "$work/$report.json")"
-echo "rtl equivalence: $level: EQUIVALENT to release 1.1, $claim; clock gates $(gates golden) in the golden and" \
+echo "rtl equivalence: $level: EQUIVALENT to release 2.1, $claim; clock gates $(gates golden) in the golden and" \
      "$(gates candidate) in the candidate, as enables with scan_en at 0, in $((SECONDS - started)) s"
