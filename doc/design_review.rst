@@ -752,3 +752,76 @@ The bench's new tests run appended to old runs (``+also``, see record 024).
      - document
      - The integration notes list the views that change.
      - ``make handoff`` and its check
+
+Review of the release 3.0 work order
+------------------------------------
+
+An eighth round reviewed the plan of release 3.0, the 148.5 MHz speed grade.
+The reviewer read the requirements, the plan with its release 3.0 section,
+the draft work order and limits, record 026 (release 2.0 timed at 6.73 ns),
+the specification's pipeline, ring, clocking and grid sections, the
+interface's latency, ABORT and change-over rules, and the RTL. Record 026's
+stage sums support the re-balanced converter and T1 to T3 and the new lane
+budgets. They support the ring's clock offset only in part: the need and
+the hold cover are measured, the 1.1 ns offset is not. The five faults
+below were fixed before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The draft limits kept luminance at most 7 and the record at most 18
+       cycles, and the bench accepts a luminance latency up to 7. A
+       converter with a seventh cycle would pass sign-off while the east
+       neighbour's chroma delay, built for 6, is one beat off.
+     - serious
+     - The top's limits hold luminance at exactly 6 and the record at
+       exactly 15 cycles, as goals with a least and a most, also on the
+       least and the most of the bench's runs.
+     - sign-off's goals on the bench figures; the netlist figures on the
+       routed netlists
+   * - G2
+     - The fallback two-cycle read took only phase B late, but phase A
+       reads land on the same data pins and capture registers, so a
+       multicycle path on those pins would hide phase A's 7.39 ns miss. With
+       the queue head registered a cycle early the ring's cycle of margin is
+       gone, and one ring cycle more starves T3 at a cell width of 16.
+     - serious
+     - The fallback, if it is ever needed, takes every read two cycles late
+       with an idle cycle asserted on every read, a multicycle path of 2 and
+       1 on the banks' data pins alone, and the scheduler five cells ahead
+       with an eight-entry queue. Release 3.0 uses the clock offset instead
+       (specification, Release 3.0).
+     - sign-off's setup at the banks' capture registers; the bench's queue
+       checks
+   * - G3
+     - Every bound is 6.73 ns in both modes, and in shift ``rst_n`` reaches
+       the lanes' clock gate enables in 6.774 ns, so scan shift does not
+       pass as it is.
+     - serious
+     - The test-mode reset path is buffered, and checked in shift at the
+       slow corner.
+     - sign-off's timing in shift; flat timing in shift
+   * - G4
+     - The placement check (within 0.34 ns) runs on ideal clocks, where the
+       bank read needs 7.33 ns whatever the RTL, so it would fail or push the
+       design into the fallback before the tree is tried.
+     - serious
+     - Placement models the planned offset with ``set_clock_latency`` on
+       the banks' clock pins, removed once the tree is built.
+     - the placement timing record of release 3.0
+   * - G5
+     - A lane power goal of 9.9 mW (energy per cycle plus 10%) leaves 0.89
+       mW for the new registers, while about 190 added flops a lane cost 1.1
+       to 1.5 mW at 148.5 MHz, so the goal would be missed by design.
+     - serious
+     - The goals are energy per cycle plus 20%: 10.8 mW for the lane and
+       59.3 mW for the top with its lanes, with the added registers counted
+       and their power reported.
+     - sign-off's power goals in both levels' configurations

@@ -938,7 +938,9 @@ Port budgets
 ------------
 
 Every top port is modelled as driven by ``sg13g2_buf_4`` and loaded with
-20 fF. The top's budgets are part of the specification's limits:
+20 fF. The top's budgets are part of the specification's limits. The
+figures are release 3.0's at 6.73 ns (release 2.x: 3.4 and 4.3 ns at
+8.51 ns):
 
 .. list-table::
    :header-rows: 1
@@ -947,10 +949,10 @@ Every top port is modelled as driven by ``sg13g2_buf_4`` and loaded with
      - func
      - shift
    * - ``in_*`` (west)
-     - input 3.4 ns
+     - input 2.69 ns
      - 25% of 40 ns
    * - ``out_*``, ``rec_*`` (east)
-     - output 4.3 ns
+     - output 3.41 ns
      - 25% of 40 ns
    * - APB (north)
      - 9 ns each way
@@ -975,37 +977,40 @@ ohm/um and 0.2 fF/um, and include the 5% derate.
      - estimate
      - budget
    * - ``pix_*`` input
-     - 3.4 ns at the top pin, external driver 0.15 ns, port column buffer
+     - 2.69 ns at the top pin, external driver 0.15 ns, port column buffer
        driving the marker trunk (about 1,350 um and four lane pins)
        0.32 ns, wire to the farthest lane 0.05 ns
-     - 3.95 ns
-     - 4.0 ns
+     - 3.24 ns
+     - 3.29 ns
    * - ``lum_*``, ``cnt_*`` output
      - repeater in the lane to ring channel driving about 1,050 um of Metal5
        0.26 ns, wire 0.06 ns, setup of T1 or the east output register at
        0.3 ns slew 0.25 ns
      - 0.6 ns
-     - 5.0 ns
+     - 4.25 ns
    * - ``cfg_*`` and ``rst_n`` input
      - register in the logic column 0.45 ns, buffer and crossing 0.32 ns,
        channel buffer and trunk to four lanes 0.37 ns
      - 1.2 ns
-     - 5.0 ns
+     - 4.25 ns
    * - all ports in shift
      - the top's 25% of 40 ns
      - 
      - 25% of 40 ns
 
 The input budget follows the marker path, the slowest of the ``pix_*``
-ports. It leaves a lane 8.51 - 0.25 - 4.0 = 4.26 ns to its L1 registers at
-the west edge. The lane registers its outputs at its east edge and its
-configuration inputs right behind its east pins, so inside the lane these
-paths need about 0.6 ns. We therefore give the top most of the period for the
-1 mm routes across the ring column: 5.0 ns, eight times the estimate, which
-covers a detour through a bank-pair channel and the skew between lane and
-top registers, and still leaves a lane 8.51 - 0.25 - 5.0 = 3.26 ns. The
-lane's reset comes from the top's reset synchronizer like a configuration
-bit and is timed the same way. The lane's constraints and sign-off
+ports. It leaves a lane 6.73 - 0.25 - 3.29 = 3.19 ns to its L1 registers at
+the west edge. The lane registers its outputs at its east edge, so inside
+the lane those paths need about 0.8 ns. Its configuration inputs and its
+reset go further: the reset tree of the lane's registers and the settings
+compare ahead of the settings' clock gate need about 2.2 ns behind the east
+pins (record 026). Every path across the east edge has 6.48 ns, the period
+less the setup uncertainty, so the east budgets are 4.25 ns, three and a
+half times the estimate, which covers a detour through a bank-pair channel
+and the skew between lane and top registers, and leaves a lane 2.23 ns.
+Release 2.x gave the top 5.0 ns at 8.51 ns, which at 6.73 ns would have
+left the lane 1.48 ns. The lane's reset comes from the top's reset
+synchronizer like a configuration bit and is timed the same way. The lane's constraints and sign-off
 configuration hold these figures, and the top's flat timing checks that the
 shares add up.
 
@@ -1562,6 +1567,174 @@ need a lockup latch in its ``clk`` chain, which the spares don't hold.
 The floorplan check holds every placed level to the group contents, the
 ties, the dont_touch settings, the spare clock, the count and the spacing
 limit above, and is shown to fail on a copy with damaged spares.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 148.5 MHz speed grade. ``clk`` runs at 6.73 ns, 148.5 MHz
+rounded down as 8.51 ns is for 117.5 MHz. At eight pixels a cycle that
+carries 2160p120 and 2160p100 with blanking (4400 x 2250 x 120 / 8 = 148.5
+million beats a second). The block is a drop-in for release 2.1. It has
+release 2.1's function, ports, pins, pin order, outline, taps, modes and
+scan ports, and its port timing cycle for cycle as the interface
+specification of release 2.1 gives it: luminance leaves exactly 6 cycles
+after its pixels, the record exactly 15 cycles after the frame's end, and
+the ABORT's error record and the table change-over beat are unchanged. INFO
+reads REVISION 0x30. Only the chip's clock changes.
+
+Release 2.1's change is part of the RTL source from this release on, and
+both levels are synthesized, placed and routed again. Release 2.0 and
+release 2.1 are built from commit c6ffb0b.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+``pclk`` (20 ns), the APB budgets (9 ns), scan shift (40 ns), the clock
+uncertainty (0.25 ns setup, 0.05 ns hold) and the derates are those of
+release 2.0. The top's port budgets keep their shares of the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - release 2.x
+     - release 3.0
+     - share of the period
+   * - ``in_*`` input
+     - 3.4 ns
+     - 2.69 ns
+     - 40.0%
+   * - ``out_*``, ``rec_*`` output
+     - 4.3 ns
+     - 3.41 ns
+     - 50.5%, rounded up
+   * - ``scan_*`` on ``clk``, func
+     - 2.13 ns
+     - 1.68 ns
+     - 25%
+   * - ``set_max_delay`` on ``rst_n``, ``presetn`` and the ``clk``/``pclk``
+       crossing, both modes
+     - 8.5 ns
+     - 6.73 ns
+     - one period
+
+The lane's budgets are derived again (see Port budgets). The west input
+budget is the top's 2.69 ns plus the same 0.6 ns through the port column
+and the fan-out to four lanes, 3.29 ns. On the east edge the lane and the
+wire across the ring column must add up to 6.48 ns, the period less the
+setup uncertainty. Record 026 measured about 2.2 ns that the lane needs
+behind its east pins for its reset tree and the settings compare ahead of
+the settings' clock gate, and about 0.8 ns from its east registers to its
+pins. The east budgets are therefore 4.25 ns for ``lum_*``, ``cnt_*``,
+``cfg_*`` and ``rst_n``, which leaves the lane 2.23 ns and the top 4.25 ns
+for the 1 mm crossing, its clock-to-output and the skew between the levels.
+The top's flat timing checks that the shares add up.
+
+Pipeline
+~~~~~~~~
+
+Every latency of release 2.1 stays. Record 026 timed release 2.0's routed
+layout at 6.73 ns and found misses of logic, not wire, apart from the ring
+bank read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - where
+     - miss (record 026)
+     - release 3.0
+   * - lane converter, L2 to L4
+     - -0.57, -0.81, -0.69 ns
+     - stage boundaries moved within the converter's four cycles, with the
+       classifier's last compares in L6
+   * - T1 to T3, window sums and queue head
+     - -0.09; -0.48 and -0.86 ns
+     - the first add of the four lanes' counts ahead of T1, T2's sum
+       rebalanced, the queue's head in a register of its own
+   * - ring bank read
+     - -0.97 ns
+     - the banks clocked at least 1.1 ns ahead of their capture registers
+       (see Clock tree)
+   * - ring partial sums, crossbar, scheduler
+     - -0.31, -0.07, -0.01 ns
+     - the four-operand sum restructured; placement and sizing
+   * - configuration crossing into the lanes
+     - -0.018 ns
+     - the new lane budgets, sizing and placement
+   * - shift bound, ``rst_n`` to the lanes' clock gate enables
+     - 6.774 ns against 6.73 ns
+     - buffering on the test-mode reset path
+
+The running maximum stays a one-cycle loop (+0.97 ns at 6.73 ns in record
+026). The RTL is judged at placement at the slow corner in ``func``, with
+scan flops, clock gates, OCV, uncertainty and the modelled bank offset:
+every path within 0.34 ns (5% of the period) at both levels and flat before
+detailed routing.
+
+Clock tree
+~~~~~~~~~~
+
+A 512x64 bank's read takes 6.42 ns at the slow corner, 6.74 ns derated,
+and with setup and uncertainty it needs 7.39 ns, more than a period. The
+clock tree therefore brings the eight banks' clock pins at least 1.1 ns
+ahead of their capture registers' clock. The capture registers have
+nothing on their input but the bank's output, and the bank's inputs, whose
+port registers had 4.08 ns in hand, give up the offset. Hold at the capture
+registers rests on the bank's clock to output, at least 2.32 ns at the
+fast corner, well above the offset. Before the tree is built, placement
+models the offset with ``set_clock_latency`` on the banks' clock pins, so
+that the read does not read as a miss, and the model is removed once the
+tree stands.
+
+The targets of the tree, measured at the slow corner from the ``clk`` port
+by the top's clock group report, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - insertion
+     - spread
+   * - lane alone, its registers
+     - at most 20% of the period (1.35 ns)
+     - at most 4% (0.27 ns)
+   * - top alone, its ``clk`` registers
+     - at most 30% (2.02 ns)
+     - at most 5% (0.34 ns)
+   * - flat, every ``clk`` register
+     - 
+     - at most 6% (0.40 ns)
+   * - ring banks against their capture registers
+     - at least 1.1 ns early
+     - 
+
+Release 2.0 measured 16.2% and 3.0% in the lane, 27.3% and 3.5% at the top
+and a flat spread of 5.6% (record 026).
+
+Power and grid
+~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, about 1.26 times, and the new
+registers add to it. Sign-off's workload power at 148.5 MHz must be at most
+10.8 mW for the lane and 59.3 mW for the top with its lanes, release 2.0's
+lane and release 2.1's top energy per cycle plus 20% for the new registers
+and the sizing. These are goals in the sign-off configurations of both
+levels.
+
+At 117.5 MHz the grid gave 18.51 mV on VSS at 1.25 times the peak workload
+(the top 15.24 of its 16.5 mV, the lane 3.27 of 7.5). At 148.5 MHz the top
+alone scales to about 19.3 mV, so the top's grid is designed again from the
+taps. At 1.25 times the 148.5 MHz peak it must hold 16.5 mV at the top and
+7.5 mV in the lane on each rail, 24 mV with both added, with current density
+under 70% of the LEF limits.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells stay at 1.5% of the lane's cells and 2% of the top's, spread in
+bins so that every logic cell has spares nearby (see Placement), and the top
+holds a spare flop on ``pclk`` as well (design review, P2-R8).
 
 Release 2.1 change
 ------------------
