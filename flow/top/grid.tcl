@@ -134,6 +134,19 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $topmetal1_width -pitch $topmet
   -offset $ring_strap_offset -starts_with POWER \
   -number_of_straps [expr {int(($core_x2 - $core_x1 - $ring_strap_offset - $topmetal1_width * 2) / $topmetal1_pitch) + 1}]
 
+# Ground strap on the logic rows' west end. The ring set's nearest ground
+# strap lies over the bank halo, short of the rows, so the west 85 um of
+# every ground rail would be fed from one end. The strap is narrow and lies
+# on the logic rows alone: over the halo it would also meet the bank
+# channels' rails, which end where the logic rows begin, and draw two via
+# stacks on each of them that break the cut spacing.
+set logic_strap_width 2.2
+set bank_east [expr {[tcl::mathfunc::max {*}[lmap bank $banks {[$bank getBBox] xMax}]] / double($dbu)}]
+set logic_west [expr {[tcl::mathfunc::min {*}[lmap row [$block getRows] {
+  expr {[[$row getBBox] xMin] > $bank_east * $dbu ? [[$row getBBox] xMin] : [$die xMax]}}]] / double($dbu)}]
+add_pdn_stripe -grid top -layer TopMetal1 -width $logic_strap_width -nets $ground_net \
+  -offset [expr {$logic_west + $logic_strap_width / 2 - $core_x1}] -pitch [expr {$core_x2 - $core_x1}] -number_of_straps 1
+
 # Strap offsets count to the centre of the first strap of a set.
 
 # TopMetal2 pairs at a third of the lane pitch, one pair on each lane
