@@ -230,6 +230,10 @@ foreach net_name [list $supply_net $ground_net] {
 # supply tap's stub runs straight onto the outer strap. The ground tap's
 # stub stops short of it and drops through a TopVia2 array onto its bridge,
 # which passes under the outer strap to another array on the inner strap.
+# At 1.25 times the 148.5 MHz peak (51.7 mW) a rail carries 54 mA, and each
+# tap path is sized for 30% of it, 16 mA. Stub, bridge and a 4 x 4 array
+# each take over 100 mA spread evenly. An array's busiest cut carries about
+# a quarter of the path's current, 4 mA of its 7 mA at 16 mA.
 set topvia2 [$tech findVia TopVia2EWNS]
 proc via_array {wire via x y} {
   lassign $::topvia2_array columns rows
