@@ -134,6 +134,19 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $topmetal1_width -pitch $topmet
   -offset $ring_strap_offset -starts_with POWER \
   -number_of_straps [expr {int(($core_x2 - $core_x1 - $ring_strap_offset - $topmetal1_width * 2) / $topmetal1_pitch) + 1}]
 
+# Ground strap on the logic rows' west end. The ring set's nearest ground
+# strap lies over the bank halo, short of the rows, so the west 85 um of
+# every ground rail would be fed from one end. The strap is narrow and lies
+# on the logic rows alone: over the halo it would also meet the bank
+# channels' rails, which end where the logic rows begin, and draw two via
+# stacks on each of them that break the cut spacing.
+set logic_strap_width 2.2
+set bank_east [expr {[tcl::mathfunc::max {*}[lmap bank $banks {[$bank getBBox] xMax}]] / double($dbu)}]
+set logic_west [expr {[tcl::mathfunc::min {*}[lmap row [$block getRows] {
+  expr {[[$row getBBox] xMin] > $bank_east * $dbu ? [[$row getBBox] xMin] : [$die xMax]}}]] / double($dbu)}]
+add_pdn_stripe -grid top -layer TopMetal1 -width $logic_strap_width -nets $ground_net \
+  -offset [expr {$logic_west + $logic_strap_width / 2 - $core_x1}] -pitch [expr {$core_x2 - $core_x1}] -number_of_straps 1
+
 # Strap offsets count to the centre of the first strap of a set.
 
 # TopMetal2 pairs at a third of the lane pitch, one pair on each lane
@@ -217,6 +230,10 @@ foreach net_name [list $supply_net $ground_net] {
 # supply tap's stub runs straight onto the outer strap. The ground tap's
 # stub stops short of it and drops through a TopVia2 array onto its bridge,
 # which passes under the outer strap to another array on the inner strap.
+# At 1.25 times the 148.5 MHz peak (51.7 mW) a rail carries 54 mA, and each
+# tap path is sized for 30% of it, 16 mA. Stub, bridge and a 4 x 4 array
+# each take over 100 mA spread evenly. An array's busiest cut carries about
+# a quarter of the path's current, 4 mA of its 7 mA at 16 mA.
 set topvia2 [$tech findVia TopVia2EWNS]
 proc via_array {wire via x y} {
   lassign $::topvia2_array columns rows
