@@ -5,6 +5,25 @@ source flow/top/settings.tcl
 source flow/top/regions.tcl
 source scripts/utilization.tcl
 
+# ring bank clock, until the tree stands
+# The tree will clock the banks bank_clock_lead ahead of their capture
+# registers. Their clock pins carry that lead as latency meanwhile, so that
+# placement and repair don't take the read for a miss. The nets from the
+# banks' outputs keep the capture register's input as their only load.
+set bank_clock_pins {}
+set bank_read_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_master} continue
+  lappend bank_clock_pins [$inst getName]/A_CLK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend bank_read_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set_clock_latency [expr {-$bank_clock_lead}] [get_pins $bank_clock_pins]
+set_dont_touch [get_nets $bank_read_nets]
+
 # global placement
 # Timing drives it through the lanes' views. Starting utilization is read
 # here over the synthesized cells alone, since the placer's timing mode
@@ -33,6 +52,31 @@ global_placement -timing_driven -density $place_density
 unset_dont_touch $crossing
 utilization::report -names [top_region_names] -cells $synthesized -file $results/reports/place.utilization.rpt
 utilization::report -names [top_region_names] -file $results/reports/place_global.utilization.rpt
+
+# capture registers at the banks' pins
+# With the lead in its timing the placer no longer pulls the capture
+# registers to the banks, and 100 um of wire on a bank's output cost the read
+# 0.16 ns. Each one therefore goes to the row beyond the pin halo, in line
+# with its pin, and the legalizer packs them there.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_master} continue
+  set box [$inst getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  set halo [expr {round($bank_halo_pins * $dbu)}]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm} continue
+      set register [$load getInst]
+      set master [$register getMaster]
+      lassign [$iterm getAvgXY] found x y
+      set y [expr {$y < $middle ? [$box yMin] - $halo - [$master getHeight] : [$box yMax] + $halo}]
+      $register setLocation [expr {$x - [$master getWidth] / 2}] $y
+    }
+  }
+}
+detailed_placement
 
 # spare cells
 source flow/common/spares.tcl

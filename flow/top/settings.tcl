@@ -53,6 +53,17 @@ set signal_layers Metal1-TopMetal1
 set place_density 0.60
 set crossing_repeater sg13g2_buf_8
 
+# clock tree
+# A ring bank's read takes 6.74 ns to its data at the slow corner, derated,
+# and 7.39 ns with the capture register's setup and the uncertainty, which
+# is 0.66 ns over the period. The banks therefore take their clock from a
+# branch of its own at the clock port, at least this lead before their
+# capture registers.
+set bank_clock_lead 1.1
+set bank_clock_buffer sg13g2_buf_8
+set bank_clock_root sg13g2_buf_16
+set capture_clock_buffer sg13g2_buf_2
+
 # spare cells, by the registers of the units where fixes are likely
 set spare_share 0.02
 set spare_units {
