@@ -140,6 +140,42 @@ foreach repeater $repeaters {
   [[ord::get_db_block] findInst [get_full_name $repeater]] setPlacementStatus LOCKED
 }
 
+# core reset to the lanes
+# In shift mode the tester's rst_n passes the bypassed synchronizer straight
+# to the lanes' clock gate enables, within one core period. Repair would hang
+# the lanes' repeaters deep in the tree of the top's own clear pins, and
+# string small buffers along the wire from the north pin. The port gets one
+# strong buffer, and the four lane repeaters a branch of their own, driven
+# from their midst.
+set box [[lindex [[[ord::get_db_block] findBTerm $reset_port] getBPins] 0] getBBox]
+set reset_buffers [list [insert_buffer -buffer_cell $reset_buffer -net [get_nets -of_objects [get_ports $reset_port]] \
+  -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+  -buffer_name reset_buffer -net_name reset_port]]
+set lane_reset_repeaters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master} continue
+  foreach iterm [[[$inst findITerm $reset_port] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { lappend lane_reset_repeaters [[$iterm getInst] getName] }
+  }
+}
+set reset_x 0.0
+set reset_y 0.0
+foreach repeater $lane_reset_repeaters {
+  lassign [[[ord::get_db_block] findInst $repeater] getLocation] x y
+  set reset_x [expr {$reset_x + $x / double([llength $lane_reset_repeaters])}]
+  set reset_y [expr {$reset_y + $y / double([llength $lane_reset_repeaters])}]
+}
+unset_dont_touch [get_cells $lane_reset_repeaters]
+lappend reset_buffers [insert_buffer -buffer_cell $reset_buffer \
+  -load_pins [get_pins [lmap repeater $lane_reset_repeaters {set pin $repeater/A}]] \
+  -location [list [expr {$reset_x / double($dbu)}] [expr {$reset_y / double($dbu)}]] \
+  -buffer_name reset_buffer -net_name lane_reset]
+set_dont_touch [concat [get_cells $lane_reset_repeaters] $reset_buffers]
+# Repair strung up to 19 buffers on the port's wire, so both new nets keep
+# their one strong driver.
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $reset_buffers -filter "direction == output"]]
+detailed_placement
+
 # buffering and legal places
 # repair_design also builds the scan_en tree, since scan_en reaches every
 # flop, and the fan-out limit is 8.

@@ -52,6 +52,8 @@ set topvia2_array {4 4}
 set signal_layers Metal1-TopMetal1
 set place_density 0.60
 set crossing_repeater sg13g2_buf_8
+set reset_port rst_n
+set reset_buffer sg13g2_buf_16
 
 # clock tree
 # A ring bank's read takes 6.74 ns to its data at the slow corner, derated,
