@@ -9,6 +9,11 @@ set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 source scripts/utilization.tcl
 if {![info exists spare_clock]} { set spare_clock clk }
+if {![info exists spare_flop_clocks]} { set spare_flop_clocks {} }
+# Logic is weighed in bins of 20 um, fine against the spacing that the
+# groups keep: at most 270 um from any logic cell to the middle of its
+# nearest group in the lane and 540 um in the top (213 and 489 um placed in
+# release 2.0).
 if {![info exists spare_bin]} { set spare_bin 20.0 }
 
 # group contents
@@ -327,7 +332,7 @@ foreach place $places {
 close $report
 
 # clock gate
-# All spare flops hang on one clock gate, so in function mode they draw no
+# The groups' spare flops hang on one clock gate, so in function mode they draw no
 # clock power, and under scan_en they shift with their chains. A fix that
 # takes a spare flop moves its clock pin by metal. A gate enable tied low
 # would leave the spare flops unclocked in function mode, where the timer
@@ -375,9 +380,61 @@ foreach inst [list $gate $enable_flop $enable_low $enable_high] {
     incr x [[$inst getMaster] getWidth]
 }
 
+# spare flops on further clocks
+# Each clock in spare_flop_clocks gets one spare flop of its own, at the
+# register of that clock nearest the middle of them all, so that a fix in
+# that domain has a flop in its own scan chain. The flop runs on the clock
+# without a gate, since a gate and its enable flop would draw more than the
+# one flop does.
+foreach clock $spare_flop_clocks {
+    set net [[$block findBTerm $clock] getNet]
+    set registers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+            lappend registers $inst
+        }
+    }
+    if {![llength $registers]} { error "spares: no registers on clock $clock" }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $registers {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set center_x [expr {$sum_x / [llength $registers]}]
+    set center_y [expr {$sum_y / [llength $registers]}]
+    set nearest ""
+    foreach inst $registers {
+        lassign [$inst getLocation] x y
+        set distance [expr {hypot($x - $center_x, $y - $center_y)}]
+        if {$nearest eq "" || $distance < $best} { set nearest $inst; set best $distance }
+    }
+    set flop [odb::dbInst_create $block [$db findMaster $spare_flop] spare_${clock}_flop]
+    set low [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_${clock}_tielo]
+    set high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] spare_${clock}_tiehi]
+    set low_net [odb::dbNet_create $block spare_${clock}_low]
+    set high_net [odb::dbNet_create $block spare_${clock}_high]
+    [$low findITerm L_LO] connect $low_net
+    [$high findITerm L_HI] connect $high_net
+    [$flop findITerm D] connect $low_net
+    [$flop findITerm RESET_B] connect $high_net
+    [$flop findITerm SCE] connect $enable_net
+    [$flop findITerm CLK] connect $net
+    lassign [$nearest getLocation] x y
+    foreach inst [list $flop $low $high] {
+        spare_place $inst $x $y
+        incr x [[$inst getMaster] getWidth]
+    }
+    lappend untouched [$low getName] [$high getName]
+    lappend flops $flop
+    puts "spares: [$flop getName] on $clock beside [$nearest getName]"
+}
+
 # Repair and sizing keep off the spare gates and ties. The flops and the
 # clock gate stay free like the design's own registers and gates, so that
 # the tree builder and hold repair treat them alike.
 set_dont_touch [get_cells $untouched]
 puts "spares: [llength $places] groups, [expr {[llength $untouched] + [llength $flops] + 2}] cells,\
-    [llength $flops] flops on spare_clock_gate"
+    [expr {[llength $flops] - [llength $spare_flop_clocks]}] flops on spare_clock_gate"

@@ -68,6 +68,7 @@ set capture_clock_buffer sg13g2_buf_2
 
 # spare cells, by the registers of the units where fixes are likely
 set spare_share 0.02
+set spare_flop_clocks {pclk}
 set spare_units {
     registers {u_regs.*}
     flash     {u_measure.u_flash.*}
