@@ -142,11 +142,13 @@ foreach repeater $repeaters {
 
 # core reset to the lanes
 # In shift mode the tester's rst_n passes the bypassed synchronizer straight
-# to the lanes' clock gate enables, within one core period. Repair would hang
-# the lanes' repeaters deep in the tree of the top's own clear pins, and
-# string small buffers along the wire from the north pin. The port gets one
-# strong buffer, and the four lane repeaters a branch of their own, driven
-# from their midst.
+# to the lanes' clock gate enables, within one core period. Repair strings
+# small buffers along the wire from the north pin, hangs the lanes'
+# repeaters deep in the tree of the top's own clear pins, and puts a weak
+# buffer on each crossing to a lane. The port therefore gets one strong
+# buffer, and each lane's reset pin a strong repeater beside the lane, and
+# these nets keep their one driver. Once repair has built the reset tree,
+# the lanes' repeaters take a branch of their own from its root.
 set box [[lindex [[[ord::get_db_block] findBTerm $reset_port] getBPins] 0] getBBox]
 set reset_buffers [list [insert_buffer -buffer_cell $reset_buffer -net [get_nets -of_objects [get_ports $reset_port]] \
   -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
@@ -154,26 +156,18 @@ set reset_buffers [list [insert_buffer -buffer_cell $reset_buffer -net [get_nets
 set lane_reset_repeaters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne $lane_master} continue
-  foreach iterm [[[$inst findITerm $reset_port] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { lappend lane_reset_repeaters [[$iterm getInst] getName] }
+  set iterm [$inst findITerm $reset_port]
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} { lappend lane_reset_repeaters [[$other getInst] getName] }
   }
+  lappend reset_buffers [insert_buffer -buffer_cell $reset_buffer -load_pins [get_pins [$inst getName]/$reset_port] \
+    -location [list $west_x [expr {[lindex [$iterm getAvgXY] 2] / double($dbu)}]] \
+    -buffer_name reset_buffer -net_name lane_reset]
 }
-set reset_x 0.0
-set reset_y 0.0
-foreach repeater $lane_reset_repeaters {
-  lassign [[[ord::get_db_block] findInst $repeater] getLocation] x y
-  set reset_x [expr {$reset_x + $x / double([llength $lane_reset_repeaters])}]
-  set reset_y [expr {$reset_y + $y / double([llength $lane_reset_repeaters])}]
-}
-unset_dont_touch [get_cells $lane_reset_repeaters]
-lappend reset_buffers [insert_buffer -buffer_cell $reset_buffer \
-  -load_pins [get_pins [lmap repeater $lane_reset_repeaters {set pin $repeater/A}]] \
-  -location [list [expr {$reset_x / double($dbu)}] [expr {$reset_y / double($dbu)}]] \
-  -buffer_name reset_buffer -net_name lane_reset]
-set_dont_touch [concat [get_cells $lane_reset_repeaters] $reset_buffers]
-# Repair strung up to 19 buffers on the port's wire, so both new nets keep
-# their one strong driver.
-set_dont_touch [get_nets -of_objects [get_pins -of_objects $reset_buffers -filter "direction == output"]]
+set_dont_touch $reset_buffers
+set reset_nets [get_nets -of_objects [get_pins -of_objects [concat $reset_buffers [get_cells $lane_reset_repeaters]] \
+  -filter "direction == output"]]
+set_dont_touch $reset_nets
 detailed_placement
 
 # buffering and legal places
@@ -181,6 +175,73 @@ detailed_placement
 # flop, and the fan-out limit is 8.
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# The lanes' reset repeaters move to a buffer of their own on the first net
+# of the reset tree that has their polarity, and the tree's buffers that
+# served only them go.
+proc reset_tree_nets {net} {
+  set path {}
+  set inverted 0
+  while 1 {
+    lappend path [list $net $inverted]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} break
+    if {$kind eq "inv"} { set inverted [expr {!$inverted}] }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $path
+}
+proc remove_dead_buffers {net} {
+  while 1 {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+    }
+    if {$loads || [llength [$net getBTerms]] || $driver eq ""
+        || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} return
+    set inst [$driver getInst]
+    set next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+set block [ord::get_db_block]
+set root ""
+foreach entry [reset_tree_nets [[[$block findInst [lindex $lane_reset_repeaters 0]] findITerm A] getNet]] {
+  lassign $entry net inverted
+  if {!$inverted} { set root $net }
+}
+unset_dont_touch [get_cells $lane_reset_repeaters]
+set leaves {}
+foreach repeater $lane_reset_repeaters {
+  set iterm [[$block findInst $repeater] findITerm A]
+  lappend leaves [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $root
+}
+foreach leaf [lsort -unique $leaves] {
+  if {$leaf ne $root} { remove_dead_buffers $leaf }
+}
+set reset_x 0.0
+set reset_y 0.0
+foreach repeater $lane_reset_repeaters {
+  lassign [[$block findInst $repeater] getLocation] x y
+  set reset_x [expr {$reset_x + $x / double([llength $lane_reset_repeaters])}]
+  set reset_y [expr {$reset_y + $y / double([llength $lane_reset_repeaters])}]
+}
+set lane_branch [insert_buffer -buffer_cell $reset_buffer \
+  -load_pins [get_pins [lmap repeater $lane_reset_repeaters {set pin $repeater/A}]] \
+  -location [list [expr {$reset_x / double($dbu)}] [expr {$reset_y / double($dbu)}]] \
+  -buffer_name reset_buffer -net_name lane_reset]
+set_dont_touch [concat [get_cells $lane_reset_repeaters] $lane_branch]
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $lane_branch -filter "direction == output"]]
+puts "lane reset branch on [$root getName], [expr {[llength [$root getITerms]] - 1}] loads"
 detailed_placement
 
 # timing repair
