@@ -22,7 +22,12 @@ proc add_diode {net x y} {
   incr diode_count
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
+  # The placement keeps some nets whole through repair with dont_touch,
+  # which would also refuse the diode.
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
 }
 
 foreach inst [$block getInsts] {
