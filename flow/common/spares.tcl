@@ -332,13 +332,13 @@ foreach place $places {
 close $report
 
 # clock gate
-# The groups' spare flops hang on one clock gate, so in function mode they draw no
-# clock power, and under scan_en they shift with their chains. A fix that
-# takes a spare flop moves its clock pin by metal. A gate enable tied low
-# would leave the spare flops unclocked in function mode, where the timer
-# then finds unclocked registers and unconstrained scan paths. The enable
-# comes instead from a flop on the free clock that loads 0 at its first
-# edge and holds it, which the timer can't tell from a live enable.
+# The groups' spare flops hang on one clock gate, so in function mode they
+# draw no clock power, and under scan_en they shift with their chains. A fix
+# that takes a spare flop moves its clock pin by metal. A gate enable tied
+# low would leave the spare flops unclocked in function mode, where the
+# timer then finds unclocked registers and unconstrained scan paths. The
+# enable comes instead from a flop on the free clock that loads 0 at its
+# first edge and holds it, which the timer can't tell from a live enable.
 set gate [odb::dbInst_create $block [$db findMaster sg13g2_slgcp_1] spare_clock_gate]
 set enable_flop [odb::dbInst_create $block [$db findMaster $spare_flop] spare_clock_enable]
 set enable_low [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_clock_tielo]

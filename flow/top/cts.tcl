@@ -209,8 +209,9 @@ source flow/top/report_clock_groups.tcl
 
 # ring bank lead
 # Each bank's clock against the mean of its capture registers', midway
-# between early and late arrival, with the worst read of the bank. The stage
-# fails on a lead short of bank_clock_lead at the slow corner.
+# between early and late arrival, with the worst slack from the bank (setup
+# at the slow corner, hold at the fast one). The stage fails on a lead short
+# of bank_clock_lead at the slow corner.
 proc clock_middle {scene pin} {
   with_output_to_variable text {report_arrival -scene $scene -digits 4 [get_pins $pin]}
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
