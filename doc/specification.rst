@@ -1074,6 +1074,18 @@ fifth of it. Each tap path (stub, bridge, edge strap and TopVia2 arrays) is
 therefore sized for 30% of its rail's current at 1.25 times the workload's
 power.
 
+From release 3.0 a 2.2 um VSS strap on TopMetal1 runs over the west end of
+the logic rows, with a via stack on each ground rail. The ring set's nearest
+ground strap ends over the bank halo 8.7 um short of the rows, so without it
+the west 85 um of every ground rail is fed from one end (record 021). The
+strap lies on the logic rows alone, because over the halo it would meet the
+bank channels' rails, which end where the rows begin, and their via stacks
+would break the cut spacing. On release 2.0's layout at 1.25 times the peak
+workload at 148.5 MHz it takes the top's VSS drop from 19.26 to 12.26 mV
+(record 028). At 30% of a rail's 54 mA (16 mA a tap path) the tap stubs,
+bridges and TopVia2 arrays of release 2.0 still hold, the busiest cut
+carrying about 4.2 of its 7 mA.
+
 Limits
 ~~~~~~
 
