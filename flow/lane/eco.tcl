@@ -8,8 +8,11 @@ set_routing_layers -signal Metal2-TopMetal1
 
 # margins
 # On the routed lane of commit 1a16a7f, sign-off read setup 0.13 ns below
-# this stage's extraction and hold 0.002 ns below it.
-set eco_setup_margin 0.15
+# this stage's extraction and hold 0.002 ns below it. At 6.73 ns the gap
+# grew to 0.42 ns (run 038), on weak gates of the converter's entry read
+# that drive long wires, whose slew the sign-off's 12% more capacitance
+# makes much worse.
+set eco_setup_margin 0.5
 set eco_hold_margin 0.03
 
 source flow/common/eco.tcl
