@@ -432,3 +432,103 @@ before the clock tree. Areas are standard-cell area after the stage.
      - 
      - 0
      - 318,897
+   * - 037
+     - 470772e
+     - both, sign-off's function checks and the RTL proof, development build
+     - release 2.1's RTL with revision 0x30: bench passes at +revision=30 +period_ns=6.73, mutants 28/30 and 18/20 (lane), 28/30 and 19/20 (top); equivalent to release 2.1 register by register (`028 release 3.0 <028-release-3.0.rst>`_)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 038
+     - 27de274
+     - lane, through the final stage at 6.73 ns, development build, then sign-off
+     - release 2.1's lane built for 6.73 ns meets the clock in the flow (+0.510 placed, +0.160 routed); sign-off reads -0.265 ns on weak gates driving long wires (`028 <028-release-3.0.rst>`_)
+     - +0.160
+     - 0
+     - +0.100
+     - 
+     - 0
+     - 
+   * - 039
+     - 5399f6c
+     - top, grid analysis of release 2.0's layout at 148.5 MHz, work tree
+     - top VSS 19.26 mV at 1.25 times the peak with release 2.0's grid, 12.26 mV with a ground strap over the logic rows (`028 <028-release-3.0.rst>`_)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 040
+     - a727e69
+     - top, through the final stage with release 2.0's lanes, work tree
+     - banks clocked 1.24 to 1.30 ns ahead of their capture registers, every read met; rst_n to the lanes' gate enables 5.20 ns in shift (`028 <028-release-3.0.rst>`_)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 041
+     - 1022677
+     - both, CI on a clean clone
+     - failed: the post-route ECO test's setup case was set for 8.51 ns and could not be repaired at 6.73 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 042
+     - 0873068
+     - both, to GDS with sign-off and the own checks, development build
+     - lane ECO margin 0.5 ns: lane sign-off passes but the power goal (11.694 of 10.8 mW); top slack passes; flat slow func +0.033 ns, shift +0.253, hold +0.100 (`028 <028-release-3.0.rst>`_)
+     - +0.003
+     - 0
+     - +0.107
+     - 
+     - 0
+     - 
+   * - 043
+     - a9394af
+     - lane, re-pipelined converter through the final stage, work tree
+     - 284 registers a lane more for +0.061 ns on the flow's extraction; proved equal to release 2.1's at the ports; not merged (`028 <028-release-3.0.rst>`_)
+     - +0.221
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - 044
+     - 0873068
+     - lane, synthesis with a price on switching, to sign-off's power, work tree
+     - 11.515 mW and setup -0.118 ns; not taken (`028 <028-release-3.0.rst>`_)
+     - -0.118
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 045
+     - 0873068
+     - both, CI on a clean clone
+     - every step passed in 2,723 s under load
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 046
+     - 6a348ca
+     - top, re-balanced T1 to T3 through global route, work tree
+     - T3 and queue head +2.9 and +1.3 ns, proved at the window by k-induction, but the ring's margin spent and the die 15 um wider; not merged (`028 <028-release-3.0.rst>`_)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
