@@ -1,15 +1,18 @@
 #!/bin/bash
 # Sequential equivalence of the top's measurement unit with release 2.1's:
-# [prove|bmc|fails] [CANDIDATE_FOLDER]. With 'fails' a copy of the candidate
-# whose row prefix takes one carry-save bit wrong must give a difference in a
-# bounded run (exit 0 when it does). A bounded run that finds nothing ends
-# with exit 2. The unit is the lane counts' registers, the
-# window, the ring's queue, both running maxima and the flash unit; the rest
-# of the ring is cut off and its queue pushes are shared inputs. Exit codes:
-# 0 equivalent, 1 a difference, 2 no answer.
+# [induct|prove|bmc|fails] [CANDIDATE_FOLDER]. The unit is the lane counts'
+# registers, the window, the ring's queue, both running maxima and the flash
+# unit; the rest of the ring is cut off and its queue pushes are shared
+# inputs. 'induct' is k-induction with the miter's invariants, on the window's
+# and the ring's signals (PROOF_SCOPE=window, its default). 'prove' runs PDR,
+# on the unit's ports as well by default. With 'fails' a copy of the
+# candidate whose row prefix takes one carry-save bit wrong must fail the
+# induction's base case (exit 0 when it does). A bounded run that finds
+# nothing ends with exit 2. Exit codes: 0 equivalent, 1 a difference, 2 no
+# answer.
 set -euo pipefail
 
-task=${1:-prove}
+task=${1:-induct}
 candidate=${2:-rtl}
 
 if [ "$task" = fails ]; then
@@ -18,7 +21,7 @@ if [ "$task" = fails ]; then
     sed -i '0,/(cell_increase\[9:0\] & cell_increase\[19:10\])/s//(cell_increase[9:0] | cell_increase[19:10])/' "$bad/fal_window.sv"
     ! cmp -s rtl/fal_window.sv "$bad/fal_window.sv"
     status=0
-    PROOF_DIR=${PROOF_DIR:-build/measure_proof}/fails PROOF_DEPTH=${PROOF_DEPTH:-24} "$0" bmc "$bad" || status=$?
+    PROOF_DIR=${PROOF_DIR:-build/measure_proof}/fails PROOF_DEPTH=16 "$0" induct "$bad" || status=$?
     if [ $status -ne 1 ]; then echo "measure proof: the bad copy gave exit $status, where it must be 1"; exit 1; fi
     echo "measure proof: the bad copy differs, as it must"
     exit 0
@@ -27,7 +30,7 @@ fi
 release_commit=${RELEASE_COMMIT:-470772e}
 work=${PROOF_DIR:-build/measure_proof/$task}
 budget=${PROOF_BUDGET_S:-1800}
-depth=${PROOF_DEPTH:-48}
+depth=${PROOF_DEPTH:-$([ "$task" = induct ] && echo 8 || echo 48)}
 here=scripts/measure_proof
 units="fal_clock_gate.sv fal_ring_queue.sv fal_window.sv fal_max.sv fal_flash.sv fal_measure.sv"
 
@@ -35,7 +38,7 @@ units="fal_clock_gate.sv fal_ring_queue.sv fal_window.sv fal_max.sv fal_flash.sv
 # alone, and the running maxima and the flash unit, which read only what the
 # window sends while it is valid, are left to the equal sources of both
 # releases.
-scope=${PROOF_SCOPE:-measure}
+scope=${PROOF_SCOPE:-$([ "$task" = induct ] && echo window || echo measure)}
 case $scope in
     measure) trim="" ;;
     window) trim="chformal -remove a:src=*fal_flash.sv* a:src=*fal_max.sv*" ;;
@@ -70,12 +73,17 @@ read_unit() {
     echo "expose -input w:u_ring.push w:u_ring.push_above w:u_ring.push_partial"
     echo "expose w:taken w:pop w:u_ring.u_queue.count w:write_valid w:write_row w:write_column w:write_data"
     echo "expose w:window_valid w:window_area w:window_x w:window_y"
+    echo "expose w:in_valid w:in_sof w:in_eof w:in_err w:in_enable w:in_abort w:open w:measure w:in_increase w:in_decrease"
+    echo "expose w:u_window.row w:u_window.column w:u_window.sum_* w:u_window.prefix_* w:u_window.entry_*"
+    echo "expose w:u_ring.u_queue.read_pointer w:u_ring.u_queue.write_pointer w:u_ring.u_queue.above w:u_ring.u_queue.partial"
     echo "$trim"
 }
 
+defines=""
 case $task in
     prove) mode=prove; engine="abc pdr" ;;
     bmc) mode=bmc; engine="smtbmc yices" ;;
+    induct) mode=prove; engine="smtbmc yices"; defines="-DINVARIANTS" ;;
     *) echo "measure proof: unknown task $task"; exit 2 ;;
 esac
 
@@ -97,7 +105,7 @@ rename fal_measure fal_measure_release21
 design -stash release21
 $(read_unit candidate)
 design -copy-from release21 -as fal_measure_release21 fal_measure_release21
-read_verilog -sv -formal miter.sv
+read_verilog -sv -formal $defines miter.sv
 hierarchy -top measure_miter
 proc
 flatten
@@ -123,6 +131,9 @@ elif grep -q "DONE (PASS" "$work/sby.out"; then
 elif grep -q "DONE (FAIL" "$work/sby.out"; then
     echo "measure proof: $task: a difference, trace in $work/measure/engine_0"
     exit 1
+elif grep -q "returned FAIL for induction" "$work/sby.out"; then
+    echo "measure proof: $task: the induction step fails with the base case passing, so the invariants are too weak"
+    exit 2
 fi
 echo "measure proof: $task: no answer (sby exit $status), which never passes"
 exit 2
