@@ -30,8 +30,13 @@ if {$placed} {
     estimate_parasitics -placement
 }
 
+# After the clock tree the clocks can be propagated (CLOCKS=propagated).
+set propagated [expr {[info exists ::env(CLOCKS)] && $::env(CLOCKS) eq "propagated"}]
+if {$propagated} { set_propagated_clock [all_clocks] }
+
 # The banks take their clock early in the layout, which an ideal clock
-# shows as a negative latency on their clock pins alone.
+# shows as a negative latency on their clock pins alone. On a propagated
+# clock the offset is added to the tree's arrival at those pins.
 set bank_clocks [get_pins -hierarchical u_measure.u_ring.g_bank*.u_bank.u_ram.u_macro/A_CLK]
 if {[llength $bank_clocks] != 8} { error "synth_stages.tcl: [llength $bank_clocks] bank clock pins, not 8" }
 set_clock_latency -[expr {abs($bank_offset)}] $bank_clocks
