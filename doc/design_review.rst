@@ -563,9 +563,10 @@ registers alone; the figures in the fix column are those of record 019.
      - The top's ``pclk`` logic has no spare flop, and one moved to a
        ``pclk`` leaf would sit in a ``clk`` chain without a lockup latch.
      - minor
-     - Not changed. The section states that a fix on ``pclk`` is
-       combinational.
-     - none (open)
+     - Not changed in release 2.0. From release 3.0 the top holds a spare
+       flop on ``pclk``, ungated, in chain 19 with the other ``pclk``
+       flops, so it needs no lockup latch.
+     - scan shift through chain 19 (84 flops); ``make top-check-floorplan``
    * - P2-R9
      - The count rule and the spacing limit are not tied: below a threshold
        the top gets fewer groups and its spacing exceeds the limit.

@@ -1558,6 +1558,10 @@ release 2.0 the lane's four chains hold 573, 574, 573 and 574 flops (release
 their enable flop add 16), and the top's ``clk`` chains 926, 927 and 927
 (release 1.1: 2,769 flops in the three, now 2,780 with the ten spare flops
 and their enable flop).
+From release 3.0 the top also holds ``spare_pclk_flop`` on ``pclk``. It is
+ungated, because a gate of its own would cost more than the flop's clock
+power at 50 MHz, and it shifts in chain 19 with the other ``pclk`` flops,
+which now holds 84.
 
 The gate's enable is not tied low. With a constant enable the timer finds
 the spare flops unclocked in function mode, and the scan paths into and out
@@ -1645,9 +1649,11 @@ The top's flat timing checks that the shares add up.
 Pipeline
 ~~~~~~~~
 
-Every latency of release 2.1 stays. Record 026 timed release 2.0's routed
-layout at 6.73 ns and found misses of logic, not wire, apart from the ring
-bank read:
+Every latency of release 2.1 stays, and so does every register. Record 026
+timed release 2.0's routed layout at 6.73 ns and found misses of logic, not
+wire, apart from the ring bank read. That netlist had been synthesized for
+8.51 ns. Synthesized and repaired for 6.73 ns, release 2.1's RTL meets the
+clock at both levels (record 028):
 
 .. list-table::
    :header-rows: 1
@@ -1658,31 +1664,37 @@ bank read:
      - release 3.0
    * - lane converter, L2 to L4
      - -0.57, -0.81, -0.69 ns
-     - stage boundaries moved within the converter's four cycles, with the
-       classifier's last compares in L6
+     - met by synthesis for 6.73 ns (+0.64, +0.51, +0.59 ns placed); a
+       re-pipelined converter gained 0.06 ns for 284 registers a lane and
+       was not taken
    * - T1 to T3, window sums and queue head
      - -0.09; -0.48 and -0.86 ns
-     - the first add of the four lanes' counts ahead of T1, T2's sum
-       rebalanced, the queue's head in a register of its own
+     - met by synthesis for 6.73 ns; a re-balanced T1 to T3 would spend the
+       ring's cycle of margin and was not taken
    * - ring bank read
      - -0.97 ns
      - the banks clocked at least 1.1 ns ahead of their capture registers
        (see Clock tree)
    * - ring partial sums, crossbar, scheduler
      - -0.31, -0.07, -0.01 ns
-     - the four-operand sum restructured; placement and sizing
+     - met by synthesis and repair
    * - configuration crossing into the lanes
      - -0.018 ns
      - the new lane budgets, sizing and placement
    * - shift bound, ``rst_n`` to the lanes' clock gate enables
      - 6.774 ns against 6.73 ns
-     - buffering on the test-mode reset path
+     - a buffer at the ``rst_n`` port and one beside each lane's pin, on a
+       branch of their own
 
-The running maximum stays a one-cycle loop (+0.97 ns at 6.73 ns in record
-026). The RTL is judged at placement at the slow corner in ``func``, with
-scan flops, clock gates, OCV, uncertainty and the modelled bank offset:
-every path within 0.34 ns (5% of the period) at both levels and flat before
-detailed routing.
+The running maximum stays a one-cycle loop. The RTL is judged at placement
+at the slow corner in ``func``, with scan flops, clock gates, OCV,
+uncertainty and the modelled bank offset: every path within 0.34 ns (5% of
+the period) at both levels and flat before detailed routing.
+
+The lane's post-route ECO aims 0.5 ns past zero on its own extraction. At
+6.73 ns sign-off read the lane 0.42 ns below that extraction on weak gates
+of the converter's entry read that drive long wires, whose slews the slow
+corner's 12% more capacitance makes much worse.
 
 Clock tree
 ~~~~~~~~~~
@@ -1741,12 +1753,20 @@ taps. At 1.25 times the 148.5 MHz peak it must hold 16.5 mV at the top and
 7.5 mV in the lane on each rail, 24 mV with both added, with current density
 under 70% of the LEF limits.
 
+Sign-off's workload line is release 2.1's, with the ``short_row`` case
+appended, which writes and reads the lane SRAM. Release 2.0's workload line
+never enabled that SRAM, so the lane's goal, which is taken from release
+2.0's energy per cycle, leaves out about 0.7 mW that the SRAM now draws
+(record 028).
+
 Spare cells
 ~~~~~~~~~~~
 
 Spare cells stay at 1.5% of the lane's cells and 2% of the top's, spread in
-bins so that every logic cell has spares nearby (see Placement), and the top
-holds a spare flop on ``pclk`` as well (design review, P2-R8).
+bins so that every logic cell has a group within 540 um (see Placement).
+The top also holds a spare flop on ``pclk`` beside the central ``pclk``
+register, ungated and in chain 19 (design review, P2-R8), with its own two
+tie cells.
 
 Release 2.1 change
 ------------------
