@@ -37,7 +37,7 @@ ci: ci-flow
 # and the top's netlist on the lane's views
 ci-flow: lane-place lane-check-floorplan lane-check-floorplan-fails lane-check-floorplan-spares-fails \
          lane-equivalence lane-guards lane-views eco-repairs eco-fails top-synth top-equivalence top-place \
-         top-check-floorplan top-check-floorplan-fails top-check-floorplan-spares-fails
+         top-check-floorplan top-check-floorplan-fails top-check-floorplan-spares-fails pin-check pin-check-fails
 
 lane: lane-views
 
@@ -177,6 +177,26 @@ $(TOP)/5_1_global_route.congestion.png: $(TOP)/5_1_global_route.odb scripts/cong
 
 clean-lane:
 	rm -rf $(LANE)
+
+# ---------------------------------------------------------------------------
+# Die, pins and pin order of each level against release 2.0's routed DEF,
+# whose extract in flow/pins is also what the floorplans place the pins by.
+# Placed DEFs by default; for the routed ones give PIN_STAGE=6_final. The
+# check is shown to fail once, on a copy of the lane's reference with one
+# pin moved by a track.
+PIN_STAGE ?= 3_place
+.PHONY: pin-check pin-check-fails
+pin-check: $(LANE)/$(PIN_STAGE).def $(TOP)/$(PIN_STAGE).def scripts/pin_check.py
+	python3 scripts/pin_check.py compare $(LANE)/$(PIN_STAGE).def flow/pins/fal_lane.pins.txt
+	python3 scripts/pin_check.py compare $(TOP)/$(PIN_STAGE).def flow/pins/fal_top.pins.txt
+
+pin-check-fails: $(LANE)/$(PIN_STAGE).def scripts/pin_check.py
+	@mkdir -p build/pin_check_fails
+	sed '/^pix_data\[0\] /s/( 360 322140 )/( 360 322560 )/' flow/pins/fal_lane.pins.txt > build/pin_check_fails/fal_lane.pins.txt
+	! cmp -s flow/pins/fal_lane.pins.txt build/pin_check_fails/fal_lane.pins.txt
+	if python3 scripts/pin_check.py compare $(LANE)/$(PIN_STAGE).def build/pin_check_fails/fal_lane.pins.txt; then \
+	    echo "the pin check passed on a moved pin, where it must fail"; exit 1; fi
+	@echo "the pin check fails on a moved pin, as it must"
 
 # ---------------------------------------------------------------------------
 # Release 3.0 RTL against release 2.1's, register by register
@@ -879,6 +899,7 @@ signoff-checks: lane-routed top-routed
 	$(MAKE) grid-analysis grid-analysis-fails grid-summary-fails power-activity-fails power-model power-model-fails power-claim power-claim-fails \
 	    power-crosscheck
 	$(MAKE) lane-check-floorplan top-check-floorplan reset-from-start reset-from-start-fails bench-revision-fails
+	$(MAKE) pin-check pin-check-fails PIN_STAGE=6_final
 
 # Hand-off views for chip integration, one folder a level in build/handoff:
 # GDS, DEF, LEF, netlist, Liberty and SPEF at each corner, stand-alone

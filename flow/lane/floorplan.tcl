@@ -83,34 +83,8 @@ cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 source flow/common/check_macros.tcl
 
 # pins
-# Scan chain k enters and leaves in the k-th quarter of the south edge, where
-# its stitching by location starts and ends.
-proc port_names {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set name [$bterm getName]
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} { lappend names $name; break }
-        }
-    }
-    return $names
-}
-set die_width [expr {$core_right + $core_margin_x}]
-set chain_count [expr {[llength $scan_chains] / 2}]
-foreach {chain clock} $scan_chains {
-    set from [expr {$die_width * $chain / $chain_count}]
-    set to [expr {$die_width * ($chain + 1) / $chain_count}]
-    set_io_pin_constraint -pin_names [port_names [list "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"]] \
-        -region [format "bottom:%.2f-%.2f" $from $to]
-}
-dict for {side patterns} $pin_sides {
-    set names {}
-    foreach name [port_names $patterns] {
-        if {![string match scan_in* $name] && ![string match scan_out* $name]} { lappend names $name }
-    }
-    set_io_pin_constraint -pin_names $names -region $side:*
-}
-place_pins -hor_layers Metal3 -ver_layers Metal4
+source flow/common/fixed_pins.tcl
+fixed_pins flow/pins/fal_lane.pins.txt
 
 # routing layers
 set_routing_layers -signal $signal_layers

@@ -165,53 +165,11 @@ foreach position {0 1 2} {
     [expr {$x0 + $ring_channel_x}] [expr {$channel_y1 + $channel}]]
 }
 
-# Pins. The pixel and luminance buses of each lane sit level with that
-# lane, and the markers that go to every lane in the middle of the stack.
-proc bits {name low high} {
-  set names {}
-  for {set bit $low} {$bit <= $high} {incr bit} {
-    lappend names "$name\[$bit\]"
-  }
-  return $names
-}
-
-proc span {low high} {
-  return [format "%.2f-%.2f" $low $high]
-}
-
-proc lane_span {lane} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set box [$lane getBBox]
-  return [span [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-}
-
-set middle [expr {$y0 + $core_height / 2}]
-foreach lane $lanes index {0 1 2 3} {
-  set_io_pin_constraint -region left:[lane_span $lane] -pin_names [bits in_data [expr {40 * $index}] [expr {40 * $index + 39}]]
-  set_io_pin_constraint -region right:[lane_span $lane] -pin_names [bits out_luma [expr {24 * $index}] [expr {24 * $index + 23}]]
-}
-set_io_pin_constraint -region left:[span [expr {$middle - 60}] [expr {$middle + 60}]] \
-  -pin_names {in_valid in_sof in_eof in_sol in_eol}
-set_io_pin_constraint -region right:[lane_span [lindex $lanes 0]] -pin_names {out_valid out_sof out_eof out_sol out_eol}
-set_io_pin_constraint -region right:[span [expr {$middle - 150}] [expr {$middle + 150}]] \
-  -pin_names [concat rec_valid [bits rec_data 0 63]]
-set_io_pin_constraint -region top:[span [expr {$x0 + $logic_x}] $core_x2] \
-  -pin_names [concat pclk presetn psel penable pwrite pready pslverr [bits paddr 0 11] [bits pwdata 0 31] [bits prdata 0 31]]
-
-set lane_chains [expr {4 * $scan_chains_per_lane}]
-set scan_width [llength [get_ports {scan_in[*]}]]
-set_io_pin_constraint -region bottom:[span [expr {$x0 + $lane_x}] [expr {$x0 + $ring_channel_x}]] \
-  -pin_names [concat [bits scan_in 0 [expr {$lane_chains - 1}]] [bits scan_out 0 [expr {$lane_chains - 1}]]]
-set_io_pin_constraint -region bottom:[span [expr {$x0 + $ring_channel_x}] $core_x2] \
-  -pin_names [concat test_mode scan_en [bits scan_in $lane_chains [expr {$scan_width - 1}]] \
-    [bits scan_out $lane_chains [expr {$scan_width - 1}]]]
-
-# The clock and the core reset enter above the lane to ring channel, from
-# where the trunks run south between the lanes and the ring column
-set trunk_x [snap [expr {$x0 + $ring_channel_x + $ring_channel / 2}] 0.42]
-place_pin -pin_name clk -layer $clock_pin_layer -location [list $trunk_x $die_height] -force_to_die_boundary
-place_pin -pin_name rst_n -layer $clock_pin_layer -location [list [expr {$trunk_x + 6.3}] $die_height] -force_to_die_boundary
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Pins. Each sits where release 2.0 placed it: the pixel and luminance
+# buses of each lane level with that lane, the markers in the middle of the
+# stack, and the clock and core reset above the lane to ring channel.
+source flow/common/fixed_pins.tcl
+fixed_pins flow/pins/fal_top.pins.txt
 
 # results
 source flow/top/regions.tcl

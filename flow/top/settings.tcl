@@ -21,12 +21,6 @@ set bank_halo_west 5.0
 set target_utilization 0.53
 set site CoreSite
 
-# pins
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal2
-set clock_pin_layer Metal4
-set scan_chains_per_lane 4
-
 # power grid
 set supply_net VDD
 set ground_net VSS
