@@ -38,9 +38,11 @@ puts "clock gates: $gates of $expected"
 if {$gates < $expected} { error "synthesis lost [expr {$expected - $gates}] clock gates" }
 
 # outline
-# The core is sized so that the cells, scan flops included, fill the given
-# share of the rows, which are the core less the SRAM and its halo. The
-# SRAM sits on the south edge, so its halo counts on three sides only.
+# Release 2.0 sized the core so that its cells, scan flops included, filled
+# the given share of the rows, which are the core less the SRAM and its
+# halo (the SRAM sits on the south edge, so its halo counts on three sides
+# only). Release 3.0 keeps that outline as a drop-in, and its cells fill
+# their own share of the same rows.
 set cell_area 0.0
 set srams {}
 foreach inst [$block getInsts] {
@@ -56,12 +58,12 @@ set sram [lindex $srams 0]
 set sram_width [expr {[[$sram getMaster] getWidth] / double($dbu)}]
 set sram_height [expr {[[$sram getMaster] getHeight] / double($dbu)}]
 set keep_out [expr {($sram_width + 2 * $sram_halo) * ($sram_height + $sram_halo)}]
-set core_area [expr {$cell_area / $utilization + $keep_out}]
 set rows $core_rows
 set core_height [expr {$rows * 3.78}]
-set core_width [expr {ceil($core_area / $core_height / 0.48) * 0.48}]
-puts [format "outline: %.0f um2 of cells, core %.2f x %.2f um, %d rows" \
-    $cell_area $core_width $core_height $rows]
+set core_width $core_width_release
+set share [expr {$cell_area / ($core_width * $core_height - $keep_out)}]
+puts [format "outline: %.0f um2 of cells, core %.2f x %.2f um, %d rows, cells fill %.3f of the rows" \
+    $cell_area $core_width $core_height $rows $share]
 
 set core_right [expr {$core_margin_x + $core_width}]
 set core_top [expr {$core_margin_y + $core_height}]

@@ -7,8 +7,12 @@ set utilization 0.53
 # strips of at least 52.92 um, so a lane is at most 104 rows tall. With the
 # top logic column of release 2.0 (186 um), 104 rows give a 1.39:1 die, so
 # the lanes take 98 rows and grow wider, for 1.44:1 within the die-area
-# goals (specification, Floorplan). Its width follows from the utilization.
+# goals (specification, Floorplan). Release 2.0 derived its width from the
+# utilization.
 set core_rows 98
+# The core's width is the one that the utilization gave release 2.0's
+# cells, 1,572.96 um, which release 3.0 keeps with the outline.
+set core_width_release 1572.96
 # The core starts one row above the die edge, because rows are counted from
 # the die origin, and five sites in from its sides.
 set core_margin_x 2.40
