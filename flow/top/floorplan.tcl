@@ -84,20 +84,26 @@ set ring_channel_x [expr {$lane_x + $lane_width}]
 set bank_x [snap_down [expr {$ring_channel_x + $ring_channel + $bank_halo_west}] $site_width]
 set logic_x [snap_up [expr {$bank_x + $bank_width + $bank_halo}] $site_width]
 
-# The top logic column takes what the ring channels leave of the placement
-# area that the cells need at the target utilization. The channel rows are
-# those clear of both banks' halos.
+# Release 2.0 gave the top logic column what the ring channels left of the
+# placement area that its cells needed at the target utilization (the
+# channel rows are those clear of both banks' halos). Release 3.0 keeps
+# that outline as a drop-in, so the column is as wide as release 2.0's die
+# leaves it, and the cells fill their own share of it.
 set cell_area [utilization::cell_area 1]
 set channel_rows [expr {floor(($bank_step - $bank_halo_pins) / $row_height + 1e-9) - $below_channel}]
 set channel_area [expr {4 * $channel_rows * $row_height * $bank_width}]
 set logic_height $stack_height
-set logic_width [snap_up [expr {($cell_area / $target_utilization - $channel_area) / $logic_height}] $site_width]
-set core_width [expr {$logic_x + $logic_width}]
-puts [format "floorplan: cells %.0f um2 with scan, channels %.0f um2, top logic column %.2f x %.2f um" \
-  $cell_area $channel_area $logic_width $logic_height]
-
 set x0 [snap_up $die_margin_x $site_width]
 set y0 [snap_up $die_margin_y $row_height]
+set logic_width [expr {$die_width_release - 2 * $x0 - $logic_x}]
+if {abs($logic_width / $site_width - round($logic_width / $site_width)) > 1e-6} {
+  error "floorplan: a die of $die_width_release um leaves the logic column $logic_width um, off the site grid"
+}
+set core_width [expr {$logic_x + $logic_width}]
+puts [format "floorplan: cells %.0f um2 with scan, channels %.0f um2, top logic column %.2f x %.2f um, filled to %.3f" \
+  $cell_area $channel_area $logic_width $logic_height \
+  [expr {$cell_area / ($channel_area + $logic_width * $logic_height)}]]
+
 set die_width [expr {$core_width + 2 * $x0}]
 set die_height [expr {$core_height + 2 * $y0}]
 initialize_floorplan -site $site \

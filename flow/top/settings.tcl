@@ -19,6 +19,9 @@ set bank_pair_gap 3.78
 set bank_halo 10.0
 set bank_halo_west 5.0
 set target_utilization 0.53
+# Release 2.0's die width, which the utilization gave its cells and which
+# release 3.0 keeps with the outline.
+set die_width_release 2640.48
 set site CoreSite
 
 # power grid
