@@ -87,7 +87,7 @@ write_def $def_before
 # cover the difference between this extraction and sign-off's.
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 

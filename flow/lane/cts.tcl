@@ -24,7 +24,7 @@ report_clock_latency
 # Setup binds at the slow corner and hold at the fast one; all four scenes
 # are repaired together, so the scan chains get their shift-mode hold. IHP's
 # SRAM inputs need 0.1 ns of hold in hand.
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup
 set hold_margin 0.1
 repair_timing -hold -hold_margin $hold_margin

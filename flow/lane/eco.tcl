@@ -15,4 +15,6 @@ set_routing_layers -signal Metal2-TopMetal1
 set eco_setup_margin 0.5
 set eco_hold_margin 0.03
 
+set eco_slew_margin $slew_margin
+
 source flow/common/eco.tcl

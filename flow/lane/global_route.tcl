@@ -24,7 +24,7 @@ source flow/common/report_scenes.tcl
 # The SRAM's inputs get the clock's 0.05 ns and 0.08 ns more of hold
 # uncertainty, what sign-off's extraction takes off their slack.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup
 macro_hold_uncertainty 0.13
 set hold_margin 0.1

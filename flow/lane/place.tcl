@@ -24,7 +24,7 @@ source flow/common/scan_stitch.tcl
 # repair_design also builds the scan_en tree, since scan_en now reaches
 # every flop and clock gate, and the fan-out limit is 8.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 
 # timing repair

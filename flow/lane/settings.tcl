@@ -32,6 +32,13 @@ set signal_layers Metal1-TopMetal1
 # scan
 set scan_chains {0 clk 1 clk 2 clk 3 clk}
 
+# repair
+# Repair keeps every slew under 0.75 ns, 30% of the cells' 2.5 ns limit. At
+# 6.73 ns sign-off read the converter's entry read up to 0.42 ns below the
+# flow's own extraction, on small gates driving long wires at slews of 0.85
+# to 1.29 ns, which its 12% more capacitance makes much worse (record 028).
+set slew_margin 70
+
 # spare cells, by the registers of the units where fixes are likely
 set spare_share 0.015
 set spare_units {
