@@ -9,8 +9,8 @@ edges. Inside, four copies of the lane partition ``fal_lane`` are placed as
 blocks, so the lane's views are handed over too, for reference and for flat
 timing.
 
-From release 2.0 the top that ``make handoff`` gathers is the top of
-``build/fal_top`` again, with the violation status of release 1.1 in its
+From release 3.0, as in release 2.0, the top that ``make handoff`` gathers
+is the top of ``build/fal_top``, with the violation status of release 1.1 in its
 RTL. Its ports and their sides are those of releases 1.0 and 1.1; its
 outline, the taps' positions and the pins' positions along each edge follow
 the 2.0 outline. The figures below were read from the layout of commit
@@ -23,11 +23,39 @@ What each port does is given in the interface specification (*Changwon-FAL
 interface*), and the budgets and the grid are derived in the specification
 (*Changwon-FAL specification*).
 
+Release 3.0
+-----------
+
+Release 3.0 is the 148.5 MHz speed grade: ``clk`` at 6.73 ns, with release
+2.1's function, ports, pins, pin order, outline, taps and scan ports. The
+only change of function that software can see is INFO[15:8], which reads
+REVISION 0x30. Both levels are synthesized, placed and routed again, so
+every mask changes and the hand-off reissues every view of both levels.
+The chip changes its clock and its budgets, and nothing else:
+
+* ``clk`` runs at 6.73 ns in ``func``. ``pclk`` (20 ns), the APB budgets and
+  the shift mode's 40 ns tester clock stay.
+* ``in_*`` has 2.69 ns before the pin and ``out_*`` and ``rec_*`` need 3.41
+  ns after it, the shares of the period that 3.4 and 4.3 ns were at 8.51 ns.
+* ``rst_n``, ``presetn`` and the ``clk``/``pclk`` crossing are bounded to
+  6.73 ns in both modes.
+* Luminance still leaves exactly 6 cycles after its pixels and the record
+  exactly 15 cycles after the frame's end, so the east neighbour's chroma
+  delay stays as it is.
+
+Every signal pin of both levels is placed from release 2.0's routed DEF,
+and ``make pin-check`` compares the die, the pins and their order of each
+level's routed DEF with it. The supply taps and the top's grid are release
+2.0's but for one 2.2 um ground strap on TopMetal1 inside the top's logic
+column, which the chip does not see. The ring's banks are clocked about 1.5
+ns ahead of their capture registers inside the block (specification,
+Release 3.0), which the timing models contain.
+
 Release 2.1
 -----------
 
-From release 2.1 the top that ``make handoff`` gathers is the ECO'd top of
-``build/fal_top_eco``: release 2.0's routed top with 13 spare gates wired in
+In release 2.1 the top that ``make handoff`` gathered was the ECO'd top of
+``build/fal_top_eco`` (commit c6ffb0b builds it): release 2.0's routed top with 13 spare gates wired in
 by metal. The lanes, the ports, the pins, the outline, the taps and every
 cell's place are those of release 2.0. The chip sees two changes of
 function, both in the interface specification:
@@ -274,10 +302,10 @@ output budget the time that it needs after it.
      - func
      - shift
    * - ``in_*`` (west)
-     - input 3.4 ns
+     - input 2.69 ns
      - 10 ns (25% of 40 ns)
    * - ``out_*``, ``rec_*`` (east)
-     - output 4.3 ns
+     - output 3.41 ns
      - 10 ns
    * - APB on ``pclk`` (north)
      - 9 ns each way
@@ -286,14 +314,15 @@ output budget the time that it needs after it.
      - 25% of their clock's period
      - 10 ns
    * - ``rst_n``, ``presetn``
-     - at most 8.5 ns to the synchronizers
-     - at most 8.5 ns to every clear pin
+     - at most 6.73 ns to the synchronizers
+     - at most 6.73 ns to every clear pin
 
 The lane's budgets are shares of the top's, derived in the specification,
-section Port budgets. A ``pix_*`` input gets the top's 3.4 ns plus what the
-signal spends in the top's port column before the lane pin, 4.0 ns in all.
+section Port budgets. A ``pix_*`` input gets the top's 2.69 ns plus what the
+signal spends in the top's port column before the lane pin, 3.29 ns in all.
 The ``lum_*`` and ``cnt_*`` outputs and the ``cfg_*`` and ``rst_n`` inputs
-cross the ring column on about 1 mm of wire and get 5.0 ns each. Each lane
+cross the ring column on about 1 mm of wire and get 4.25 ns each, so that
+lane and wire add up to the period less the uncertainty. Each lane
 output is driven across by a repeater beside its lane pin, and each net into
 the lanes gets one repeater per lane at the logic column's west edge, level
 with that lane's pin. Scan ports get 25% of the period, and every port 25%
