@@ -186,7 +186,7 @@ source flow/common/report_scenes.tcl
 # Setup is repaired at the slow corner, hold at both corners in both modes.
 # Hold into the ring banks' data and address pins needs 0.1 ns in hand.
 set hold_margin 0.1
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -16,6 +16,6 @@ allow_message ANT-9312
 set eco_setup_margin 0.15
 set eco_hold_margin 0.03
 
-set eco_slew_margin 0
+set eco_slew_margin $slew_margin
 
 source flow/common/eco.tcl

@@ -93,7 +93,7 @@ source flow/common/report_scenes.tcl
 # estimates, so the routed estimates are repaired to 0.15 ns.
 set hold_margin 0.15
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

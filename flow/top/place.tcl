@@ -174,7 +174,7 @@ detailed_placement
 # repair_design also builds the scan_en tree, since scan_en reaches every
 # flop, and the fan-out limit is 8.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 
 # The lanes' reset repeaters move to a buffer of their own on the first net

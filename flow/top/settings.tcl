@@ -24,6 +24,12 @@ set target_utilization 0.53
 set die_width_release 2640.48
 set site CoreSite
 
+# repair
+# Repair keeps every slew under 0.75 ns, 30% of the cells' 2.5 ns limit, as
+# in the lane: sign-off read T1 to T2 0.68 ns below the flow, behind a T1
+# flop driving 167 fF at a slew of 1.06 ns (record 028).
+set slew_margin 70
+
 # power grid
 set supply_net VDD
 set ground_net VSS
