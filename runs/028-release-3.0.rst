@@ -243,15 +243,17 @@ Power
 -----
 
 Sign-off's workload power of the lane at 148.5 MHz is 11.694 mW against
-the goal of 10.8 mW (run 042). The goal is release 2.0's lane energy per
+the goal of 10.8 mW in run 042 and 11.855 mW in run 047. The goal is release 2.0's lane energy per
 cycle plus 20%, read from release 2.0's workload line. Release 3.0's
 workload line is release 2.1's, which appends the ``short_row`` case. That
 case writes and reads the lane SRAM, which release 2.0's run never enabled
 (its ``A_MEN`` had no toggle), and the SRAM now draws 0.69 mW. Run on
 release 2.0's workload line in a scratch configuration, the same lane draws
-9.024 mW, 0.2% over release 2.0's 7.126 mW scaled to 148.5 MHz and 16%
-under the goal. A synthesis with a price on switching (``-power 1``, run
-044, work tree) gave 11.515 mW and missed setup by 0.118 ns. The goal stays
+9.024 mW in run 042 and 9.124 mW in run 047, 0.2% and 1.3% over release
+2.0's 7.126 mW scaled to 148.5 MHz and 16% under the goal. The top with its
+lanes reads 61.683 mW against its goal of 59.3 mW (run 047), for the same
+cause: release 2.1's top counted each lane at release 2.0's lane power. A synthesis with a price on switching (``-power 1``, run
+044, work tree) gave 11.515 mW and missed setup by 0.118 ns. Both goals stay
 open in the pending list with these figures.
 
 .. list-table:: Lane power by group, sign-off's workload (run 036 scaled by 148.5 / 117.5, and run 042), mW
@@ -279,6 +281,83 @@ open in the pending list with these figures.
      - 0.133
      - 0.133
 
+Pins, outline and slews (run 047)
+---------------------------------
+
+Run 042's layouts had the lane 1.44 um and the top 1.92 um wider than
+release 2.0's, since both floorplans sized the die by the cells' area, and
+the pin placer had moved 183 of the lane's 189 pins and 438 of the top's
+460 on the new netlists. ``scripts/pin_check.py`` now writes each level's
+die and pins from release 2.0's routed DEF (run 036's build) to
+``flow/pins``, the floorplans place every signal pin from it and keep
+release 2.0's die widths, and ``make pin-check`` compares each routed DEF
+with it (shown to fail on a pin moved by one track). The lane's cells fill
+0.531 of the rows and the top's die is 2,640.48 x 1,825.74 um again.
+
+Sign-off read the lane 0.06 ns short again on the new placement, and the
+top 0.058 ns short on T1 to T2 behind a T1 flop driving 167 fF at a slew of
+1.06 ns, where the flow read +0.62 ns. Both misses sit on slews far above
+the rest, which the slow corner's 12% more capacitance stretches, so repair
+at both levels now keeps every slew under 0.75 ns (a slew margin of 70% on
+the cells' 2.5 ns limit).
+
+Run 047 is that layout, built in a work tree at commit c1655d9 with
+``make lane-routed top-routed``, then ``signoff run --record`` on both
+levels and the own checks.
+
+.. list-table:: Sign-off of release 3.0's layout (run 047)
+   :header-rows: 1
+
+   * - figure
+     - fal_lane
+     - fal_top
+   * - verdict
+     - SIGNOFF OPEN, 28 checks pass, goals open
+     - SIGNOFF OPEN, 28 checks pass, goals and levels open
+   * - setup, slow corner, func
+     - +0.088 ns
+     - +0.801 ns
+   * - setup, slow corner, shift
+     - +27.758 ns
+     - +1.191 ns
+   * - hold, fast corner
+     - +0.098 ns
+     - +0.106 ns
+   * - power at sign-off's workload
+     - 11.855 mW (goal 10.8)
+     - 61.683 mW (goal 59.3)
+   * - cells from synthesis
+     - 15,622
+     - 8,323
+   * - die
+     - 1,577.76 x 378.00 um
+     - 2,640.48 x 1,825.74 um
+   * - mutants, all / control
+     - 93.3% / 90%
+     - 96.7% / 95%
+   * - clock latency and skew (sign-off's figures)
+     - 1.094 ns (16.3%), 0.208 ns (3.1%)
+     - 2.155 ns, 0.303 ns
+
+The top's clock group report puts its 2,780 ``clk`` registers at a mean of
+2.107 ns after the port, 31.3% of the period, over the specification's
+target of 30%, with a spread of 0.312 ns midway between early and late
+(4.6%, target 5%). The banks lead their capture registers by 1.449 to 1.516
+ns at the slow corner with reads at +0.62 to +0.69 ns. The banks' branch
+and the buffer behind each capture register leaf make the tree later than
+release 2.0's 27.3%.
+
+The own checks on run 047's routed netlists: scan shift passes through the
+lane's 4 and the top's 20 chains, the four-state check passes with 11
+outputs known, the RTL proof against release 2.1 passes at both levels, and
+each fails on its bad input. Flat timing passes in shift at the slow corner
+(+0.435 ns) and for hold at the fast corner in both modes (+0.094 ns), but
+in func at the slow corner it reads -0.024 ns on 8 endpoints, the
+converter's entry read inside each lane (``segment`` to ``offset_l3``),
+where the lane alone signs off at +0.088 ns. Both pin checks pass. The
+grid analysis, the netlist figures, both floorplan checks and the reset
+checks were still running on run 047's layout when this record was written.
+
 Not run or not checked
 ----------------------
 
@@ -287,3 +366,7 @@ Not run or not checked
   and bench runs are summarized above and were not repeated on ``main``.
 * Run 039's drops are of release 2.0's layout and activity.
 * The typical corner was not looked at beyond sign-off's own corners check.
+* The flat spread of every ``clk`` register (target 6%) was not measured on
+  run 047's layout.
+* No rebuild of release 3.0 from an empty ``build/`` has been made, and
+  ``make handoff`` has not been run on it.

@@ -532,3 +532,13 @@ before the clock tree. Areas are standard-cell area after the stage.
      - 
      - 
      - 
+   * - 047
+     - c1655d9
+     - both, to GDS with pins and outline of release 2.0, sign-off with ``--record`` and the own checks, work tree
+     - SIGNOFF OPEN at both levels (power goals); every other sign-off check passes; flat func -0.024 ns inside the lanes, top insertion 31.3% (`028 <028-release-3.0.rst>`_)
+     - +0.088
+     - 0
+     - +0.098
+     - 
+     - 0
+     - 319,173
