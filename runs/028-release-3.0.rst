@@ -354,9 +354,21 @@ each fails on its bad input. Flat timing passes in shift at the slow corner
 (+0.435 ns) and for hold at the fast corner in both modes (+0.094 ns), but
 in func at the slow corner it reads -0.024 ns on 8 endpoints, the
 converter's entry read inside each lane (``segment`` to ``offset_l3``),
-where the lane alone signs off at +0.088 ns. Both pin checks pass. The
-grid analysis, the netlist figures, both floorplan checks and the reset
-checks were still running on run 047's layout when this record was written.
+where the lane alone signs off at +0.088 ns. Both pin checks, both floorplan
+checks (lane 15 spare groups, 1.56%, farthest logic 227 um; top 10 groups,
+1.97%, 434 um), the netlist figures (6 and 15 cycles, 8 pairs a cycle) and
+the reset from time 0 and the bench's stop without a release pass, each
+with its failing case.
+
+The grid analysis of run 047's layout at 1.25 times the peak workload, with
+the workload at 6.73 ns (53.04 mW, 16.21 of them the top's own cells),
+reads 9.78 / 12.37 mV (VDD / VSS) at the top against 16.5, 3.87 / 4.28 mV
+in each lane against 7.5, and 13.65 / 16.64 mV with both added against 24,
+with the worst current density a TopVia2 cut of a VSS tap at 46.9% of the
+70% limit. The margin workloads passed as well. The 2160p run and the grid
+summary had not ended when this record was written. The floorplan check
+does not count the ``pclk`` spare flop and its two tie cells; with them the
+top's spares are 167 cells, 2.0%.
 
 Not run or not checked
 ----------------------
