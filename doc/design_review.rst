@@ -754,12 +754,12 @@ The bench's new tests run appended to old runs (``+also``, see record 024).
      - The integration notes list the views that change.
      - ``make handoff`` and its check
 
-Review of the release 3.0 work order
-------------------------------------
+Review of the release 3.0 plan
+------------------------------
 
 An eighth round reviewed the plan of release 3.0, the 148.5 MHz speed grade.
 The reviewer read the requirements, the plan with its release 3.0 section,
-the draft work order and limits, record 026 (release 2.0 timed at 6.73 ns),
+the draft limits, record 026 (release 2.0 timed at 6.73 ns),
 the specification's pipeline, ring, clocking and grid sections, the
 interface's latency, ABORT and change-over rules, and the RTL. Record 026's
 stage sums support the re-balanced converter and T1 to T3 and the new lane
