@@ -71,7 +71,6 @@ proc routed_parasitics {spef} {
 
 # timing before
 routed_parasitics $results/reports/eco_before.spef
-file delete $results/reports/eco_before.spef
 set stage eco_before
 source flow/common/report_scenes.tcl
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/eco_before.limits.rpt
@@ -80,6 +79,92 @@ set cells_before [layout_cells $block]
 set nets_before [layout_nets $block]
 set def_before $results/reports/eco_before.def
 write_def $def_before
+
+# sizing at sign-off's capacitance
+# Sign-off times the slow corner on this extraction with its capacitance
+# scaled by eco_sizing_capacitance. The repair below leaves small gates on
+# long wires of the worst paths, whose delay that capacitance raises most,
+# and takes back the larger sizes that would pay (record 029). So, first,
+# with the wires still routed and their capacitance scaled as sign-off's,
+# every gate on a path that ends under eco_sizing_slack at the slow corner
+# is tried at each larger size of its kind, and keeps the size that gains
+# most at its path's end, where the worst slack does not fall by it. Clock
+# cells, registers, clock gates and cells held by dont_touch keep theirs.
+proc scaled_spef {spef scale scaled} {
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    if {[regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" text] != 1} {
+        error "$spef has no capacitance unit of 1 PF"
+    }
+    set file [open $scaled w]
+    puts -nonewline $file $text
+    close $file
+}
+
+proc sizes_of {cell} {
+    if {![regexp {^(.*)_(\d+)$} $cell -> kind size]} { return {} }
+    set larger {}
+    foreach lib_cell [get_lib_cells ${kind}_*] {
+        set name [get_name $lib_cell]
+        if {[regexp "^${kind}_(\\d+)\$" $name -> other] && $other > $size} {
+            lappend larger [list $other $name]
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 -unique $larger] {lindex $entry 1}]
+}
+
+proc eco_size_paths {scene target} {
+    set block [ord::get_db_block]
+    set fixed {sg13g2_sdf* sg13g2_dfr* sg13g2_*lgcp* sg13g2_dl* sg13g2_tie* sg13g2_antenna* sg13g2_fill* sg13g2_decap* RM_*}
+    set resized [dict create]
+    for {set round 1} {$round <= 3} {incr round} {
+        set ends [find_timing_paths -scenes $scene -path_delay max -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $target]
+        set gains 0
+        foreach end $ends {
+            set end_pin [$end pin]
+            foreach pin [[$end path] pins] {
+                if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+                set instance [$pin instance]
+                set name [get_full_name $instance]
+                set cell [get_property $instance ref_name]
+                if {[string match clkbuf* $name] || [llength [lmap pattern $fixed {
+                    if {[string match $pattern $cell]} { set pattern } else continue
+                }]]} continue
+                set inst [$block findInst $name]
+                if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+                set best $cell
+                set best_slack [get_property $end_pin slack_max]
+                set worst [sta::worst_slack_cmd max]
+                foreach larger [sizes_of $cell] {
+                    replace_cell $name $larger
+                    set slack [get_property $end_pin slack_max]
+                    if {$slack > $best_slack + 0.005 && [sta::worst_slack_cmd max] >= $worst - 1e-13} {
+                        set best $larger
+                        set best_slack $slack
+                    }
+                }
+                if {[get_property $instance ref_name] ne $best} { replace_cell $name $best }
+                if {$best ne $cell} {
+                    dict set resized $name $best
+                    incr gains
+                }
+            }
+        }
+        puts [format "sizing round %d: %d ends under %.3f ns, %d gates larger, worst slack %.3f ns" \
+                  $round [llength $ends] $target $gains [expr {[sta::worst_slack_cmd max] * 1e9}]]
+        if {!$gains} break
+    }
+    return [dict size $resized]
+}
+
+set scaled $results/reports/eco_sizing.spef
+scaled_spef $results/reports/eco_before.spef $eco_sizing_capacitance $scaled
+read_spef $scaled
+puts "sizing: [eco_size_paths func_slow $eco_sizing_slack] gates larger"
+read_spef $results/reports/eco_before.spef
+file delete $scaled $results/reports/eco_before.spef
 
 # repair
 # Fill cells come out so that new and larger cells find room, and go back

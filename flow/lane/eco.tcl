@@ -17,4 +17,11 @@ set eco_hold_margin 0.03
 
 set eco_slew_margin $slew_margin
 
+# Sizing at sign-off's maximum RC of the slow corner, its capacitance 1.12
+# times the extraction's, aims at eco_sizing_slack on every path. At 6.73 ns
+# the project's flat timing read the lane's converter entry read 0.11 ns
+# below the lane alone (run 047).
+set eco_sizing_capacitance 1.12
+set eco_sizing_slack 0.2
+
 source flow/common/eco.tcl

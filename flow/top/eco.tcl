@@ -18,4 +18,10 @@ set eco_hold_margin 0.03
 
 set eco_slew_margin $slew_margin
 
+# Sizing at sign-off's maximum RC of the slow corner, its capacitance 1.12
+# times the extraction's, aims at eco_sizing_slack on every path, as in the
+# lane.
+set eco_sizing_capacitance 1.12
+set eco_sizing_slack 0.2
+
 source flow/common/eco.tcl
