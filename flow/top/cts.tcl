@@ -73,10 +73,23 @@ foreach bank $banks {
 # column. The lanes' clock pins are sinks with the insertion delay of their
 # timing views, so the tree reaches them that much earlier than the top's
 # registers.
+#
+# The trunk's long wires want strong cells. Left to pick its own, the
+# builder drove two stages of the trunk with buf_2 and buf_4 cells at 0.36 ns
+# each, and the top's registers came at a mean of 2.128 ns after the port at
+# this stage (2.107 ns routed, run 047), over the specification's 30% of the
+# period, 2.019 ns. With buf_16 at the root and for the tree's inner cells
+# they come at 1.961 ns here; buf_8 inner cells gave 2.091 ns (2.059 ns
+# routed) and clock nets kept on Metal4 and above 2.069 ns routed (record
+# 029). The buf_16 cells cost about 1 mW more in the tree at the typical
+# corner. The leaves keep the builder's choice.
 set cts_max_skew 0.2
 set cts_max_slew 0.2
+set cts_root_buffer sg13g2_buf_16
+set cts_tree_buffer sg13g2_buf_16
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $cts_max_skew -max_slew $cts_max_slew
+clock_tree_synthesis -sink_clustering_size 8 -max_skew $cts_max_skew -max_slew $cts_max_slew \
+  -root_buf $cts_root_buffer -tree_buf $cts_tree_buffer
 set_propagated_clock [all_clocks]
 
 # ring banks off the clock port
