@@ -1010,14 +1010,28 @@ $(TOP)/extraction/$(notdir $(TOP))_%.spef: $(TOP_ROUTED_DB) scripts/extract_rc.t
 FLAT_FINAL_IN := $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) $(FLAT_RC_SPEF) $(TOP_SDC) constraints/fal_top_shift.sdc \
                  scripts/flat_timing.tcl flow/lane/settings.tcl
 .PHONY: flat-timing-final flat-timing-final-guards $(addprefix flat-timing-final-,$(FLAT_RUNS))
-flat-timing-final: $(addprefix flat-timing-final-,$(FLAT_RUNS)) flat-timing-final-guards
+flat-timing-final: $(addprefix flat-timing-final-,$(FLAT_RUNS)) flat-timing-final-guards flat-timing-final-spread-fails
 $(addprefix flat-timing-final-,$(FLAT_RUNS)): export CLOCKS = propagated
 $(addprefix flat-timing-final-,$(FLAT_RUNS)): export RC_SCALE = $(RC_SCALE_$(flat_rc))
 $(addprefix flat-timing-final-,$(FLAT_RUNS)): export HOLD_WNS_FLOOR = 0
 $(addprefix flat-timing-final-,$(FLAT_RUNS)): export CHECK_LIMITS = 1
 $(addprefix flat-timing-final-,$(FLAT_RUNS)): FLAT_SETUP_WNS_FLOOR = 0
+# the specification's flat spread of clk at its registers, a share of the period
+$(addprefix flat-timing-final-,$(FLAT_RUNS)): export CLOCK_SPREAD_LIMIT = 0.06
 $(addprefix flat-timing-final-,$(FLAT_RUNS)): flat-timing-final-%: $(FLAT_FINAL_IN)
 	$(call flat_timing,$(flat_corner),$(flat_mode),constraints/fal_top_$(flat_mode).sdc,$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),$(call rc_spef,$(TOP),$(flat_rc)),$(call rc_spef,$(LANE),$(flat_rc)),$(FLAT_SRAM),$(TOP)/flat_final)
+
+# The clock spread check fails under a limit of 1% of the period.
+.PHONY: flat-timing-final-spread-fails
+flat-timing-final-spread-fails: export CLOCKS = propagated
+flat-timing-final-spread-fails: export RC_SCALE = $(RC_SCALE_max)
+flat-timing-final-spread-fails: export CLOCK_SPREAD_LIMIT = 0.01
+flat-timing-final-spread-fails: FLAT_SETUP_WNS_FLOOR = 0
+flat-timing-final-spread-fails: $(FLAT_FINAL_IN)
+	@mkdir -p $(FLAT_FINAL_GUARDS)
+	$(call flat_timing_fails,slow,func,$(TOP_SDC),$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),$(call rc_spef,$(TOP),max),$(call rc_spef,$(LANE),max),$(FLAT_SRAM),$(FLAT_FINAL_GUARDS)/spread_limit,a clock spread limit of 1%)
+	@grep -q "^FAULT: clk arrives over" $(FLAT_FINAL_GUARDS)/spread_limit/logs/flat_timing.slow.func.log \
+	    || { echo "flat timing failed on a spread limit of 1% for another reason"; exit 1; }
 
 # Each check of the routed flat run, shown to fail once on a bad input: the
 # lane's minimum RC at the slow corner, the top's maximum RC missing, the

@@ -377,6 +377,69 @@ foreach {level netlist} [expr {$corner eq "slow" && $mode eq "func" && [info exi
     if {$found != 3} { fault "$alone lacks setup_wns_ns, setup_tns_ns or hold_wns_ns" }
 }
 
+# clock spread
+# With propagated clocks: the arrival of clk at the clock pin of every
+# edge-triggered register of both levels, midway between early and late,
+# and its spread against CLOCK_SPREAD_LIMIT, a share of the period
+# (specification, Release 3.0, clock tree: at most 6% flat). The SRAMs are
+# timed as registers but are no register of the tree. The registers that
+# capture a ring bank's read are late by design, behind the banks' early
+# clock, so they are reported apart and held to their own target (the
+# banks' lead, which the top's clock tree stage checks).
+set spread_limit [expr {[info exists ::env(CLOCK_SPREAD_LIMIT)] ? $::env(CLOCK_SPREAD_LIMIT) : ""}]
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+proc bank_capture {register} {
+    set data [get_pins -quiet [get_full_name $register]/D]
+    if {$data eq ""} { return 0 }
+    foreach net [get_nets -quiet -of_objects $data] {
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            if {[get_property [$driver instance] ref_name] eq $::bank_master} { return 1 }
+        }
+    }
+    return 0
+}
+if {$clocks eq "propagated" && $spread_limit ne ""} {
+    if {![string is double -strict $spread_limit] || $spread_limit <= 0} {
+        fault "clock spread limit '$spread_limit' is no positive share"
+    }
+    set arrivals [dict create registers {} captures {}]
+    set unclocked 0
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        set register [$pin instance]
+        if {[string match RM_* [get_property $register ref_name]]} continue
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]} {
+            if {[incr unclocked] <= 5} { fault "no clock arrival at [get_full_name $pin]" }
+            continue
+        }
+        dict lappend arrivals [expr {[bank_capture $register] ? "captures" : "registers"}] \
+            [expr {($early + $late) / 2.0}]
+    }
+    set period [get_property [get_clocks clk] period]
+    dict for {group middles} $arrivals {
+        set key [dict get {registers clk captures clk_bank_capture} $group]
+        if {![llength $middles]} {
+            fault "no $group clocked by clk"
+            continue
+        }
+        set low [tcl::mathfunc::min {*}$middles]
+        set high [tcl::mathfunc::max {*}$middles]
+        set spread [expr {$high - $low}]
+        lappend summary ${key}_registers [llength $middles] ${key}_arrival_low_ns [format %.3f $low] \
+            ${key}_arrival_high_ns [format %.3f $high] \
+            ${key}_arrival_mean_ns [format %.3f [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]] \
+            ${key}_spread_ns [format %.3f $spread] ${key}_spread_share [format %.4f [expr {$spread / $period}]]
+        if {$group eq "registers"} {
+            lappend summary clk_spread_limit_share $spread_limit
+            if {[string is double -strict $spread_limit] && $spread > $spread_limit * $period} {
+                fault [format "clk arrives over %.3f ns at its registers, %.1f%% of the period, over %.1f%%" \
+                           $spread [expr {100.0 * $spread / $period}] [expr {100.0 * $spread_limit}]]
+            }
+        }
+    }
+}
+
 # thresholds
 if {$setup_wns < $setup_wns_floor} {
     fault [format "setup WNS %.3f ns below %.3f ns" $setup_wns $setup_wns_floor]
