@@ -64,7 +64,10 @@ read_sdc -read_dir /opt/signoff [dict get $options sdc]
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 if {[llength $gates]} { set_dont_touch $gates }
 
-synthesize -stages $out/stages
+# Mapping puts a price on switching (-power 1). At 6.73 ns it took the lane
+# from 11.877 to 11.626 mW at sign-off's workload, and the ECO's sizing keeps
+# its setup at +0.197 ns (record 029).
+synthesize -power 1 -stages $out/stages
 
 # results
 write_netlist $out/1_synth.v
