@@ -1694,7 +1694,12 @@ the period) at both levels and flat before detailed routing.
 The lane's post-route ECO aims 0.5 ns past zero on its own extraction. At
 6.73 ns sign-off read the lane 0.42 ns below that extraction on weak gates
 of the converter's entry read that drive long wires, whose slews the slow
-corner's 12% more capacitance makes much worse.
+corner's 12% more capacitance makes much worse. The repair does not take
+the larger sizes that would pay there, so the ECO of both levels first
+sizes the gates of every path that ends under 0.2 ns at the slow corner,
+with the extraction's capacitance scaled by 1.12 as at sign-off: each gate
+keeps the larger size of its kind that gains most at its path's end
+without lowering the worst slack (record 029).
 
 Clock tree
 ~~~~~~~~~~
@@ -1711,8 +1716,14 @@ models the offset with ``set_clock_latency`` on the banks' clock pins, so
 that the read does not read as a miss, and the model is removed once the
 tree stands.
 
+The top's tree is built with ``buf_16`` cells at its root and at its inner
+levels, and the builder's own choice at the leaves: left to pick its own
+cells it drove two stages of the trunk with ``buf_2`` and ``buf_4`` cells
+at 0.36 ns each, and the top's registers came 0.25 ns later (record 029).
+
 The targets of the tree, measured at the slow corner from the ``clk`` port
-by the top's clock group report, are:
+by the top's clock group report and, flat, by the project's flat timing,
+are:
 
 .. list-table::
    :header-rows: 1
@@ -1726,15 +1737,20 @@ by the top's clock group report, are:
    * - top alone, its ``clk`` registers
      - at most 30% (2.02 ns)
      - at most 5% (0.34 ns)
-   * - flat, every ``clk`` register
+   * - flat, every ``clk`` register but the ring banks' capture registers
      - 
      - at most 6% (0.40 ns)
    * - ring banks against their capture registers
      - at least 1.1 ns early
      - 
 
-Release 2.0 measured 16.2% and 3.0% in the lane, 27.3% and 3.5% at the top
-and a flat spread of 5.6% (record 026).
+Spread is taken midway between early and late arrival. The ring banks'
+capture registers are late by design, behind the banks' early clock, and
+are held to the banks' lead, not to the flat spread; the flat timing
+reports their arrival apart. This row was stated before the banks' offset
+was built; with the capture registers counted, the flat spread of release
+3.0 is 5.4% (run 049; 7.1% in run 048, record 029). Release 2.0 measured 16.2% and 3.0% in the lane,
+27.3% and 3.5% at the top and a flat spread of 5.6% (record 026).
 
 Power and grid
 ~~~~~~~~~~~~~~
