@@ -1749,8 +1749,9 @@ capture registers are late by design, behind the banks' early clock, and
 are held to the banks' lead, not to the flat spread; the flat timing
 reports their arrival apart. This row was stated before the banks' offset
 was built; with the capture registers counted, the flat spread of release
-3.0 is 5.4% (run 049; 7.1% in run 048, record 029). Release 2.0 measured 16.2% and 3.0% in the lane,
-27.3% and 3.5% at the top and a flat spread of 5.6% (record 026).
+3.0 is 5.4% (run 049; 7.1% in run 048, record 029). Release 2.0 measured
+16.2% and 3.0% in the lane, 27.3% and 3.5% at the top and a flat spread of
+5.6% (record 026).
 
 Power and grid
 ~~~~~~~~~~~~~~
@@ -1773,7 +1774,10 @@ Sign-off's workload line is release 2.1's, with the ``short_row`` case
 appended, which writes and reads the lane SRAM. Release 2.0's workload line
 never enabled that SRAM, so the lane's goal, which is taken from release
 2.0's energy per cycle, leaves out about 0.7 mW that the SRAM now draws
-(record 028).
+(record 028). Synthesis puts a price on switching, which took the lane 2%
+lower with its timing met. Release 3.0 adds no register; the lane draws
+11.626 mW and the top with its lanes 61.306 mW at sign-off's workload (run
+049), and both goals stay open (record 029).
 
 Spare cells
 ~~~~~~~~~~~

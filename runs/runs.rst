@@ -542,3 +542,33 @@ before the clock tree. Areas are standard-cell area after the stage.
      - 
      - 0
      - 319,173
+   * - 048
+     - b7f58be
+     - both, to GDS with the ECO's sizing and the top's ``buf_16`` tree, lane sign-off and flat timing, work tree
+     - lane sign-off setup +0.225 ns, flat func +0.160 ns, top insertion 27.6%; lane SIGNOFF FAIL only on the record, whose figures had moved (`029 <029-release-3.0-closure.rst>`_)
+     - +0.225
+     - 0
+     - +0.099
+     - 
+     - 0
+     - 
+   * - 049
+     - e5749d5
+     - both, run 048 with synthesis pricing switching, sign-off with ``--record`` and the own checks, work tree
+     - SIGNOFF OPEN at both levels (power goals: lane 11.626, top 61.306 mW); flat timing, insertion (27.5%) and flat spread (5.0%) met (`029 <029-release-3.0-closure.rst>`_)
+     - +0.197
+     - 0
+     - +0.096
+     - 
+     - 0
+     - 322,831
+   * - 050
+     - b7f58be
+     - both, CI on a clean clone with an empty HOME
+     - every step passed in 1,545 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
