@@ -240,9 +240,12 @@ Sign-off of run 049
 -------------------
 
 Run 049 (commit e5749d5) was signed off with ``--record`` at both levels in
-the work tree; ``runs/signoff.csv`` holds its figures (commit 01a260c),
-since setup slack, power, cell area and wire length moved by more than
-the record's 2%.
+the work tree; ``runs/signoff.csv`` holds its figures (commit 01a260c).
+The top's setup slack had moved from +0.801 to +0.555 ns, more than the
+record's 2% of the period (0.135 ns), and in run 048 the lane's from +0.088
+to +0.225 ns had failed the record by 0.002 ns; the other figures moved less
+(lane power -1.9%, synthesized cells +0.8% and +1.6%, the top's timed
+endpoints 15,086 to 15,088).
 
 .. list-table:: Sign-off of run 049
    :header-rows: 1
