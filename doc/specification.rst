@@ -1465,12 +1465,15 @@ Count
 ~~~~~
 
 The lane's spares take 1.5% of its synthesized cells, the middle of the
-1% to 2% that we aim for, and the top's take 2%, in whole groups. The flow
+1% to 2% that we aim for, and the top's take 1.9%, in whole groups. The flow
 counts the groups at each run from that run's synthesis, as round(share x
 cells / 16), so the count follows the RTL. The top's logic shrank to 8,313
 cells in release 2.0, and at 1.5% its 8 groups left logic 531 um from a
-group, so the top takes the top of the range. Each level also has the four
-cells of its spare clock gate.
+group, so the top takes the top of the range. Release 2.0 took 2%; at
+release 3.0's 8,464 cells that rounded up to 11 groups and, with the control
+cells, 2.13%, over the range, so the top now plans 1.9% (record 029). Each
+level also has the four cells of its spare clock gate, and the top three
+more for its spare flop on ``pclk``.
 
 .. list-table::
    :header-rows: 1

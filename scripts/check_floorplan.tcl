@@ -28,7 +28,7 @@ set targets [dict create fal_lane {
     layers       {Metal1 TopMetal1}
     supply_layer TopMetal2
     spacing      540.0
-    spare_share  0.02
+    spare_share  0.019
 }]
 if {![dict exists $targets $level]} { error "check_floorplan: no targets for $level" }
 set target [dict get $targets $level]

@@ -70,7 +70,10 @@ set bank_clock_root sg13g2_buf_16
 set capture_clock_buffer sg13g2_buf_2
 
 # spare cells, by the registers of the units where fixes are likely
-set spare_share 0.02
+# 1.9%: at 2%, release 3.0's 8,464 synthesized cells rounded up to 11 groups,
+# which with the control cells made 2.13%, over the 2% that the floorplan
+# check allows (record 029).
+set spare_share 0.019
 set spare_flop_clocks {pclk}
 set spare_units {
     registers {u_regs.*}
