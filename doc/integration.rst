@@ -47,7 +47,7 @@ Every signal pin of both levels is placed from release 2.0's routed DEF,
 and ``make pin-check`` compares the die, the pins and their order of each
 level's routed DEF with it. The supply taps and the top's grid are release
 2.0's but for one 2.2 um ground strap on TopMetal1 inside the top's logic
-column, which the chip does not see. The ring's banks are clocked 1.28 to 1.37
+column, which the chip does not see. The ring's banks are clocked 1.26 to 1.30
 ns ahead of their capture registers inside the block (specification,
 Release 3.0), which the timing models contain.
 
@@ -327,14 +327,14 @@ output is driven across by a repeater beside its lane pin, and each net into
 the lanes gets one repeater per lane at the logic column's west edge, level
 with that lane's pin. Scan ports get 25% of the period, and every port 25%
 of 40 ns in shift. The flat timing of the routed design checks that the
-shares add up. On release 3.0's layout (run 049), at the slow corner with
-maximum RC in the functional mode, it leaves a setup slack of 0.997 ns on
-the paths from the west pins into the lanes, 1.616 ns from the lanes'
-outputs to the top's registers and 0.913 ns from the top's configuration
+shares add up. On release 3.0's layout (run 053), at the slow corner with
+maximum RC in the functional mode, it leaves a setup slack of 0.984 ns on
+the paths from the west pins into the lanes, 1.339 ns from the lanes'
+outputs to the top's registers and 0.952 ns from the top's configuration
 registers into the lanes
 (``build/fal_top/flat_final/reports/flat_timing.slow.func.txt``,
 ``make flat-timing-final``). At the fast corner with minimum RC the hold
-slack on the same paths is 0.127, 0.186 and 0.486 ns
+slack on the same paths is 0.118, 0.174 and 0.455 ns
 (``flat_timing.fast.func.txt``). Release 2.x's figures, at 8.51 ns, were
 2.070, 2.487 and 2.210 ns of setup.
 

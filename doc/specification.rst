@@ -1752,7 +1752,7 @@ capture registers are late by design, behind the banks' early clock, and
 are held to the banks' lead, not to the flat spread; the flat timing
 reports their arrival apart. This row was stated before the banks' offset
 was built; with the capture registers counted, the flat spread of release
-3.0 is 5.4% (run 049; 7.1% in run 048, record 029). Release 2.0 measured
+3.0 is 6.7% (run 053; 5.4% in run 049 and 7.1% in run 048, record 029). Release 2.0 measured
 16.2% and 3.0% in the lane, 27.3% and 3.5% at the top and a flat spread of
 5.6% (record 026).
 

@@ -290,3 +290,56 @@ corner with maximum RC reads +0.149 ns in ``func`` (inside the lanes) and
 +1.039 ns in ``shift``, at the fast corner with minimum RC hold +0.107 ns in
 both modes, with the clock spread above, and each of its eleven failing
 cases fails.
+
+The top's spare cells
+---------------------
+
+A rebuild of commit 0847477 (run 049's source with its recorded figures)
+from an empty ``build/`` was started as run 051. CI on the next commit
+(run 052, commit 5ef21a1) failed in the top's floorplan check: the top's
+spares were 2.13% of its synthesized cells, over the 1% to 2% that the
+check allows. The flow plans the top's groups as round(2% x cells / 16),
+and synthesis with a price on switching took the top from 8,323 to 8,464
+cells, so the count rounded up from 10 to 11 groups, 176 cells, and with
+the control cells to 180. Run 049's own checks had not reached the
+floorplan check when they were stopped, and run 051 was stopped too. The
+top now plans 1.9% (``flow/top/settings.tcl`` and the check's target,
+commit 532952c): 10 groups, 164 cells, 1.94%, the farthest logic 506 um
+from a group against the limit of 540 um. The lane is unchanged.
+
+Run 053 is the top of commit 532952c in the work tree, on run 049's lane,
+signed off with ``--record`` (commit 36d1871: its setup slack moved by
+0.051 ns, its power by -0.04% and its wire length by -2.1%, over the
+record's 2%). CI on commit 532952c passed (run 054).
+
+.. list-table:: The top of run 053 (commit 532952c)
+   :header-rows: 1
+
+   * - figure
+     - run 053
+   * - verdict
+     - SIGNOFF OPEN: 28 checks pass, goals and levels open
+   * - setup, slow corner, func / shift (ns)
+     - +0.504 / +1.777
+   * - hold, fast corner, func / shift (ns)
+     - +0.115 / +0.115
+   * - power at sign-off's workload (goal)
+     - 61.278 mW (59.3)
+   * - clock latency and skew (sign-off's figures)
+     - 1.912 ns, 0.352 ns
+   * - top's ``clk`` registers (clock group report)
+     - mean 1.839 ns (27.3%), spread 0.334 ns (4.97%)
+   * - ring banks ahead of their capture registers
+     - 1.262 to 1.304 ns, reads +0.42 to +0.45 ns
+   * - flat, slow corner, maximum RC: func / shift setup
+     - +0.149 ns (inside the lanes) / +1.090 ns
+   * - flat, fast corner, minimum RC: hold
+     - +0.060 ns in both modes
+   * - flat spread of ``clk``, without / with the banks' capture registers
+     - 0.327 ns (4.9%) / 0.452 ns (6.7%)
+   * - static IR drop at sign-off's workload
+     - 6.55 mV
+
+The top's spread of 4.97% stands 0.002 ns under its 5% target, and the
+flat spread with the capture registers counted is over 6%: the
+specification's rule leaves them out (see The top's clock tree).

@@ -572,3 +572,43 @@ before the clock tree. Areas are standard-cell area after the stage.
      - 
      - 
      - 
+   * - 051
+     - 0847477
+     - both, rebuild from an empty ``build/``, stopped
+     - lane SIGNOFF OPEN (power goal) with its figures equal to run 049's; stopped once run 052 found the top's spares over 2% (`029 <029-release-3.0-closure.rst>`_)
+     - +0.197
+     - 0
+     - +0.096
+     - 
+     - 
+     - 
+   * - 052
+     - 5ef21a1
+     - both, CI on a clean clone with an empty HOME
+     - failed in the top's floorplan check: spares 2.13% of the synthesized cells, over 2% (`029 <029-release-3.0-closure.rst>`_)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 053
+     - 532952c
+     - top with spares at 1.9%, on run 049's lane, sign-off with ``--record``, work tree
+     - SIGNOFF OPEN (power goal 61.278 mW, levels); insertion 27.3%, flat func +0.149 ns (`029 <029-release-3.0-closure.rst>`_)
+     - +0.504
+     - 0
+     - +0.115
+     - 
+     - 0
+     - 321,628
+   * - 054
+     - 532952c
+     - both, CI on a clean clone with an empty HOME
+     - every step passed in 2,274 s, beside a rebuild
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
