@@ -343,3 +343,67 @@ record's 2%). CI on commit 532952c passed (run 054).
 The top's spread of 4.97% stands 0.002 ns under its 5% target, and the
 flat spread with the capture registers counted is over 6%: the
 specification's rule leaves them out (see The top's clock tree).
+
+The rebuild (run 055)
+---------------------
+
+Commit 532952c was rebuilt from an empty ``build/`` in a fresh clone with
+an empty HOME: ``make -j3 signoff THREADS=4`` (06:01 to 07:51, exit 2)
+then ``make handoff THREADS=4`` (exit 0), beside run 053's sign-off and two
+CI runs. Both GDS files are byte for byte those of the development builds
+(lane of run 049, top of run 053).
+
+* ``fal_lane``: SIGNOFF OPEN, 29 checks pass (the record among them), the
+  power goal open (11.626 mW).
+* ``fal_top``: SIGNOFF FAIL, 28 checks pass; ``record`` fails on the wire
+  length alone (1.9216e+06 um against run 049's 1.9625e+06 um, 2.1%),
+  because commit 532952c still held run 049's figures for the top; run
+  053's were recorded after it (commit 36d1871) and equal this run's. The
+  power goal (61.278 mW) and ``levels`` are open as in run 053.
+* Own checks, all passing with their failing cases failing: the RTL proof
+  against release 2.1 with its three bad copies; scan shift through 4 and
+  20 chains; the four-state check (11 outputs known); flat timing in both
+  modes at both RC corners (func +0.149 ns, shift +1.090 ns, hold +0.060
+  ns, clock spread 4.86%); the netlist figures; both floorplan checks
+  (spares 1.55% and 1.94%, farthest logic 203 and 506 um); the reset held
+  from time 0 and the bench's revision stop; both pin checks; and the grid
+  summary.
+* ``make handoff`` wrote 65 views of the lane and 34 of the top and passed
+  its check.
+
+.. list-table:: Grid at 1.25 times each workload's power at 148.5 MHz, open engine (run 055)
+   :header-rows: 1
+
+   * - workload
+     - power (mW)
+     - lane VDD / VSS (mV)
+     - top VDD / VSS (mV)
+     - both VDD / VSS (mV)
+     - worst density
+   * - peak, required
+     - 51.89
+     - 4.03 / 3.00
+     - 10.36 / 8.88
+     - 14.39 / 11.88
+     - 46.1%
+   * - peak, 2160p frame
+     - 48.90
+     - 4.03 / 3.02
+     - 9.94 / 8.29
+     - 13.96 / 11.30
+     - 43.2%
+   * - random (margin)
+     - 69.04
+     - 4.10 / 3.20
+     - 11.48 / 10.15
+     - 15.59 / 13.35
+     - 60.4%
+
+Every workload holds the limits of 7.5 mV in the lane, 16.5 mV at the top
+and 24 mV with both, and 70% of the LEF's current density. The peak
+workload draws 51.89 mW at the open engine and 43.87 mW at the layout
+tool's engine, which the grid is not judged at.
+
+Open after this record: the power goals of both levels (``signoff/pending``),
+and a rebuild of a commit that holds run 053's recorded figures, whose top
+would then pass its record; release 3.0 has no release commit.

@@ -612,3 +612,23 @@ before the clock tree. Areas are standard-cell area after the stage.
      - 
      - 
      - 
+   * - 055
+     - 532952c
+     - both, rebuild from an empty ``build/`` with an empty HOME, ``make signoff`` and ``make handoff``
+     - lane SIGNOFF OPEN (power goal); top SIGNOFF FAIL on the record's wire length (run 049's figures in that commit) with the power goal open; every own check and the grid summary pass; hand-off passes; GDS equal to runs 049 and 053 (`029 <029-release-3.0-closure.rst>`_)
+     - +0.197
+     - 0
+     - +0.096
+     - 
+     - 0
+     - 321,628
+   * - 056
+     - 5b9a5f6
+     - both, CI on a clean clone with an empty HOME
+     - every step passed in 1,226 s, beside a rebuild
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
