@@ -31,7 +31,13 @@ Release 3.0 is the 148.5 MHz speed grade: ``clk`` at 6.73 ns, with release
 only change of function that software can see is INFO[15:8], which reads
 REVISION 0x30. Both levels are synthesized, placed and routed again, so
 every mask changes and the hand-off reissues every view of both levels.
-The chip changes its clock and its budgets, and nothing else:
+Release 3.0 is commit 18cd61e; the views handed over are those that
+``make handoff`` wrote in its clean rebuild (run 057), stamped with that
+commit. It is released with its power goals open (lane 11.626 mW against
+10.8, top with its lanes 61.278 mW against 59.3 at sign-off's workload),
+so sign-off's verdict is OPEN and not PASS at both levels; the chip's power
+budget should carry the measured figures. The chip changes its clock and
+its budgets, and nothing else:
 
 * ``clk`` runs at 6.73 ns in ``func``. ``pclk`` (20 ns), the APB budgets and
   the shift mode's 40 ns tester clock stay.

@@ -632,3 +632,13 @@ before the clock tree. Areas are standard-cell area after the stage.
      - 
      - 
      - 
+   * - 057
+     - 18cd61e
+     - both, release rebuild from an empty ``build/`` with an empty HOME, ``make signoff`` and ``make handoff``
+     - release 3.0: lane and top SIGNOFF OPEN on the power goals alone (top's ``levels`` with the lane), record checks pass; every own check and the grid summary pass; hand-off passes; GDS equal to runs 049, 053 and 055 (`030 <030-release-3.0-rebuild.rst>`_)
+     - +0.197
+     - 0
+     - +0.096
+     - 
+     - 0
+     - 311,716
