@@ -85,10 +85,14 @@ Open
 
 * The power goals of both levels (``signoff/pending``): 11.626 mW against
   10.8 mW and 61.278 mW against 59.3 mW, with their cause and three
-  attempts (records 028 and 029). The registers that clock in every cycle,
-  blanking included (design review P2-R4, P2-R5), are where more power
-  would be saved; that needs clock gating in the RTL, which release 3.0
-  does not change.
+  attempts (records 028 and 029). Gating the registers that clock in
+  every cycle during blanking (design review P2-R4, P2-R5) would lower a
+  real stream's power, but hardly sign-off's figure: the bench's workload
+  sends its four frames without gaps (8.000 pixel pairs a cycle, run 057).
+  What remains is the registers' clocking and data (4.40 mW in the lane's
+  registers in run 057, 2.16 mW of it in the two converters' 248), which
+  only a change of the RTL's pipeline would lower; release 3.0 keeps
+  release 2.1's RTL register for register.
 * The top's ``levels`` check follows the lane's verdict and is open with
   it.
 * Weaknesses as the README lists them: the top's spread of 4.97% against
