@@ -87,8 +87,10 @@ Open
   10.8 mW and 61.278 mW against 59.3 mW, with their cause and three
   attempts (records 028 and 029). Gating the registers that clock in
   every cycle during blanking (design review P2-R4, P2-R5) would lower a
-  real stream's power, but hardly sign-off's figure: the bench's workload
-  sends its four frames without gaps (8.000 pixel pairs a cycle, run 057).
+  real stream's power, but hardly sign-off's figure: in sign-off's
+  activity of run 057 the top's ``in_valid`` is high in 96.7% of its
+  window, and the workload's four frames go without gaps (8.000 pixel
+  pairs a cycle).
   What remains is the registers' clocking and data (4.40 mW in the lane's
   registers in run 057, 2.16 mW of it in the two converters' 248), which
   only a change of the RTL's pipeline would lower; release 3.0 keeps
