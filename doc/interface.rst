@@ -26,7 +26,7 @@ ports on the rising edge of ``pclk``. Every input is modelled as driven by
    * - ``clk``
      - in
      -
-     - core clock, 117.5 MHz (8.51 ns)
+     - core clock, 6.73 ns (148.5 MHz) or 8.51 ns (117.5 MHz)
    * - ``rst_n``
      - in
      - async
@@ -67,7 +67,8 @@ ports on the rising edge of ``pclk``. Every input is modelled as driven by
    * - ``pclk``
      - in
      -
-     - APB clock, 50 MHz, asynchronous to ``clk``
+     - APB clock, 50 MHz, asynchronous to ``clk``; may stop while no
+       transfer is in flight
    * - ``presetn``
      - in
      - async
@@ -100,6 +101,15 @@ beat is taken only when it is high. The block never applies backpressure.
 ``out_valid`` and the markers repeat the input beat for beat, whatever the
 measurement is doing, and the markers are zero when ``out_valid`` is low.
 ``out_luma`` is zero when ``out_valid`` is low.
+
+Release 3.0 is timed with ``clk`` at 6.73 ns, where sign-off's timing
+checks pass at every corner in both modes. It is offered at 8.51 ns as well,
+the clock of the requirements, without a timing run of its own there: each
+register-to-register path has 1.78 ns more, the port budgets keep their
+shares of the period (2.69 and 3.41 ns become 3.4 and 4.3 ns, as in
+*Changwon-FAL integration*, section Release 3.0), and hold does not depend
+on the period. Where a figure below follows from the period, it is given for
+both.
 
 Latencies
 ---------
@@ -342,7 +352,8 @@ fields not listed read as 0 and are ignored on write.
      - INFO
      - RO
      - [6:0] SEGMENTS; [15:8] REVISION, the release with the major number
-       in [15:12] and the minor in [11:8]: 0x21 from release 2.1, 0 before
+       in [15:12] and the minor in [11:8]: 0x30 in release 3.0, 0x21 in
+       release 2.1, 0 before
      - SEGMENTS, REVISION
    * - 0x020
      - VIOL_COUNT
@@ -383,11 +394,13 @@ first, then the ABORT, then a frame start. The rest of the aborted frame, its
 ``in_eof`` included, is ignored by the measurement and takes no place in the
 history, and the next ``in_sof`` starts a new frame as usual. ENABLE is sampled
 when a frame's first beat reaches the measurement pipeline, 8 cycles after
-the ``in_sof`` beat is taken. If it is 1, the frame is measured, and ACTIVE
-rises one cycle later and stays 1 until that frame's
-record has been sent, or later if the next measured frame has started by
-then. Clearing ENABLE therefore lets the current frame finish with a record,
-and ACTIVE falls 15 cycles after its last beat, in the cycle after
+the ``in_sof`` beat is taken. If it is 1, the frame is measured. ACTIVE
+reads 1 from clk edge t+9, where edge t takes the ``in_sof`` beat of a
+measured frame, to the cycle after that frame's ``rec_valid``. Between two
+measured frames it stays 1 when the second frame's ``in_sof`` beat is taken
+at most 6 cycles after the first frame's ``in_eof`` beat, and it reads 0 for
+one cycle at 7. Clearing ENABLE therefore lets the current frame finish with
+a record, and ACTIVE falls 15 cycles after its last beat, in the cycle after
 ``rec_valid``. Records come in consecutive cycles only when frames are
 cut short by ``in_sof`` in consecutive beats, or when an ABORT applied at
 edge t+8 ends the frame that an ``in_sof`` at edge t started by cutting the
@@ -459,8 +472,10 @@ the lanes before the next transfer can be served.
 The slave starts a transfer on ``psel`` whether it finds the setup or the
 access phase, so a master that enters the access phase in the first cycle
 after ``presetn`` rises is served. A transfer that finds the handshake still
-busy, with the previous transfer or with an aborted one, waits with
-``pready`` low until it is idle.
+busy with the previous transfer waits with ``pready`` low until it is idle.
+After either reset the handshake is idle. A transfer is refused while the
+pclk side sees the core in reset, and is otherwise served with the lengths
+below.
 
 A transfer's length is counted in pclk cycles from the first cycle with
 ``psel`` high (the setup phase) to the cycle in which ``pready`` is 1, both
@@ -469,31 +484,39 @@ about clk edges near P. The core raises the acknowledge at the 4th clk edge
 after P for a read and at the 12th for a write. The slave's synchronizer
 takes it at the first pclk edge after that, and the master samples
 ``pready`` at the third pclk edge after that one. With the handshake idle at
-P this gives the following lengths.
+P this gives the following lengths, in pclk cycles, and figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 76
+   :widths: 28 36 36
 
    * - transfer
-     - pclk cycles
-     - when
+     - ``clk`` at 6.73 ns
+     - ``clk`` at 8.51 ns
    * - read
-     - 6
-     - always, since the 4th clk edge comes 25.5 to 34.0 ns after P and so
-       never near a pclk edge
-   * - write
-     - 9
-     - the 12th clk edge after P comes before P + 100 ns, which is the case
-       when the first clk edge after P comes less than 6.39 ns after P
-       (about three phases in four)
-   * - write
-     - 10
-     - the 12th clk edge after P comes after P + 100 ns (first clk edge 6.39
-       to 8.51 ns after P)
-
-A 12th clk edge within the setup and hold window of the pclk edge at
-P + 100 ns can give either write length in silicon.
+     - 6, always: the 4th clk edge comes 20.2 to 26.9 ns after P, between
+       the pclk edges at P + 20 and P + 40 ns
+     - 6, always: the 4th clk edge comes 25.5 to 34.0 ns after P, between
+       the pclk edges at P + 20 and P + 40 ns
+   * - write, short
+     - 8, when the first clk edge after P comes less than 5.97 ns after P
+       (about nine phases in ten), so that the 12th comes before P + 80 ns
+     - 9, when the first clk edge after P comes less than 6.39 ns after P
+       (about three phases in four), so that the 12th comes before P + 100
+       ns
+   * - write, long
+     - 9, otherwise
+     - 10, otherwise
+   * - pclk edge near which a 12th clk edge can give either write length in
+       silicon
+     - P + 80 ns
+     - P + 100 ns
+   * - back-to-back reads
+     - 7 or 8
+     - 7 or 8
+   * - back-to-back writes
+     - 9 or 10
+     - 10, 11 or 12
 
 A write that the core refuses, such as a write to INFO or STATUS, is as
 long as any write, since the core waits the same 8 cycles before it
@@ -506,8 +529,8 @@ third pclk edge after the third clk edge after the pclk edge at which
 ``pready`` rose. A master that starts its next setup phase right after
 ``pready`` therefore waits 1 cycle when that clk edge comes before the edge
 at which it samples ``pready``, and 2 cycles otherwise. A transfer that
-waits is longer by its wait, so back-to-back reads take 7 or 8 cycles and
-back-to-back writes 10, 11 or 12.
+waits is longer by its wait, which gives the back-to-back lengths in the
+table above.
 
 Resets
 ------
@@ -531,8 +554,12 @@ rises. In ``test_mode`` the synchronizers are bypassed.
      - ``pready`` and ``pslverr`` are 0; the core keeps running with its
        registers, and the stream is converted and measured as before
    * - transfer in flight
-     - ends with its normal response or with PSLVERR, whichever the pclk
-       side sees first; the core registers end at their reset values
+     - ends normally if the pclk side took its acknowledge at a pclk edge
+       before ``rst_n`` fell; otherwise it ends with PSLVERR, with
+       ``pready`` in the cycle after the third pclk edge after the fall, and
+       so does a transfer whose ``psel`` is first sampled at one of those
+       three edges (counted with no pclk edge in the setup and hold window
+       of the fall); the core registers end at their reset values
      - a write is done with its own address and data, or not at all;
        the core ignores the request once it falls
    * - after release
@@ -547,7 +574,8 @@ The core reset's length lets the pclk side's two-flop synchronizer see it in
 every phase of ``pclk``. With a shorter core reset the pclk side can miss it,
 and a transfer in flight then waits with ``pready`` low until ``presetn``.
 The core never acknowledges a request that has already fallen, but its
-request synchronizer lags by up to 3 clk cycles (26 ns). The 40 ns of
+request synchronizer lags by up to 3 clk cycles (20.2 ns with ``clk`` at
+6.73 ns, 25.5 ns at 8.51 ns). The 40 ns of
 ``presetn``, with the two-edge release after it, let the pclk side see any
 acknowledge raised in that window before it starts the next transfer, so a
 stale acknowledge can never end a new one. A ``presetn`` also holds the
@@ -562,10 +590,11 @@ the second clk edge after ``rst_n`` rises, the core reports itself ready at
 the third, and the pclk side sees that from the second pclk edge after this
 third clk edge. Counted from P as in Violation status, an access whose P
 comes at or before that second pclk edge ends with PSLVERR, with ``pready``
-in the cycle after P. One whose P comes later is served. At the two clock
-rates the last refused P lies 37.0 to 65.5 ns after ``rst_n`` rises and the
-first served P 57.0 to 85.5 ns after it, depending on the phases, so a test
-of the boundary counts edges rather than time. The count assumes that no
+in the cycle after P. One whose P comes later is served. Depending on the
+phases, the last refused P lies 33.5 to 60.2 ns after ``rst_n`` rises and
+the first served P 53.5 to 80.2 ns after it with ``clk`` at 6.73 ns, and
+37.0 to 65.5 ns and 57.0 to 85.5 ns with ``clk`` at 8.51 ns, so a test of
+the boundary counts edges rather than time. The count assumes that no
 clk edge falls in the recovery window of the rising ``rst_n`` and no pclk
 edge in the setup and hold window around that third clk edge.
 

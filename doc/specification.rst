@@ -573,7 +573,8 @@ Clocks and timing
      - shift
      - drives
    * - ``clk``
-     - 8.51 ns (117.5 MHz)
+     - 6.73 ns (148.5 MHz), for which release 3.0 is timed, or 8.51 ns
+       (117.5 MHz)
      - 40 ns
      - everything except the APB slave
    * - ``pclk``
@@ -584,9 +585,9 @@ Clocks and timing
 The two clocks are asynchronous. Setup is checked at the slow corner (1.08 V,
 125 C) and hold at both corners, with 250 ps of setup and 50 ps of hold
 uncertainty and 5% on-chip variation. The crossing paths are not cut. Each
-keeps a maximum delay of 8.5 ns, below one clk period, with hold waived,
-because the held data must settle before the synchronized request or
-acknowledge that qualifies it is used.
+keeps a maximum delay of 6.73 ns in both modes, one func clk period, with
+hold waived, because the held data must settle before the synchronized
+request or acknowledge that qualifies it is used.
 
 The SRAM read is the tightest path in the design, and it decides where the
 capture flops are placed.
@@ -613,7 +614,9 @@ capture flops are placed.
 The clock-to-data figures are read from the macros' slow-corner Liberty at
 the smallest load. The 1.2 ns of the ring is why its capture flops sit at the
 pin edge with nothing else on their input. The lane's capture flop is built
-the same way, although its margin is larger.
+the same way, although its margin is larger. At 6.73 ns the ring's read does
+not fit in one period, and release 3.0 clocks the banks ahead of their
+capture registers (section Release 3.0, Clock tree).
 
 Resets
 ------
